@@ -1,0 +1,54 @@
+include = "signoff/smb_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/smb_top/results/asap7/smb_top/base/1_synth.v"
+odb = "build/smb_top/results/asap7/smb_top/base/6_final.odb"
+gds = "build/smb_top/results/asap7/smb_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smb_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "smb_stats"
+lef = "build/smb_stats/results/asap7/smb_stats/base/smb_stats.lef"
+gds = "build/smb_stats/results/asap7/smb_stats/base/6_final.gds"
+lib = { slow = "build/smb_stats/results/asap7/smb_stats/base/smb_stats_slow.lib", fast = "build/smb_stats/results/asap7/smb_stats/base/smb_stats_fast.lib" }
+
+[[macro]]
+name = "smb_slice"
+lef = "build/smb_slice/results/asap7/smb_slice/base/smb_slice.lef"
+gds = "build/smb_slice/results/asap7/smb_slice/base/6_final.gds"
+lib = { slow = "build/smb_slice/results/asap7/smb_slice/base/smb_slice_slow.lib", fast = "build/smb_slice/results/asap7/smb_slice/base/smb_slice_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asserted and released asynchronously, enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the core reset bypasses its synchronizer so that scan controls it directly"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the top's own chain outputs low"
