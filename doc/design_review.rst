@@ -1,0 +1,142 @@
+=============
+Design review
+=============
+
+The architecture plan of the softmax merge buffer was reviewed before design work began. The
+reviewers had only the requirements and the plan, and worked concrete cases through it. Each
+finding below was shown with a failing case, and the plan was fixed. Rows R1 to R13 come from
+that review. Rows S1 to S4 are cases from a second reading of the plan that also held.
+
+The runs named in the last column are the top-level testbench's runs (``+test=NAME``). The
+assertions on the 14-cycle beat bound, the 15-cycle scale bound and bank clashes are active in
+every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a one-cycle hold on a bank clash, a gap in the beat stream can leave every later
+       beat meeting a write, which locks the slices at half rate (d = 7) or 20 cycles per
+       row (d = 9).
+     - serious
+     - Reads never wait. A clashing write waits one cycle in a one-word buffer per bank, and
+       a read of that address takes the buffered word.
+     - ``gaps`` (one beat a cycle once the gaps end), bank-clash assertion
+   * - R2
+     - Freezing the lanes on ``dout_ready`` drops the bank read that is in flight, so a stall
+       corrupts one beat in all four slices.
+     - serious
+     - Nothing is frozen. Read data is captured every cycle after a read, and output uses
+       credits.
+     - ``backpressure`` with random ``dout_ready``
+   * - R3
+     - A sink that raises ready only after valid deadlocks a frozen pipeline, and any
+       ready-low time stops blocks that produce no output.
+     - serious
+     - Each slice has a credited output buffer. Only last-block beats need a credit, and
+       ``dout_valid`` never waits for ``dout_ready``.
+     - ``backpressure`` (ready after valid, ready low through non-last blocks at full input
+       rate)
+   * - R4
+     - A repeated row waits at the head of the queue, never uses the max forward, and its
+       record arrives about 30 cycles after acceptance.
+     - serious
+     - Max select forwards from every in-flight entry of the row. Only the sum merge waits,
+       and the record leaves from the exp output.
+     - ``repeat`` (back to back and one entry apart), 15-cycle assertion
+   * - R5
+     - A beat taken before its record is in the slices misses the 14-cycle bound, and a
+       last block waits far longer for its reciprocal.
+     - serious
+     - ``din_ready`` stays low until the next block's record, and for a last block its
+       reciprocal and an output credit, are in place.
+     - ``cold``, 14-cycle assertion
+   * - R6
+     - A synchronized ``hresetn`` holds the AHB block in reset for two more cycles, so the
+       first write after reset is dropped with an OKAY response.
+     - serious
+     - ``hresetn`` is used directly as the AHB block's synchronous reset, and ``hreadyout``
+       is high in reset.
+     - ``ahb`` (write in the first cycle after ``hresetn``, read back)
+   * - R7
+     - A reset of one domain alone makes a toggle look like a clear request in the other, or
+       zeroes several bits of the Gray count at once.
+     - serious
+     - The clear is a request and acknowledge handshake that acts on a rising request. The
+       fabric holds the count while the core reset is seen, and the core clears it only after
+       its reset has crossed.
+     - ``reset_core``, ``reset_fabric``, ``reset_min`` (each reset at every cycle offset from
+       a row count change and from an error clear)
+   * - R8
+     - Equal maxima were to give s = 1 while two negative infinities were to give NaN.
+     - minor
+     - s is computed in IEEE arithmetic. Equal finite maxima give 1, and a fully masked row
+       gives NaN, which ECO 1 changes to 0.
+     - ``special`` (one and two masked blocks)
+   * - R9
+     - With ECO 2 one shared clear wipes both error flags.
+     - minor
+     - The clear carries a held mask with one bit for each flag.
+     - ``ahb`` in the ECO 2 revision (clear one flag, the other stays set), since the base
+       has one flag
+   * - R10
+     - The scale bound had two start points, and counted from the handshake it fails for an
+       entry that waited in the queue.
+     - minor
+     - The bound counts from acceptance by the merge pipeline.
+     - ``repeat``, 15-cycle assertion
+   * - R11
+     - Scan and routing growth take the planned cores to 49 to 63% utilization.
+     - minor
+     - Each core is sized from the placed cell area with about 30% growth, and the top
+       outline is derived from the partitions.
+     - ``make floorplan-check`` (utilization) on each placed partition, and again after
+       routing
+   * - R12
+     - The central channel has too few tracks for the beat, scale and output buses, and
+       nothing can cross a slice.
+     - minor
+     - Corridors along the north and south edges carry the beats. The central channel
+       carries scale, credits and outputs.
+     - global-route overflow and congestion of ``smb_top``
+   * - R13
+     - The planned stages put the bank write 8 cycles after the read, a multiple of 4.
+     - minor
+     - A read-capture and an operand-select stage give d = 9, and the bank write stays
+       within the 14-cycle bound when it is deferred.
+     - ``gaps``, bank-clash and 14-cycle assertions
+   * - S1
+     - A row that repeats about 10 entries later reads the row state before the first sum is
+       written, and finds the sum neither there nor in flight.
+     - serious
+     - Every completed maximum and sum stays available for forwarding until a state read of
+       the row returns it.
+     - ``repeat`` (about 10 and 15 entries apart)
+   * - S2
+     - A second ``ERROR`` clear written while the first is still crossing is dropped after an
+       OKAY response.
+     - serious
+     - Written ones collect in a pending mask and move to the held mask when the handshake
+       is idle.
+     - ``ahb`` (back-to-back clears, and a second clear while a wrong tag sets the flag, at
+       ten release delays)
+   * - S3
+     - Each clock budget is met while flat skew reaches 140 ps, because the partitions'
+       internal latencies differ.
+     - serious
+     - The 40 ps limit between partitions applies to pin arrival plus the partition's mean
+       internal latency, at each corner, and the top's registers are balanced to it.
+     - flat insertion and skew check of the routed top at every corner
+   * - S4
+     - The accept enable did not say which ports it stops. If it stops ``din``, firmware
+       that drains the block polls ``IDLE`` for ever.
+     - minor
+     - The enable gates only ``stat_ready``, and ``IDLE`` means every accepted entry, beat
+       and output has drained.
+     - ``ahb`` (enable cleared while entries are queued)
