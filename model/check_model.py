@@ -382,6 +382,12 @@ def check_model_cases(tally):
         refused = True
     tally.check("undefined row", refused, "accepted")
 
+    # The reciprocal of a power of two is exact
+    for exponent in range(1, 254):
+        got = fp_recip((exponent << 23) | SIGN)
+        tally.check("recip power of two", got == SIGN | ((254 - exponent) << 23),
+                    f"2**{exponent - 127} gave {got:08x}")
+
     # The comparison follows IEEE order after DAZ
     tally.check("compare zeros", not fp_greater(0, SIGN) and not fp_greater(SIGN, 0), "+0 vs -0")
     tally.check("compare subnormal", not fp_greater(0x0000_0001, 0), "subnormal vs 0")
@@ -389,13 +395,32 @@ def check_model_cases(tally):
     tally.check("compare infinity", fp_greater(0x7F7F_FFFF, 0xFF80_0000), "max vs -inf")
 
 
+def sweep(tally, name, exponent):
+    """Check every significand of one binade of fp_exp or fp_recip."""
+    function, reference, bound = {
+        "exp": (fp_exp, reference_exp, EXP_BOUND),
+        "recip": (fp_recip, reference_recip, RECIP_BOUND),
+    }[name]
+    print(f"checking fp_{name} over every significand with biased exponent {exponent}")
+    operands = [(exponent << 23) | fraction for fraction in range(1 << 23)]
+    check_approximation(tally, f"fp_{name}", function, reference, bound, operands)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--count", type=int, default=20000, help="random operands per operation")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--sweep", metavar="UNIT:EXPONENT",
+                        help="check only every input of one binade, for example exp:127 or recip:127")
     arguments = parser.parse_args()
     generator = random.Random(arguments.seed)
     tally = Tally()
+
+    if arguments.sweep:
+        name, exponent = arguments.sweep.split(":")
+        sweep(tally, name, int(exponent))
+        print(f"{tally.passed} passed, {tally.failed} failed")
+        return 1 if tally.failed else 0
 
     # Check multiply and add exactly
     print("checking fp_mul")

@@ -1,6 +1,6 @@
 """FP32 arithmetic of the merge buffer."""
 
-from decimal import Decimal, ROUND_FLOOR, ROUND_HALF_EVEN, localcontext
+from decimal import Decimal, ROUND_HALF_EVEN, localcontext
 
 SIGN = 0x8000_0000
 INFINITY = 0x7F80_0000

@@ -200,9 +200,9 @@ module smb_fp_add (
   assign underflow_plus = exponent_normal_plus[9] || (exponent_normal_plus == 10'd0);
 
   // Round before normalizing. Only a sum with at most two leading zeros has bits below
-  // its significand; a longer shift comes from a near cancellation and is exact.
+  // its significand. A longer shift comes from a near cancellation and is exact.
   logic [2:0] increment_at;
-  logic [27:0] round_addend;
+  logic [27:2] round_addend;
 
   assign increment_at[0] = sum_2[3] & ((sum_2[2:0] != 3'd0) | sum_2[4]);
   assign increment_at[1] = sum_2[2] & ((sum_2[1:0] != 2'd0) | sum_2[3]);
@@ -210,20 +210,20 @@ module smb_fp_add (
 
   always_comb begin
     case (leading_zeros_2)
-      5'd0: round_addend = {23'd0, increment_at[0], 4'd0};
-      5'd1: round_addend = {24'd0, increment_at[1], 3'd0};
-      5'd2: round_addend = {25'd0, increment_at[2], 2'd0};
-      default: round_addend = 28'd0;
+      5'd0: round_addend = {23'd0, increment_at[0], 2'd0};
+      5'd1: round_addend = {24'd0, increment_at[1], 1'd0};
+      5'd2: round_addend = {25'd0, increment_at[2]};
+      default: round_addend = 26'd0;
     endcase
   end
 
-  logic [27:0] rounded_sum;
+  logic [27:2] rounded_sum;
   logic rounded_sum_carry;
 
   smb_fp_prefix_adder #(
-    .WIDTH(28)
+    .WIDTH(26)
   ) u_round_adder (
-    .a        (sum_2),
+    .a        (sum_2[27:2]),
     .b        (round_addend),
     .carry_in (1'b0),
     .sum      (rounded_sum),
@@ -231,11 +231,11 @@ module smb_fp_add (
   );
 
   // Take the fraction below the leading one, and note a carry into the next binade
-  logic [25:0] normalized;
+  logic [22:0] normalized;
   logic [22:0] rounded;
   logic rounded_carry;
 
-  assign normalized = 26'(sum_2 << (leading_zeros_2 - 5'd1));
+  assign normalized = 23'((sum_2 << (leading_zeros_2 - 5'd1)) >> 3);
 
   always_comb begin
     case (leading_zeros_2)
@@ -252,7 +252,7 @@ module smb_fp_add (
         rounded_carry = rounded_sum[26];
       end
       default: begin
-        rounded = normalized[25:3];
+        rounded = normalized;
         rounded_carry = 1'b0;
       end
     endcase

@@ -63,7 +63,8 @@ module smb_fp_exp (
     .reduced(scaled_reduced)
   );
 
-  // Below 2**-31 the fixed-point argument is zero, from 128 up the result flushes
+  // Find the shift into fixed point. Below 2**-31 the argument is zero, and from 128 up
+  // the result flushes.
   logic [5:0] shift_amount;
 
   assign shift_amount = 6'(8'd133 - exponent);
@@ -200,7 +201,7 @@ module smb_fp_exp (
   end
 
   // Sum base, first and second order terms and half an ulp in units of 2**-35, each
-  // product row cut below that unit; the rounding constant also centres the cut error
+  // product row cut below that unit. The rounding constant also centres the cut error.
   localparam logic [36:0] HALF = 37'd2112;
 
   logic [38:0][36:0] series_rows;

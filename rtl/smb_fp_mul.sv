@@ -143,7 +143,7 @@ module smb_fp_mul (
     .carry_out(rounded_carry)
   );
 
-  // Exponents are signed; a carry out of rounding leaves a zero fraction
+  // Check the range of the signed exponent. A carry out of rounding leaves a zero fraction.
   logic [9:0] final_exponent;
   logic overflow;
   logic underflow;

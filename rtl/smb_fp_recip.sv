@@ -240,8 +240,8 @@ module smb_fp_recip (
     zero_5 <= zero_4;
   end
 
-  // Form y0 * (1 + e) * (1 + e * e) in units of 2**-35, rows cut below the unit; the
-  // rounding constant also centres the cut error
+  // Form y0 * (1 + e) * (1 + e * e) in units of 2**-35, rows cut below the unit. The
+  // rounding constant also centres the cut error.
   localparam logic [35:0] HALF = 36'd1032;
 
   logic [19:0][35:0] estimate_rows;

@@ -18,6 +18,11 @@ sdc = ["constraints/smb_slice_shift.sdc"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The rest of the design around this partition, for the bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
 # Slice output buffer, returning as out_pop through the gather
 [[timing.port]]
 name = ["out_valid"]

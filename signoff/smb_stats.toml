@@ -18,6 +18,11 @@ sdc = ["constraints/smb_stats_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# The rest of the design around this partition, for the bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
 # Entries from the input staging and slot credits from the issue control
 [[timing.port]]
 name = ["stat_valid", "stat_data", "scale_credit"]

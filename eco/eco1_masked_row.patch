@@ -1,0 +1,27 @@
+ECO 1: a fully masked row gives s = +0
+
+--- a/rtl/smb_stats_scale.sv
++++ b/rtl/smb_stats_scale.sv
+@@ -81,6 +81,7 @@
+   logic [31:0]          forward_max;
+   logic [31:0]          running_max;
+   logic                 greater;
++  logic                 masked;
+   logic [31:0]          larger;
+   logic [31:0]          smaller;
+   logic [31:0]          operand_larger;
+@@ -213,10 +214,13 @@
+     end
+   end
+ 
++  // Give a fully masked row s = +0: clear the sign of smaller so that d = +inf
++  assign masked = entry_max == FP_NEG_INF && running_max == FP_NEG_INF;
++
+   // Register the subtract operands
+   always_ff @(posedge clk) begin
+     operand_larger <= larger;
+-    operand_smaller <= smaller;
++    operand_smaller <= {smaller[31] && !masked, smaller[30:0]};
+   end
+ 
+   // Form d = smaller - larger, then s = exp(d)
