@@ -264,7 +264,9 @@ the slices and, for a last block, also its reciprocal and a free output credit. 
 before the last beat of the current block is taken. ``din_ready`` depends on ``dout_ready``
 only through the output credits, so blocks that are not last never wait for the sink.
 
-``dout_valid`` rises whenever the gather's output register holds a word. Each last-block
+``dout_valid`` rises whenever the gather's output register holds a word. When the block is
+otherwise empty, the word of a last-block beat taken on ``din`` at edge H makes ``dout_valid``
+rise at edge H+17. Each last-block
 beat taken on ``din`` holds one of 24 output credits until its word is taken on ``dout``, so
 at most 24 last-block beats are ever between the ``din`` and ``dout`` handshakes. A sink that
 holds ``dout_ready`` low therefore stops the last blocks at ``din`` once 24 of their beats are
@@ -339,7 +341,9 @@ writes.
      - Sticky. It is set by the non-finite detect of any slice (ECO 2 revision).
    * - ``ROWS``
      - Count of last blocks sent out. It increases one ``clk`` edge after the ``dout``
-       handshake of beat 15 and wraps at 65,536.
+       handshake of beat 15 and wraps at 65,536. It holds its value while the core is in
+       reset and reads 0 once the reset is over. A fabric reset alone leaves it unchanged, and
+       both resets together return it to 0.
 
 AHB-Lite transfers
 ------------------

@@ -79,8 +79,12 @@ module smb_ahb_regs #(
   end
 
   // Hold the row count while the core is in reset, because several bits change at once when the core clears its count
+  // A fabric reset alone keeps tracking the count, so that the first read after it shows the count reached.
+  // With both resets active the copy returns to 0, the value that the core count takes in its reset.
   always_ff @(posedge hclk) begin
-    if (!in_reset) begin
+    if (!hresetn && in_reset) begin
+      rows <= 16'd0;
+    end else if (!hresetn || !in_reset) begin
       rows <= rows_binary;
     end
   end

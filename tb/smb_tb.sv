@@ -19,6 +19,9 @@ module smb_tb;
   localparam int MIN_CORE_RESET = 32;
   localparam int MIN_FABRIC_RESET = 4;
 
+  // Fabric clock period, in ns
+  localparam realtime HCLK_PERIOD_NS = 2.006;
+
   // Crossing settling times, in ns
   localparam realtime CROSSING_NS = 25.0;
   localparam realtime DRAIN_NS = 100.0;
@@ -32,11 +35,14 @@ module smb_tb;
   localparam logic [2:0] SINK_HELD_LOW = 3'd3;
   localparam logic [2:0] SINK_STOP_AT_LAST_BEAT = 3'd4;
 
+  // Last-block beats that may wait between the din and dout handshakes
+  localparam int OUTPUT_CREDITS = 24;
+
   localparam int ERROR_LIMIT = 10;
   localparam int STALL_LIMIT = 20000;
 
   // Design ports
-  logic         clk;
+  logic         clk = 1'b0;
   logic         rst_n;
   logic         stat_valid;
   logic         stat_ready;
@@ -49,7 +55,7 @@ module smb_tb;
   logic         dout_ready;
   logic [127:0] dout_data;
   logic [9:0]   dout_tag;
-  logic         hclk;
+  logic         hclk = 1'b0;
   logic         hresetn;
   logic         hsel;
   logic [11:0]  haddr;
@@ -110,6 +116,7 @@ module smb_tb;
   logic [2:0] sink_mode;
   logic [7:0] sink_chance;
   int         last_beats_allowed;
+  logic       reset_applied;
 
   logic       stat_waiting;
   logic       stat_paused;
@@ -136,6 +143,7 @@ module smb_tb;
     .idle_chance  (stat_idle_chance),
     .idle_go      (idle_go),
     .release_count(stat_release),
+    .beats_taken  (beat_accepted),
     .stat_valid   (stat_valid),
     .stat_ready   (stat_ready),
     .stat_data    (stat_data),
@@ -168,6 +176,7 @@ module smb_tb;
 
   smb_tb_out_sink u_out_sink (
     .clk               (clk),
+    .live              (reset_applied),
     .restarts          (sink_restarts),
     .segment           (segment),
     .mode              (sink_mode),
@@ -217,7 +226,6 @@ module smb_tb;
   realtime reset_fall_time;
   realtime reset_rise_time;
   int      core_resets;
-  logic    reset_applied;
 
   always @(posedge clk) begin
     core_cycle++;
@@ -274,14 +282,37 @@ module smb_tb;
 
   always @(posedge clk) begin
     if (rst_n && reset_high_edges > READY_HOLD_EDGES + 1) begin
-      if (owed - received > OUT_DEPTH + 1) begin
-        fail($sformatf("%0d last-block beats taken and not yet output, more than %0d credits and the gather register",
-                       owed - received, OUT_DEPTH));
+      if (owed - received > OUTPUT_CREDITS) begin
+        fail($sformatf("%0d last-block beats between the din and dout handshakes, more than the %0d output credits",
+                       owed - received, OUTPUT_CREDITS));
       end
       if (owed - received > most_outstanding) begin
         most_outstanding = owed - received;
       end
     end
+  end
+
+  // Measure the edges from a last-block din handshake that finds the output empty to dout_valid
+  int output_start;
+  int owed_seen;
+  int latency_low;
+  int latency_high;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      output_start = -1;
+    end else if (owed == owed_seen + 1 && received == owed_seen && !dout_valid && output_start < 0) begin
+      output_start = core_cycle - 1;
+    end else if (dout_valid && output_start >= 0) begin
+      if (latency_low < 0 || core_cycle - 1 - output_start < latency_low) begin
+        latency_low = core_cycle - 1 - output_start;
+      end
+      if (core_cycle - 1 - output_start > latency_high) begin
+        latency_high = core_cycle - 1 - output_start;
+      end
+      output_start = -1;
+    end
+    owed_seen = owed;
   end
 
   // Track activity
@@ -479,6 +510,7 @@ module smb_tb;
   endtask
 
   task automatic request_run();
+    @(negedge hclk);
     request_number++;
     while (served != request_number) begin
       @(posedge hclk);
@@ -639,6 +671,18 @@ module smb_tb;
 
   // Sequencing tasks
 
+  // Change bench controls three quarters into a clk cycle, where no rising or falling edge reads them
+  task automatic between_edges();
+    @(negedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // Change the poller's enable where the AHB master reads nothing
+  task automatic set_polling(input logic enable);
+    @(negedge hclk);
+    poll_enable = enable;
+  endtask
+
   task automatic wait_clk(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -668,6 +712,7 @@ module smb_tb;
 
   task automatic release_beats();
     @(posedge clk);
+    between_edges();
     beat_release <= beat_release + 1;
     @(posedge clk);
   endtask
@@ -680,6 +725,7 @@ module smb_tb;
 
   task automatic release_stats();
     @(posedge clk);
+    between_edges();
     stat_release <= stat_release + 1;
     @(posedge clk);
   endtask
@@ -749,12 +795,13 @@ module smb_tb;
   // Finish the run
   task automatic finish_run();
     logic [31:0] value;
+    between_edges();
     sink_mode <= SINK_ALWAYS;
     while (!(stat_finished && beat_finished && sink_finished)) begin
       @(posedge clk);
     end
     $display("%0t: all output beats checked, %0d in the last segment", $realtime, received);
-    poll_enable <= 1'b0;
+    set_polling(1'b0);
     wait_clk(100);
     poll(STATUS_ADDRESS, 32'h7, 32'h1, 100, "not idle at the end");
     ahb_read(ERROR_ADDRESS, value);
@@ -766,6 +813,8 @@ module smb_tb;
     if (total_errors() == 0) begin
       $display("%s: %0d core resets, %0d AHB transfers, at most %0d output beats buffered",
                test_name, core_resets, ahb_transfers, most_outstanding);
+      $display("%s: dout_valid rises %0d to %0d edges after a last-block din handshake with the output empty",
+               test_name, latency_low, latency_high);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
@@ -801,11 +850,12 @@ module smb_tb;
 
   // Toggle accept enable under random traffic
   task automatic run_random();
+    between_edges();
     stat_idle_chance <= 8'd100;
     beat_idle_chance <= 8'd70;
     sink_mode <= SINK_RANDOM;
     sink_chance <= 8'd150;
-    poll_enable <= 1'b1;
+    set_polling(1'b1);
     for (int i = 0; i < 6; i++) begin
       wait_hclk(300 + $urandom % 600);
       ahb_write(CTRL_ADDRESS, 32'h0);
@@ -817,16 +867,19 @@ module smb_tb;
   // Vary the output sink
   task automatic run_backpressure();
     int stall;
+    between_edges();
     sink_mode <= SINK_RANDOM;
     sink_chance <= 8'd128;
 
     wait_beat_pause();
     $display("%0t: sink raises ready only after valid", $realtime);
+    between_edges();
     sink_mode <= SINK_AFTER_VALID;
     release_beats();
 
     wait_beat_pause();
     $display("%0t: ready held low through blocks that are not last", $realtime);
+    between_edges();
     sink_mode <= SINK_HELD_LOW;
     release_beats();
     stall = 0;
@@ -834,15 +887,17 @@ module smb_tb;
       @(posedge clk);
       stall = (din_valid && !din_ready) ? stall + 1 : 0;
     end
-    if (owed - received < OUT_DEPTH) begin
-      fail($sformatf("input stopped with %0d output beats buffered, fewer than the %0d credits",
-                     owed - received, OUT_DEPTH));
+    if (owed - received != OUTPUT_CREDITS) begin
+      fail($sformatf("input stopped with %0d output beats buffered, not the %0d credits",
+                     owed - received, OUTPUT_CREDITS));
     end
     $display("%0t: input stopped with %0d output beats buffered, ready released", $realtime, owed - received);
+    between_edges();
     sink_mode <= SINK_ALWAYS;
 
     wait_beat_pause();
     $display("%0t: random ready and random valid", $realtime);
+    between_edges();
     sink_mode <= SINK_RANDOM;
     stat_idle_chance <= 8'd80;
     beat_idle_chance <= 8'd80;
@@ -1047,6 +1102,32 @@ module smb_tb;
     end
     $display("%0t: clears written while an earlier one crossed were kept", $realtime);
 
+    // Take a wrong tag later and later after a clear. The request rises within an hclk cycle of the write
+    // and the core acts on it within three clk edges, so a flag that sets after that must survive the rest
+    // of the handshake.
+    for (int delay = 0; delay < 24; delay++) begin
+      wait_beat_pause();
+      ahb_write(ERROR_ADDRESS, 32'h1);
+      wait_clk(delay);
+      previous = wrong_accepted;
+      release_beats();
+      wait_wrong(previous + 1);
+      poll(STATUS_ADDRESS, 32'h4, 32'h0, 60, "error clear not finished");
+      ahb_read(ERROR_ADDRESS, value);
+      if (!value[0] && wrong_time > clear_written_time + HCLK_PERIOD_NS + 4.0 * period_ns) begin
+        fail($sformatf("protocol error from a wrong tag %0.3f ns after a clear was cleared by it",
+                       wrong_time - clear_written_time));
+      end
+      $display("%0t: wrong tag %0.3f ns after a clear, ERROR.PROTOCOL %0d", $realtime,
+               wrong_time - clear_written_time, value[0]);
+      if (value[0]) begin
+        clear_error();
+      end
+      error_known = 1'b1;
+      error_value = 1'b0;
+    end
+    $display("%0t: flags set after a clear had acted were kept", $realtime);
+
     // Clear while wrong tags arrive
     wait_beat_pause();
     previous = wrong_accepted;
@@ -1066,6 +1147,13 @@ module smb_tb;
     wait_stat_pause();
     ahb_write(CTRL_ADDRESS, 32'h0);
     wait_clk(40);
+
+    // Read IDLE while entries are taken and none of their beats is sent
+    ahb_read(STATUS_ADDRESS, value);
+    if (value[0] || stat_accepted * BEATS <= beat_accepted) begin
+      fail($sformatf("STATUS reads %08x with %0d entries taken and %0d beats sent", value, stat_accepted,
+                     beat_accepted));
+    end
     previous = stat_accepted;
     release_stats();
     release_beats();
@@ -1085,14 +1173,16 @@ module smb_tb;
   // Reset the core alone in mid-traffic
   task automatic run_reset_core();
     logic [31:0] value;
+    between_edges();
     sink_mode <= SINK_RANDOM;
     sink_chance <= 8'd180;
     beat_idle_chance <= 8'd25;
-    poll_enable <= 1'b1;
+    set_polling(1'b1);
     for (int trial = 0; trial < 4; trial++) begin
       wait_beats(60 + $urandom % 200);
       if (trial == 2) begin
         $display("%0t: test_mode set, so rst_n bypasses the synchronizer", $realtime);
+        between_edges();
         test_mode <= 1'b1;
       end
       $display("%0t: core reset %0d after %0d beats", $realtime, trial, beat_accepted);
@@ -1100,7 +1190,11 @@ module smb_tb;
         core_reset(MIN_CORE_RESET + $urandom % 20, trial == 1);
         begin
           wait (!rst_n);
-          wait_hclk(14);
+          wait_hclk(2);
+
+          // Write a clear during the reset, which must complete after it
+          ahb_write(ERROR_ADDRESS, 32'h1);
+          wait_hclk(10);
           ahb_read(STATUS_ADDRESS, value);
           ahb_read(ROWS_ADDRESS, value);
           wait (rst_n);
@@ -1108,8 +1202,16 @@ module smb_tb;
           ahb_read(CTRL_ADDRESS, value);
         end
       join
+      poll(STATUS_ADDRESS, 32'h4, 32'h0, 60, "clear written during a core reset not finished");
+      ahb_read(ERROR_ADDRESS, value);
+      if (value[0]) begin
+        fail("ERROR.PROTOCOL set after a core reset");
+      end
+      error_known = 1'b1;
+      error_value = 1'b0;
       if (trial == 3) begin
         wait_clk(50);
+        between_edges();
         test_mode <= 1'b0;
       end
     end
@@ -1120,7 +1222,7 @@ module smb_tb;
     logic [31:0] value;
     error_known = 1'b1;
     error_value = 1'b0;
-    poll_enable <= 1'b1;
+    set_polling(1'b1);
 
     // Keep the flag across a fabric reset
     raise_error();
@@ -1180,7 +1282,8 @@ module smb_tb;
     $display("%0t: each reset alone at its minimum length", $realtime);
 
     // Sweep core resets across a row count
-    poll_enable <= 1'b1;
+    set_polling(1'b1);
+    between_edges();
     sink_mode <= SINK_STOP_AT_LAST_BEAT;
     for (int offset = 0; offset < 17; offset++) begin
       last_beats_allowed <= last_beats_seen;
@@ -1201,7 +1304,8 @@ module smb_tb;
       $display("%0t: core reset %0d edges from the last beat of a row, rows %0d then %0d", $realtime, offset - 6,
                rows_before, rows_in_epoch[rows_epoch - 1]);
     end
-    poll_enable <= 1'b0;
+    set_polling(1'b0);
+    between_edges();
     sink_mode <= SINK_ALWAYS;
 
     // Sweep core resets across a clear
@@ -1218,9 +1322,11 @@ module smb_tb;
     $display("%0t: core resets across error clears done", $realtime);
 
     // Sweep fabric resets across a row count
-    poll_enable <= 1'b1;
+    set_polling(1'b1);
+    between_edges();
     sink_mode <= SINK_STOP_AT_LAST_BEAT;
     for (int offset = 0; offset < 10; offset++) begin
+      @(posedge clk);
       last_beats_allowed <= last_beats_seen;
       wait_beat_pause();
       release_beats();
@@ -1228,11 +1334,13 @@ module smb_tb;
         @(posedge clk);
       end
       @(posedge hclk);
+      @(posedge clk);
       last_beats_allowed <= last_beats_seen + 1;
       repeat (offset % 5) @(posedge hclk);
       fabric_reset(MIN_FABRIC_RESET, 1'b0, 1'b0, ROWS_ADDRESS);
     end
-    poll_enable <= 1'b0;
+    set_polling(1'b0);
+    between_edges();
     sink_mode <= SINK_ALWAYS;
     $display("%0t: fabric resets across row count changes done", $realtime);
 
@@ -1296,9 +1404,8 @@ module smb_tb;
     $display("%s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     void'($urandom(seed));
 
-    // Start the clocks, with hclk 0.3% slow so that its phase against clk drifts
-    clk = 1'b0;
-    hclk = 1'b0;
+    // Start the clocks, with hclk 0.3% slow so that its phase against clk drifts. Both start low from
+    // their declarations, so that no falling edge is seen at time zero.
     fork
       forever begin
         #(period_ns / 2.0) clk = ~clk;
@@ -1306,7 +1413,7 @@ module smb_tb;
       begin
         #0.377;
         forever begin
-          #1.003 hclk = ~hclk;
+          #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
         end
       end
     join_none
@@ -1325,6 +1432,10 @@ module smb_tb;
     held_data <= 128'h0;
     held_tag <= 10'h0;
     most_outstanding = 0;
+    output_start = -1;
+    owed_seen = 0;
+    latency_low = -1;
+    latency_high = -1;
     activity = UNKNOWN;
     activity_since = 0.0;
     drained_cycles = 0;
@@ -1344,7 +1455,7 @@ module smb_tb;
     wrong_seen = 0;
     fabric_low_edges = 0;
     ahb_transfers = 0;
-    poll_enable <= 1'b0;
+    poll_enable = 1'b0;
     request_number = 0;
     request_clear();
 

@@ -39,17 +39,33 @@ module smb_tb_ahb_master (
 
   localparam logic [2:0] WORD = 3'b010;
 
+  // Bus values chosen at a rising edge, driven at the next falling edge
+  logic        hresetn_next;
+  logic        hsel_next;
+  logic [11:0] haddr_next;
+  logic [1:0]  htrans_next;
+  logic        hwrite_next;
+  logic [2:0]  hsize_next;
+  logic [31:0] hwdata_next;
+
   int     error_count;
   longint start_ps [0:3];
 
   initial begin
-    hresetn <= 1'b0;
-    hsel <= 1'b0;
-    haddr <= 12'h0;
-    htrans <= 2'b00;
-    hwrite <= 1'b0;
-    hsize <= WORD;
-    hwdata <= 32'h0;
+    hresetn = 1'b0;
+    hsel = 1'b0;
+    haddr = 12'h0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = WORD;
+    hwdata = 32'h0;
+    hresetn_next <= 1'b0;
+    hsel_next <= 1'b0;
+    haddr_next <= 12'h0;
+    htrans_next <= 2'b00;
+    hwrite_next <= 1'b0;
+    hsize_next <= WORD;
+    hwdata_next <= 32'h0;
     served = 0;
     result_done = 4'h0;
     result_error = 4'h0;
@@ -64,6 +80,18 @@ module smb_tb_ahb_master (
     errors <= 0;
   end
 
+  // Drive the bus away from the rising edge, so that no simulator can show a new value to the
+  // slave at the edge where it was chosen
+  always @(negedge hclk) begin
+    hresetn <= hresetn_next;
+    hsel <= hsel_next;
+    haddr <= haddr_next;
+    htrans <= htrans_next;
+    hwrite <= hwrite_next;
+    hsize <= hsize_next;
+    hwdata <= hwdata_next;
+  end
+
   task automatic fail(input string message);
     error_count++;
     errors <= error_count;
@@ -72,23 +100,23 @@ module smb_tb_ahb_master (
 
   task automatic drive_address(input int index, input int count, input logic [11:0] poll_address);
     if (index < count) begin
-      hsel <= request_select[index];
-      htrans <= request_trans[index];
-      haddr <= request_address[index];
-      hwrite <= request_write[index];
-      hsize <= request_size[index];
+      hsel_next <= request_select[index];
+      htrans_next <= request_trans[index];
+      haddr_next <= request_address[index];
+      hwrite_next <= request_write[index];
+      hsize_next <= request_size[index];
     end else if (count == 0 && index == 0) begin
-      hsel <= 1'b1;
-      htrans <= 2'b10;
-      haddr <= poll_address;
-      hwrite <= 1'b0;
-      hsize <= WORD;
+      hsel_next <= 1'b1;
+      htrans_next <= 2'b10;
+      haddr_next <= poll_address;
+      hwrite_next <= 1'b0;
+      hsize_next <= WORD;
     end else begin
-      hsel <= 1'b0;
-      htrans <= 2'b00;
-      haddr <= 12'h0;
-      hwrite <= 1'b0;
-      hsize <= WORD;
+      hsel_next <= 1'b0;
+      htrans_next <= 2'b00;
+      haddr_next <= 12'h0;
+      hwrite_next <= 1'b0;
+      hsize_next <= WORD;
     end
   endtask
 
@@ -129,8 +157,8 @@ module smb_tb_ahb_master (
           if (cancel_after_error && address_index < count) begin
             address_index++;
             idle_inserted = 1'b1;
-            hsel <= 1'b0;
-            htrans <= 2'b00;
+            hsel_next <= 1'b0;
+            htrans_next <= 2'b00;
           end
         end
         if (wait_cycles > 4) begin
@@ -164,7 +192,7 @@ module smb_tb_ahb_master (
         drive_address(address_index, count, poll_address);
       end else if (address_index < total) begin
         start_ps[address_index] = longint'($realtime * 1000.0);
-        hwdata <= (count > 0) ? request_data[address_index] : 32'h0;
+        hwdata_next <= (count > 0) ? request_data[address_index] : 32'h0;
         trans = (count > 0) ? request_trans[address_index] : 2'b10;
         if (count == 0 || (request_select[address_index] && trans[1])) begin
           data_index = address_index;
@@ -182,26 +210,26 @@ module smb_tb_ahb_master (
     int first;
 
     // Count this edge when hresetn is already low, as it is from power-up
-    first = hresetn ? 1 : 2;
-    hresetn <= 1'b0;
+    first = hresetn_next ? 1 : 2;
+    hresetn_next <= 1'b0;
     for (int edge_count = first; edge_count < edges; edge_count++) begin
       @(posedge hclk);
       done_valid <= 1'b0;
       if (write_in_reset && edge_count == first) begin
-        hsel <= 1'b1;
-        htrans <= 2'b10;
-        haddr <= 12'h004;
-        hwrite <= 1'b1;
-        hsize <= WORD;
+        hsel_next <= 1'b1;
+        htrans_next <= 2'b10;
+        haddr_next <= 12'h004;
+        hwrite_next <= 1'b1;
+        hsize_next <= WORD;
       end else if (write_in_reset && edge_count == first + 1) begin
-        hsel <= 1'b0;
-        htrans <= 2'b00;
-        hwdata <= 32'h0;
+        hsel_next <= 1'b0;
+        htrans_next <= 2'b00;
+        hwdata_next <= 32'h0;
       end
     end
     @(posedge hclk);
     done_valid <= 1'b0;
-    hresetn <= 1'b1;
+    hresetn_next <= 1'b1;
   endtask
 
   // Serve requests in order

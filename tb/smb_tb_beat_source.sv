@@ -1,7 +1,7 @@
 // Beat source
 
 module smb_tb_beat_source #(
-  parameter int DEPTH = 8192
+  parameter int DEPTH = 16384
 ) (
   input  logic         clk,
   input  int           restarts,
@@ -44,6 +44,9 @@ module smb_tb_beat_source #(
   logic  pause_pending;
   logic  wait_pending;
   logic  valid_register;
+  logic  valid_drive;
+  logic [255:0] data_register;
+  logic [9:0] tag_register;
   logic [7:0] flags_register;
   logic [7:0] current_segment;
   logic [295:0] record;
@@ -75,8 +78,11 @@ module smb_tb_beat_source #(
     current_segment = records[0][295:288];
     valid_register <= 1'b0;
     flags_register <= 8'h0;
-    din_data <= 256'h0;
-    din_tag <= 10'h0;
+    data_register <= 256'h0;
+    tag_register <= 10'h0;
+    valid_drive = 1'b0;
+    din_data = 256'h0;
+    din_tag = 10'h0;
     waiting <= 1'b0;
     paused <= 1'b0;
     finished <= 1'b0;
@@ -86,7 +92,14 @@ module smb_tb_beat_source #(
     errors <= 0;
   end
 
-  assign din_valid = valid_register && !hold;
+  // Drive the port at the falling edge. hold withdraws the beat at once, between edges.
+  always @(negedge clk) begin
+    valid_drive <= valid_register;
+    din_data <= data_register;
+    din_tag <= tag_register;
+  end
+
+  assign din_valid = valid_drive && !hold;
 
   always @(posedge clk) begin
     // Check full-rate beats
@@ -147,8 +160,8 @@ module smb_tb_beat_source #(
 
     valid_register <= presenting;
     flags_register <= presenting ? record[287:280] : 8'h0;
-    din_data <= record[255:0];
-    din_tag <= record[265:256];
+    data_register <= record[255:0];
+    tag_register <= record[265:256];
     waiting <= !presenting && (record[295:288] != current_segment || current_segment == END_SEGMENT
                                || (loaded && wait_pending && !pause_pending));
     paused <= !presenting && loaded && pause_pending;

@@ -1,9 +1,10 @@
 // Output sink and checker
 
 module smb_tb_out_sink #(
-  parameter int DEPTH = 4096
+  parameter int DEPTH = 8192
 ) (
   input  logic         clk,
+  input  logic         live,
   input  int           restarts,
   input  logic [7:0]   segment,
   input  logic [2:0]   mode,
@@ -60,6 +61,7 @@ module smb_tb_out_sink #(
     last_beats_taken = 0;
     error_count = 0;
     ready_register <= 1'b0;
+    dout_ready = 1'b0;
     current_segment = 8'h0;
     received <= 0;
     expected <= 0;
@@ -68,10 +70,18 @@ module smb_tb_out_sink #(
     errors <= 0;
   end
 
-  // Hold a row's last beat in its own mode. Ready then follows valid in the same cycle.
-  assign dout_ready = (mode == STOP_AT_LAST_BEAT)
-                      ? !(dout_valid && dout_tag[3:0] == 4'hf && last_beats_taken >= last_beats_allowed)
-                      : ready_register;
+  // Drive ready at the falling edge, from values that settled after the rising edge. Ready stays low
+  // until a core reset has acted. In its own mode the sink holds a row's last beat, and ready then
+  // follows valid within the cycle.
+  always @(negedge clk) begin
+    if (!live) begin
+      dout_ready <= 1'b0;
+    end else if (mode == STOP_AT_LAST_BEAT) begin
+      dout_ready <= !(dout_valid && dout_tag[3:0] == 4'hf && last_beats_taken >= last_beats_allowed);
+    end else begin
+      dout_ready <= ready_register;
+    end
+  end
 
   always @(posedge clk) begin
     // Compare with the expected beat

@@ -1,7 +1,7 @@
 // Statistics entry source
 
 module smb_tb_stat_source #(
-  parameter int DEPTH = 1024
+  parameter int DEPTH = 2048
 ) (
   input  logic        clk,
   input  int          restarts,
@@ -9,6 +9,7 @@ module smb_tb_stat_source #(
   input  logic [7:0]  idle_chance,
   input  logic        idle_go,
   input  int          release_count,
+  input  int          beats_taken,
   output logic        stat_valid,
   input  logic        stat_ready,
   output logic [71:0] stat_data,
@@ -22,6 +23,8 @@ module smb_tb_stat_source #(
   localparam logic [7:0] END_SEGMENT = 8'hff;
   localparam int WAIT_IDLE = 0;
   localparam int PAUSE = 1;
+  localparam int SYNC_BEATS = 5;
+  localparam int BEATS = 16;
 
   logic [95:0] records [0:DEPTH-1];
 
@@ -34,7 +37,10 @@ module smb_tb_stat_source #(
   logic  loaded;
   logic  pause_pending;
   logic  wait_pending;
+  logic  sync_pending;
   logic  valid_register;
+  logic  valid_drive;
+  logic [71:0] data_register;
   logic [7:0] current_segment;
   logic [95:0] record;
 
@@ -59,9 +65,12 @@ module smb_tb_stat_source #(
     loaded = 1'b0;
     pause_pending = 1'b0;
     wait_pending = 1'b0;
+    sync_pending = 1'b0;
     current_segment = records[0][95:88];
     valid_register <= 1'b0;
-    stat_data <= 72'h0;
+    data_register <= 72'h0;
+    valid_drive = 1'b0;
+    stat_data = 72'h0;
     waiting <= 1'b0;
     paused <= 1'b0;
     finished <= 1'b0;
@@ -69,7 +78,13 @@ module smb_tb_stat_source #(
     segment <= current_segment;
   end
 
-  assign stat_valid = valid_register && !hold;
+  // Drive the port at the falling edge. hold withdraws the entry at once, between edges.
+  always @(negedge clk) begin
+    valid_drive <= valid_register;
+    stat_data <= data_register;
+  end
+
+  assign stat_valid = valid_drive && !hold;
 
   always @(posedge clk) begin
     // Take the handshake or restart
@@ -96,6 +111,7 @@ module smb_tb_stat_source #(
         gap_left = int'(record[79:72]);
         pause_pending = record[80 + PAUSE];
         wait_pending = record[80 + WAIT_IDLE];
+        sync_pending = record[80 + SYNC_BEATS];
         loaded = 1'b1;
       end
       if (pause_pending && release_count > pauses_passed) begin
@@ -105,7 +121,11 @@ module smb_tb_stat_source #(
       if (!pause_pending && wait_pending && idle_go) begin
         wait_pending = 1'b0;
       end
-      if (!pause_pending && !wait_pending) begin
+      // Start the gap once every beat of the entries taken so far is in
+      if (!pause_pending && sync_pending && beats_taken >= BEATS * accepted_count) begin
+        sync_pending = 1'b0;
+      end
+      if (!pause_pending && !wait_pending && !sync_pending) begin
         if (gap_left > 0) begin
           gap_left--;
         end else if (($urandom % 256) >= idle_chance) begin
@@ -115,7 +135,7 @@ module smb_tb_stat_source #(
     end
 
     valid_register <= presenting;
-    stat_data <= record[71:0];
+    data_register <= record[71:0];
     waiting <= !presenting && (record[95:88] != current_segment || current_segment == END_SEGMENT
                                || (loaded && wait_pending && !pause_pending));
     paused <= !presenting && loaded && pause_pending;

@@ -10,8 +10,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from smb_fp import fp_mul  # noqa: E402
-from smb_model import SmbModel, entry_figures, pack_entry  # noqa: E402
+from smb_fp import bf16_round, exp_detail, fp_add, fp_mul, recip_detail  # noqa: E402
+from smb_model import SmbModel, entry_figures, merge_element, pack_entry  # noqa: E402
 
 ROWS = 64
 BEATS = 16
@@ -23,6 +23,7 @@ PAUSE = 0x02
 FULL_RATE = 0x04
 WRONG_TAG = 0x08
 LAST_BLOCK = 0x10
+SYNC_BEATS = 0x20
 
 END_SEGMENT = 0xFF
 
@@ -51,6 +52,123 @@ def value_of(pattern):
     return struct.unpack("<f", struct.pack("<I", pattern))[0]
 
 
+# Sensitized outputs. An element is chosen so that its BF16 output changes when r, a' or s moves by
+# one FP32 ulp, which makes errors in the low bits of the arithmetic visible at dout.
+
+PERTURBATIONS = ("recip", 1), ("recip", -1), ("value", 1), ("value", -1), ("scale", 1), ("scale", -1)
+
+
+def nudge(pattern, steps):
+    """The pattern moved by steps ulps in magnitude, or None when it leaves the normal range."""
+    if (pattern >> 23) & 0xFF in (0, 0xFF):
+        return None
+    moved = pattern + steps
+    if (moved >> 23) & 0xFF in (0, 0xFF) or (moved ^ pattern) & 0x8000_0000:
+        return None
+    return moved
+
+
+def output_of(value, recip):
+    return bf16_round(fp_mul(value, recip))
+
+
+def flips(element, accumulator, figures, first, perturbation):
+    """True when the perturbation changes the element's output."""
+    kind, steps = perturbation
+    value = merge_element(element, accumulator, figures, first)
+    base = output_of(value, figures.recip)
+    if kind == "recip":
+        recip = nudge(figures.recip, steps)
+        return recip is not None and output_of(value, recip) != base
+    if kind == "value":
+        moved = nudge(value, steps)
+        return moved is not None and output_of(moved, figures.recip) != base
+    scale = nudge(figures.s, steps)
+    if first or scale is None:
+        return False
+    return output_of(merge_element(element, accumulator, figures._replace(s=scale), first),
+                     figures.recip) != base
+
+
+def element_for(value, accumulator, figures, first):
+    """An element whose merge gives about the wanted a', or None."""
+    wanted = value_of(value)
+    if first:
+        return value
+    scale = value_of(figures.s)
+    current = value_of(accumulator)
+    try:
+        if figures.swap:
+            guess = wanted - scale * current
+        elif scale == 0.0:
+            return None
+        else:
+            guess = (wanted - current) / scale
+        pattern = bits(guess)
+    except (OverflowError, ValueError, ZeroDivisionError):
+        return None
+    if (pattern >> 23) & 0xFF in (0, 0xFF):
+        return None
+    return pattern
+
+
+def sensitized_element(rng, accumulator, figures, first, perturbation):
+    """Search for an element whose output flips under the perturbation."""
+    recip_exponent = (figures.recip >> 23) & 0xFF
+    for _ in range(30):
+        # Aim the output at a BF16 rounding tie or one ulp beside it
+        if rng.random() < 0.8:
+            output_exponent = 127 + rng.randint(-24, 24)
+        else:
+            output_exponent = rng.randint(2, 253)
+        value_exponent = output_exponent - recip_exponent + 127
+        if not 1 <= value_exponent <= 254:
+            continue
+        tie = (rng.randint(0, 1) << 31) | (output_exponent << 23) | (rng.getrandbits(7) << 16) | 0x8000
+        try:
+            value = bits(value_of(tie + rng.choice((-1, 0, 1))) / value_of(figures.recip))
+        except (OverflowError, ZeroDivisionError):
+            continue
+        element = element_for(value, accumulator, figures, first)
+        if element is None:
+            continue
+        for step in (0, 1, -1, 2, -2, 3, -3):
+            candidate = element + step
+            if (candidate >> 23) & 0xFF in (0, 0xFF):
+                continue
+            if flips(candidate, accumulator, figures, first, perturbation):
+                return candidate
+    return None
+
+
+def sensitized_beats(case, entry):
+    """Elements of a last block whose outputs flip under each perturbation in turn."""
+    row = (entry >> 64) & 0x3F
+    first = bool((entry >> 70) & 1)
+    figures = entry_figures(case.model.running_max[row], case.model.running_sum[row], entry)
+    if (figures.recip >> 23) & 0xFF in (0, 0xFF):
+        return None
+    if not first and (figures.s >> 23) & 0xFF == 0xFF:
+        return None
+    choices = [p for p in PERTURBATIONS if not first or p[0] != "scale"]
+    offset = case.rng.randrange(len(choices))
+    data = []
+    for beat in range(BEATS):
+        elements = []
+        for index in range(ELEMENTS):
+            column = ELEMENTS * beat + index
+            accumulator = None if first else case.model.accumulator[row][column]
+            if not first and (accumulator is None or (accumulator >> 23) & 0xFF == 0xFF):
+                return None
+            perturbation = choices[(column + offset) % len(choices)]
+            element = sensitized_element(case.rng, accumulator, figures, first, perturbation)
+            if element is None:
+                element = bits(case.rng.gauss(0.0, 4.0))
+            elements.append(element)
+        data.append(elements)
+    return data
+
+
 class Case:
     """One testbench run: statistics entries, beats and expected output beats, by segment."""
 
@@ -59,6 +177,7 @@ class Case:
         self.rng = random.Random(seed)
         self.model = SmbModel()
         self.segment = 0
+        self.sensitize = False
         self.defined = set()
         self.stats = []
         self.beats = []
@@ -88,8 +207,10 @@ class Case:
             raise ValueError(f"{self.name}: row {row} continues without a first block")
         maximum = self.normal_max() if maximum is None else maximum
         total = self.normal_sum() if total is None else total
-        data = self.normal_beats() if data is None else data
         entry = pack_entry(maximum, total, row, int(first), int(last))
+        if data is None and last and self.sensitize:
+            data = sensitized_beats(self, entry)
+        data = self.normal_beats() if data is None else data
         result = self.model.merge(entry, data)
         self.defined.add(row)
 
@@ -199,6 +320,31 @@ def repeat(case):
         row = spread[index % 10] if index < 30 else spread[10 + index % 15]
         case.block(row, last=(index >= 50))
 
+    # Pad to a multiple of four entries, so that every burst below starts in slot 0
+    while len(case.stats) % 4:
+        case.block(rows[0], first=False)
+    bursts(case, rows)
+
+
+def bursts(case, rows):
+    """Four entries accepted back to back from idle, a row repeating at every distance.
+
+    Maxima rise within a burst, so that taking the max of a wrong slot, or none, changes the result.
+    """
+    patterns = ["XXXX", "XAXA", "XABX", "XXAX", "XAXX", "AXXB",
+                "XABC", "XXAA", "XAAX", "ABCX", "XABA", "ABXX"]
+    for pattern in patterns:
+        chosen = case.rng.sample(rows, 4)
+        names = {name: chosen[index] for index, name in enumerate("XABC")}
+        base = case.rng.uniform(-3.0, 0.0)
+        for position, name in enumerate(pattern):
+            row = names[name]
+            last = name not in pattern[position + 1:]
+            stat_flags = WAIT_IDLE if position == 0 else 0
+            beat_flags = [WAIT_IDLE] + [0] * (BEATS - 1) if position == 0 else 0
+            case.block(row, first=False, last=last, maximum=bits(base + 0.75 * position),
+                       stat_flags=stat_flags, beat_flags=beat_flags)
+
 
 def gaps(case):
     rows = list(range(16, 40))
@@ -270,6 +416,16 @@ def cold(case):
                        beat_gaps=gap_list, beat_flags=flags)
             case.block(row, last=True, stat_gap=stat_gap, stat_flags=WAIT_IDLE,
                        beat_gaps=gap_list, beat_flags=flags)
+
+    # Offer each entry a set time after the previous block's last beat, so that one of them is
+    # accepted in the cycle in which that block's slot credit returns. Full rate must follow.
+    for _ in range(4):
+        for gap in range(26):
+            row = rows[gap % len(rows)]
+            case.block(row, first=True, last=(gap % 5 == 0), stat_gap=gap, stat_flags=SYNC_BEATS)
+    for index in range(10):
+        row = rows[index % len(rows)]
+        case.block(row, first=index < 2, beat_flags=FULL_RATE if index >= 2 else 0)
 
 
 def backpressure(case):
@@ -372,6 +528,13 @@ def special(case):
     for row in range(46, 52):
         cancellation_row(case, row)
 
+    # Reciprocal, exp, sum merge and lane add, each beside its rounding boundaries
+    recip_sweep(case, list(range(64)))
+    exp_sweep(case, list(range(64)) * 4)
+    sum_merge_rows(case, list(range(32, 64)))
+    lane_add_rows(case, list(range(8)))
+    special_operand_rows(case, list(range(8, 14)))
+
     # Random mixes from the special values
     for row in range(14, 30):
         for key in range(3):
@@ -430,6 +593,155 @@ def element_near_tie(rng, scale, recip, recip_exponent):
                 return element
 
 
+def near_rounding(estimate, drop, margin):
+    """True when an estimate lies within margin units of its rounding boundary, on either side."""
+    low = estimate & ((1 << drop) - 1)
+    return low < margin or low >= (1 << drop) - margin
+
+
+def recip_sweep(case, rows):
+    """First-and-last blocks whose sums put the reciprocal estimate beside its rounding boundary."""
+    rng = case.rng
+    for index, row in enumerate(rows):
+        while True:
+            if index % 8 == 7:
+                exponent = rng.choice((2, 3, 250, 251, 252))
+            else:
+                exponent = 127 + rng.randint(-30, 30)
+            total = (rng.randint(0, 1) << 31) | (exponent << 23) | rng.getrandbits(23)
+            if near_rounding(recip_detail(total)["estimate"], 11, 12):
+                break
+        case.block(row, first=True, last=True, maximum=bits(rng.uniform(-4.0, 4.0)), total=total)
+
+
+def exp_sweep(case, rows):
+    """Rows whose scale s lies beside a rounding boundary of the exp, over its whole range."""
+    rng = case.rng
+    for row in rows:
+        running_max = POS_ZERO if rng.random() < 0.5 else bits(rng.uniform(-8.0, 8.0))
+        while True:
+            distance = rng.uniform(1.0, 2.0) * 2.0 ** rng.randint(-24, 6)
+            if distance > 87.0:
+                continue
+            maximum = bits(value_of(running_max) - distance)
+            difference = fp_add(maximum, running_max ^ 0x8000_0000)
+            if (difference >> 23) & 0xFF in (0, 0xFF):
+                continue
+            if near_rounding(exp_detail(difference)["mantissa"], 12, 24):
+                break
+        case.block(row, first=True, maximum=running_max, total=bits(rng.uniform(0.5, 40.0)),
+                   data=[[POS_ZERO] * ELEMENTS for _ in range(BEATS)])
+        case.block(row, first=False, last=True, maximum=maximum, total=bits(rng.uniform(0.5, 40.0)))
+
+
+def sum_merge_rows(case, rows):
+    """Two-block rows whose sum merge cancels, carries, ties, flushes, overflows or underflows."""
+    rng = case.rng
+    cases = []
+
+    # Cancel to each leading-zero count, both signs
+    for count in range(24):
+        total = (rng.randint(0, 1) << 31) | ((127 + rng.randint(-8, 8)) << 23) | rng.getrandbits(23)
+        flip = rng.getrandbits(count) | (1 << (count - 1)) if count else 0
+        cases.append((POS_ZERO, total, POS_ZERO, (total ^ 0x8000_0000) ^ flip))
+
+    # Carry out of the rounding into the exponent, and ties to even
+    for _ in range(4):
+        exponent = 127 + rng.randint(-10, 10)
+        total = (exponent << 23) | 0x7F_FFFF
+        cases.append((POS_ZERO, total, POS_ZERO, ((exponent - 24) << 23) | rng.getrandbits(23)))
+        odd = (exponent << 23) | rng.getrandbits(22) << 1 | rng.randint(0, 1)
+        cases.append((POS_ZERO, odd, POS_ZERO, (exponent - 24) << 23))
+        cases.append((POS_ZERO, odd | 0x8000_0000, POS_ZERO, ((exponent - 24) << 23) | 0x8000_0000))
+
+    # Flush a result below the smallest normal, and round one up to it
+    cases.append((POS_ZERO, 0x0100_0000 | rng.getrandbits(23), POS_ZERO, 0x8100_0000))
+    cases.append((POS_ZERO, 0x0080_0001, POS_ZERO, 0x8000_0000 | 0x0040_0000))
+    cases.append((POS_ZERO, 0x80FF_FFFF, POS_ZERO, 0x0080_0000 | rng.getrandbits(23)))
+
+    # Overflow to infinity, and a sum merge of infinity with NaN
+    cases.append((POS_ZERO, MAX_FINITE, POS_ZERO, MAX_FINITE))
+    cases.append((POS_ZERO, 0xFF7F_0000, POS_ZERO, 0xFF7F_FFFF))
+    cases.append((POS_ZERO, POS_INF, POS_ZERO, 0x7F80_0001))
+
+    # A scaled small sum that underflows, with s far below one
+    for exponent in (70, 100, 110, 120):
+        small = (exponent << 23) | rng.getrandbits(23)
+        cases.append((POS_ZERO, bits(rng.uniform(1.0, 9.0)), bits(-80.0 - rng.uniform(0.0, 6.0)), small))
+        cases.append((bits(-80.0), small, POS_ZERO, bits(rng.uniform(1.0, 9.0))))
+
+    # Negative zero plus negative zero, from a negative sum that underflows when scaled
+    cases.append((POS_ZERO, 0x8DA2_4260, bits(20.0), NEG_ZERO))
+    cases.append((POS_ZERO, 0x8DA2_4260, bits(30.0), 0x8000_0010))
+    cases.append((POS_ZERO, 0x0DA2_4260, bits(20.0), NEG_ZERO))
+
+    for index, (first_max, first_total, second_max, second_total) in enumerate(cases):
+        row = rows[index % len(rows)]
+        case.block(row, first=True, maximum=first_max, total=first_total)
+        case.block(row, first=False, last=True, maximum=second_max, total=second_total)
+
+
+def lane_add_rows(case, rows):
+    """Equal maxima, so that a' = a + x, with carries out of the rounding, ties and sticky bits."""
+    rng = case.rng
+    for row in rows:
+        first_data = []
+        data = []
+        for beat in range(BEATS):
+            first_beat = []
+            beat_data = []
+            for element in range(ELEMENTS):
+                exponent = 127 + rng.randint(-20, 20)
+                sign = rng.randint(0, 1) << 31
+                kind = (beat + element) % 4
+                if kind == 0:
+                    # Round up out of an all-ones fraction
+                    accumulator = sign | (exponent << 23) | 0x7F_FFFF
+                    addend = sign | ((exponent - 24) << 23) | rng.getrandbits(23)
+                elif kind == 1:
+                    # Add with a carry into the next binade, and a tie below it
+                    accumulator = sign | (exponent << 23) | rng.getrandbits(23)
+                    addend = sign | (exponent << 23) | (rng.getrandbits(22) << 1)
+                    addend |= rng.randint(0, 1)
+                elif kind == 2:
+                    # Add a value a few binades down, so that guard and sticky bits are set
+                    accumulator = sign | (exponent << 23) | rng.getrandbits(23)
+                    addend = sign | ((exponent - rng.randint(0, 3)) << 23)
+                    addend |= rng.getrandbits(rng.randint(1, 5))
+                else:
+                    # Subtract a value close in magnitude
+                    accumulator = sign | (exponent << 23) | rng.getrandbits(23)
+                    addend = (sign ^ 0x8000_0000) | ((exponent - rng.randint(0, 1)) << 23)
+                    addend |= rng.getrandbits(23)
+                first_beat.append(accumulator)
+                beat_data.append(addend)
+            first_data.append(first_beat)
+            data.append(beat_data)
+        maximum = bits(rng.uniform(-2.0, 2.0))
+        total = bits(rng.uniform(0.5, 4.0))
+        case.block(row, first=True, maximum=maximum, total=total, data=first_data)
+        case.block(row, first=False, last=True, maximum=maximum, total=total, data=data)
+
+
+def special_operand_rows(case, rows):
+    """Infinity against NaN, negative zeros, and zero times infinity in the lanes."""
+    rng = case.rng
+    values = [POS_INF, NEG_INF, 0x7F80_0001, 0xFF80_0001, QNAN, NEG_ZERO, POS_ZERO, 0x8000_0001, ONE]
+    for index, row in enumerate(rows):
+        first_data = [[rng.choice(values) for _ in range(ELEMENTS)] for _ in range(BEATS)]
+        data = [[rng.choice(values) for _ in range(ELEMENTS)] for _ in range(BEATS)]
+        first_max = bits(rng.uniform(-1.0, 1.0))
+        if index % 3 == 0:
+            # Scale the accumulators by s = 0, so infinite ones give 0 x inf
+            second_max = bits(200.0)
+        elif index % 3 == 1:
+            second_max = first_max
+        else:
+            second_max = bits(value_of(first_max) - 0.5)
+        case.block(row, first=True, maximum=first_max, total=ONE, data=first_data)
+        case.block(row, first=False, last=True, maximum=second_max, total=ONE, data=data)
+
+
 def cancellation_row(case, row):
     """Equal maxima, so s = 1, and elements that cancel the accumulators to a few bits."""
     rng = case.rng
@@ -484,6 +796,10 @@ def ahb(case):
 
     # Wrong tags between two clears, one per trial
     for _ in range(10):
+        block(pause=True, wrong=[0])
+
+    # Wrong tags at rising delays after a clear
+    for _ in range(24):
         block(pause=True, wrong=[0])
 
     # Block of wrong tags while clears cross, then one more
@@ -664,6 +980,7 @@ def main():
         if name not in arguments.runs:
             continue
         case = Case(name, seed=1000 + index)
+        case.sensitize = name != "workload"
         RUNS[name](case)
         case.write(arguments.output)
 
