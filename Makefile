@@ -1,0 +1,96 @@
+# Softmax merge buffer build
+
+LEVEL ?= smb_slice
+NUM_CORES ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+ROOT := $(CURDIR)
+SMB_BUILD = $(ROOT)/$(BUILD)
+WORK = $(SMB_BUILD)/$(LEVEL)
+RESULTS = $(WORK)/results/asap7/$(LEVEL)/base
+VIEWS = $(WORK)/views
+
+# Keep flops without a scan twin out of synthesis and repair
+# The platform sets DONT_USE_CELLS after the design's settings, so the list,
+# with the platform's own entries, is given on make's command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7*
+
+# Map synthesis to LVT and RVT only
+# ABC picks SLVT for nearly half of all cells when it may, against a limit of
+# 25%, so SLVT is left to the repair steps, which swap only failing paths.
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) SMB_BUILD=$(SMB_BUILD) \
+	NUM_CORES=$(NUM_CORES)
+ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place cts route finish views floorplan-check timing picture ci ci-place clean
+
+# Run the partitions' views ahead of the top's floorplan
+ifeq ($(LEVEL),smb_top)
+floorplan place cts route finish: partition-views
+endif
+
+# Synthesize, and keep the netlist under the name that sign-off reads
+synth:
+	$(ORFS_RUN) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(RESULTS)/1_2_yosys.v
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+
+floorplan place cts route finish: synth
+	$(ORFS) $@
+
+.PHONY: partition-views
+partition-views:
+	$(MAKE) place views LEVEL=smb_slice
+	$(MAKE) place views LEVEL=smb_stats
+
+# Write the abstract and one timing view per corner, each in its own session
+views: $(VIEWS)/$(LEVEL).lef
+
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/3_place.odb $(ROOT)/flow/lib/write_views.tcl
+	mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_CORNER=fast VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_fast
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_CORNER=slow VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_slow
+
+$(RESULTS)/3_place.odb:
+	$(MAKE) place LEVEL=$(LEVEL)
+
+# Hold the placed design to the floorplan and scan targets
+CHECK_STAGE ?= 3_place
+
+floorplan-check:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/check_floorplan.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=check_floorplan
+
+# Report placed timing on the committed functional constraints
+timing:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/report_timing.tcl CHECK_ODB=$(RESULTS)/3_place.odb RUN_LOG_NAME_STEM=timing
+
+# Draw the placed level for the documents
+PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	$(SMB_BUILD)/smb_slice/views/smb_slice.lef $(SMB_BUILD)/smb_stats/views/smb_stats.lef)
+
+picture:
+	$(ORFS) 3_place.odb.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ADDITIONAL_LEFS="$(PICTURE_LEFS)" \
+	PICTURE_DEF=$(RESULTS)/3_place.odb.def PICTURE=$(WORK)/$(LEVEL)_place.png \
+	klayout -zz -r $(ROOT)/flow/lib/layout_picture.py
+
+# Run the slice through global placement and stop on a constraint or supply fault
+ci-place:
+	$(MAKE) LEVEL=smb_slice ci-place-level
+
+.PHONY: ci-place-level
+ci-place-level: synth
+	$(ORFS) 3_3_place_gp
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/place_checks.tcl CHECK_ODB=$(RESULTS)/3_3_place_gp.odb RUN_LOG_NAME_STEM=place_checks
+	! grep -E "not found\.|no valid objects|There (is|are) [0-9]+ unconstrained" $(WORK)/logs/asap7/$(LEVEL)/base/place_checks.log
+
+# Run the checks of every landing
+ci:
+	bash tests/run_ci.sh
+
+clean:
+	rm -rf $(WORK)

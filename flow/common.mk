@@ -1,0 +1,41 @@
+# Shared flow settings
+
+export SMB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(SMB_ROOT)/flow
+export PLATFORM = asap7
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export DESIGN_JSON ?= designs/$(DESIGN_NAME).json
+export VERILOG_FILES ?= $(addprefix $(SMB_ROOT)/,$(shell cd $(SMB_ROOT) && python3 flow/lib/rtl_files.py $(DESIGN_JSON) $(RTL_FILE_OPTIONS)))
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+
+# Constraints
+export SDC_FILE = $(FLOW_DIR)/lib/flow.sdc
+export SMB_FUNC_SDC ?= $(SMB_ROOT)/constraints/$(DESIGN_NAME)_func.sdc
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+
+# Floorplan
+export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/lib/scan_replace.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lib/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/connect_supplies.tcl
+export SCAN_CHAINS ?= clk {0 1 2 3}
+
+# Clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock.tcl

@@ -1,0 +1,4 @@
+# After global placement
+
+source $::env(FLOW_DIR)/lib/scan_stitch.tcl
+source $::env(FLOW_DIR)/lib/connect_supplies.tcl

@@ -1,0 +1,18 @@
+# Accumulator slice
+
+export DESIGN_NAME = smb_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+
+# Floorplan
+export DIE_AREA = 0 0 178.2 108.0
+export CORE_AREA = 1.08 1.08 177.12 106.92
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60

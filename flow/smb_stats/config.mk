@@ -1,0 +1,24 @@
+# Statistics unit
+
+export DESIGN_NAME = smb_stats
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Synthesis
+# The exp and reciprocal seed tables are constant ROMs of up to 18,944 bits,
+# which synthesis maps to logic, so the inferred-memory guard is raised.
+export SYNTH_MEMORY_MAX_BITS = 20000
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export DIE_AREA = 0 0 97.2 153.36
+export CORE_AREA = 1.08 1.08 96.12 152.28
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.60

@@ -1,0 +1,31 @@
+# Softmax merge buffer top level
+
+export DESIGN_NAME = smb_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Synthesis
+# The partitions are black boxes, so that the top synthesizes before they are
+# placed. Their RTL is read all the same, which brings in the SRAM wrappers
+# and so the SRAM views. The partitions' abstracts and timing views join at
+# the floorplan, and their Liberty is read per corner only, because in
+# synthesis it would clash with the black boxes.
+export DESIGN_JSON = design.json
+export SYNTH_BLACKBOXES = smb_slice smb_stats
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/lib/synth_blackboxes.tcl
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# Hardened partitions
+export SMB_BUILD ?= $(SMB_ROOT)/build
+export ADDITIONAL_LEFS = $(SMB_BUILD)/smb_slice/views/smb_slice.lef $(SMB_BUILD)/smb_stats/views/smb_stats.lef
+export SLOW_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_slow.lib $(SMB_BUILD)/smb_stats/views/smb_stats_slow.lib
+export FAST_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_fast.lib $(SMB_BUILD)/smb_stats/views/smb_stats_fast.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export DIE_AREA = 0 0 508.68 254.34
+export CORE_AREA = 1.08 1.08 507.6 253.26
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = clk {20 21 22 23} hclk {24}
