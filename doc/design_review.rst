@@ -26,8 +26,10 @@ every run.
        row (d = 9).
      - serious
      - Reads never wait. A clashing write waits one cycle in a one-word buffer per bank, and
-       a read of that address takes the buffered word.
-     - ``gaps`` (one beat a cycle once the gaps end), bank-clash assertion
+       no read can meet the buffered word (it is read again only 16 beats later), which an
+       assertion checks.
+     - ``gaps`` (one beat every 2 / ``LANES`` cycles once the gaps end), bank-clash
+       assertion
    * - R2
      - Freezing the lanes on ``dout_ready`` drops the bank read that is in flight, so a stall
        corrupts one beat in all four slices.
@@ -108,8 +110,10 @@ every run.
    * - R13
      - The planned stages put the bank write 8 cycles after the read, a multiple of 4.
      - minor
-     - A read-capture and an operand-select stage give d = 9, and the bank write stays
-       within the 14-cycle bound when it is deferred.
+     - A read-capture and an operand-select stage give d = 9 with two lanes. One lane takes
+       the second element a cycle later, so d = 10, which is below the 32-cycle repeat
+       distance and not a multiple of 4. A deferred write still meets the 14-cycle bound
+       (H+14 with one lane).
      - ``gaps``, bank-clash and 14-cycle assertions
    * - S1
      - A row that repeats about 10 entries later reads the row state before the first sum is

@@ -130,7 +130,7 @@ For power analysis each ``fakeram_256x64`` counts 3.0 mW and each ``fakeregfile_
      - to be measured
 
 The logic power comes from the activity of the testbench's workload run, which streams row
-blocks at one beat per cycle.
+blocks at the full beat rate, one beat every two cycles with the one-lane slice.
 
 The static IR drop limit of 3% per rail covers the whole block and is shared between its
 levels, because their drops add. The partitions take 1.5% and the top takes 1.5%, each
@@ -153,10 +153,16 @@ bypassed, so ``rst_n`` acts on the core at the next ``clk`` edge.
 Not signed off
 ==============
 
-No level has been routed or signed off yet. These items are open:
+The design is placed at every level, but it has no clock tree, routing or sign-off run yet.
+These items are open:
 
 * The clock trees are not built, so the insertion delay and skew are to be measured.
 * The static IR drop has not been analysed at any level.
 * Only the LEF and Liberty views of the placed partitions exist. GDS, netlist, SPEF and the
   views of the top and of the ECO revisions follow from the routed databases.
+* The throughput goal of 16 cycles per row block is open. The design uses one lane per slice,
+  for which the workload run measures 32 cycles per row block, and only the two-lane slice
+  meets the goal.
+* Every placement so far used the two-lane slice. The slice outline has not yet been sized
+  again for one lane.
 * The logic power and the lengths of the top's own scan chains are to be measured.

@@ -256,7 +256,8 @@ Flow control
 staging queue at the west pins has room for an entry taken at the current edge and for one
 taken at the next edge. The staging queue holds 4 entries and empties into the statistics
 queue of 64 entries at up to one entry per cycle, so fewer than two staging entries are free
-only once the statistics queue is full. An entry that is offered while ``stat_ready`` is low stays with the sender.
+only once the statistics queue is full. An entry that is offered while ``stat_ready`` is low
+stays with the sender.
 
 ``din_ready`` is high only when the record of the block that the next beat belongs to is in
 the slices and, for a last block, also its reciprocal and a free output credit. If you leave
@@ -264,16 +265,37 @@ the slices and, for a last block, also its reciprocal and a free output credit. 
 before the last beat of the current block is taken. ``din_ready`` depends on ``dout_ready``
 only through the output credits, so blocks that are not last never wait for the sink.
 
-``dout_valid`` rises whenever the gather's output register holds a word. When the block is
-otherwise empty, the word of a last-block beat taken on ``din`` at edge H makes ``dout_valid``
-rise at edge H+17. Each last-block
-beat taken on ``din`` holds one of 24 output credits until its word is taken on ``dout``, so
-at most 24 last-block beats are ever between the ``din`` and ``dout`` handshakes. A sink that
-holds ``dout_ready`` low therefore stops the last blocks at ``din`` once 24 of their beats are
-waiting.
+The beat rate depends on ``LANES``, the number of FP32 lanes in each slice, which is a
+constant of the RTL package. The design uses ``LANES`` = 1, and the RTL also supports 2.
 
-With ``dout_ready`` high, the block takes one beat in every cycle, so a row block takes 16
-cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``LANES`` = 1
+     - ``LANES`` = 2
+   * - Shortest distance between two ``din`` handshakes
+     - 2 cycles
+     - 1 cycle
+   * - Cycles per row block with ``dout_ready`` high
+     - 32
+     - 16
+   * - ``dout_valid`` after the ``din`` handshake at edge H of a last-block beat, when no
+       earlier last-block beat is still waiting for ``dout``
+     - H+18
+     - H+17
+
+With one lane ``din_ready`` is low in the cycle after every accepted beat, whatever the other
+conditions are, so no beat is taken on two consecutive edges. In a stream without gaps, while
+each block's record, and for a last block its reciprocal and a credit, are in place, every beat
+is taken 2 / ``LANES`` cycles after the previous one.
+
+``dout_valid`` rises whenever the gather's output register holds a word. Each last-block beat
+taken on ``din`` holds one of 24 output credits until its word is taken on ``dout``, so at most
+24 last-block beats are ever between the ``din`` and ``dout`` handshakes. A sink that holds
+``dout_ready`` low therefore stops the last blocks at ``din`` once 24 of their beats are
+waiting.
 
 Registers
 =========
@@ -386,7 +408,7 @@ Requests that meet
        within the sum-merge latency can delay ``din_ready`` for a last block by a few cycles.
    * - A beat's write meets a read of its bank
      - The read goes first and the write waits one cycle in the bank's buffer. Nothing is
-       visible at the ports and the rate stays one beat per cycle.
+       visible at the ports, and the beat rate does not change.
    * - Both queues are full
      - ``stat_ready`` is low, and the sender holds the entry.
    * - All four slots are in flight

@@ -5,7 +5,7 @@ Softmax merge buffer specification
 The softmax merge buffer (``smb_top``) merges the online-softmax partial results of one
 tensor core of a transformer training accelerator. The chip holds 64 of them, one for each
 tensor core. It is built in ASAP7 for a core clock of 800 MHz at the slow corner (SS, 0.63 V,
-100 C). It holds 18 SRAMs and, at the trial synthesis, about 182,000 cells.
+100 C). It holds 18 SRAMs and, at the trial synthesis, about 120,000 cells.
 
 Operation
 =========
@@ -25,9 +25,10 @@ read. On a block flagged ``last`` the reciprocal r = 1/l of the final sum is for
 row leaves on ``dout`` as 16 beats of 8 BF16 values O x r. A block can be first and last at
 once.
 
-In normal operation the block takes one beat in every core cycle, so a row block is merged
-in 16 cycles. It can also take one statistics entry in every cycle, and the entries can run
-well ahead of the data, because they wait in a queue of 64 entries.
+In normal operation the block takes one beat every two core cycles, so a row block is merged
+in 32 cycles. With the two-lane slice (see `Structure`_) it takes one beat in every cycle and
+merges a row block in 16 cycles. It can take one statistics entry in every cycle, and the
+entries can run well ahead of the data, because they wait in a queue of 64 entries.
 
 Structure
 =========
@@ -64,14 +65,45 @@ The four slices are identical, run in lockstep and do not know their own index. 
 are ``u_stats`` and ``u_slice0`` to ``u_slice3``.
 
 The sizing parameter ``LANES`` in ``smb_pkg`` is the number of FP32 multiply-add lanes in a
-slice. It is 2, which gives one beat per cycle. The requirements accept 1, which halves the
-rate to 32 cycles per row block. A lane is about 13,300 cells, most of them in its two FP32
-multipliers. With one lane the slice would also need a serializing stage, because two
-elements share each bank word.
+slice. The RTL supports 1 and 2, and the design uses 1. A single lane takes the two elements
+of a bank word in consecutive cycles, and the top leaves a free cycle after every beat, so the
+block takes one beat every two cycles (32 cycles per row block). With ``LANES`` = 2 each element
+has its own lane and the block takes one beat per cycle (16 cycles per row block). Both rates
+meet the requirements. Where a figure differs between the two values, this specification gives
+both.
 
-The trial synthesis gave the sizes below. The partitions came out larger than the first
-estimates and the top's own logic smaller. In the statistics unit the exp takes about 17,600
-cells and the reciprocal about 12,300.
+``LANES`` was set from the trial synthesis of the slice, which gave the counts below. The cell
+counts include the four SRAMs and the 36 clock gates, and the area includes the SRAMs. One lane
+brings the slice nearest the planned 22,000 cells, 3,017 below it, while two lanes are 9,796
+above it. Most of a lane's cells are in its two FP32 multipliers. The throughput goal of 16
+cycles per row block is not met with one lane (see `Throughput`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 12 14 22
+
+   * - ``LANES``
+     - Cells
+     - Cells without buffers
+     - Flops
+     - Clock gates
+     - Area
+   * - 1
+     - 18,983
+     - 18,230
+     - 2,579
+     - 36
+     - 5,440 um2
+   * - 2
+     - 31,796
+     - 30,646
+     - 3,154
+     - 36
+     - 7,160 um2
+
+For the other levels the trial synthesis gave the sizes below. The statistics unit came out
+larger than the first estimate and the top's own logic smaller. In the statistics unit the exp
+takes about 8,800 cells and the reciprocal about 5,700.
 
 .. list-table::
    :header-rows: 1
@@ -82,16 +114,11 @@ cells and the reciprocal about 12,300.
      - Flops
      - Clock gates
      - Standard-cell area
-   * - ``smb_slice`` (``LANES`` = 2)
-     - 32,136 and 4 SRAMs
-     - 3,134
-     - 36
-     - 4,433 um2
    * - ``smb_stats``
-     - 48,424 and 2 regfiles
-     - 3,313
+     - 39,031 and 2 regfiles
+     - 3,228
      - 85
-     - 6,433 um2
+     - 5,173 um2
    * - ``smb_top``, own logic
      - 5,454
      - 2,154
@@ -471,42 +498,63 @@ Beat pipeline
 -------------
 
 A beat is taken on ``din`` at edge H into the input register at the west pins. A launch
-register loads at H+1 and the slice input register at S = H+2. In the slice:
+register loads at H+1 and the slice input register at S = H+2. In the slice, with one lane,
+element 0 of the beat enters the lane at S+3 and element 1 at S+4. Two lanes take both
+elements at S+3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 36 24
 
    * - Step
-     - Edge
+     - ``LANES`` = 1 (element 0, element 1)
+     - ``LANES`` = 2
    * - Bank read (the SRAM takes the address)
+     - S+1
      - S+1
    * - Read capture
      - S+2
+     - S+2
    * - Operand select
+     - S+3, S+4
      - S+3
    * - Multiply s x small
+     - S+4 to S+6, S+5 to S+7
      - S+4 to S+6
    * - Add big
+     - S+7 to S+9, S+8 to S+10
      - S+7 to S+9
    * - Bank write
+     - S+11, or S+12 when deferred
      - S+10, or S+11 when deferred
    * - Normalize multiply a' x r (last block)
+     - S+10 to S+12, S+11 to S+13
      - S+10 to S+12
    * - BF16 rounding and push into the output buffer
+     - S+14
      - S+13
 
-The bank read data is not used on a first block. The distance from a beat's bank read to its
-bank write is d = 9 cycles, or 10 when the write is deferred.
+With one lane the sum of element 0 is held for one cycle so that the bank word is written
+whole, and its BF16 value waits in the same way for element 1. The bank read data is not used
+on a first block. The distance from a beat's bank read to its bank write is d = 10 cycles with
+one lane and d = 9 with two, and one cycle more when the write is deferred.
+
+Each record field is read in the stage that uses it. The row is read for the bank read, first,
+swap and s for operand select, and last and r for the normalize multiply. The last
+edge that samples a field is the bank write, where the bank takes the row for its address
+(S+11 with one lane, S+10 with two). A deferred write keeps its own copy of the address.
 
 Output gather
 -------------
 
 Each slice's output buffer holds 24 words (``OUT_DEPTH``), a head register that drives
 ``out_data`` and ``out_valid`` and a store of 23 words behind it. An empty buffer loads the
-head directly, so ``out_valid`` rises at S+13, which is H+15. The gather at the east pins pops
-all four slices together and passes the words to the output register, through a ring of 4
-words when the register is full (see `Output credits and gather`_).
+head directly, so ``out_valid`` rises at S+14 (H+16) with one lane and at S+13 (H+15) with
+two. The gather at the east pins pops all four slices together and passes the words to the
+output register, through a ring of 4 words when the register is full (see `Output credits and
+gather`_). It captures a word at the edge after ``out_valid`` rises and loads its output
+register at the edge after that, so ``dout_valid`` rises at H+18 with one lane and at H+17
+with two.
 
 Latency bounds
 --------------
@@ -526,7 +574,11 @@ run:
      - acceptance edge A
      - A+15
      - A+14
-   * - Beat written to its bank
+   * - Beat written to its bank, ``LANES`` = 1
+     - ``din`` handshake edge H
+     - H+14
+     - H+13, or H+14 when deferred
+   * - Beat written to its bank, ``LANES`` = 2
      - ``din`` handshake edge H
      - H+14
      - H+12, or H+13 when deferred
@@ -570,21 +622,31 @@ Bank clash and write buffer
 ---------------------------
 
 Each bank is single-ported, and reads never wait. A write that meets a read of its bank in
-the same cycle waits one cycle in a one-word buffer for that bank. A read of the buffered
-address takes the buffered word.
+the same cycle waits one cycle in a one-word buffer for that bank. A read never needs the
+buffered word, because a word is read again only 16 beats after it was read, and the buffer
+holds a word for one cycle. An assertion checks that a deferred write never holds the word that
+its clashing read fetches, so the buffer has no forward path to the reads.
 
-The distance d = 9 is chosen for three reasons:
+With one lane the distance d = 10 is safe for three reasons:
 
-* It is below 16, so a row that repeats at full rate reads its accumulators after the
-  previous block wrote them. The same address is read again no sooner than 16 cycles later.
-* It is not a multiple of 4, so a stream without gaps never reads and writes one bank in the
-  same cycle.
-* Reads in consecutive cycles use consecutive banks, so a deferred write never meets a read
-  in the next cycle, and the buffer is empty again after one cycle. No bank sees two writes in
-  one cycle.
+* It is below 32. A word is read again only 16 beats later, which is at least 32 cycles at one
+  beat every two cycles, so a row that repeats at full rate reads its accumulators after the
+  previous block wrote them.
+* It is not a multiple of 4. At full rate the read in the cycle of a beat's write belongs to
+  the beat five positions later, which uses another bank, so a stream without gaps never
+  reads and writes one bank in the same cycle.
+* With one beat every two cycles, consecutive reads still use consecutive banks, and no read
+  follows another in the next cycle. A deferred write therefore meets no read or write in its
+  second cycle, and the buffer is empty again after one cycle. No bank sees two writes in one
+  cycle.
+
+With two lanes d = 9 is safe for the same reasons at one beat per cycle. It is below 16, the
+shortest distance at which an address is read again, and it is not a multiple of 4. Reads in
+consecutive cycles use consecutive banks, so a deferred write never meets a read of its bank
+in the next cycle.
 
 Gaps in the stream can still bring a write onto the bank that is being read. Because the
-read does not wait, the rate after a gap returns to one beat per cycle at once.
+read does not wait, the rate after a gap returns to the full rate at once.
 
 SRAM access rules
 -----------------
@@ -631,8 +693,12 @@ output credit. The earliest ``din_ready`` after a record arrives is E+4. Because
 at an edge is counted only at the next edge, the rule is applied to the next two positions
 whenever ``din_ready`` is already high. If the source leaves ``din_valid`` low while the
 following block is not ready, ``din_ready`` can therefore fall for one cycle before the last
-beat of the current block is taken. A beat that has been taken never waits, so its bank write
-is always at H+12 or H+13.
+beat of the current block is taken.
+
+With one lane ``din_ready`` is also low in the cycle after every accepted beat, because the
+lane takes element 1 of that beat in the next cycle. So a beat is taken at most every other
+edge. A beat that has been taken never waits, so its bank write is always at H+13 or H+14 with
+one lane, and at H+12 or H+13 with two.
 
 .. list-table::
    :header-rows: 1
@@ -653,8 +719,9 @@ is always at H+12 or H+13.
 The expected tag is ``{row of the current slot's record, current beat}``. A beat with any
 other ``din_tag`` sets the sticky protocol error at H+2 and is merged as the expected row and
 beat. Because the slot credit returns at H+16 of beat 15, which is S+14, a slot is never
-rewritten before S+14 of the block's last beat. The slice reads a record for the last time at
-S+9 of that beat, which leaves 5 cycles of margin. The statistics unit needs the credit only
+rewritten before S+14 of the block's last beat. The slice samples a record field for the last
+time at S+11 of that beat with one lane and at S+10 with two, which leaves 3 or 4 edges of
+margin. The statistics unit needs the credit only
 after the slot's sum merge has finished, which the same rule gives with more margin.
 
 Output credits and gather
@@ -666,10 +733,11 @@ one credit at H+1. Beats of other blocks need no credit. The credit returns when
 taken on ``dout``, and it counts again two edges after that handshake. A last-block beat is
 never taken without a credit, so no slice output buffer can overflow.
 
-The credit loop runs from H through the slice (the word reaches the output buffer at H+15),
-the gather and the ``dout`` handshake, back to the issue control. With ``dout_ready`` held high
-the credits never run out, so last blocks also run at one beat per cycle. In sustained traffic
-of last blocks alone, the lowest credit count seen was 5.
+The credit loop runs from H through the slice (the word reaches the output buffer at H+16
+with one lane and at H+15 with two), the gather and the ``dout`` handshake, back to the issue
+control. With ``dout_ready`` held high the credits never run out, so last blocks also run at
+the full beat rate. In sustained traffic of last blocks alone with two lanes, the lowest credit
+count seen was 5.
 
 The gather at the east pins holds the output register and a ring of 4 words. It grants a pop
 only while the ring and the output register can take every word already granted, so
@@ -700,9 +768,27 @@ edges later. To drain the block, you clear the accept enable and wait for ``STAT
 Throughput
 ----------
 
-With ``LANES`` = 2 the block merges one beat per cycle, which is 16 cycles per row block. The
-testbench's workload run measures the core cycles per merged row block over its sustained
-part and prints it as ``FIGURE cycles_per_row``. The goal is at most 16.0.
+The block merges one beat every 2 / ``LANES`` cycles. The testbench's workload run measures
+the core cycles per merged row block over its sustained part and prints it as
+``FIGURE cycles_per_row``. The goal is at most 16.0, which only ``LANES`` = 2 meets. With
+``LANES`` = 1 the goal is open and is listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``LANES``
+     - Beat interval
+     - Cycles per row block
+     - ``FIGURE cycles_per_row``
+   * - 1
+     - 2 cycles
+     - 32
+     - 32.00
+   * - 2
+     - 1 cycle
+     - 16
+     - 16.00
 
 Resets
 ======
@@ -1102,18 +1188,22 @@ other.
      - 176.04 x 105.84 um
      - 178.2 x 108.0 um
    * - ``smb_stats``
-     - 8,363 um2
+     - 6,725 um2
      - 2 x 234.1 um2
      - 50%
-     - 17,662 um2
-     - 110.00 x 159.57 um
-     - 112.158 x 161.73 um
+     - 14,386 um2
+     - 95.04 x 151.2 um
+     - 97.2 x 153.36 um
 
-The statistics unit's chosen core of 17,552 um2 gives 50.3% at the same growth. The placed
-utilizations were 41.3% for the slice and 42.4% for the statistics unit, with scan flops and
+The statistics unit's chosen core of 14,370 um2 gives 50.1% at the same growth. The placed
+utilizations were 41.2% for the slice and 42.4% for the statistics unit, with scan flops and
 placement buffers in, which leaves the planned room for the clock tree and repair. Both
-partitions are larger than the first estimate (130 x 93 um and 75 x 80 um), because the trial
-synthesis gave more cells than the 22,000 estimated for each.
+partitions are larger than the first estimate (130 x 93 um and 75 x 80 um), because the
+syntheses they were sized from gave more cells than the 22,000 estimated for each.
+
+The slice was sized from its two-lane synthesis, and every placement so far used two lanes.
+The one-lane slice has far fewer cells in the same outline, so the outline must be sized again
+from the one-lane cell area before the slice can meet its utilization of 46%.
 
 Top outline
 -----------
@@ -1124,11 +1214,12 @@ edge and the central channel between them:
 * height: 12 + 108 + 12 + 108 + 12 um = 252 um of core, 254.34 um of die
 * width: 2 x 254.34 um = 508.68 um of die
 
-From the west, the width holds a 10 um staging strip, the statistics unit (112.16 um), a
-12 um channel, two slices of 178.2 um with a 6 um gap between them, and 9.96 um for the gather
-at the east pins. The slice's aspect follows from this. With the statistics unit's width
-fixed, a 2:1 top needs a slice width of about twice its height less 38 um, and with the
-slice's core area that gives 178.2 x 108 um.
+From the west, the width holds a 10 um staging strip, the statistics unit (97.2 um), a 12 um
+channel, two slices of 178.2 um with a 6 um gap between them, and 24.95 um for the gather at
+the east pins. The slice's aspect was derived while the statistics unit was 112.16 um wide. A
+2:1 top then needed a slice width of about twice its height less 38 um, and with the slice's
+core area that gave 178.2 x 108 um. The statistics unit has shrunk since, and the width it gave
+up went to the gather strip.
 
 Data flow
 ---------
@@ -1320,7 +1411,18 @@ every output beat, data and tag, with the model. ``tests/gen_cases.py`` runs the
 writes the statistics entries, the beats and the expected output beats of each run into
 ``tests/cases/``. It is deterministic, and you regenerate the vectors with
 ``python3 tests/gen_cases.py``. The testbench adds all timing itself (valid and ready
-patterns, gaps and resets), because the order of the outputs does not depend on it.
+patterns, gaps and resets), because the order of the outputs does not depend on it. It reads
+``LANES`` from ``smb_pkg``, and a beat interval in the runs below is 2 / ``LANES`` cycles.
+
+Every last block whose data a run does not fix, which is every run except ``workload``, carries
+sensitized elements. The generator chooses each element with the model so that its BF16
+output changes when r, a' or s moves by one FP32 ulp up or down, and the six cases take turns
+over the 128 columns. An error in the low bits of the arithmetic therefore reaches ``dout``.
+
+Every input of ``smb_top`` changes away from the edge that samples it. The sources and the
+sink drive ``stat``, ``din`` and ``dout_ready`` from registers on the falling ``clk`` edge, and
+the AHB master drives the bus and ``hresetn`` on the falling ``hclk`` edge. A value chosen
+after edge e is seen at edge e+1 in every simulator.
 
 After a core reset the accumulators are undefined, so the vectors start a new segment in which
 every row begins with a first block. The outputs before the reset must be a prefix of the old
@@ -1346,33 +1448,43 @@ drifts.
        reads throughout.
    * - ``repeat``
      - A row again 1 to 24 cycles after its first acceptance, from idle, with another row in
-       between, and streams with rows back to back and one, two, ten and fifteen entries
-       apart.
+       between, streams with rows back to back and one, two, ten and fifteen entries apart,
+       and 12 bursts of four entries accepted back to back from idle, in which rows repeat at
+       every distance and the maxima rise.
    * - ``gaps``
-     - Beats on alternate cycles, two bubbles four beats apart at every position and across a
-       block boundary, and random gaps, each followed by full rate. Every full-rate beat must
-       be taken in the cycle it is offered.
+     - Beats in alternate beat intervals, two bubbles four beats apart at every position and
+       across a block boundary, random gaps counted in cycles, and beats every third cycle,
+       each followed by full rate. The other gaps count whole beat intervals.
    * - ``cold``
      - Statistics and beat 0 of an idle row together or up to three cycles apart, for first,
-       last, first-and-last and continuing blocks.
+       last, first-and-last and continuing blocks. Then 104 entries, each offered 0 to 25
+       cycles after all beats of the previous entries were taken, so that some acceptances
+       meet a slot credit return, and 8 blocks at full rate.
    * - ``backpressure``
      - Random ``dout_ready``, a sink that raises ready only after valid, and ready held low
-       through blocks that are not last, which must run at full rate until the output credits
-       stop the last blocks.
+       twice through blocks that are not last, which must run at full rate until the output
+       credits stop the last blocks with exactly 24 beats waiting.
    * - ``special``
      - Zeros, subnormals, infinities, NaN, equal maxima (+0 against -0), one and two fully
        masked blocks, overflowing sums and accumulators, zero sums, BF16 rounding ties, and
-       maxima far enough apart that s underflows.
+       maxima far enough apart that s underflows. Sweeps put the reciprocal (64 blocks) and
+       the exp (256 rows) beside their rounding boundaries, and further rows drive the sum
+       merge and the lane add through cancellation, rounding carries, ties, flush, overflow
+       and underflow. The run also holds normalize products that are exact ties on BF16
+       ties, and products with a single sticky bit.
    * - ``ahb``
      - Reset values, a write in the first cycle after ``hresetn``, read after write, writes
        to read-only and unmapped addresses, every wrong ``hsize``, a transfer held or
        cancelled behind an ERROR, IDLE, BUSY, SEQ and unselected transfers, back-to-back
-       clears, a wrong tag taken while a clear crosses (ten release delays), and
-       ``ACCEPT_EN`` cleared with entries queued.
+       clears, a wrong tag taken while a clear crosses (ten release delays), 24 wrong tags
+       taken 3 to 31 ns after a clear is written, ``STATUS`` read while entries are taken,
+       and ``ACCEPT_EN`` cleared with entries queued. A flag that sets after the clear has
+       acted must stay set, and ``IDLE`` must read 0 while entries are in the block.
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic four times, with new entries offered during the reset
-       and in the first cycle after it, twice with ``test_mode`` = 1, and AHB reads during and
-       right after each reset.
+       and in the first cycle after it, twice with ``test_mode`` = 1, AHB reads during and
+       right after each reset, and a clear written during each reset, which must complete
+       after it.
    * - ``reset_fabric``
      - ``hresetn`` alone in mid-traffic, with a write offered during the reset and a transfer
        in the first cycle after it. The protocol error and the core stream must be unaffected.
@@ -1389,6 +1501,14 @@ These checks are made in every run:
 * Output data and tags equal the model's, in order, with exactly the expected number of
   beats.
 * Once ``dout_valid`` is high it stays high with the same beat until the beat is taken.
+* No beat is taken less than 2 / ``LANES`` cycles after the previous one. With one lane,
+  ``din_ready`` must therefore be low in the cycle after every accepted beat.
+* A beat that is offered at full rate is taken as soon as 2 / ``LANES`` cycles have passed
+  since the previous beat.
+* At most 24 last-block beats are between the ``din`` and ``dout`` handshakes.
+* ``dout_valid`` rises exactly 18 edges (``LANES`` = 1) or 17 edges (``LANES`` = 2) after the
+  ``din`` handshake of a last-block beat when no earlier last-block beat is still waiting for
+  ``dout``. A run in which no such beat occurs fails.
 * The port behaviour in and after each reset is as given in *Softmax merge buffer
   interface*, section Resets at the ports.
 * The AHB-Lite slave inserts no wait state except the first cycle of an ERROR, and an ERROR
@@ -1401,7 +1521,8 @@ These checks are made in every run:
 
 The bounds inside the block (a beat written to its bank within 14 cycles, a scale record in
 every slice within 15 cycles of acceptance, and no bank read and written in one cycle) are
-assertions in the RTL, which every run evaluates.
+assertions in the RTL, which every run evaluates. With one lane a further assertion in the
+slice checks that no two beats arrive on consecutive edges.
 
 ECOs
 ====

@@ -74,6 +74,7 @@ module smb_issue
   logic         after_last;
   logic         next_ready;
   logic         after_ready;
+  logic         rate_hold;
   logic         timer_active;
   logic [3:0]   timer_count;
   logic         launch_clock;
@@ -144,11 +145,14 @@ module smb_issue
   assign next_ready = record_ready_next[next_slot] && (!next_last || (recip_ready_next[next_slot] && credits_next != 5'd0));
   assign after_ready = record_ready_next[after_slot] && (!after_last || (recip_ready_next[after_slot] && credits_next > 5'(next_last)));
 
+  // Leave a free cycle after every beat when each slice has a single lane
+  assign rate_hold = LANES == 1 && din_valid && din_ready;
+
   always_ff @(posedge clk) begin
     if (reset_request || core_reset) begin
       din_ready <= 1'b0;
     end else begin
-      din_ready <= next_ready && (!din_ready || after_ready);
+      din_ready <= next_ready && (!din_ready || after_ready) && !rate_hold;
     end
   end
 

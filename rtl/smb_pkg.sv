@@ -3,7 +3,7 @@
 package smb_pkg;
 
   // Sizes
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int ROWS = 64;
   localparam int BEATS = 16;
   localparam int ROW_BITS = 6;

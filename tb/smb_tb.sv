@@ -38,6 +38,10 @@ module smb_tb;
   // Last-block beats that may wait between the din and dout handshakes
   localparam int OUTPUT_CREDITS = 24;
 
+  // Edges from the din handshake of a last-block beat to dout_valid, with the block otherwise empty. A
+  // slice with one lane takes one edge more, because the two elements of a word pass the lane in turn.
+  localparam int OUTPUT_LATENCY = (LANES == 2) ? 17 : 18;
+
   localparam int ERROR_LIMIT = 10;
   localparam int STALL_LIMIT = 20000;
 
@@ -292,24 +296,35 @@ module smb_tb;
     end
   end
 
-  // Measure the edges from a last-block din handshake that finds the output empty to dout_valid
+  // Check the edges from a last-block din handshake that finds the output empty to dout_valid. The
+  // beat source counts the handshake one edge late, so the start is the edge before it is seen.
+  int output_edge;
   int output_start;
   int owed_seen;
   int latency_low;
   int latency_high;
+  int latency_checks;
 
   always @(posedge clk) begin
+    int latency;
+    output_edge++;
     if (!rst_n) begin
       output_start = -1;
     end else if (owed == owed_seen + 1 && received == owed_seen && !dout_valid && output_start < 0) begin
-      output_start = core_cycle - 1;
+      output_start = output_edge - 1;
     end else if (dout_valid && output_start >= 0) begin
-      if (latency_low < 0 || core_cycle - 1 - output_start < latency_low) begin
-        latency_low = core_cycle - 1 - output_start;
+      latency = output_edge - 1 - output_start;
+      if (latency_low < 0 || latency < latency_low) begin
+        latency_low = latency;
       end
-      if (core_cycle - 1 - output_start > latency_high) begin
-        latency_high = core_cycle - 1 - output_start;
+      if (latency > latency_high) begin
+        latency_high = latency;
       end
+      if (latency != OUTPUT_LATENCY) begin
+        fail($sformatf("dout_valid rose %0d edges after the din handshake of a last-block beat, not %0d",
+                       latency, OUTPUT_LATENCY));
+      end
+      latency_checks++;
       output_start = -1;
     end
     owed_seen = owed;
@@ -809,12 +824,15 @@ module smb_tb;
     if (value[15:0] != rows_in_epoch[rows_epoch][15:0]) begin
       fail($sformatf("ROWS reads %0d at the end, %0d rows were sent out", value[15:0], rows_in_epoch[rows_epoch]));
     end
+    if (latency_checks == 0) begin
+      fail("no last-block beat found the output empty, so the output latency was not checked");
+    end
     wait_hclk(2);
     if (total_errors() == 0) begin
       $display("%s: %0d core resets, %0d AHB transfers, at most %0d output beats buffered",
                test_name, core_resets, ahb_transfers, most_outstanding);
-      $display("%s: dout_valid rises %0d to %0d edges after a last-block din handshake with the output empty",
-               test_name, latency_low, latency_high);
+      $display("%s: dout_valid rises %0d to %0d edges after a last-block din handshake with the output empty (%0d cases)",
+               test_name, latency_low, latency_high, latency_checks);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
@@ -877,23 +895,27 @@ module smb_tb;
     sink_mode <= SINK_AFTER_VALID;
     release_beats();
 
-    wait_beat_pause();
-    $display("%0t: ready held low through blocks that are not last", $realtime);
-    between_edges();
-    sink_mode <= SINK_HELD_LOW;
-    release_beats();
-    stall = 0;
-    while (stall < 100) begin
-      @(posedge clk);
-      stall = (din_valid && !din_ready) ? stall + 1 : 0;
+    // Hold ready low twice. One stop fills 18 of the 23 words of each slice's output store, and with
+    // one lane the other phases seldom use the store, so the second stop is needed to wrap it.
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_beat_pause();
+      $display("%0t: ready held low through blocks that are not last", $realtime);
+      between_edges();
+      sink_mode <= SINK_HELD_LOW;
+      release_beats();
+      stall = 0;
+      while (stall < 100) begin
+        @(posedge clk);
+        stall = (din_valid && !din_ready) ? stall + 1 : 0;
+      end
+      if (owed - received != OUTPUT_CREDITS) begin
+        fail($sformatf("input stopped with %0d output beats buffered, not the %0d credits",
+                       owed - received, OUTPUT_CREDITS));
+      end
+      $display("%0t: input stopped with %0d output beats buffered, ready released", $realtime, owed - received);
+      between_edges();
+      sink_mode <= SINK_ALWAYS;
     end
-    if (owed - received != OUTPUT_CREDITS) begin
-      fail($sformatf("input stopped with %0d output beats buffered, not the %0d credits",
-                     owed - received, OUTPUT_CREDITS));
-    end
-    $display("%0t: input stopped with %0d output beats buffered, ready released", $realtime, owed - received);
-    between_edges();
-    sink_mode <= SINK_ALWAYS;
 
     wait_beat_pause();
     $display("%0t: random ready and random valid", $realtime);
@@ -1432,8 +1454,10 @@ module smb_tb;
     held_data <= 128'h0;
     held_tag <= 10'h0;
     most_outstanding = 0;
+    output_edge = 0;
     output_start = -1;
     owed_seen = 0;
+    latency_checks = 0;
     latency_low = -1;
     latency_high = -1;
     activity = UNKNOWN;

@@ -28,12 +28,17 @@ module smb_tb_beat_source #(
   localparam int FULL_RATE = 2;
   localparam int WRONG_TAG = 3;
   localparam int LAST_BLOCK = 4;
+  localparam int BEAT_TIMES = 6;
+
+  // Edges from one beat to the next at full rate
+  localparam int BEAT_INTERVAL = 2 / smb_pkg::LANES;
 
   logic [295:0] records [0:DEPTH-1];
 
   int    index;
   int    restarts_seen;
   int    gap_left;
+  int    since_taken;
   int    pauses_passed;
   int    accepted_count;
   int    owed_count;
@@ -66,6 +71,7 @@ module smb_tb_beat_source #(
     index = 0;
     restarts_seen = 0;
     gap_left = 0;
+    since_taken = BEAT_INTERVAL;
     pauses_passed = 0;
     accepted_count = 0;
     owed_count = 0;
@@ -102,11 +108,23 @@ module smb_tb_beat_source #(
   assign din_valid = valid_drive && !hold;
 
   always @(posedge clk) begin
-    // Check full-rate beats
-    if (din_valid && !din_ready && flags_register[FULL_RATE]) begin
+    // Check the beat rate. A full-rate beat must be taken once a beat interval has passed since the
+    // previous one, and no beat may be taken sooner.
+    if (since_taken < BEAT_INTERVAL) begin
+      since_taken++;
+    end
+    if (din_valid && !din_ready && flags_register[FULL_RATE] && since_taken >= BEAT_INTERVAL) begin
       error_count++;
       $display("BENCH ERROR %0t: beat %0d (tag %03x) offered at full rate, din_ready low",
                $realtime, accepted_count, din_tag);
+    end
+    if (din_valid && din_ready && since_taken < BEAT_INTERVAL) begin
+      error_count++;
+      $display("BENCH ERROR %0t: beat %0d (tag %03x) taken %0d edges after the previous beat, less than %0d",
+               $realtime, accepted_count, din_tag, since_taken, BEAT_INTERVAL);
+    end
+    if (din_valid && din_ready) begin
+      since_taken = 0;
     end
 
     // Take the handshake or restart
@@ -138,6 +156,11 @@ module smb_tb_beat_source #(
     if (!presenting && record[295:288] == current_segment && current_segment != END_SEGMENT) begin
       if (!loaded) begin
         gap_left = int'(record[279:272]);
+
+        // Count a gap in beat times as whole beat intervals missed after the previous beat
+        if (record[280 + BEAT_TIMES] && gap_left > 0) begin
+          gap_left = (gap_left + 1) * BEAT_INTERVAL - 1;
+        end
         pause_pending = record[280 + PAUSE];
         wait_pending = record[280 + WAIT_IDLE];
         loaded = 1'b1;

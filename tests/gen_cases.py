@@ -10,7 +10,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from smb_fp import bf16_round, exp_detail, fp_add, fp_mul, recip_detail  # noqa: E402
+from smb_fp import bf16_round, exp_detail, fp_add, fp_mul, fp_recip, recip_detail  # noqa: E402
 from smb_model import SmbModel, entry_figures, merge_element, pack_entry  # noqa: E402
 
 ROWS = 64
@@ -24,6 +24,7 @@ FULL_RATE = 0x04
 WRONG_TAG = 0x08
 LAST_BLOCK = 0x10
 SYNC_BEATS = 0x20
+BEAT_TIMES = 0x40
 
 END_SEGMENT = 0xFF
 
@@ -353,11 +354,13 @@ def gaps(case):
     def next_row():
         return rows[next(serial) % len(rows)]
 
-    def stream(count, gap_pattern, full_rate):
+    # Gaps count whole beat intervals, except the random ones, which count cycles and so also
+    # offer beats between two beat intervals when a beat takes two cycles
+    def stream(count, gap_pattern, full_rate, unit=BEAT_TIMES):
         for _ in range(count):
             row = next_row()
             gap_list = gap_pattern()
-            flags = FULL_RATE if full_rate else 0
+            flags = (FULL_RATE if full_rate else 0) | unit
             case.block(row, last=(row in case.defined and case.rng.random() < 0.5),
                        beat_gaps=gap_list, beat_flags=flags)
 
@@ -385,8 +388,12 @@ def gaps(case):
 
     # Random gaps, then full rate
     for _ in range(3):
-        stream(2, lambda: [case.rng.choice([0, 0, 1, 2, 3]) for _ in range(BEATS)], False)
+        stream(2, lambda: [case.rng.choice([0, 0, 1, 2, 3]) for _ in range(BEATS)], False, unit=0)
         stream(3, lambda: [0] * BEATS, True)
+
+    # Beats every third cycle, then full rate
+    stream(2, lambda: [2] * BEATS, False, unit=0)
+    stream(2, lambda: [0] * BEATS, True)
 
 
 def cold(case):
@@ -449,13 +456,14 @@ def backpressure(case):
         flags = pause_first(0) if index == 0 else 0
         case.block(row, last=(row in case.defined and case.rng.random() < 0.6), beat_flags=flags)
 
-    # Ready held low until the credits run out
-    for index in range(8):
-        flags = pause_first(FULL_RATE) if index == 0 else FULL_RATE
-        case.block(next_row(), last=False, beat_flags=flags)
-    for _ in range(6):
-        row = next_row()
-        case.block(row, first=row not in case.defined, last=True)
+    # Ready held low until the credits run out, twice
+    for _ in range(2):
+        for index in range(8):
+            flags = pause_first(FULL_RATE) if index == 0 else FULL_RATE
+            case.block(next_row(), last=False, beat_flags=flags)
+        for _ in range(6):
+            row = next_row()
+            case.block(row, first=row not in case.defined, last=True)
 
     # Random ready and valid together
     for index in range(20):
@@ -534,6 +542,8 @@ def special(case):
     sum_merge_rows(case, list(range(32, 64)))
     lane_add_rows(case, list(range(8)))
     special_operand_rows(case, list(range(8, 14)))
+    exact_tie_rows(case, list(range(14, 18)))
+    sticky_rows(case, list(range(18, 24)))
 
     # Random mixes from the special values
     for row in range(14, 30):
@@ -740,6 +750,85 @@ def special_operand_rows(case, rows):
             second_max = bits(value_of(first_max) - 0.5)
         case.block(row, first=True, maximum=first_max, total=ONE, data=first_data)
         case.block(row, first=False, last=True, maximum=second_max, total=ONE, data=data)
+
+
+def sum_for_recip(recip):
+    """A sum whose reciprocal is exactly recip, or None."""
+    guess = bits(1.0 / value_of(recip))
+    for step in (0, 1, -1, 2, -2, 3, -3):
+        if fp_recip(guess + step) == recip:
+            return guess + step
+    return None
+
+
+def exact_tie_rows(case, rows):
+    """First-and-last blocks whose normalize products lie exactly halfway between two FP32 values.
+
+    r is 1.5, 1.25, 1.125 or 1.375 times a power of two (1.75 has no sum), so the low partial
+    products of a' x r are zero. Each rounded product sits on a BF16 tie, so a spurious low bit in
+    the multiplier moves the output.
+    """
+    rng = case.rng
+    for index, row in enumerate(rows):
+        odd_part, width = ((3, 2), (5, 3), (9, 4), (11, 4))[index % 4]
+        exponent = 127 + rng.randint(-6, 6)
+        recip = (exponent << 23) | ((odd_part << (24 - width)) & 0x7F_FFFF)
+        total = sum_for_recip(recip)
+        if total is None:
+            raise RuntimeError(f"{case.name}: no sum has the reciprocal {recip:08x}")
+        recip_significand = odd_part << (24 - width)
+        data = []
+        for _ in range(BEATS):
+            beat = []
+            while len(beat) < ELEMENTS:
+                # Choose the rounded product M, with bits 16 to 0 at a BF16 tie, and solve for a'
+                upper = rng.randint(64, 127)
+                rounded = (upper << 17) | 0x8000
+                shift = rng.choice((23, 24))
+                product = (2 * rounded + 1) << (shift - 1)
+                if product % recip_significand:
+                    continue
+                significand = product // recip_significand
+                if not (1 << 23) <= significand < (1 << 24) or (product >= (1 << 47)) != (shift == 24):
+                    continue
+                sign = rng.randint(0, 1) << 31
+                beat.append(sign | ((127 + rng.randint(-12, 12)) << 23) | (significand & 0x7F_FFFF))
+            data.append(beat)
+        case.block(row, first=True, last=True, maximum=bits(rng.uniform(-2.0, 2.0)), total=total, data=data)
+
+
+def sticky_rows(case, rows):
+    """First-and-last blocks with one element whose normalize product has a single sticky bit.
+
+    The exact product lies 32 units of its lowest bit above the midpoint of two FP32 values, the
+    lower of which is a BF16 tie, so losing bit 5 of the product moves the output. r is odd, and
+    both significands come from a modular search.
+    """
+    rng = case.rng
+    for row in rows:
+        while True:
+            recip_significand = (1 << 23) | rng.getrandbits(23) | 1
+            found = None
+            for shift in (23, 24):
+                low = (0x8000 << shift) + (1 << (shift - 1)) + 32
+                step = 1 << (shift + 17)
+                upper = (-low * pow(step, -1, recip_significand)) % recip_significand
+                if not 64 <= upper < 128:
+                    continue
+                product = upper * step + low
+                significand = product // recip_significand
+                if (1 << 23) <= significand < (1 << 24) and (product >= (1 << 47)) == (shift == 24):
+                    found = significand
+            if found is None:
+                continue
+            recip = ((127 + rng.randint(-6, 6)) << 23) | (recip_significand & 0x7F_FFFF)
+            total = sum_for_recip(recip)
+            if total is not None:
+                break
+        data = case.normal_beats()
+        beat, element = rng.randrange(BEATS), rng.randrange(ELEMENTS)
+        data[beat][element] = (rng.randint(0, 1) << 31) | ((127 + rng.randint(-12, 12)) << 23) | (found & 0x7F_FFFF)
+        case.block(row, first=True, last=True, maximum=bits(rng.uniform(-2.0, 2.0)), total=total, data=data)
 
 
 def cancellation_row(case, row):
