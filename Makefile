@@ -26,11 +26,11 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route finish views floorplan-check timing picture ci ci-place clean
+.PHONY: synth floorplan place cts grt route finish gds views floorplan-check timing picture ci ci-place clean
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
-floorplan place cts route finish: partition-views
+floorplan place cts grt route finish gds: partition-views
 endif
 
 # Synthesize, and keep the netlist under the name that sign-off reads
@@ -38,24 +38,31 @@ synth:
 	$(ORFS_RUN) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
-floorplan place cts route finish: synth
+floorplan place cts grt route finish gds: synth
 	$(ORFS) $@
 
 .PHONY: partition-views
 partition-views:
-	$(MAKE) place views LEVEL=smb_slice
-	$(MAKE) place views LEVEL=smb_stats
+	$(MAKE) views LEVEL=smb_slice
+	$(MAKE) views LEVEL=smb_stats
 
 # Write the abstract and one timing view per corner, each in its own session
+# The views come from the routed partition. VIEW_STAGE=3_place gives early
+# views from the placement, timed with ideal clocks and estimated wires.
+VIEW_STAGE ?= 6_final
+
 views: $(VIEWS)/$(LEVEL).lef
 
-$(VIEWS)/$(LEVEL).lef: $(RESULTS)/3_place.odb $(ROOT)/flow/lib/write_views.tcl
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/lib/write_views.tcl
 	mkdir -p $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_CORNER=fast VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_fast
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_CORNER=slow VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_slow
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=fast VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_fast
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_slow
 
 $(RESULTS)/3_place.odb:
 	$(MAKE) place LEVEL=$(LEVEL)
+
+$(RESULTS)/6_final.odb:
+	$(MAKE) finish LEVEL=$(LEVEL)
 
 # Hold the placed design to the floorplan and scan targets
 CHECK_STAGE ?= 3_place
@@ -67,15 +74,17 @@ floorplan-check:
 timing:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/report_timing.tcl CHECK_ODB=$(RESULTS)/3_place.odb RUN_LOG_NAME_STEM=timing
 
-# Draw the placed level for the documents
+# Draw a level for the documents
 PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	$(SMB_BUILD)/smb_slice/views/smb_slice.lef $(SMB_BUILD)/smb_stats/views/smb_stats.lef)
 
+PICTURE_STAGE ?= 3_place
+
 picture:
-	$(ORFS) 3_place.odb.def
+	$(ORFS) $(PICTURE_STAGE).odb.def
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ADDITIONAL_LEFS="$(PICTURE_LEFS)" \
-	PICTURE_DEF=$(RESULTS)/3_place.odb.def PICTURE=$(WORK)/$(LEVEL)_place.png \
+	PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).odb.def PICTURE=$(WORK)/$(LEVEL)_$(PICTURE_STAGE).png \
 	klayout -zz -r $(ROOT)/flow/lib/layout_picture.py
 
 # Run the slice through global placement and stop on a constraint or supply fault

@@ -39,3 +39,11 @@ export SCAN_CHAINS ?= clk {0 1 2 3}
 
 # Clock tree
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock.tcl
+
+# Repair waits for POST_CTS_TCL, which hangs the SRAMs on the register tree
+# and reads the constraints again, so that port budgets count from the tree.
+# The hold margin covers the 4 to 6 ps by which hold inside a partition reads
+# worse in flat timing than alone.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/lib/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a level
 
 import os
 
@@ -22,5 +22,10 @@ view = pya.LayoutView()
 view.load_layout(os.environ["PICTURE_DEF"], options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["PICTURE"], 1000, 500)
+
+# Draw 800 pixels wide at the die's aspect
+box = view.active_cellview().cell.dbbox()
+width = 800
+height = round(width * box.height() / box.width())
+view.save_image(os.environ["PICTURE"], width, height)
 print("Picture: wrote " + os.environ["PICTURE"])

@@ -1,23 +1,34 @@
 # Partition abstract and timing view
 
-# Load the placed partition with one corner's libraries
+# Load the partition with one corner's libraries
 # Each corner is written in a session of its own. With several corners loaded,
 # write_timing_model gives every view the slow corner's clock-to-output, which
 # would hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 set design $::env(DESIGN_NAME)
+set stage $::env(VIEW_STAGE)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Read the constraints without driving cells
 # write_timing_model would count the clock port's driver into every arc.
+# After the tree the port budgets count from its mean arrival.
 set ::timing_view 1
+set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc $::env(SMB_FUNC_SDC)
+
+# Extract the routed wires, or estimate them on a placement
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+puts "Views: $stage of $design at the $corner corner"
 
 # Write the Liberty view of this corner
 write_timing_model -library_name ${design}_$corner $::env(VIEWS)/${design}_$corner.lib

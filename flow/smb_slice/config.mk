@@ -10,8 +10,9 @@ export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan
-export DIE_AREA = 0 0 178.2 108.0
-export CORE_AREA = 1.08 1.08 177.12 106.92
+# The core holds the one-lane slice's cells grown by 30% and its four banks at 46%.
+export DIE_AREA = 0 0 150.12 93.42
+export CORE_AREA = 1.08 1.08 149.04 92.34
 export MAX_ROUTING_LAYER = M6
 
 # Placement

@@ -27,8 +27,8 @@ set bank_height [ord::dbu_to_microns [$master getHeight]]
 # Place two banks at each end, pins towards the lanes
 set west_x $core_left
 set east_x [snap_down [expr {$core_right - $bank_width}] $core_left 0.054]
-set south_y $core_bottom
-set north_y [snap_down [expr {$core_top - $bank_height}] $core_bottom 0.27]
+set south_y [snap_up $core_bottom 0 $::sram_y_step]
+set north_y [snap_down [expr {$core_top - $bank_height}] 0 $::sram_y_step]
 place_macro -macro_name [lindex $banks 0] -location [list $west_x $south_y] -orientation MY -exact
 place_macro -macro_name [lindex $banks 1] -location [list $west_x $north_y] -orientation MY -exact
 place_macro -macro_name [lindex $banks 2] -location [list $east_x $south_y] -orientation R0 -exact

@@ -32,8 +32,9 @@ set regfile_height [ord::dbu_to_microns [$master getHeight]]
 # Place the queue at the input side and the row state beside the max select
 # Both face east, towards the merge pipeline that reads them.
 set state_x [snap_down [expr {$core_left + 0.3 * ($core_right - $core_left)}] $core_left 0.054]
-set state_y [snap_down [expr {$core_top - $regfile_height}] $core_bottom 0.27]
-place_macro -macro_name $queue -location [list $core_left $core_bottom] -orientation MY -exact
+set state_y [snap_down [expr {$core_top - $regfile_height}] 0 $::sram_y_step]
+set queue_y [snap_up $core_bottom 0 $::sram_y_step]
+place_macro -macro_name $queue -location [list $core_left $queue_y] -orientation MY -exact
 place_macro -macro_name $state -location [list $state_x $state_y] -orientation MY -exact
 foreach name [list $queue $state] {
   set inst [$block findInst $name]

@@ -22,8 +22,9 @@ export FAST_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_fast.lib $(SMB_B
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-export DIE_AREA = 0 0 508.68 254.34
-export CORE_AREA = 1.08 1.08 507.6 253.26
+# Two slice rows with three 12 um corridors and channels give the height, and the width is twice it.
+export DIE_AREA = 0 0 450.36 225.18
+export CORE_AREA = 1.08 1.08 449.28 224.1
 export MAX_ROUTING_LAYER = M7
 
 # Placement
