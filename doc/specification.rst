@@ -1141,19 +1141,19 @@ chain. The order is written to ``scan_chains.txt`` beside the database.
    * - ``[3:0]``
      - ``u_stats``
      - ``clk``
-     - 855, 855, 855, 853
+     - 806, 806, 806, 803
    * - ``[7:4]``, ``[11:8]``, ``[15:12]``, ``[19:16]``
      - ``u_slice0`` to ``u_slice3``
      - ``clk``
-     - 784, 784, 784, 782 in each
+     - 645, 645, 645, 644 in each
    * - ``[23:20]``
      - the top's own registers
      - ``clk``
-     - to be measured
+     - 516, 516, 516, 514
    * - ``[24]``
      - the top's own registers
      - ``hclk``
-     - to be measured
+     - 93
 
 The timing modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (``test_mode`` = 1, ``scan_en`` = 1). Shift runs at 100 MHz.
@@ -1556,8 +1556,10 @@ The base revision leaves ECO 1 out because the masked-row convention awaits the 
 approval. Its RTL change is kept as ``eco/eco1_masked_row.patch``. When both maxima are
 negative infinity, the patch clears the sign of the smaller operand before the subtract
 register, so that d = +inf and exp(-\|d\|) = +0. The compare of both maxima with negative
-infinity hangs on the max-select path. The delay of that path with and without the patch is to
-be measured.
+infinity hangs on the max-select path. On the synthesized statistics unit (Yosys and OpenSTA at
+SS, ideal clock, no wires) the max-select loop arrives at 793 ps with 382 ps of slack in the base
+and at 907 ps with 268 ps of slack with the patch, so the base keeps the margin that ECO 1 needs.
+The placed figure follows with the first placed run of the patched revision.
 
 For ECO 2 the top already carries the number of error flags as a local parameter of ``smb_top``
 (``ERROR_FLAGS`` = 1), which sizes the core flags, the clear masks and the ``ERROR`` register.

@@ -50,6 +50,41 @@ to timing repair. No level uses an SLVT cell after placement.
 Placement
 ---------
 
+The two-lane trial below decided the flow settings. After ``LANES`` became 1, the slice was
+sized again (150.12 x 93.42 um, the top 450.36 x 225.18 um) and every level was placed from
+commit 7479767:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Utilization
+     - Scan chains
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+   * - ``smb_slice``
+     - 43.1%
+     - 645, 645, 645, 644
+     - +55.16
+     - 0
+     - -2.10
+   * - ``smb_stats``
+     - 42.4%
+     - 806, 806, 806, 803
+     - +14.65
+     - 0
+     - -18.67
+   * - ``smb_top``
+     - 72.4% (partitions in)
+     - 516, 516, 516, 514 (``clk``), 93 (``hclk``)
+     - +238.85
+     - 0
+     - +1.48
+
+The floorplan check passed at all three levels (``runs/excerpts``). The two-lane trial, on the
+RTL snapshot of 06:10:
+
 .. list-table::
    :header-rows: 1
 

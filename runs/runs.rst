@@ -70,12 +70,45 @@ macros, the partitions' outlines at the top).
      - not run
      - not run
      - 93,262
+   * - trial placement, one lane
+     - commit 7479767
+     - ``smb_slice``
+     - placement
+     - +55.16
+     - 0
+     - -2.10
+     - not run
+     - not run
+     - 5,821
+   * - trial placement, one lane
+     - commit 7479767
+     - ``smb_stats``
+     - placement
+     - +14.65
+     - 0
+     - -18.67
+     - not run
+     - not run
+     - 6,096
+   * - trial placement, one lane
+     - commit 7479767
+     - ``smb_top``
+     - placement
+     - +238.85
+     - 0
+     - +1.48
+     - not run
+     - not run
+     - 72,348
 
 Records:
 
 * ``2026-12-24-trial-netlist.rst``: cell counts, ``LANES``, the SLVT share and the trial
   placements of every level.
+* ``2026-12-24-first-clock-tree.rst``: the two-lane partitions through the clock tree and
+  global route, and the pin and SRAM grid faults that stopped detailed routing.
 * ``2026-12-24-bench-strength.rst``: mutants caught before and after the sensitized vectors.
 
-Pictures: ``smb_top_placed.png`` and ``smb_slice_placed.png`` (trial placements, RTL snapshot of
-06:10).
+The pictures
+``smb_top_placed.png``, ``smb_slice_placed.png`` and ``smb_stats_placed.png`` and the excerpts in
+``excerpts/`` are of the one-lane trial placement at commit 7479767.
