@@ -38,7 +38,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/connect_supplies.tcl
 export SCAN_CHAINS ?= clk {0 1 2 3}
 
 # Clock tree
+# The first trees, built from BUFx24 in LVT, reached the registers at 300 to
+# 313 ps at the slow corner against the partition budget of 250 ps. A tree of
+# BUFx12f in SLVT, estimated on M5, is faster by about 40 ps at this size.
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+
+# Stage metrics are not read; the final report is
+export SKIP_REPORT_METRICS = 1
 
 # Repair waits for POST_CTS_TCL, which hangs the SRAMs on the register tree
 # and reads the constraints again, so that port budgets count from the tree.
