@@ -26,7 +26,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views floorplan-check timing picture ci ci-place clean
+.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad timing picture ci ci-place signoff clean
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
@@ -70,6 +70,12 @@ CHECK_STAGE ?= 3_place
 floorplan-check:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/check_floorplan.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=check_floorplan
 
+# Show that the floorplan check rejects an SLVT-heavy copy of the database
+floorplan-check-bad:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/slvt_heavy.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb BAD_ODB=$(RESULTS)/slvt_heavy.odb RUN_LOG_NAME_STEM=slvt_heavy
+	if $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/check_floorplan.tcl CHECK_ODB=$(RESULTS)/slvt_heavy.odb RUN_LOG_NAME_STEM=check_floorplan_bad; then false; fi
+	grep -q "^FAIL: SLVT" $(WORK)/logs/asap7/$(LEVEL)/base/check_floorplan_bad.log
+
 # Report placed timing on the committed functional constraints
 timing:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/report_timing.tcl CHECK_ODB=$(RESULTS)/3_place.odb RUN_LOG_NAME_STEM=timing
@@ -96,6 +102,10 @@ ci-place-level: synth
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/place_checks.tcl CHECK_ODB=$(RESULTS)/3_3_place_gp.odb RUN_LOG_NAME_STEM=place_checks
 	! grep -E "not found\.|no valid objects|There (is|are) [0-9]+ unconstrained" $(WORK)/logs/asap7/$(LEVEL)/base/place_checks.log
+
+# Rebuild every level to GDS and run the whole sign-off
+signoff:
+	bash tests/run_signoff.sh
 
 # Run the checks of every landing
 ci:

@@ -40,12 +40,24 @@ set die [$block getDieArea]
 puts "Checking $design in [file tail $::env(CHECK_ODB)]"
 
 # Check utilization
+# Filler and decap cells from the finishing stage are left out, so that a
+# routed database reads like a placed one.
 set cell_area 0.0
 set macros {}
+set logic_cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set master_name [$master getName]
   if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[regexp {^(FILLER|DECAP)} $master_name]} {
+    continue
+  } elseif {![string match TAPCELL* $master_name]} {
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL $master_name]} {
+      incr slvt_cells
+    }
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
 }
@@ -57,6 +69,11 @@ if {[dict exists $target utilization]} {
 } else {
   puts [format "info: utilization %.3f of %.1f um2" $utilization $core_area]
 }
+
+# Check the SLVT share of logic cells
+set slvt_share [expr {$logic_cells > 0 ? double($slvt_cells) / $logic_cells : 1.0}]
+verdict [expr {$logic_cells > 0 && $slvt_share <= 0.25}] \
+  [format "SLVT %d of %d logic cells (%.1f%%), limit 25%%" $slvt_cells $logic_cells [expr {100.0 * $slvt_share}]]
 
 # Check routing layers in the settings and on every pin and supply shape
 set top_layer [dict get $target layer]

@@ -38,9 +38,9 @@ step model python3 model/check_model.py
 step fp_units bash tests/fp_units/run.sh
 
 # Sources, bench and mutants at every level
-signoff_step top_function signoff/smb_top.toml --only lock,design,bench,mutants
-signoff_step stats_function signoff/smb_stats.toml --only lock,design,bench,mutants
-signoff_step slice_function signoff/smb_slice.toml --only lock,design,bench,mutants
+signoff_step top_function signoff/smb_top.toml --only lock,design,bench,coverage,mutants
+signoff_step stats_function signoff/smb_stats.toml --only lock,design,bench,coverage,mutants
+signoff_step slice_function signoff/smb_slice.toml --only lock,design,bench,coverage,mutants
 
 # Slice through global placement, with its constraint and supply checks
 step slice_place make ci-place NUM_CORES=8
