@@ -26,7 +26,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad timing picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad timing picture ci ci-place signoff clean
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
@@ -75,6 +75,22 @@ floorplan-check-bad:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/slvt_heavy.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb BAD_ODB=$(RESULTS)/slvt_heavy.odb RUN_LOG_NAME_STEM=slvt_heavy
 	if $(ORFS) run RUN_SCRIPT=$(ROOT)/tests/check_floorplan.tcl CHECK_ODB=$(RESULTS)/slvt_heavy.odb RUN_LOG_NAME_STEM=check_floorplan_bad; then false; fi
 	grep -q "^FAIL: SLVT" $(WORK)/logs/asap7/$(LEVEL)/base/check_floorplan_bad.log
+
+# Show that the scan shift simulation rejects a chain with one link cut
+SLICE_FINAL = $(SMB_BUILD)/smb_slice/results/asap7/smb_slice/base/6_final.v
+
+scan-shift-bad:
+	python3 tests/cases/scan_broken_chain.py $(SLICE_FINAL) $(SMB_BUILD)/scan_shift/broken
+	if python3 tests/scan_shift/scan_shift.py smb_slice --netlist $(SMB_BUILD)/scan_shift/broken/6_final.v \
+	    --work $(SMB_BUILD)/scan_shift/broken_sim > $(SMB_BUILD)/scan_shift/broken.log; then false; fi
+	grep -q "^FAIL: scan port 1 (smb_slice chain 1): no delay repeats the pattern" $(SMB_BUILD)/scan_shift/broken.log
+
+# Show that the four-state simulation rejects a control register left without reset
+four-state-bad:
+	python3 tests/cases/four_state_unreset.py $(SMB_BUILD)/four_state/unreset
+	if python3 tests/four_state/four_state.py --source $(SMB_BUILD)/four_state/unreset \
+	    --work $(SMB_BUILD)/four_state/unreset_sim > $(SMB_BUILD)/four_state/unreset.log; then false; fi
+	grep -q "^UNKNOWN at .* stat_ready=x" $(SMB_BUILD)/four_state/unreset.log
 
 # Report placed timing on the committed functional constraints
 timing:

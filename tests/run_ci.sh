@@ -37,6 +37,10 @@ signoff_step() {
 step model python3 model/check_model.py
 step fp_units bash tests/fp_units/run.sh
 
+# Four-state reset run of the top's RTL, and its bad-input twin
+step four_state python3 tests/four_state/four_state.py
+step four_state_rejects make four-state-bad
+
 # Sources, bench and mutants at every level
 signoff_step top_function signoff/smb_top.toml --only lock,design,bench,coverage,mutants
 signoff_step stats_function signoff/smb_stats.toml --only lock,design,bench,coverage,mutants

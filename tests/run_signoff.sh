@@ -68,6 +68,15 @@ for level in smb_slice smb_stats smb_top; do
 done
 step slvt_check_rejects make floorplan-check-bad LEVEL=smb_slice CHECK_STAGE=6_final
 
+# Shift every chain of the final netlists, and run the top from unknown state
+for level in smb_slice smb_stats smb_top; do
+  step "${level}_scan_shift" python3 tests/scan_shift/scan_shift.py $level
+done
+step scan_shift_rejects make scan-shift-bad
+step four_state_rtl python3 tests/four_state/four_state.py
+step four_state_netlist python3 tests/four_state/four_state.py --netlist
+step four_state_rejects make four-state-bad
+
 # Sign off the partitions, then the top, which reads their runs
 for level in smb_slice smb_stats smb_top; do
   step "${level}_signoff" signoff_level $level
