@@ -26,7 +26,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad timing picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing picture ci ci-place signoff clean
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
@@ -91,6 +91,17 @@ four-state-bad:
 	if python3 tests/four_state/four_state.py --source $(SMB_BUILD)/four_state/unreset \
 	    --work $(SMB_BUILD)/four_state/unreset_sim > $(SMB_BUILD)/four_state/unreset.log; then false; fi
 	grep -q "^UNKNOWN at .* stat_ready=x" $(SMB_BUILD)/four_state/unreset.log
+
+# Time the whole hierarchy flat, and measure the clock from the clk port
+# Both read the final netlists and parasitics that signoff run writes at each level.
+flat-sta:
+	bash tests/run_flat_sta.sh timing
+	bash tests/run_flat_sta.sh clock
+
+# Show that both flat checks reject a top without parasitics or without a tree
+flat-sta-bad:
+	bash tests/run_flat_sta.sh bad-timing
+	bash tests/run_flat_sta.sh bad-clock
 
 # Report placed timing on the committed functional constraints
 timing:

@@ -1164,62 +1164,87 @@ Floorplan
 Partition sizes
 ---------------
 
-Each partition's core is sized from its synthesized standard-cell area, grown by 30% for scan
+Each partition's core was sized from its synthesized standard-cell area, grown by 30% for scan
 flops, the clock tree and repair, plus its macros, at the planned utilization. The core sits
 1.08 um inside the die on every side, so that the outer rails and the pins stay clear of each
-other.
+other. The slice was sized again for one lane. The table gives the outlines that the first
+routed databases were built in, and their utilization after routing (cells, taps and macros
+over the core, without filler).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 13 13 10 14 20 16
 
    * - Level
-     - Cells x 1.3
-     - Macros
-     - Util.
-     - Core needed
-     - Core chosen
      - Die
+     - Core
+     - Routed cell area
+     - Macros
+     - Routed utilization
+     - Planned
    * - ``smb_slice``
-     - 5,763 um2
+     - 150.12 x 93.42 um
+     - 147.96 x 91.26 um
+     - 3,299.0 um2
      - 4 x 702.2 um2
+     - 45.5%
      - 46%
-     - 18,635 um2
-     - 176.04 x 105.84 um
-     - 178.2 x 108.0 um
    * - ``smb_stats``
-     - 6,725 um2
-     - 2 x 234.1 um2
-     - 50%
-     - 14,386 um2
-     - 95.04 x 151.2 um
      - 97.2 x 153.36 um
-
-The statistics unit's chosen core of 14,370 um2 gives 50.1% at the same growth. The placed
-utilizations were 41.2% for the slice and 42.4% for the statistics unit, with scan flops and
-placement buffers in, which leaves the planned room for the clock tree and repair. Both
-partitions are larger than the first estimate (130 x 93 um and 75 x 80 um), because the
-syntheses they were sized from gave more cells than the 22,000 estimated for each.
-
-The slice was sized from its two-lane synthesis, and every placement so far used two lanes.
-The one-lane slice has far fewer cells in the same outline, so the outline must be sized again
-from the one-lane cell area before the slice can meet its utilization of 46%.
+     - 95.04 x 151.2 um
+     - 5,866.8 um2
+     - 2 x 234.1 um2
+     - 44.5%
+     - 50%
 
 Top outline
 -----------
 
 The top is a 2:1 rectangle. Its height holds two slice rows, with a corridor along each outer
-edge and the central channel between them:
+edge and the central channel between them, all 12 um wide:
 
-* height: 12 + 108 + 12 + 108 + 12 um = 252 um of core, 254.34 um of die
-* width: 2 x 254.34 um = 508.68 um of die
+* height: 3 x 12 um + 2 x 93.42 um = 222.84 um of core, 225.18 um of die after snapping to rows
+* width: 2 x 225.18 um = 450.36 um of die
 
 From the west, the width holds a 10 um staging strip, the statistics unit (97.2 um), a 12 um
-channel, two slices of 178.2 um with a 6 um gap between them, and 24.95 um for the gather at
-the east pins. The slice's aspect was derived while the statistics unit was 112.16 um wide. A
-2:1 top then needed a slice width of about twice its height less 38 um, and with the slice's
-core area that gave 178.2 x 108 um. The statistics unit has shrunk since, and the width it gave
-up went to the gather strip.
+channel, two slices of 150.12 um with a 6 um gap between them, and the gather strip at the east
+pins. Partitions are placed at x positions that are multiples of 0.432 um, so that their M5 pins
+fall on the top's tracks.
+
+Outlines at RTL freeze
+----------------------
+
+The outlines below follow from the routed cell area of each partition's first full run (commit
+27d8b9c) at its planned utilization, with the core's aspect ratio kept and its sides snapped to
+the 0.27 um rows and the 0.054 um sites. The top's outline follows from them by the rules above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core needed
+     - Core
+     - Die
+     - Die area
+   * - ``smb_slice``
+     - 13,278 um2 at 46%
+     - 146.394 x 90.72 um
+     - 148.554 x 92.88 um
+     - 13,798 um2
+   * - ``smb_stats``
+     - 12,670 um2 at 50%
+     - 89.262 x 142.02 um
+     - 91.422 x 144.18 um
+     - 13,181 um2
+   * - ``smb_top``
+     - two slice rows and three 12 um strips
+     - 445.68 x 221.76 um
+     - 447.84 x 223.92 um
+     - 100,281 um2
+
+The top's height is 3 x 12 um + 2 x 92.88 um = 221.76 um of core, and its width twice its die
+height. The statistics unit, two slices, the channel, the staging strip and the gap take
+10 + 91.422 + 12 + 2 x 148.554 + 6 = 416.53 um of that width, which leaves about 28 um for the
+gather strip.
 
 Data flow
 ---------

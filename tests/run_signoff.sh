@@ -82,6 +82,11 @@ for level in smb_slice smb_stats smb_top; do
   step "${level}_signoff" signoff_level $level
 done
 
+# Time the hierarchy flat and measure the clock from the clk port
+step flat_timing bash tests/run_flat_sta.sh timing
+step flat_clock bash tests/run_flat_sta.sh clock
+step flat_rejects make flat-sta-bad
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -1,0 +1,55 @@
+# Flat timing across the levels
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+puts "Flat timing: $mode mode at the $corner corner"
+source [file join [file dirname [info script]] flat_read.tcl]
+
+# Read the constraints from the repository root
+# The top SDC takes port budgets from the mean clock arrival, which needs
+# the built tree, so the clocks are propagated before it is read.
+cd $::env(FLAT_ROOT)
+set ::clock_tree_built 1
+set sdc constraints/smb_top_$mode.sdc
+puts "Flat timing: reading $sdc"
+read_sdc [need_file $sdc]
+set_propagated_clock [all_clocks]
+
+# Check for unconstrained endpoints
+set setup_log [capture check_setup -verbose]
+puts -nonewline $setup_log
+if {[string trim $setup_log] ne ""} {
+  fail "check_setup reports missing constraints"
+}
+
+# Report slack, TNS and violating endpoints
+foreach check {setup hold} side {max min} {
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set violators [sta::endpoint_violation_count $side]
+  puts [format "RESULT %s %s %s worst %.1f ps, TNS %.1f ps, %d violating endpoints" \
+    $mode $corner $check $slack $tns $violators]
+  if {$slack < 0} {
+    fail [format "%s slack %.1f ps in %s mode at %s" $check $slack $mode $corner]
+  }
+}
+
+# Write the worst paths
+set report $::env(FLAT_REPORT)
+file mkdir [file dirname $report]
+set out [open $report w]
+puts $out [capture report_checks -path_delay max -group_path_count 20 -format end]
+puts $out [capture report_checks -path_delay min -group_path_count 20 -format end]
+puts $out [capture report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 1]
+puts $out [capture report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout} -digits 1]
+close $out
+puts "Flat timing: worst paths in $report"
+puts [capture report_checks -path_delay max -group_path_count 5 -format end]
+puts [capture report_checks -path_delay min -group_path_count 5 -format end]
+
+# Give the verdict
+if {[llength $failures]} {
+  puts "FLAT TIMING FAIL $mode $corner: [llength $failures] failures"
+  exit 1
+}
+puts "FLAT TIMING PASS $mode $corner"
