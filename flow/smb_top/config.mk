@@ -1,6 +1,10 @@
 # Softmax merge buffer top level
 
 export DESIGN_NAME = smb_top
+
+# Read the functional constraints with the top's own flow exceptions
+export SMB_FUNC_SDC := $(dir $(lastword $(MAKEFILE_LIST)))flow.sdc
+
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Synthesis
@@ -19,6 +23,7 @@ export SMB_BUILD ?= $(SMB_ROOT)/build
 export ADDITIONAL_LEFS = $(SMB_BUILD)/smb_slice/views/smb_slice.lef $(SMB_BUILD)/smb_stats/views/smb_stats.lef
 export SLOW_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_slow.lib $(SMB_BUILD)/smb_stats/views/smb_stats_slow.lib
 export FAST_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_fast.lib $(SMB_BUILD)/smb_stats/views/smb_stats_fast.lib
+export ADDITIONAL_GDS = $(SMB_BUILD)/smb_slice/results/asap7/smb_slice/base/6_final.gds $(SMB_BUILD)/smb_stats/results/asap7/smb_stats/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -30,3 +35,8 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk {20 21 22 23} hclk {24}
+
+# Clock tree
+# The partitions' clock pins are kept out of the tree builder and get a trunk
+# along the central channel, balanced against the top's own tree.
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl

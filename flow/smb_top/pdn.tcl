@@ -16,8 +16,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7}
+
+# Space the V6 cuts
+# pdngen's default V6 arrays stand 34 nm apart, against the 45 nm that the
+# deck asks for, so every M6 to M7 connection gets a wider cut pitch.
+set v6_cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # Join the partitions' M6 pins to the M7 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {smb_slice smb_stats} -halo {2 2 2 2}
-add_pdn_connect -grid partitions -layers {M6 M7}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_cut_pitch
