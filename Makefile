@@ -47,6 +47,7 @@ partition-views:
 	$(MAKE) views LEVEL=smb_stats
 
 # Write the abstract and one timing view per corner, each in its own session
+# The typical view serves only the top's power and IR analysis.
 # The views come from the routed partition. VIEW_STAGE=3_place gives early
 # views from the placement, timed with ideal clocks and estimated wires.
 VIEW_STAGE ?= 6_final
@@ -57,6 +58,7 @@ $(VIEWS)/$(LEVEL).lef: $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/lib/write_views
 	mkdir -p $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=fast VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_fast
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_slow
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=typical VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_typical
 
 $(RESULTS)/3_place.odb:
 	$(MAKE) place LEVEL=$(LEVEL)

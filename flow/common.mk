@@ -25,6 +25,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
 
+# Typical libraries, for the partitions' power views only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TYPICAL_MACRO_LIBS)
+
 # Floorplan
 export FOOTPRINT_TCL = $(DESIGN_DIR)/floorplan.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl

@@ -27,13 +27,13 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "smb_stats"
 lef = "build/smb_stats/views/smb_stats.lef"
 gds = "build/smb_stats/results/asap7/smb_stats/base/6_final.gds"
-lib = { slow = "build/smb_stats/views/smb_stats_slow.lib", fast = "build/smb_stats/views/smb_stats_fast.lib" }
+lib = { slow = "build/smb_stats/views/smb_stats_slow.lib", fast = "build/smb_stats/views/smb_stats_fast.lib", typical = "build/smb_stats/views/smb_stats_typical.lib" }
 
 [[macro]]
 name = "smb_slice"
 lef = "build/smb_slice/views/smb_slice.lef"
 gds = "build/smb_slice/results/asap7/smb_slice/base/6_final.gds"
-lib = { slow = "build/smb_slice/views/smb_slice_slow.lib", fast = "build/smb_slice/views/smb_slice_fast.lib" }
+lib = { slow = "build/smb_slice/views/smb_slice_slow.lib", fast = "build/smb_slice/views/smb_slice_fast.lib", typical = "build/smb_slice/views/smb_slice_typical.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -8,6 +8,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
+export TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The core holds the one-lane slice's cells grown by 30% and its four banks at 46%.
