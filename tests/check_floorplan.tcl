@@ -217,7 +217,7 @@ foreach a $partitions {
   }
 }
 
-# Collect the sinks of a net and of the buffers that repair put on it
+# Collect the sinks of a net and of the buffers and hold delay cells that repair put on it
 proc sinks_through_buffers {net} {
   set sinks {}
   set nets [list $net]
@@ -228,7 +228,7 @@ proc sinks_through_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend sinks $iterm
