@@ -41,11 +41,22 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset pin, asserted and released asynchronously, enters a two-flop synchronizer"
 
+# Fabric to core and core to fabric, each bit into a two-flop synchronizer
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode the core reset bypasses its synchronizer so that scan controls it directly"
+scheme = "synchroniser"
+from = ["u_ahb_regs.accept_enable", "u_clear_core.clear_acknowledge", "u_clear_core.flags", "u_clear_fabric.clear_request", "u_core_status.idle", "u_core_status.rows_gray"]
+reason = "level signals and the request and acknowledge of the W1C handshake; the row count crosses Gray-coded"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_reset"]
+reason = "the core reset, as the fabric's status reads it, enters a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clear_fabric.clear_mask"]
+to = ["u_clear_core.flags"]
+reason = "the W1C mask is held while its clear request crosses, and the core reads it only after the synchronized request"
 
 [[inserted]]
 hold = { scan_en = 0 }
