@@ -21,6 +21,20 @@ def model_folder():
     return os.path.join(flow_home, "platforms", "asap7", "verilog", "stdcell")
 
 
+def delay_flop_outputs(text):
+    """Give every flop's output buffer 10 ps of delay.
+
+    The models have no delay, so a flop behind a deeper branch of the clock tree
+    would see its neighbour's new output in the same time step and shift two
+    places at once. Clock gates keep zero delay, so that gated and free branches
+    still reach their flops together.
+    """
+    def delay(match):
+        return re.sub(r"\bbuf \((QN?),", r"buf #0.01 (\1,", match.group(0))
+
+    return re.sub(r"^module (DFF|SDF)\w*.*?^endmodule", delay, text, flags=re.M | re.S)
+
+
 def write_models(output):
     """Write the PDK's RVT models once per threshold voltage, renamed, and return the module names."""
     folder = model_folder()
@@ -37,6 +51,7 @@ def write_models(output):
                 with open(path) as source:
                     text = source.read()
                 text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{threshold}", text)
+                text = delay_flop_outputs(text)
                 names.update(re.findall(r"^\s*module\s+(\w+)", text, re.M))
                 models.write(f"// {file_name}, {threshold}\n")
                 models.write(text)
