@@ -36,6 +36,15 @@ with ``signoff run`` in both modes. Figures below are sign-off's unless a line s
      - 0.95%
      - 0
      - 111 min
+   * - ``smb_top``
+     - FAIL, every miss pending
+     - +154.6 ps (SS)
+     - -15.7 ps (FF)
+     - 72.8% (partitions as blocks)
+     - 5.0%
+     - not fed
+     - 0
+     - 71 min
 
 Slice
 -----
@@ -105,8 +114,111 @@ registers around them. The tree builder balances the gated branches by four dela
 root of the free-running tree (about 60 ps). The flat check from the top's ``clk`` port
 gives the figures that count against the 600 ps and 100 ps budgets.
 
+Top
+---
+
+The top was built on the routed partitions' views with the top flow of commit fbc9792 (the run
+read the same files before they were committed, with comments that differ). It took 71
+minutes to GDS on eight threads, 32 of them in detailed routing, which went from 2,404
+violations after the first pass to none. Global routing had no overflow. Hold repair added
+1,951 buffers after the tree and 795 at global route.
+
+The clock trunk was balanced at the tree stage from placement estimates, which put the top's
+registers at a mean of 564.7 ps and the partitions' registers at 570.3 ps. The flat check from
+the ``clk`` port, on the extracted layout of every level, reads otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers (min to max, mean)
+     - Partition pins
+     - Partition registers
+     - Whole design
+   * - SS
+     - 424.2 to 545.7 ps, 487.8 ps
+     - 390.0 to 408.7 ps
+     - 536.3 to 624.5 ps
+     - 424.2 to 624.5 ps, skew 200.3 ps
+   * - FF
+     - 291.3 to 402.2 ps, 340.7 ps
+     - 256.1 to 273.1 ps
+     - 346.2 to 424.1 ps
+     - 291.3 to 424.1 ps, skew 132.7 ps
+
+The trunk alone takes about 400 ps at SS, against its 300 ps budget, because it was lengthened
+to meet a top mean that the extracted layout does not have. The top's own tree spreads by 121 ps.
+In a trial of the top flow on the placed views, the tree builder put 12 to 14 delay buffers
+(about 190 ps) ahead of the free-running registers to meet the gated branches, which makes the
+top's tree both long and uneven; this run's tree has not been read at that depth yet. Both budgets (600 ps and 100 ps) are missed. The fix belongs to closure: a shallower
+top tree with clock-gate clones near their registers, and a trunk balanced on extracted
+arrivals.
+
+The top's first sign-off run took 75 minutes, 70 of them in the DRC deck:
+
+.. code-block:: text
+
+   FAIL  structure    constant_output: 8 constant outputs not listed under [[allow]]: hrdata[17], hrdata[20], ...
+   FAIL  slack        hold/func/FF: -0.015736 ns, u_gather/capture_data[84]$_DFF_P_/QN to u_issue/slot_row[3][4]$_DFFE_PP_/SI; 20 of 5005 endpoints miss
+   FAIL  electrical   slew/func/SS: 59 pins over; worst u_issue/_1153_/Y 0.4871 ns (at most 0.32)
+   FAIL  grid         fed/VDD: has no block pin (define_pdn_grid -pins) and no power.sources
+   FAIL  crossings    unlisted/func: 23 crossings with no [[crossing]] entry
+   PASS  clocks       16 of 16 items passed, 468 s
+   PASS  lvs          7 of 7 items passed, 1622 s
+   PASS  drc          3 of 3 items passed, 4220 s
+   SIGNOFF FAIL smb_top (not signed off): 21 passed; failed: structure, crossings, grid, ir, slack, electrical, levels, record; open: goals
+
+Setup on the top's own paths has 154.6 ps to spare at SS. The dominant class of miss is the
+configuration and the grid rather than timing: the crossings and the structure items were
+unlisted cases that the specification gives (they are now listed, and the crossings check
+passes with them), and the top's grid had no supply pins, so neither the grid check nor IR
+drop could feed it. The flow now makes the top's M7 straps its pins, and the top was rebuilt
+with it. The remaining timing misses are 20 hold endpoints at FF, on scan paths from the gather
+into the issue control, and 59 slew misses at SS in ``u_issue``, where repair after routing
+was not run. The port registers on ``clk`` lie within 60.4 ps of their mean at SS, against a
+limit of 62.5 ps.
+
+A first run of the command stopped on missing typical views of the partitions (``a macro's lib
+has no entry for TT``); ``make views`` now writes a typical view as well.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func and shift at SS and FF
+     - setup +29.8 ps (func SS); hold -15.7 ps at FF in both modes, 20 endpoints in func, from
+       ``u_gather/capture_data`` to ``u_issue`` scan inputs; shift mode also fails ``check_setup``
+       (below)
+   * - flat clock insertion and skew
+     - fails at SS (624.5 ps, 200.3 ps) and at FF (skew 132.7 ps)
+   * - scan shift
+     - passes at every level: slice 4 chains, statistics unit 4, top 25 chains through the
+       partitions (643 s)
+   * - four-state run
+     - passes on the RTL and on the final netlists of all levels (131 clk and 86 hclk samples)
+   * - SLVT, utilization, pins, layers, channels, chains
+     - pass at every level (SLVT 1.6%, 1.3% and 5.0%)
+
+In shift mode OpenSTA disables the CLK to GCLK arc of every clock gate whose SE pin is held at 1,
+so the registers behind the gates get no clock, and ``check_setup`` reports 9,999 unconstrained
+endpoints in the flat run (1,380 in the slice alone). Sign-off times these registers itself. The
+flat timing script leaves the failure standing, because its own shift-mode figures do not cover
+those registers.
+
+The first scan shift of the top measured chains 20 to 22 at 507, 495 and 515 flops, against 516.
+The cell models have no delay, so a flop behind a deeper branch of the top's tree took its
+neighbour's new value in the same time step. With 10 ps on every flop output the chains flush
+at their listed lengths.
+
 Not done or not checked
 -----------------------
 
-* The statistics unit's misses above wait for the closing ECO stage.
+* The statistics unit's misses above wait for the closing ECO stage. A first version of that
+  stage repaired all four in its own timing session, but its detailed route did not converge
+  and was stopped, so it is not part of the flow.
+* ``make signoff`` has not run from a clean checkout. Its steps ran one by one in this pass.
 * ``runs/signoff.csv`` holds the figures of these two runs (``--record``).

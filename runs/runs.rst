@@ -100,6 +100,40 @@ macros, the partitions' outlines at the top).
      - not run
      - not run
      - 72,348
+   * - first full pass
+     - flow of 27d8b9c
+     - ``smb_slice``
+     - GDS, sign-off
+     - +40.9
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,108
+   * - first full pass
+     - flow of 27d8b9c
+     - ``smb_stats``
+     - GDS, sign-off
+     - +29.8
+     - 0
+     - -9.9
+     - 0
+     - 0
+     - 6,335
+   * - first full pass
+     - flow of fbc9792
+     - ``smb_top``
+     - GDS, sign-off
+     - +154.6
+     - 0
+     - -15.7
+     - 0
+     - 0
+     - 1,542 (own cells)
+
+From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
+FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
+cell area with the macros.
 
 Records:
 
@@ -108,7 +142,8 @@ Records:
 * ``2026-12-24-first-clock-tree.rst``: the two-lane partitions through the clock tree and
   global route, and the pin and SRAM grid faults that stopped detailed routing.
 * ``2026-12-24-bench-strength.rst``: mutants caught before and after the sensitized vectors.
+* ``2026-12-24-first-full-pass.rst``: every level to GDS and through the whole sign-off.
 
-The pictures
+``smb_slice_routed.png`` and ``smb_top_routed.png`` are of the first full pass. The pictures
 ``smb_top_placed.png``, ``smb_slice_placed.png`` and ``smb_stats_placed.png`` and the excerpts in
 ``excerpts/`` are of the one-lane trial placement at commit 7479767.

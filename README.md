@@ -8,43 +8,49 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 `smb_stats` and four accumulator slices `smb_slice`, each hardened as a partition, with
 18 SRAMs in all.
 
-![Placed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_placed.png)
+![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-The design is **not signed off**. Every level is synthesized and placed at the real clock;
-clock trees, routing and sign-off of the layouts are the next work. Open items stand in
-`signoff/pending`. Each slice has one FP32 lane (`LANES` = 1 in `rtl/smb_pkg.sv`), the lane
-count that brings the slice nearest its planned size, so the block takes a beat every other
-cycle and misses the throughput goal of 16 cycles per row; `LANES` = 2 is supported by the RTL
-and meets it. Figures that rest on the typical-only SRAM views are estimates.
+The design is **not signed off**. Every level has been built to GDS and run through the whole
+sign-off once (the first full pass). The slice signs off; the statistics unit and the top are
+open, with every miss in `signoff/pending`. Each slice has one FP32 lane (`LANES` = 1 in
+`rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the block
+takes a beat every other cycle and misses the throughput goal of 16 cycles per row; `LANES` = 2
+is supported by the RTL and meets it. Figures that rest on the typical-only SRAM views are
+estimates.
+
+The RTL is frozen at commit 4fbf285 (the RTL of every layout since). A later RTL change needs
+a reason from a report, a review or a failing test. The outlines that the routed cell areas give
+at the planned utilization are in the specification (Floorplan, Outlines at RTL freeze).
 
 ## Targets and measured results
 
-Figures from the trial placement at commit 7479767 (`runs/runs.rst`) unless the row names
-another run. Placement timing uses ideal clocks and estimated wires, so no figure is signed off.
+Figures from the first full pass (`runs/2026-12-24-first-full-pass.rst`; partitions built by the
+flow of commit 27d8b9c, the top by the flow of fbc9792) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | placed WNS +55.16 ps slice, +14.65 ps statistics unit, +238.85 ps top; TNS 0 | trial placement, 7479767 |
-| fabric clock | 2.0 ns, asynchronous | in the top's placed timing above; crossings bounded by set_max_delay | trial placement, 7479767 |
-| scan shift | 10 ns | constraints only; shift mode not timed on a layout yet | none |
+| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +40.9 ps slice, +29.8 ps statistics unit, +154.6 ps top's own paths; hold WNS +5.4 ps slice, **-9.9 ps** statistics unit, **-15.7 ps** top (20 endpoints at FF) | sign-off, first full pass |
+| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, first full pass |
+| scan shift | 10 ns | shift-mode setup met at every level (slice +6.60 ns); every chain of every level flushed in simulation | sign-off and scan shift run, first full pass |
 | throughput | 16 cycles per row | **32 cycles per row** (LANES = 1, open) | bench workload, 4fbf285 |
-| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps | in the SDCs; the early check passes at every level | CI, 7479767 |
-| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | not built; two-lane partitions' first trees 300 to 335 ps inside a partition at SS | first clock tree, 7d21403 |
-| top outline and channels | 2:1, channels at most 12 um | 450.36 x 225.18 um, channel 12 um, corridors 12 um | floorplan check, 7479767 |
-| utilization (final) | slice 46%, statistics unit 50% | placed 43.1% and 42.4% (before the tree and routing) | trial placement, 7479767 |
-| routing layers | partitions M1-M6, top M1-M7 | settings and pins checked | floorplan check, 7479767 |
-| SLVT share | at most 25% at each level | 0% at every level after placement | trial placement, 7479767 |
-| static IR drop | 1.5% per level (3% shared) | not run | none |
-| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk) | floorplan check, 7479767 |
-| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,983 (LANES = 1; 31,796 with 2), 39,031, 5,431 | synthesis, 4fbf285 and 7479767 |
+| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps | met at each level's sign-off; port registers within 12.8 ps (slice) and 15.3 ps (statistics unit) of the mean arrival | sign-off, first full pass |
+| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | **missed**: 424.2 to 624.5 ps at SS (skew 200.3 ps), 291.3 to 424.1 ps at FF (skew 132.7 ps); the trunk takes about 400 ps against 300 | flat clock check, first full pass |
+| top outline and channels | 2:1, channels at most 12 um | 450.36 x 225.18 um, channel 12 um, corridors 12 um | floorplan check, first full pass |
+| utilization (final) | slice 46%, statistics unit 50% | 45.5% and 44.5% after routing | sign-off, first full pass |
+| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked | floorplan check, first full pass |
+| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 5.0% top | floorplan check, first full pass |
+| static IR drop | 1.5% per level (3% shared) | 0.31% slice, 0.95% statistics unit, top not measured (its first layout has no supply pins, open) | sign-off, first full pass |
+| DRC, LVS | clean | 0 DRC and LVS clean at both partitions; 0 DRC and LVS clean at the top | sign-off, first full pass |
+| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk), every chain flushed | scan shift run, first full pass |
+| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,443 top's own logic | sign-off size check, first full pass |
 | ECO 1 margin | setup margin on the max-select path | 382 ps slack without, 268 ps with the patch (synthesis, no wires) | statistics unit synthesis (Yosys and OpenSTA), 9b16707 |
-| bench, coverage, mutants | sign-off bars | bench 16 of 16, 100% lines and branches, mutants caught 30/30 and 20/20 control (top), 29/30 and 17/20 (statistics unit), 30/30 and 16/20 (slice) | CI, 7479767 |
+| bench, coverage, mutants | sign-off bars | 12 of 12 bench runs pass, 100% of 1,461 lines and 856 branches, mutants caught 30/30 and 20/20 control (top), 29/30 and 17/20 (statistics unit), 30/30 and 16/20 (slice) | CI and sign-off, first full pass |
 
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the model and
-arithmetic unit checks, the sign-off command's source, bench, coverage and mutant checks at
-every level, the slice through global placement with its constraint and supply checks, the
+arithmetic unit checks, the four-state reset run of the top's RTL, the sign-off command's
+source, bench, coverage and mutant checks at every level, the slice through global placement with its constraint and supply checks, the
 floorplan and scan check, and `signoff run --early` on every level. It needs the tools
 installed on the build machine:
 
@@ -63,7 +69,13 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make synth LEVEL=smb_slice` | synthesized netlist under `build/smb_slice/` |
 | `make place LEVEL=smb_slice` | placed database, one saved database per stage |
 | `make place LEVEL=smb_top` | the partitions' views first, then the top |
-| `make floorplan-check LEVEL=...` | floorplan, pin, layer and scan targets on the placed design |
+| `make finish LEVEL=smb_slice` | routed database, final netlist and GDS |
+| `make views LEVEL=smb_slice` | a partition's abstract and one Liberty view per corner, from the routed database |
+| `make floorplan-check LEVEL=... CHECK_STAGE=6_final` | floorplan, pin, layer, SLVT, utilization and scan targets |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks |
+| `make flat-sta` | flat timing in every mode and corner, and flat clock insertion and skew from the `clk` port |
+| `python3 tests/scan_shift/scan_shift.py LEVEL` | shifts a pattern through every scan chain of a final netlist |
+| `python3 tests/four_state/four_state.py` | four-state run of the top from unknown state; `--netlist` runs the final netlists |
 | `python3 model/check_model.py` | reference model against float64 within its error bounds |
 | `bash tests/fp_units/run.sh` | each arithmetic unit against the model |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors from the model |
