@@ -1213,6 +1213,9 @@ fall on the top's tracks.
 Outlines at RTL freeze
 ----------------------
 
+The RTL is frozen at commit 4fbf285, whose RTL every layout of the first full pass was built
+from. A later RTL change needs a reason from a report, a review or a failing test.
+
 The outlines below follow from the routed cell area of each partition's first full run (commit
 27d8b9c) at its planned utilization, with the core's aspect ratio kept and its sides snapped to
 the 0.27 um rows and the 0.054 um sites. The top's outline follows from them by the rules above.
