@@ -42,7 +42,7 @@ with ``signoff run`` in both modes. Figures below are sign-off's unless a line s
      - -15.7 ps (FF)
      - 72.8% (partitions as blocks)
      - 5.0%
-     - not fed
+     - 1.06% (rebuilt)
      - 0
      - 71 min
 
@@ -177,6 +177,12 @@ with it. The remaining timing misses are 20 hold endpoints at FF, on scan paths 
 into the issue control, and 59 slew misses at SS in ``u_issue``, where repair after routing
 was not run. The port registers on ``clk`` lie within 60.4 ps of their mean at SS, against a
 limit of 62.5 ps.
+
+The top was then rebuilt with the flow of commit e1d966b, whose only change is the M7 pins, and
+signed off again with the listed crossings and register bits. Its timing, electrical and clock
+figures equal the first run's within 0.1 ps. The grid, crossings and structure checks pass, and
+the static drop is 0.99% on VDD and 1.06% on VSS, against 1.5% for the level. Added to the
+partitions' own drop (0.31% and 0.95%), that stays within the 3% shared by the levels.
 
 A first run of the command stopped on missing typical views of the partitions (``a macro's lib
 has no entry for TT``); ``make views`` now writes a typical view as well.

@@ -25,7 +25,7 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 ## Targets and measured results
 
 Figures from the first full pass (`runs/2026-12-24-first-full-pass.rst`; partitions built by the
-flow of commit 27d8b9c, the top by the flow of fbc9792) unless the row names another run.
+flow of commit 27d8b9c, the top by the flow of fbc9792 and rebuilt with supply pins by e1d966b) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ flow of commit 27d8b9c, the top by the flow of fbc9792) unless the row names ano
 | utilization (final) | slice 46%, statistics unit 50% | 45.5% and 44.5% after routing | sign-off, first full pass |
 | routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked | floorplan check, first full pass |
 | SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 5.0% top | floorplan check, first full pass |
-| static IR drop | 1.5% per level (3% shared) | 0.31% slice, 0.95% statistics unit, top not measured (its first layout has no supply pins, open) | sign-off, first full pass |
+| static IR drop | 1.5% per level (3% shared) | 0.31% slice, 0.95% statistics unit, 1.06% top (VSS; 0.99% VDD), so at most 2.01% for a partition and the top together | sign-off, first full pass |
 | DRC, LVS | clean | 0 DRC and LVS clean at both partitions; 0 DRC and LVS clean at the top | sign-off, first full pass |
 | scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk), every chain flushed | scan shift run, first full pass |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,443 top's own logic | sign-off size check, first full pass |
