@@ -209,6 +209,12 @@ Own checks
    * - SLVT, utilization, pins, layers, channels, chains
      - pass at every level (SLVT 1.6%, 1.3% and 5.0%)
 
+On the rebuilt top the same checks gave the same figures (flat setup +29.8 ps and hold
+-15.7 ps, flat clock 424.3 to 624.5 ps at SS), the scan shift passed all 25 chains (656 s), the
+four-state run passed on the final netlists, and the floorplan check passed. Each check's bad
+input was run through make and failed as it should (``floorplan-check-bad``, ``scan-shift-bad``,
+``four-state-bad``, ``flat-sta-bad``).
+
 In shift mode OpenSTA disables the CLK to GCLK arc of every clock gate whose SE pin is held at 1,
 so the registers behind the gates get no clock, and ``check_setup`` reports 9,999 unconstrained
 endpoints in the flat run (1,380 in the slice alone). Sign-off times these registers itself. The
