@@ -25,3 +25,17 @@ smb_stats,setup_slack_ns,0.029779
 smb_stats,synth_cells,39029
 smb_stats,timed_endpoints,13356
 smb_stats,wire_length_um,159756
+smb_top,bench_cycles_per_row,32
+smb_top,cell_area_um2,1541.82
+smb_top,core_area_um2,99957.6
+smb_top,die_area_um2,101412
+smb_top,excepted_endpoints,96
+smb_top,exceptions,16
+smb_top,hold_slack_ns,-0.015744
+smb_top,max_delays_ns,1.25
+smb_top,period_ns,1.25
+smb_top,power_mw,129.828
+smb_top,setup_slack_ns,0.154876
+smb_top,synth_cells,5438
+smb_top,timed_endpoints,10441
+smb_top,wire_length_um,190036
