@@ -23,3 +23,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the routed cell and macro area at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12900.0
+max = 13190.0

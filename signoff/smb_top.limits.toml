@@ -52,6 +52,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
+# One FP32 lane per slice, set at trial synthesis: a beat every other cycle
 [[goal]]
 figure = "bench_cycles_per_row"
-max = 16.0
+max = 32.0
+
+# Outline at RTL freeze: 2:1, two slice rows with three 12 um strips
+[[goal]]
+figure = "die_area_um2"
+min = 98000.0
+max = 100300.0

@@ -11,9 +11,9 @@ export FAST_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The core holds the one-lane slice's cells grown by 30% and its four banks at 46%.
-export DIE_AREA = 0 0 150.12 93.42
-export CORE_AREA = 1.08 1.08 149.04 92.34
+# Outline at RTL freeze: the routed cell and bank area of the first full run at 46%
+export DIE_AREA = 0 0 148.554 92.88
+export CORE_AREA = 1.08 1.08 147.474 91.8
 export MAX_ROUTING_LAYER = M6
 
 # Placement

@@ -17,8 +17,9 @@ export TYPICAL_MACRO_LIBS = $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-export DIE_AREA = 0 0 97.2 153.36
-export CORE_AREA = 1.08 1.08 96.12 152.28
+# Outline at RTL freeze: the routed cell and regfile area of the first full run at 50%
+export DIE_AREA = 0 0 91.422 144.18
+export CORE_AREA = 1.08 1.08 90.342 143.1
 export MAX_ROUTING_LAYER = M6
 
 # Placement

@@ -28,8 +28,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 # Two slice rows with three 12 um corridors and channels give the height, and the width is twice it.
-export DIE_AREA = 0 0 450.36 225.18
-export CORE_AREA = 1.08 1.08 449.28 224.1
+export DIE_AREA = 0 0 447.84 223.92
+export CORE_AREA = 1.08 1.08 446.76 222.84
 export MAX_ROUTING_LAYER = M7
 
 # Placement
