@@ -1,4 +1,6 @@
-# Top clock tree
+# Top clock taps
+
+source $::env(DESIGN_DIR)/clock_groups.tcl
 
 # Estimate clock wires on M5
 # The platform's default clock wire RC is 51 ohm/um, while the tree is routed
@@ -11,8 +13,9 @@ set_wire_rc -clock -layer M5
 # sit one partition insertion later. They get a trunk of their own after the
 # tree is built.
 set block [ord::get_db_block]
+set clock_net [$block findNet clk]
 set ::partition_clock_pins {}
-foreach iterm [[$block findNet clk] getITerms] {
+foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     lappend ::partition_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
@@ -38,18 +41,204 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: $gates clock gates made ICGx4_ASAP7_75t_SL"
 
-# Keep the H-tree going down to small leaf regions
-# The tree builder stops splitting once a region holds fewer than 15 sink
-# clusters, and then joins the clusters to the region's centre by long
-# buffered wires. Far clusters then arrived up to 120 ps after near ones.
-# The builder takes its leaf limit from the buffer's fanout limit, which is
-# set here for the tree only and lifted again after it.
-set_max_fanout 8 [current_design]
+# Sort the clk sinks into groups, registers apart from clock gates
+set sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "free"}]
+  dict lappend sinks [list [clock_group [$inst getName]] $kind] $iterm
+}
 
-# Cluster the clock gates in pairs
-# By default the builder grouped up to four gates within 307 um and reached
-# them over long buffered wires, so the gated branches set the top's
-# insertion, and the free registers were delayed to match them. In pairs
-# within 100 um, the top's registers came 80 ps earlier at placement. A single
-# gate a cluster crashed the builder.
-set_cts_config -macro_clustering_size 2 -macro_clustering_max_diameter 100
+# Keep buffers out of the partitions
+# A point inside a partition moves out across the partition's edge that
+# faces the die's centre, which is the side of the channels.
+set die [$block getDieArea]
+set ::die_center [list [ord::dbu_to_microns [$die xCenter]] [ord::dbu_to_microns [$die yCenter]]]
+set ::block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::block_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      ord::dbu_to_microns $value
+    }]
+  }
+}
+proc ::outside_blocks {x y} {
+  lassign $::die_center center_x center_y
+  foreach box $::block_boxes {
+    lassign $box left bottom right top
+    if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+      continue
+    }
+    set toward_x [expr {($center_x - ($left + $right) / 2.0) / ($right - $left)}]
+    set toward_y [expr {($center_y - ($bottom + $top) / 2.0) / ($top - $bottom)}]
+    if {abs($toward_x) >= abs($toward_y)} {
+      set x [expr {$toward_x > 0 ? $right + 2.0 : $left - 2.0}]
+    } else {
+      set y [expr {$toward_y > 0 ? $top + 2.0 : $bottom - 2.0}]
+    }
+  }
+  return [list $x $y]
+}
+
+# Create a clock buffer at a point, driven by one net and driving a new one
+proc ::clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  lassign [outside_blocks $x $y] x y
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setSourceType TIMING
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+# Lay a buffer chain along a path of straight legs
+# Buffers stand at a fixed pitch along each leg, so that every chain has the
+# same delay per micron, and the first one stands at the path's start.
+set ::chain_pitch 60.0
+proc ::clock_path {name master corners input_net} {
+  set points [list [lindex $corners 0]]
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set steps [expr {int(ceil($length / $::chain_pitch))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend points [list [expr {$from_x + ($to_x - $from_x) * $step / $steps}] \
+        [expr {$from_y + ($to_y - $from_y) * $step / $steps}]]
+    }
+  }
+  set net $input_net
+  set index 0
+  foreach point $points {
+    set net [clock_buffer ${name}_$index $master {*}$point $net]
+    incr index
+  }
+  return $net
+}
+
+# Find the port, the channel and the east strip
+proc ::microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+set port_box [[$clock_net get1stBTerm] getBBox]
+set port_x [microns [$port_box xCenter]]
+set die_height [microns [$die yMax]]
+set spine_x [expr {min($port_x, [microns [$die xMax]] - 8.0)}]
+set channel_y 0.0
+foreach entry $::partition_clock_pins {
+  lassign $entry inst_name pin_name
+  lassign [[[$block findInst $inst_name] findITerm $pin_name] getAvgXY] found x y
+  set channel_y [expr {$channel_y + [microns $y]}]
+}
+set channel_y [expr {$channel_y / [llength $::partition_clock_pins]}]
+
+# Build the spine from the port down the east strip to the channel
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set spine_net [clock_path clkbuf_spine $buffer_master \
+  [list [list $spine_x [expr {$die_height - 6.0}]] [list $spine_x $channel_y]] $clock_net]
+puts [format "Clock: spine from x %.1f um down to the channel at y %.1f um" $spine_x $channel_y]
+
+# Detach the sinks from clk
+dict for {key iterms} $sinks {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+
+# Build one tap a group
+# Each tap starts with a delay stage at the spine's end, where the balance
+# after the tree adds stages, and runs at the chain pitch to the centre of
+# its registers. There it splits into a free-running branch and a branch to
+# the group's clock gates, so that a delay stage can go ahead of either.
+# Each branch root is a BUFx16f, because the tree builder leaves a net alone
+# when a buffer of its own list drives it.
+set ::clock_taps [dict create]
+set tree_nets {}
+foreach group {west channel east} {
+  if {![dict exists $sinks [list $group free]] && ![dict exists $sinks [list $group gate]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach kind {free gate} {
+    if {[dict exists $sinks [list $group $kind]]} {
+      foreach iterm [dict get $sinks [list $group $kind]] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+      }
+    }
+  }
+  lassign [outside_blocks [mean $xs] [mean $ys]] tap_x tap_y
+  set head_net [odb::dbNet_create $block clk_${group}_head]
+  $head_net setSigType CLOCK
+  set head [odb::dbInst_create $block $delay_master clkbuf_${group}_delay_0]
+  $head setSourceType TIMING
+  $head setLocation [ord::microns_to_dbu [expr {$spine_x - 2.0}]] [ord::microns_to_dbu $channel_y]
+  $head setPlacementStatus PLACED
+  [$head findITerm A] connect $spine_net
+  [$head findITerm Y] connect $head_net
+  set tap_net [clock_path clkbuf_${group}_tap $buffer_master \
+    [list [list $spine_x $channel_y] [list $tap_x $channel_y] [list $tap_x $tap_y]] $head_net]
+  dict set ::clock_taps $group head $head
+  foreach kind {free gate} {
+    if {![dict exists $sinks [list $group $kind]]} {
+      continue
+    }
+    set net [clock_buffer clkbuf_${group}_$kind $root_master $tap_x $tap_y $tap_net]
+    foreach iterm [dict get $sinks [list $group $kind]] {
+      $iterm connect $net
+    }
+    dict set ::clock_taps $group $kind [[$net getFirstOutput] getInst]
+    lappend tree_nets [$net getName]
+    puts [format "Clock: %s tap at (%.1f, %.1f) um, %d %s sinks on %s" $group $tap_x $tap_y \
+      [llength [dict get $sinks [list $group $kind]]] $kind [$net getName]]
+  }
+}
+
+# List the gated nets and hclk for the tree builder
+# Given a list of nets, the builder builds a tree below each of them and
+# leaves the spine and taps as they are. A net behind a clock gate gets a
+# tree only if it is listed.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets hclk
+
+# Legalize the spine and taps
+detailed_placement
+
+# Fix the clock gates and branch roots for the tree builder
+# The builder clones a gate or root whose loads lie far apart, and the
+# clone's net then gets no tree, because it is not on the list. On the first
+# try, half of u_issue's launch registers hung on such a clone and spread
+# over 133 ps. Fixed drivers are not cloned, and they are released after
+# the tree.
+set ::fixed_clock_drivers {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG* $name] || [string match clkbuf_*_free [$inst getName]]
+      || [string match clkbuf_*_gate [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend ::fixed_clock_drivers $inst
+  }
+}
+
+# Keep leaf clusters within 40 um
+# The tree builder's default clusters reached a register 132 um from its
+# leaf buffer, whose clock pin then saw 187 ps of slew at the typical corner.
+# The builder splits the net list at spaces and looks each name up as it
+# stands, so the list goes in as one plain string.
+set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
+  -sink_clustering_max_diameter 40 -sink_clustering_size 20 \
+  -buf_list $::env(CTS_BUF_LIST) -repair_clock_nets]
+puts "Clock: [llength $tree_nets] nets for the tree builder"

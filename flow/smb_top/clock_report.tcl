@@ -4,6 +4,7 @@
 # Each corner is read in a session of its own, so that no latency mixes the
 # slow and fast libraries.
 set corner $::env(CLOCK_CORNER)
+source $::env(FLOW_DIR)/smb_top/clock_groups.tcl
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
@@ -47,24 +48,16 @@ if {$routed} {
   puts "Clock: $corner corner, wires estimated from the placement"
 }
 
-# Read each partition's own insertion from its timing view
-proc view_insertion {master corner} {
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    if {[file tail $library] ne "${master}_$corner.lib"} {
-      continue
-    }
-    set text [read [open $library]]
-    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> low]
-        || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> high]} {
-      error "Clock: no clock tree path in [file tail $library]"
-    }
-    return [list $low $high]
-  }
-  error "Clock: no $corner view of $master"
-}
+# Scale the views' insertion to the estimate
+# Placement estimates read the top's tree about 10% slower than extraction,
+# while a view gives its partition's insertion as extracted, so on estimated
+# wires the views are scaled as the flow's balance scales them.
+set view_scale [expr {$routed ? 1.0 : 0.9}]
+puts [format "Clock: partition insertion from the views divided by %.1f" $view_scale]
 
 # Report the trunk to every partition clock pin
 set flat_low ""
+set partition_means {}
 set flat_high ""
 puts [format "%-10s %-10s %9s %9s %9s" partition pin trunk inside flat]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -74,9 +67,12 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   }
   set pin [get_pins [$inst getName]/clk]
   set trunk [get_property $pin arrival_max_rise]
-  lassign [view_insertion [$master getName] $corner] low high
+  lassign [view_range [$master getName] $corner] low high
+  set low [expr {$low / $view_scale}]
+  set high [expr {$high / $view_scale}]
   set arrive_low [expr {$trunk + $low}]
   set arrive_high [expr {$trunk + $high}]
+  lappend partition_means [expr {$trunk + ($low + $high) / 2.0}]
   puts [format "%-10s %-10s %9.1f %4.0f-%-4.0f %4.0f-%-4.0f" [$inst getName] clk $trunk $low $high $arrive_low $arrive_high]
   if {$flat_low eq "" || $arrive_low < $flat_low} {
     set flat_low $arrive_low
@@ -113,6 +109,68 @@ puts "Clock: earliest $low_pin, latest $high_pin"
 puts [format "Clock: flat clk arrival %.1f to %.1f ps, skew %.1f ps" \
   [expr {min($low, $flat_low)}] [expr {max($high, $flat_high)}] \
   [expr {max($high, $flat_high) - min($low, $flat_low)}]]
+
+# Report each register group against the partitions' mean arrival
+# A cluster is the set of registers on one leaf net, and its distance is the
+# Manhattan distance from the leaf buffer's output to a register clock pin.
+set partition_mean [mean $partition_means]
+puts [format "Clock: partitions' mean register arrival %.1f ps" $partition_mean]
+puts [format "%-8s %-6s %6s %8s %9s %8s %8s %8s %8s" group branch sinks clusters "distance" min mean max "to mean"]
+set groups [register_groups]
+foreach group {west channel east} {
+  set all {}
+  set group_leaves {}
+  set group_distance 0.0
+  foreach kind {free gated all} {
+    if {$kind eq "all"} {
+      set pins $all
+      set leaves [lsort -unique $group_leaves]
+      set distance $group_distance
+    } else {
+      if {![dict exists $groups [list $group $kind]]} {
+        continue
+      }
+      set pins [dict get $groups [list $group $kind]]
+      set all [concat $all $pins]
+      set leaves {}
+      set distance 0.0
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        lappend leaves [$net getName]
+        lassign [$iterm getAvgXY] found x y
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set distance [expr {max($distance, [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
+      }
+      set leaves [lsort -unique $leaves]
+      set group_leaves [concat $group_leaves $leaves]
+      set group_distance [expr {max($group_distance, $distance)}]
+    }
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set average [mean $arrivals]
+    puts [format "%-8s %-6s %6d %8d %6.1f um %8.1f %8.1f %8.1f %8.1f" $group $kind [llength $pins] \
+      [llength $leaves] $distance [tcl::mathfunc::min {*}$arrivals] $average \
+      [tcl::mathfunc::max {*}$arrivals] [expr {$average - $partition_mean}]]
+  }
+}
+
+# Report each clock gate's registers
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[behind_gate $net] && [gate_of $net] eq $inst} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $arrivals] > 0} {
+    puts [format "Clock: gate %s, %d registers, %.1f to %.1f ps, mean %.1f ps" [$inst getName] \
+      [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+  }
+}
 
 # Report the tree as the timer sees it
 report_clock_latency -include_internal_latency

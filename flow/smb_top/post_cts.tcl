@@ -1,30 +1,16 @@
-# Top clock trunk and register balance
+# Top clock trunk and group balance
 
-# Lift the fanout limit that shaped the tree
-set_max_fanout 1000000 [current_design]
+source $::env(DESIGN_DIR)/clock_groups.tcl
+
+# Release the clock gates and branch roots
+foreach inst $::fixed_clock_drivers {
+  $inst setPlacementStatus PLACED
+}
 
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-
-proc ::microns {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-# Create a clock buffer at a point, driven by one net and driving a new one
-proc ::clock_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setSourceType TIMING
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block ${name}_net]
-  $output_net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  return $output_net
-}
 
 # Scale the views' insertion to the estimate
 # Placement estimates read the top's tree and trunk alike about 10% slower
@@ -40,34 +26,19 @@ foreach entry $::partition_clock_pins {
   lappend partition_pins [[$block findInst $inst_name] findITerm $pin_name]
 }
 
-# Start a delay chain ahead of the top's tree and one ahead of the trunk
-# Each chain starts with one stage, and the balance below lengthens one of
-# them until the top's registers meet the partitions' registers.
+# Start the trunk with one delay stage beside the port
 set port_box [[$clock_net get1stBTerm] getBBox]
 set port_x [microns [$port_box xCenter]]
 set die [$block getDieArea]
 set die_height [microns [$die yMax]]
-set chain_x [expr {$port_x - 4.0}]
-set chain_y [expr {$die_height - 10.0}]
-set register_net [odb::dbNet_create $block clk_top]
-$register_net setSigType CLOCK
-foreach iterm [$clock_net getITerms] {
-  $iterm disconnect
-  $iterm connect $register_net
-}
 set trunk_net [odb::dbNet_create $block clk_trunk]
 $trunk_net setSigType CLOCK
-set chain_heads {}
-foreach {name net} [list clkbuf_top_delay_0 $register_net clkbuf_trunk_delay_0 $trunk_net] {
-  set inst [odb::dbInst_create $block $delay_master $name]
-  $inst setSourceType TIMING
-  $inst setLocation [ord::microns_to_dbu $chain_x] [ord::microns_to_dbu $chain_y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $clock_net
-  [$inst findITerm Y] connect $net
-  lappend chain_heads $inst
-}
-lassign $chain_heads register_stage trunk_stage
+set trunk_head [odb::dbInst_create $block $delay_master clkbuf_trunk_delay_0]
+$trunk_head setSourceType TIMING
+$trunk_head setLocation [ord::microns_to_dbu [expr {$port_x - 4.0}]] [ord::microns_to_dbu [expr {$die_height - 10.0}]]
+$trunk_head setPlacementStatus PLACED
+[$trunk_head findITerm A] connect $clock_net
+[$trunk_head findITerm Y] connect $trunk_net
 
 # Group the partition pins into taps by x
 set pins_by_x {}
@@ -85,42 +56,19 @@ foreach entry $pins_by_x {
     lappend taps [list $x $y [list $iterm]]
   }
 }
-set channel_y 0.0
-foreach entry $pins_by_x {
-  set channel_y [expr {$channel_y + [lindex $entry 1]}]
-}
-set channel_y [expr {$channel_y / [llength $pins_by_x]}]
+set channel_y [mean [lmap entry $pins_by_x {lindex $entry 1}]]
 set center_x [expr {([lindex $taps 0 0] + [lindex $taps end 0]) / 2.0}]
-puts [format "Clock: %d taps, channel at y %.2f um, trunk centre at x %.2f um" [llength $taps] $channel_y $center_x]
+puts [format "Clock: %d trunk taps, channel at y %.2f um, trunk centre at x %.2f um" [llength $taps] $channel_y $center_x]
 
-# Build the spine from the port down the east strip and west along the channel
-# Buffers stand at most 70 um apart on M5.
-set segment 70.0
+# Build the trunk from the port down the east strip and west along the channel
 set spine_x [expr {min($port_x, [microns [$die xMax]] - 8.0)}]
-set points [list [list $spine_x [expr {$die_height - 6.0}]]]
-set down [expr {$die_height - 6.0 - $channel_y}]
-set steps [expr {int(ceil($down / $segment))}]
-for {set step 1} {$step <= $steps} {incr step} {
-  lappend points [list $spine_x [expr {$die_height - 6.0 - $down * $step / $steps}]]
-}
-set across [expr {$spine_x - $center_x}]
-set steps [expr {int(ceil($across / $segment))}]
-for {set step 1} {$step <= $steps} {incr step} {
-  lappend points [list [expr {$spine_x - $across * $step / $steps}] $channel_y]
-}
-set net $trunk_net
-set index 0
-foreach point $points {
-  lassign $point x y
-  set net [clock_buffer clkbuf_trunk_$index $trunk_master $x $y $net]
-  incr index
-}
-set center_net $net
+set center_net [clock_path clkbuf_trunk $trunk_master [list [list $spine_x [expr {$die_height - 6.0}]] \
+  [list $spine_x $channel_y] [list $center_x $channel_y]] $trunk_net]
 
-# Build one branch a tap, each with the same number of buffers
+# Build one branch a trunk tap, each with the same number of buffers
 set branch_steps 1
 foreach tap $taps {
-  set steps [expr {int(ceil(abs([lindex $tap 0] - $center_x) / $segment))}]
+  set steps [expr {int(ceil(abs([lindex $tap 0] - $center_x) / $::chain_pitch))}]
   set branch_steps [expr {max($branch_steps, $steps)}]
 }
 set tap_index 0
@@ -130,9 +78,9 @@ foreach tap $taps {
   set net $center_net
   for {set step 1} {$step <= $branch_steps} {incr step} {
     set x [expr {$center_x + ($tap_x - $center_x) * $step / $branch_steps}]
-    set net [clock_buffer clkbuf_tap_${tap_index}_$step $trunk_master $x $channel_y $net]
+    set net [clock_buffer clkbuf_trunk_tap_${tap_index}_$step $trunk_master $x $channel_y $net]
   }
-  lappend tap_branches [list [$block findInst clkbuf_tap_${tap_index}_1] $pins]
+  lappend tap_branches [list [$block findInst clkbuf_trunk_tap_${tap_index}_1] $pins]
   foreach iterm $pins {
     $iterm connect $net
     puts "Clock: [[$iterm getInst] getName]/clk on [$net getName]"
@@ -145,78 +93,6 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Measure the partitions' and the top's arrival ranges at the slow corner
-# Each range is given by its midpoint, since the flat skew is the span of
-# both together.
-proc ::partition_target {} {
-  set block [ord::get_db_block]
-  set low ""
-  set high ""
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-      continue
-    }
-    set trunk [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    lassign [view_range [$master getName]] first last
-    set first [expr {$trunk + $first / $::estimate_scale}]
-    set last [expr {$trunk + $last / $::estimate_scale}]
-    if {$low eq "" || $first < $low} {
-      set low $first
-    }
-    if {$high eq "" || $last > $high} {
-      set high $last
-    }
-  }
-  return [expr {($low + $high) / 2.0}]
-}
-proc ::register_arrivals {} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {![$master isBlock]} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [lsort -real $arrivals]
-}
-proc ::register_middle {} {
-  set arrivals [register_arrivals]
-  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2.0}]
-}
-
-# Add one delay stage at the end of a chain, ahead of the net it drives
-proc ::add_delay_stage {name last_stage driven_net master x y} {
-  set block [ord::get_db_block]
-  set output [$last_stage findITerm Y]
-  $output disconnect
-  set net [odb::dbNet_create $block ${name}_in]
-  $net setSigType CLOCK
-  $output connect $net
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setSourceType TIMING
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $driven_net
-  return $inst
-}
-
-# Read a partition's insertion range from its slow timing view
-proc ::view_range {master} {
-  foreach library $::env(SLOW_LIB_FILES) {
-    if {[file tail $library] ne "${master}_slow.lib"} {
-      continue
-    }
-    set text [read [open $library]]
-    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> low]
-        || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> high]} {
-      error "Clock: no clock tree path in [file tail $library]"
-    }
-    return [list $low $high]
-  }
-  error "Clock: no slow view of $master"
-}
 # Put one delay stage ahead of an input pin
 proc ::delay_ahead {iterm name} {
   set block [ord::get_db_block]
@@ -233,30 +109,27 @@ proc ::delay_ahead {iterm name} {
   [$inst findITerm Y] connect $net
 }
 
-# Even out the taps
+# Give a partition's mean register arrival at the slow corner
+proc ::partition_arrival {iterm} {
+  set inst [$iterm getInst]
+  set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  lassign [view_range [[$inst getMaster] getName] slow] low high
+  return [expr {$pin_arrival + ($low + $high) / 2.0 / $::estimate_scale}]
+}
+
+# Even out the trunk taps
 # The statistics unit's own insertion is later than a slice's, and the outer
 # taps see more wire, so each tap gets delay stages until its partitions'
-# mid insertion meets the latest tap's.
-proc ::tap_insertion {pins} {
-  set sum 0.0
-  foreach iterm $pins {
-    set inst [$iterm getInst]
-    set trunk [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-    lassign [view_range [[$inst getMaster] getName]] low high
-    set sum [expr {$sum + $trunk + ($low + $high) / 2.0 / $::estimate_scale}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-estimate_parasitics -placement
+# mean arrival meets the latest tap's.
 for {set round 1} {$round <= 6} {incr round} {
-  set values [lmap branch $tap_branches {tap_insertion [lindex $branch 1]}]
+  set values [lmap branch $tap_branches {mean [lmap iterm [lindex $branch 1] {partition_arrival $iterm}]}]
   set latest [tcl::mathfunc::max {*}$values]
   set added 0
   foreach branch $tap_branches value $values {
-    puts [format "Clock: tap of %s at %.1f ps, latest tap %.1f ps" \
+    puts [format "Clock: trunk tap of %s at %.1f ps, latest tap %.1f ps" \
       [[[lindex $branch 1 0] getInst] getName] $value $latest]
     if {$latest - $value > 10.0} {
-      delay_ahead [[lindex $branch 0] findITerm A] clkbuf_tap_delay_${round}_[incr added]
+      delay_ahead [[lindex $branch 0] findITerm A] clkbuf_trunk_tap_delay_${round}_[incr added]
     }
   }
   if {$added == 0} {
@@ -265,86 +138,167 @@ for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# Delay the early leaves of the top's tree
-# Leaves near the tree's centre reach their registers well before those at
-# the die's west and south-west edges. A leaf whose registers arrive more than
-# 15 ps before the median register gets a delay stage ahead of its buffer,
+# Delay the early leaves of each branch
+# The tree builder reaches the staging registers west of the statistics unit
+# around the unit's corners, up to 130 ps after the issue registers beside
+# the tap on the same net. A leaf whose registers arrive more than 30 ps
+# before its branch's latest leaf gets a delay stage ahead of its buffer,
 # once a round.
-proc ::early_leaves {threshold} {
-  set block [ord::get_db_block]
-  set sums [dict create]
-  set counts [dict create]
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
+proc ::leaf_arrivals {} {
+  set leaves [dict create]
+  dict for {key pins} [register_groups] {
+    lassign $key group kind
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set root [dict get $::clock_taps $group free]
+      if {$kind eq "gated"} {
+        set root [gate_of $net]
+      }
+      dict lappend leaves [list [$root getName] [$net getName]] [get_property $pin arrival_max_rise]
     }
-    set net [$iterm getNet]
-    dict incr counts $net
-    if {![dict exists $sums $net]} {
-      dict set sums $net 0.0
-    }
-    dict set sums $net [expr {[dict get $sums $net] + [get_property $pin arrival_max_rise]}]
   }
-  set early {}
-  dict for {net count} $counts {
-    if {[dict get $sums $net] / $count >= $threshold} {
+  return $leaves
+}
+set stage 0
+for {set round 1} {$round <= 10} {incr round} {
+  set leaves [leaf_arrivals]
+  set latest [dict create]
+  dict for {key arrivals} $leaves {
+    set root [lindex $key 0]
+    set value [mean $arrivals]
+    if {![dict exists $latest $root] || $value > [dict get $latest $root]} {
+      dict set latest $root $value
+    }
+  }
+  set added 0
+  dict for {key arrivals} $leaves {
+    lassign $key root net_name
+    if {[dict get $latest $root] - [mean $arrivals] <= 30.0} {
       continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
+    set driver [[$block findNet $net_name] getFirstOutput]
     set input [[$driver getInst] findITerm A]
     if {$input ne "NULL"} {
-      lappend early $input
+      delay_ahead $input clkbuf_leaf_delay_[incr stage]
+      incr added
     }
   }
-  return $early
-}
-for {set round 1} {$round <= 8} {incr round} {
-  set arrivals [register_arrivals]
-  set early [early_leaves [expr {[lindex $arrivals [expr {[llength $arrivals] / 2}]] - 15.0}]]
-  puts "Clock: [llength $early] early leaves in round $round"
-  if {[llength $early] == 0} {
+  puts "Clock: $added leaf delay stages in round $round"
+  if {$added == 0} {
     break
-  }
-  set index 0
-  foreach input $early {
-    delay_ahead $input clkbuf_leaf_delay_${round}_[incr index]
   }
   estimate_parasitics -placement
 }
-# Lengthen the chains until the top's range meets the partitions' range
-# A stage goes ahead of the top's tree while its registers are early, and
-# ahead of the trunk while they are late.
-set stage_delay 20.0
-for {set stage 1} {$stage <= 40} {incr stage} {
-  set target [partition_target]
-  set middle [register_middle]
-  set difference [expr {$middle - $target}]
-  puts [format "Clock: top registers centred at %.1f ps, partition registers at %.1f ps" $middle $target]
-  if {abs($difference) <= $stage_delay / 2.0} {
+
+# Collect each group's branches with their register arrivals
+# A group's free-running registers form one branch, and the registers
+# behind each clock gate form one branch of their own.
+proc ::group_branches {} {
+  set branches [dict create]
+  dict for {key pins} [register_groups] {
+    lassign $key group kind
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set root [dict get $::clock_taps $group free]
+      if {$kind eq "gated"} {
+        set root [gate_of [$iterm getNet]]
+      }
+      dict lappend branches [list $group $root] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $branches
+}
+proc ::branch_input {root} {
+  if {[string match ICG* [[$root getMaster] getName]]} {
+    return [$root findITerm CLK]
+  }
+  return [$root findITerm A]
+}
+
+# Bring the gated and free branches of each group to one latency
+# The tree builder balances each net on its own, so a gate's registers came
+# one gate delay and one subtree later than the free registers that feed
+# them, and hold failed on u_stage's entries. Each branch that is more than
+# 10 ps ahead of its group's latest branch gets a delay stage ahead of its
+# root, once a round.
+set branch_stage 0
+for {set round 1} {$round <= 16} {incr round} {
+  set branches [group_branches]
+  set latest [dict create]
+  dict for {key arrivals} $branches {
+    set group [lindex $key 0]
+    set value [mean $arrivals]
+    if {![dict exists $latest $group] || $value > [dict get $latest $group]} {
+      dict set latest $group $value
+    }
+  }
+  set added 0
+  dict for {key arrivals} $branches {
+    lassign $key group root
+    if {[dict get $latest $group] - [mean $arrivals] > 10.0} {
+      delay_ahead [branch_input $root] clkbuf_branch_delay_[incr branch_stage]
+      incr added
+    }
+  }
+  puts "Clock: $added branch delay stages in round $round"
+  if {$added == 0} {
     break
   }
-  set y [expr {$chain_y - 0.27 * $stage}]
-  if {$difference < 0} {
-    set register_stage [add_delay_stage clkbuf_top_delay_$stage $register_stage $register_net $delay_master $chain_x $y]
+  estimate_parasitics -placement
+}
+
+# Bring every group to the partitions' mean register arrival
+# A group more than 10 ps early gets a delay stage ahead of its tap, and a
+# group more than 10 ps late delays the trunk instead, once a round.
+proc ::partition_target {pins} {
+  return [mean [lmap iterm $pins {partition_arrival $iterm}]]
+}
+proc ::group_means {} {
+  set means [dict create]
+  dict for {key pins} [register_groups] {
+    lassign $key group kind
+    foreach pin $pins {
+      dict lappend means $group [get_property $pin arrival_max_rise]
+    }
+  }
+  dict for {group arrivals} $means {
+    dict set means $group [mean $arrivals]
+  }
+  return $means
+}
+for {set round 1} {$round <= 40} {incr round} {
+  set target [partition_target $partition_pins]
+  set means [group_means]
+  set late 0
+  set added 0
+  dict for {group value} $means {
+    puts [format "Clock: round %d, %s group at %.1f ps, partitions at %.1f ps" $round $group $value $target]
+    if {$value - $target > 10.0} {
+      set late 1
+    }
+  }
+  if {$late} {
+    delay_ahead [$trunk_head findITerm A] clkbuf_trunk_delay_$round
+    incr added
   } else {
-    set trunk_stage [add_delay_stage clkbuf_trunk_delay_$stage $trunk_stage $trunk_net $delay_master $chain_x $y]
+    dict for {group value} $means {
+      if {$target - $value > 10.0} {
+        delay_ahead [[dict get $::clock_taps $group head] findITerm A] clkbuf_${group}_delay_$round
+        incr added
+      }
+    }
+  }
+  if {$added == 0} {
+    break
   }
   estimate_parasitics -placement
-  set change [expr {abs([register_middle] - [partition_target] - $difference)}]
-  if {$change > 1.0} {
-    set stage_delay $change
-  }
 }
-if {$stage > 40} {
-  error "Clock: 40 delay stages do not balance the top against the partitions"
+if {$round > 40} {
+  error "Clock: 40 rounds of delay stages do not bring the groups to the partitions"
 }
 
-
-# Legalize the chain and hand over to the common steps
+# Legalize the chains and hand over to the common steps
 detailed_placement
 
 # Free the RVT hold buffers for the repair
