@@ -960,18 +960,56 @@ buffered wire that is 160 ps and 270 ps, which delay cells at the earlier taps m
 within the 300 ps trunk budget. ``hclk`` has its own small tree from its pin on the north
 edge to the AHB block.
 
-Placement is timed with ideal clocks, and the flow estimates clock wires on M5. After the
-tree, the flow measures each partition's arrival range as its pin's arrival plus the insertion
-range of its slow view, and the top's range over its own registers. Delay stages at the head of
-a tap even out the taps, a delay stage ahead of an early leaf of the top's tree narrows the
-top's range, and a delay chain ahead of either the top's tree or the trunk centres the two
-ranges on each other. Placement estimates read the routed top's tree and trunk about 10% slower
-than sign-off's extraction, so the views' insertion is scaled by 0.9 in this comparison.
+The top's own registers are clocked from a spine of ``BUFx12f`` buffers that runs beside the
+trunk from the ``clk`` pin down the east strip to the east end of the central channel. From
+there, each register group below has a tap of its own, a buffer chain at a pitch of 60 um to
+the centre of the group's registers. A centre that falls inside a partition is moved out
+across the partition's edge that faces the die's centre.
 
-The top's clock gates are the strongest ICG of the library (``ICGx4``), and the tree builder
-clusters them in pairs and splits its H-tree down to eight sink clusters a region. With the
-library defaults, the gated branches of the first routed top set its insertion, and its
-free-running registers were delayed to meet them.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Group
+     - Instances
+     - Place
+   * - ``west``
+     - ``u_stage``, ``u_issue``
+     - staging strip and beat launch registers
+   * - ``channel``
+     - every other top instance on ``clk``
+     - central channel, around the broadcast
+   * - ``east``
+     - ``u_gather``
+     - east end of the channel
+
+At its end, a tap splits into a free-running branch and a branch that feeds the group's clock
+gates, each rooted in a ``BUFx16f``. The tree builder then builds a tree only below these
+roots, below each clock gate and on ``hclk``, with leaf clusters of at most 40 um in diameter.
+A register that still lies more than 40 um from its leaf buffer is given a copy of that buffer
+beside it, fed from the same net. The clock gates are the strongest ICG of the library (``ICGx4``).
+During the tree they and the branch roots are held in place, because the builder would
+otherwise clone a gate whose registers lie far apart and leave the clone's net without a tree.
+
+Placement is timed with ideal clocks, and the flow estimates clock wires on M5. After the
+tree, the flow measures each partition's mean register arrival as its pin's arrival plus the
+middle of its slow view's insertion range, and then balances the tree in four steps at the
+slow corner:
+
+#. Delay stages at the heads of the trunk's taps even out the partitions.
+#. A leaf whose registers arrive more than 30 ps before the latest leaf of its branch gets a
+   delay stage ahead of its buffer.
+#. A branch more than 10 ps ahead of the latest branch of its group gets a delay stage ahead
+   of its root or its clock gate, so that gated and free-running registers of a group are
+   clocked together.
+#. A group more than 10 ps ahead of the partitions' mean gets a delay stage at the head of its
+   tap, and a group more than 10 ps behind it delays the trunk instead.
+
+Placement estimates read the routed top's tree and trunk about 10% slower than sign-off's
+extraction, so the views' insertion is scaled by 0.9 in this comparison. You can read the
+result per group with ``make clock-report LEVEL=smb_top CHECK_STAGE=4_cts`` and
+``CLOCK_CORNER=slow`` or ``fast``, which gives each branch's sinks, leaf clusters, largest
+register distance to its leaf buffer and arrival range against the partitions' mean.
 
 Partition port budgets
 ======================

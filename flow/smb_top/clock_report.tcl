@@ -110,49 +110,65 @@ puts [format "Clock: flat clk arrival %.1f to %.1f ps, skew %.1f ps" \
   [expr {min($low, $flat_low)}] [expr {max($high, $flat_high)}] \
   [expr {max($high, $flat_high) - min($low, $flat_low)}]]
 
-# Report each register group against the partitions' mean arrival
+# Measure the leaf clusters of a set of register clock pins
 # A cluster is the set of registers on one leaf net, and its distance is the
 # Manhattan distance from the leaf buffer's output to a register clock pin.
+# Returns the leaf net names, the largest distance and its pin.
+proc leaf_clusters {pins} {
+  set leaves {}
+  set distance 0.0
+  set farthest ""
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lappend leaves [$net getName]
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set reach [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$reach > $distance} {
+      set distance $reach
+      set farthest [get_full_name $pin]
+    }
+  }
+  return [list [lsort -unique $leaves] $distance $farthest]
+}
+
+# Report each register group against the partitions' mean arrival
 set partition_mean [mean $partition_means]
 puts [format "Clock: partitions' mean register arrival %.1f ps" $partition_mean]
 puts [format "%-8s %-6s %6s %8s %9s %8s %8s %8s %8s" group branch sinks clusters "distance" min mean max "to mean"]
 set groups [register_groups]
-foreach group {west channel east} {
+set hclk_pins [all_registers -clock hclk -clock_pins]
+set farthest_pins {}
+foreach group {west channel east hclk} {
   set all {}
-  set group_leaves {}
-  set group_distance 0.0
   foreach kind {free gated all} {
-    if {$kind eq "all"} {
-      set pins $all
-      set leaves [lsort -unique $group_leaves]
-      set distance $group_distance
-    } else {
-      if {![dict exists $groups [list $group $kind]]} {
+    if {$group eq "hclk"} {
+      if {$kind ne "all"} {
         continue
       }
+      set pins $hclk_pins
+    } elseif {$kind eq "all"} {
+      set pins $all
+    } elseif {[dict exists $groups [list $group $kind]]} {
       set pins [dict get $groups [list $group $kind]]
       set all [concat $all $pins]
-      set leaves {}
-      set distance 0.0
-      foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        lappend leaves [$net getName]
-        lassign [$iterm getAvgXY] found x y
-        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-        set distance [expr {max($distance, [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
-      }
-      set leaves [lsort -unique $leaves]
-      set group_leaves [concat $group_leaves $leaves]
-      set group_distance [expr {max($group_distance, $distance)}]
+    } else {
+      continue
+    }
+    lassign [leaf_clusters $pins] leaves distance farthest
+    if {$kind ne "all" || $group eq "hclk"} {
+      lappend farthest_pins [format "Clock: %s %s farthest %s, %.1f um from its leaf buffer" $group $kind $farthest $distance]
     }
     set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
     set average [mean $arrivals]
-    puts [format "%-8s %-6s %6d %8d %6.1f um %8.1f %8.1f %8.1f %8.1f" $group $kind [llength $pins] \
+    set offset [expr {$group eq "hclk" ? "" : [format %.1f [expr {$average - $partition_mean}]]}]
+    puts [format "%-8s %-6s %6d %8d %6.1f um %8.1f %8.1f %8.1f %8s" $group $kind [llength $pins] \
       [llength $leaves] $distance [tcl::mathfunc::min {*}$arrivals] $average \
-      [tcl::mathfunc::max {*}$arrivals] [expr {$average - $partition_mean}]]
+      [tcl::mathfunc::max {*}$arrivals] $offset]
   }
 }
+puts [join $farthest_pins "\n"]
 
 # Report each clock gate's registers
 foreach inst [$block getInsts] {

@@ -138,6 +138,60 @@ for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
 }
 
+# Give far registers a leaf buffer of their own
+# Below the size at which it clusters sinks, the tree builder reaches a small
+# region's registers from one buffer at its centre: in the channel group, a
+# register of u_core_status sat 95 um from its leaf buffer. Registers more
+# than 40 um from their leaf buffer are grouped within 30 um of each other,
+# and each group gets a copy of the leaf buffer at its centre, fed like it.
+set far_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 40.0} {
+    dict lappend far_leaves [$net getName] [list [microns $x] [microns $y] $iterm]
+  }
+}
+set split_index 0
+dict for {net_name far} $far_leaves {
+  set leaf_driver [[[$block findNet $net_name] getFirstOutput] getInst]
+  set feed [[$leaf_driver findITerm A] getNet]
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry x y iterm
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 30.0} {
+        lappend cluster $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set center_x [mean [lmap entry $cluster {lindex $entry 0}]]
+    set center_y [mean [lmap entry $cluster {lindex $entry 1}]]
+    set net [clock_buffer clkbuf_split_$split_index [$leaf_driver getMaster] $center_x $center_y $feed]
+    foreach entry $cluster {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "Clock: %d registers of %s on clkbuf_split_%d at (%.1f, %.1f) um" \
+      [llength $cluster] $net_name $split_index $center_x $center_y]
+    incr split_index
+  }
+}
+if {$split_index > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Delay the early leaves of each branch
 # The tree builder reaches the staging registers west of the statistics unit
 # around the unit's corners, up to 130 ps after the issue registers beside
