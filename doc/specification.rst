@@ -997,7 +997,7 @@ middle of its slow view's insertion range, and then balances the tree in four st
 slow corner:
 
 #. Delay stages at the heads of the trunk's taps even out the partitions.
-#. A leaf whose registers arrive more than 30 ps before the latest leaf of its branch gets a
+#. A leaf whose registers arrive more than 20 ps before the latest leaf of its branch gets a
    delay stage ahead of its buffer.
 #. A branch more than 10 ps ahead of the latest branch of its group gets a delay stage ahead
    of its root or its clock gate, so that gated and free-running registers of a group are

@@ -195,7 +195,7 @@ if {$split_index > 0} {
 # Delay the early leaves of each branch
 # The tree builder reaches the staging registers west of the statistics unit
 # around the unit's corners, up to 130 ps after the issue registers beside
-# the tap on the same net. A leaf whose registers arrive more than 30 ps
+# the tap on the same net. A leaf whose registers arrive more than 20 ps
 # before its branch's latest leaf gets a delay stage ahead of its buffer,
 # once a round.
 proc ::leaf_arrivals {} {
@@ -228,7 +228,7 @@ for {set round 1} {$round <= 10} {incr round} {
   set added 0
   dict for {key arrivals} $leaves {
     lassign $key root net_name
-    if {[dict get $latest $root] - [mean $arrivals] <= 30.0} {
+    if {[dict get $latest $root] - [mean $arrivals] <= 20.0} {
       continue
     }
     set driver [[$block findNet $net_name] getFirstOutput]
