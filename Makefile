@@ -26,7 +26,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
@@ -120,6 +120,11 @@ CLOCK_CORNER ?= slow
 clock-report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/smb_top/clock_report.tcl CLOCK_CORNER=$(CLOCK_CORNER) \
 	    CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=clock_report_$(CLOCK_CORNER)
+
+# Report the outside time and wire length of every partition port in the placed top
+budget-report:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/smb_top/budget_report.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb \
+	    RUN_LOG_NAME_STEM=budget_report
 
 PICTURE_STAGE ?= 3_place
 
