@@ -100,10 +100,13 @@ flat-sta:
 	bash tests/run_flat_sta.sh timing
 	bash tests/run_flat_sta.sh clock
 
-# Show that both flat checks reject a top without parasitics or without a tree
+# Show that both flat checks reject a top without parasitics or without a tree,
+# and that the timing check rejects the stock clock gate arcs in shift mode
 flat-sta-bad:
 	bash tests/run_flat_sta.sh bad-timing
 	bash tests/run_flat_sta.sh bad-clock
+	bash tests/run_flat_sta.sh gate-case
+	bash tests/run_flat_sta.sh bad-gate
 
 # Report placed timing on the committed functional constraints
 timing:

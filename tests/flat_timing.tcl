@@ -15,6 +15,30 @@ puts "Flat timing: reading $sdc"
 read_sdc [need_file $sdc]
 set_propagated_clock [all_clocks]
 
+# Check that every register and SRAM sees both clock edges
+source [file join [file dirname [info script]] flat_edges.tcl]
+set clock_pins [concat [all_registers -clock_pins] [get_pins -of_objects $srams -filter "is_clock"]]
+set misses [clock_edge_misses $clock_pins]
+puts "Flat timing: [llength $clock_pins] register and SRAM clock pins, [llength $misses] missing a clock edge"
+if {[llength $misses]} {
+  fail "[llength $misses] register clock pins miss a clock edge, first [lrange $misses 0 4]"
+}
+
+# Count the registers behind clock gates
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+set gated {}
+if {[llength $gates]} {
+  foreach pin [get_fanout -flat -from [get_pins -of_objects $gates -filter "direction == output"]] {
+    if {[get_property $pin is_register_clock]} {
+      lappend gated $pin
+    }
+  }
+}
+puts "Flat timing: [llength $gated] register clock pins behind [llength $gates] clock gates"
+if {![llength $gated]} {
+  fail "found no register behind a clock gate"
+}
+
 # Check for unconstrained endpoints
 set setup_log [capture check_setup -verbose]
 puts -nonewline $setup_log
@@ -44,6 +68,12 @@ puts $out [capture report_checks -path_delay max -group_path_count 3 -fields {ca
 puts $out [capture report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout} -digits 1]
 close $out
 puts "Flat timing: worst paths in $report"
+
+# Show the worst setup path into a register behind a clock gate
+if {[llength $gated]} {
+  set gated_data [get_pins -quiet -of_objects [get_cells -of_objects $gated] -filter "direction == input && !is_clock"]
+  puts [capture report_checks -path_delay max -to $gated_data -format full_clock_expanded -digits 1]
+}
 puts [capture report_checks -path_delay max -group_path_count 5 -format end]
 puts [capture report_checks -path_delay min -group_path_count 5 -format end]
 

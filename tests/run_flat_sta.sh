@@ -6,8 +6,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: tests/run_flat_sta.sh timing|clock|bad-timing|bad-clock [--top DIR] [--slice DIR] [--stats DIR]"
-  echo "       [--out DIR] [--jobs N] [--place-db ODB]"
+  echo "usage: tests/run_flat_sta.sh timing|clock|bad-timing|bad-clock|bad-gate|gate-case [--top DIR] [--slice DIR]"
+  echo "       [--stats DIR] [--out DIR] [--jobs N] [--place-db ODB]"
   exit 2
 }
 
@@ -50,37 +50,53 @@ place_db=$(absolute "$place_db")
 mkdir -p "$out"
 
 # Take the corner libraries from the platform configuration
-# Sign-off names the slow corner SS and the fast one FF. They take the
-# platform's worst-case and best-case libraries.
+# Sign-off names the slow corner SS, the typical one TT and the fast one FF.
+# They take the platform's worst-case, typical and best-case libraries.
 platform_variable() {
   make --no-print-directory -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/smb_top/config.mk" \
     WORK_HOME="$out/orfs" SMB_BUILD="$root/build" "print-$1" | sed -n "s/^$1: //p"
 }
 srams=$(platform_variable ADDITIONAL_LIBS)
-slow_libs="$(platform_variable WC_NLDM_LIB_FILES) $srams"
-fast_libs="$(platform_variable BC_NLDM_LIB_FILES) $srams"
-if [ -z "${slow_libs// /}" ] || [ -z "$srams" ]; then
-  echo "FAIL: no libraries from the platform configuration"
-  exit 1
-fi
+declare -A stock_libs=(
+  [SS]="$(platform_variable WC_NLDM_LIB_FILES) $srams"
+  [TT]="$(platform_variable TC_NLDM_LIB_FILES) $srams"
+  [FF]="$(platform_variable BC_NLDM_LIB_FILES) $srams"
+)
+for corner in SS TT FF; do
+  if [ -z "${stock_libs[$corner]// /}" ] || [ -z "$srams" ]; then
+    echo "FAIL: no $corner libraries from the platform configuration"
+    exit 1
+  fi
+done
+slow_libs=${stock_libs[SS]}
+
+# Correct the clock gates' arcs in run-time copies of the libraries
+# With scan_en held at 1 in shift mode, the stock ICG arcs pass no rising
+# edge in OpenSTA, which leaves every register behind a clock gate untimed.
+declare -A libs
+for corner in SS TT FF; do
+  if ! libs[$corner]=$(python3 tests/flat_liberty.py --out "$out/liberty/$corner" ${stock_libs[$corner]}); then
+    echo "FAIL: cannot correct the clock gates in the $corner libraries"
+    exit 1
+  fi
+done
 
 # Run one sta session per mode and corner, at most $jobs at a time
 # Each session links the whole design, so sessions run with one thread each.
 run_sessions() {
-  local script=$1 folder=$2 top_folder=$3
-  shift 3
-  local session mode corner libs pids=()
+  local script=$1 folder=$2 top_folder=$3 library_set=$4
+  shift 4
+  local session mode corner pids=()
+  local -n corner_libs=$library_set
   mkdir -p "$folder"
   for session in "$@"; do
     mode=${session%_*}
     corner=${session#*_}
-    libs=$slow_libs
-    [ "$corner" = FF ] && libs=$fast_libs
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
       wait -n || true
     done
     echo "Flat: starting $(basename "$script" .tcl) $mode $corner, log $folder/$session.log"
-    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS=$libs FLAT_ROOT=$root \
+    FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBS=${corner_libs[$corner]} FLAT_ROOT=$root \
       FLAT_TOP=$top_folder FLAT_SLICE=$slice FLAT_STATS=$stats \
       FLAT_REPORT=$folder/$session.rpt \
       timeout 2h sta -threads 1 -no_init -exit "$script" > "$folder/$session.log" 2>&1 &
@@ -107,7 +123,7 @@ verdict() {
   return $failed
 }
 
-timing_sessions="func_SS func_FF shift_SS shift_FF"
+timing_sessions="func_SS func_TT func_FF shift_SS shift_TT shift_FF"
 clock_sessions="func_SS func_FF"
 
 # Write the placed top without its clock tree as a bad input
@@ -122,7 +138,7 @@ placed_views() {
 
 case $check in
   timing)
-    run_sessions tests/flat_timing.tcl "$out/timing" "$top" $timing_sessions
+    run_sessions tests/flat_timing.tcl "$out/timing" "$top" libs $timing_sessions
     if verdict "$out/timing" TIMING $timing_sessions; then
       echo "FLAT TIMING PASS"
     else
@@ -131,7 +147,7 @@ case $check in
     fi
     ;;
   clock)
-    run_sessions tests/flat_clock.tcl "$out/clock" "$top" $clock_sessions
+    run_sessions tests/flat_clock.tcl "$out/clock" "$top" libs $clock_sessions
     if verdict "$out/clock" CLOCK $clock_sessions; then
       echo "FLAT CLOCK PASS"
     else
@@ -143,7 +159,7 @@ case $check in
   # Show that a top without parasitics fails the timing check
   bad-timing)
     placed_views "$out/bad_timing_top" none
-    run_sessions tests/flat_timing.tcl "$out/bad_timing" "$out/bad_timing_top" func_SS
+    run_sessions tests/flat_timing.tcl "$out/bad_timing" "$out/bad_timing_top" libs func_SS
     if verdict "$out/bad_timing" TIMING func_SS; then
       echo "FAIL: the timing check passed a top without parasitics"
       exit 1
@@ -158,7 +174,7 @@ case $check in
   # Show that a top without its clock tree fails the clock check
   bad-clock)
     placed_views "$out/bad_clock_top" placement
-    run_sessions tests/flat_clock.tcl "$out/bad_clock" "$out/bad_clock_top" func_SS
+    run_sessions tests/flat_clock.tcl "$out/bad_clock" "$out/bad_clock_top" libs func_SS
     if verdict "$out/bad_clock" CLOCK func_SS; then
       echo "FAIL: the clock check passed a top without its clock tree"
       exit 1
@@ -168,6 +184,42 @@ case $check in
       exit 1
     fi
     echo "Flat: the clock check rejects a top without its clock tree, as it should"
+    ;;
+  # Show that the stock clock gate arcs leave gated registers untimed in shift mode
+  bad-gate)
+    run_sessions tests/flat_timing.tcl "$out/bad_gate" "$top" stock_libs shift_SS
+    if verdict "$out/bad_gate" TIMING shift_SS; then
+      echo "FAIL: the timing check passed shift mode with the stock clock gate arcs"
+      exit 1
+    fi
+    if ! grep -q "^FAIL: .* register clock pins miss a clock edge" "$out/bad_gate/shift_SS.log"; then
+      echo "FAIL: the timing check failed, but not on the gated registers"
+      exit 1
+    fi
+    echo "Flat: the timing check rejects the stock clock gate arcs in shift mode, as it should"
+    ;;
+
+  # Time one register behind a clock gate with scan_en held, with both arcs
+  gate-case)
+    mkdir -p "$out/gate_case"
+    for arcs in stock corrected; do
+      case_libs=${stock_libs[SS]}
+      [ $arcs = corrected ] && case_libs=${libs[SS]}
+      echo "Flat: timing tests/cases/gated_shift with the $arcs clock gate arcs, log $out/gate_case/$arcs.log"
+      status=0
+      GATED_LIBS=$case_libs sta -threads 1 -no_init -exit tests/cases/gated_shift/gated_shift.tcl \
+        > "$out/gate_case/$arcs.log" 2>&1 || status=$?
+      grep "^GATED SHIFT" "$out/gate_case/$arcs.log" || true
+      if [ $arcs = stock ] && { [ $status -eq 0 ] || ! grep -q "^GATED SHIFT UNTIMED" "$out/gate_case/$arcs.log"; }; then
+        echo "FAIL: the register behind the gate was timed with the stock arcs, so the correction may be stale"
+        exit 1
+      fi
+      if [ $arcs = corrected ] && { [ $status -ne 0 ] || ! grep -q "^GATED SHIFT TIMED" "$out/gate_case/$arcs.log"; }; then
+        echo "FAIL: the register behind the gate is untimed with the corrected arcs"
+        exit 1
+      fi
+    done
+    echo "Flat: the corrected arcs time the gated register, and the stock ones do not"
     ;;
   *)
     usage
