@@ -202,6 +202,13 @@ case $check in
   # Time one register behind a clock gate with scan_en held, with both arcs
   gate-case)
     mkdir -p "$out/gate_case"
+    if python3 tests/flat_liberty.py --out "$out/gate_case/liberty" tests/cases/gated_shift/no_open_arc.lib \
+      > "$out/gate_case/no_open_arc.log" 2>&1; then
+      echo "FAIL: the Liberty correction passed a clock gate without an open-gate arc"
+      exit 1
+    fi
+    grep "^FAIL" "$out/gate_case/no_open_arc.log"
+    echo "Flat: the Liberty correction rejects a clock gate without an open-gate arc, as it should"
     for arcs in stock corrected; do
       case_libs=${stock_libs[SS]}
       [ $arcs = corrected ] && case_libs=${libs[SS]}
