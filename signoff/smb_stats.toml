@@ -23,6 +23,12 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The unit alone, for stat_idle while a sum merge or reciprocal runs with nothing else busy
+[[extra_bench]]
+top = "smb_stats_tb"
+files = ["tb/smb_stats_tb.sv"]
+plusargs = ["+test=stats_idle +seed=1", "+test=stats_idle +seed=2"]
+
 # Entries from the input staging and slot credits from the issue control
 [[timing.port]]
 name = ["stat_valid", "stat_data", "scale_credit"]
