@@ -26,7 +26,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
@@ -93,6 +93,14 @@ four-state-bad:
 	if python3 tests/four_state/four_state.py --source $(SMB_BUILD)/four_state/unreset \
 	    --work $(SMB_BUILD)/four_state/unreset_sim > $(SMB_BUILD)/four_state/unreset.log; then false; fi
 	grep -q "^UNKNOWN at .* stat_ready=x" $(SMB_BUILD)/four_state/unreset.log
+
+# Measure every slice's output store peak while the credits hold the last blocks
+store-peak:
+	python3 tests/store_peak/store_peak.py
+
+# Run the statistics unit's own bench outside sign-off
+stats-bench:
+	python3 tests/stats_bench/stats_bench.py
 
 # Time the whole hierarchy flat, and measure the clock from the clk port
 # Both read the final netlists and parasitics that signoff run writes at each level.

@@ -115,3 +115,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the chain outputs low"
+
+# Bad inputs that the bench and the store peak check must reject
+[[fault]]
+patch = "tests/cases/output_head_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/gather_short_ring.patch"
+command = "make store-peak"
+says = "STORE PEAK FAIL"

@@ -102,3 +102,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the chain outputs low"
+
+# Bad input that the unit's own bench must reject
+[[fault]]
+patch = "tests/cases/stat_idle_early.patch"
+command = "make stats-bench"
+says = "STATS BENCH FAIL"

@@ -71,7 +71,7 @@ slice_lane() {
   echo "$passed $failed ${failures[*]}" >"$out/lane_slice.counts"
 }
 
-# Constraints of the statistics unit and the top
+# Constraints of the statistics unit and the top, the output store peak and the unit's own bench
 synth_lane() {
   passed=0
   failed=0
@@ -80,6 +80,8 @@ synth_lane() {
   signoff_step stats_early signoff/smb_stats.toml --early build/smb_stats/results/asap7/smb_stats/base/1_synth.v
   step top_synth make synth LEVEL=smb_top NUM_CORES=2
   signoff_step top_early signoff/smb_top.toml --early build/smb_top/results/asap7/smb_top/base/1_synth.v
+  step store_peak make store-peak
+  step stats_bench make stats-bench
   echo "$passed $failed ${failures[*]}" >"$out/lane_synth.counts"
 }
 
