@@ -16,7 +16,7 @@ module smb_stats_tb;
   localparam int STALL_LIMIT = 2000;
 
   logic                   clk = 1'b0;
-  logic                   core_reset;
+  logic                   core_reset = 1'b1;
   logic                   scan_en;
   logic [PART_CHAINS-1:0] scan_in;
   logic [PART_CHAINS-1:0] scan_out;
@@ -98,10 +98,13 @@ module smb_stats_tb;
   int credit_recip [$];
   int last_records;
 
-  // Check the records, the reciprocals and stat_idle
+  // Check the records, the reciprocals and stat_idle, from the first reset on
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
     cycle++;
     if (core_reset) begin
+      reset_seen = 1'b1;
       taken = 0;
       records = 0;
       last_taken = 0;
@@ -113,7 +116,7 @@ module smb_stats_tb;
       entry_first.delete();
       entry_last.delete();
       recip_due.delete();
-    end else begin
+    end else if (reset_seen) begin
 
       // Check stat_idle against the work still inside the unit
       if (stat_idle === 1'b1) begin
@@ -339,7 +342,7 @@ module smb_stats_tb;
                      merge_checks, recip_checks));
     end
     if (errors == 0) begin
-      $display("%s: %0d entries, %0d records, %0d reciprocals; stat_idle checked low in %0d cycles after a record and %0d with a reciprocal due, first high %0d edges after a record",
+      $display("%s: %0d entries, %0d records, %0d reciprocals since the last reset; stat_idle checked low in %0d cycles after a record and %0d with a reciprocal due, first high %0d edges after a record",
                test_name, taken, records, recips, merge_checks, recip_checks, nearest_idle);
       $display("BENCH PASS");
     end else begin
