@@ -175,6 +175,8 @@ Records:
 * ``2026-12-24-first-full-pass.rst``: every level to GDS and through the whole sign-off.
 * ``2026-12-25-second-full-pass.rst``: the rebuilt levels, the rebalanced top clock and the
   ``make signoff`` rehearsal.
+* ``2026-12-25-bench-survivors.rst``: the statistics unit's own bench, the output store peak and
+  the faults that the bench checks reject.
 
 ``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the second
 full pass, and ``excerpts/*second_full*`` hold its sign-off summaries. The pictures

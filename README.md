@@ -50,8 +50,8 @@ names another run.
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the model and
-arithmetic unit checks, the four-state reset run of the top's RTL, the sign-off command's
-source, bench, coverage and mutant checks at every level, the slice through global placement with its constraint and supply checks, the
+arithmetic unit checks, the four-state reset run of the top's RTL, the output store peak, the
+statistics unit's own bench, the sign-off command's source, bench, coverage and mutant checks at every level, the slice through global placement with its constraint and supply checks, the
 floorplan and scan check, and `signoff run --early` on every level, in three lanes side by side
 (about 16 minutes on an idle build machine, 21 on a loaded one). It needs the tools installed on the build machine:
 
@@ -80,6 +80,8 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `python3 model/check_model.py` | reference model against float64 within its error bounds |
 | `bash tests/fp_units/run.sh` | each arithmetic unit against the model |
 | `python3 tests/gen_cases.py` | regenerates the bench vectors from the model |
+| `make store-peak` | every slice's output store peak in the backpressure run, held to the 18 words that the credits leave |
+| `make stats-bench` | the statistics unit's own bench (`tb/smb_stats_tb.sv`) on its RTL |
 
 `build/` is best made a link to a scratch disk before the first run.
 
@@ -90,7 +92,7 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `sim/` | the project's own simulation models of `fakeram_256x64` and `fakeregfile_64x64` |
 | `model/` | the bit-exact reference model and its own check |
-| `tb/` | the self-checking top-level testbench (twelve runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs) and the statistics unit's own bench |
 | `tests/` | vector generators, `tests/cases/` (generated vectors), unit tests, CI and floorplan checks |
 | `constraints/` | SDC files by level and mode (`func`, `shift`) |
 | `flow/` | the flow: a shared Tcl library and each level's settings, floorplan, power grid and clock files |
