@@ -177,6 +177,8 @@ Records:
   ``make signoff`` rehearsal.
 * ``2026-12-25-flat-shift-timing.rst``: the clock gate arcs that left gated registers untimed
   in flat shift-mode timing, and the corrected check at SS, TT and FF.
+* ``2026-12-25-bench-survivors.rst``: the statistics unit's own bench, the output store peak and
+  the faults that the bench checks reject.
 
 ``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the second
 full pass, and ``excerpts/*second_full*`` hold its sign-off summaries. The pictures
