@@ -2,7 +2,7 @@ ECO 1: a fully masked row gives s = +0
 
 --- a/rtl/smb_stats_scale.sv
 +++ b/rtl/smb_stats_scale.sv
-@@ -81,6 +81,7 @@
+@@ -91,6 +91,7 @@
    logic [31:0]          forward_max;
    logic [31:0]          running_max;
    logic                 greater;
@@ -10,11 +10,13 @@ ECO 1: a fully masked row gives s = +0
    logic [31:0]          larger;
    logic [31:0]          smaller;
    logic [31:0]          operand_larger;
-@@ -213,10 +214,13 @@
+@@ -223,10 +224,15 @@
      end
    end
  
-+  // Give a fully masked row s = +0: clear the sign of smaller so that d = +inf
++  // Give a fully masked row s = +0
++  // Two maxima of -inf would give d = NaN. Clearing the sign of smaller gives d = +inf
++  // instead, and the exp unit, which ignores the sign of d, returns +0.
 +  assign masked = entry_max == FP_NEG_INF && running_max == FP_NEG_INF;
 +
    // Register the subtract operands
