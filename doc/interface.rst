@@ -332,7 +332,7 @@ writes.
      - ``ERROR``
      - W1C
      - 0x00000000
-     - [0] ``PROTOCOL``, and [1] ``NONFINITE`` in the ECO 2 revision
+     - [0] ``PROTOCOL``, and [1] ``NONFINITE`` in the ECO revision
    * - 0x010
      - ``ROWS``
      - RO
@@ -360,7 +360,10 @@ writes.
      - Sticky. It sets in the core at H+2 of a beat whose ``din_tag`` is not the expected one,
        and reaches the fabric 2 or 3 ``hclk`` edges later.
    * - ``ERROR.NONFINITE``
-     - Sticky. It is set by the non-finite detect of any slice (ECO 2 revision).
+     - ECO revision only, and 0 in the base. Sticky. It sets in the core two ``clk`` edges
+       after the gather takes from any slice a word with an infinite or NaN BF16 value in
+       either half, and reaches the fabric 2 or 3 ``hclk`` edges later. A core reset clears
+       it.
    * - ``ROWS``
      - Count of last blocks sent out. It increases one ``clk`` edge after the ``dout``
        handshake of beat 15 and wraps at 65,536. It holds its value while the core is in
@@ -422,12 +425,16 @@ Requests that meet
    * - A read of ``STATUS`` in the data phase of an ``ERROR`` write with a bit set
      - ``CLEAR_PENDING`` reads 1.
    * - A write of one to ``ERROR``
-     - The flag is cleared in the core. ``CLEAR_PENDING`` reads 1 until the clear has crossed
-       and its handshake has finished, and ``ERROR`` reads the old value until then.
+     - Each flag written with one is cleared in the core, and the other is kept.
+       ``CLEAR_PENDING`` reads 1 until the clear has crossed and its handshake has finished,
+       and ``ERROR`` reads the old value until then.
    * - A write of one to ``ERROR`` while an earlier clear is still crossing
      - The bit is collected and sent with the next request. No written one is lost.
    * - A flag sets in the core cycle of its clear
      - The flag stays set.
+   * - A result is infinite or NaN (ECO revision)
+     - The word is sent on ``dout`` unchanged and ``ERROR.NONFINITE`` sets. It stays set
+       while later rows are finite, until a one is written to it.
    * - ``CTRL.ACCEPT_EN`` is cleared while entries are queued or in flight
      - No new entry is taken once the write has reached the core. Entries taken before then
        are merged and their beats are taken, and ``IDLE`` rises once everything has drained.
@@ -627,5 +634,19 @@ layout.
      - 1
      - remove the head word at this edge, only while ``out_valid`` is high
 
-In the ECO 2 revision each slice also drives ``nonfinite``, whose pin position is reserved in
-the base floorplan.
+In the ECO revision each slice also drives ``nonfinite``, at the pin position that the base
+floorplan reserves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``nonfinite``
+     - out
+     - 1
+     - high for one cycle from the edge at which the gather takes a word whose upper or lower
+       BF16 value is an infinity or a NaN, low in and after a core reset

@@ -404,7 +404,8 @@ Because s is computed in IEEE arithmetic, equal finite maxima give d = 0 and s =
 masked row, in which both maxima are negative infinity, gives d = NaN and s = NaN in the base
 revision. The NaN then reaches the sum, the accumulators and the row's output. ECO 1 changes
 exactly that case to s = +0 (see `ECOs`_). Any other NaN or infinity in an entry or a beat
-propagates by the rules above and is not flagged in the base revision.
+propagates by the rules above. The base revision does not flag it, and the ECO revision sets
+``ERROR.NONFINITE`` when such a value leaves a slice.
 
 Column and bank map
 ===================
@@ -814,7 +815,8 @@ no earlier than one edge after all logic has left reset.
 
 The core reset empties the staging queue, the statistics queue and pipelines, the records,
 the issue position, the credits, the beats in flight, the slice output buffers and the
-gather, and clears the protocol flag. The SRAM contents are kept but are undefined, so the
+gather, and clears the protocol flag (and in the ECO revision the four sticky non-finite flags
+and their OR). The SRAM contents are kept but are undefined, so the
 next block of every row must be a first block. The AHB block keeps answering during the reset.
 ``STATUS.CORE_RESET`` reads 1 and ``STATUS.IDLE`` reads 0.
 
@@ -881,6 +883,9 @@ The core and fabric clocks are asynchronous. Transfers on the AHB never wait on 
    * - ``IDLE``, ``CORE_RESET``, ``PROTOCOL``
      - core to fabric
      - two-flop synchronizers on registered levels
+   * - ``NONFINITE`` (ECO revision)
+     - core to fabric
+     - two-flop synchronizer on a register that holds the OR of the four sticky flags
    * - Rows-out count
      - core to fabric
      - 16-bit Gray code from a register, two-flop synchronizer, converted back in the fabric
@@ -1055,7 +1060,7 @@ not a measurement.
      - 244 + 45 + 50 = 339 ps
      - 350 ps
    * - slice ``nonfinite`` out (ECO 2)
-     - sticky flag register in the core status logic
+     - sticky flag register in the core clear logic
      - 300 um
      - 270 + 45 + 50 = 365 ps
      - 375 ps
@@ -1590,16 +1595,75 @@ per partition, and new flops join existing clock leaves and scan chains.
        ``hclk``. Writing one to that bit clears the flags through its own bit of the clear
        mask.
 
-The base revision leaves ECO 1 out because the masked-row convention awaits the customer's
-approval. Its RTL change is kept as ``eco/eco1_masked_row.patch``. When both maxima are
-negative infinity, the patch clears the sign of the smaller operand before the subtract
-register, so that d = +inf and exp(-\|d\|) = +0. The compare of both maxima with negative
-infinity hangs on the max-select path. On the synthesized statistics unit (Yosys and OpenSTA at
-SS, ideal clock, no wires) the max-select loop arrives at 793 ps with 382 ps of slack in the base
-and at 907 ps with 268 ps of slack with the patch, so the base keeps the margin that ECO 1 needs.
-The placed figure follows with the first placed run of the patched revision.
+Revisions
+---------
 
-For ECO 2 the top already carries the number of error flags as a local parameter of ``smb_top``
-(``ERROR_FLAGS`` = 1), which sizes the core flags, the clear masks and the ``ERROR`` register.
-ECO 2 sets it to 2 and drives the second flag from the slices' sticky non-finite flags. Which
-values the slice's non-finite detect watches is fixed with the ECO 2 change.
+The repository builds two revisions from the same checkout. The base revision is the frozen
+RTL. The ECO revision is the base with ECO 1 in ``smb_stats`` and ECO 2 in ``smb_slice`` and
+``smb_top``. Its RTL and bench changes are kept as patches in ``eco/``, which are applied in
+name order to a copy of ``rtl/`` and ``tb/``. You select the revision with the make variable
+``REVISION``, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - ``REVISION``
+     - Sources
+     - Build folder
+     - Sign-off configurations
+   * - ``base`` (default)
+     - ``rtl/``, ``tb/``
+     - ``build/``
+     - ``signoff/smb_stats.toml``, ``smb_slice.toml``, ``smb_top.toml``
+   * - ``eco``
+     - ``build/eco/source/``, patched
+     - ``build/eco/``
+     - ``signoff/smb_stats_eco.toml``, ``smb_slice_eco.toml``, ``smb_top_eco.toml``
+
+``make synth REVISION=eco`` synthesizes a level from the patched copy. That netlist is what
+sign-off's equivalence check compares the edited layout with. The layout of the ECO revision
+is never rebuilt from RTL. ``make eco LEVEL=... REVISION=eco`` copies the base's routed
+database of the level into the revision's build folder and runs the closing stage, which
+sources the level's edit scripts (``eco/LEVEL_eco*.tcl``) and routes only the changed nets. The
+revision's sign-off configurations include the same limits files as the base, start their
+``[frozen]`` comparison from the base's routed database, and keep their open items in
+``signoff/pending`` under their own names (``smb_stats_eco`` and so on).
+
+ECO 1
+-----
+
+The base revision leaves ECO 1 out because the masked-row convention awaits the customer's
+approval. When both maxima are negative infinity, the patch clears the sign of the smaller
+operand before the subtract register, so that d = +inf and exp(-\|d\|) = +0. The compare of
+both maxima with negative infinity hangs on the max-select path. On the synthesized statistics
+unit (Yosys and OpenSTA at SS, ideal clock, no wires) the max-select loop arrives at 793 ps
+with 382 ps of slack in the base and at 907 ps with 268 ps of slack with the patch, so the base
+keeps the margin that ECO 1 needs. The placed figure follows with the first placed run of the
+patched revision.
+
+ECO 2
+-----
+
+Each slice registers ``nonfinite`` high for one cycle at the edge at which the gather takes a
+word from it (``out_valid`` and ``out_pop`` high) whose upper or lower BF16 value has an
+exponent field of all ones, that is an infinity or a NaN. The word itself is sent unchanged.
+The register has a synchronous reset, so ``nonfinite`` is low during and after a core reset.
+
+The top keeps one sticky flag per slice in ``smb_clear_core``. A flag sets on the edge after
+its slice's ``nonfinite`` and stays set until a clear with bit 1 of the held mask, or a core
+reset. As for ``PROTOCOL``, a flag that sets in the cycle of its clear stays set. The OR of the
+four flags is registered before it crosses, because a plain OR could pulse low at the
+synchronizer when one flag clears in the cycle in which another sets. The register enters the
+fabric's status synchronizer and reads as ``ERROR.NONFINITE``, two ``clk`` edges after the
+slice's pulse and then 2 or 3 ``hclk`` edges.
+
+``ERROR_FLAGS``, the local parameter of ``smb_top`` that sizes the core flags, the clear masks
+and the ``ERROR`` register, is 1 in the base and 2 in the ECO revision. The clear handshake,
+the pending and held masks and the W1C register therefore take bit 1 without a change of their
+own. A fabric reset drops a pending bit 1 like a pending bit 0, and never changes the flags.
+The crossing of the OR register is bounded like every core signal into a first synchronizer
+stage (1,250 ps), and the held mask into the flags like the protocol flag.
+
+ECO 2 adds 5 flops and about 10 gates to the top's own logic, and 1 flop and about 10 gates
+to each slice. The figures from synthesis of both revisions are in the run records.

@@ -357,6 +357,27 @@ def check_model_cases(tally):
         figures = entry_figures(0xFF80_0000, 0, (0xFF80_0000, 0, 2, 0, 0), masked_zero)
         tally.check("masked row", figures.s == expected, f"masked_zero={masked_zero} {figures}")
 
+    # The ECO revision merges a masked row with s = +0 end to end
+    for revision, expected in (("base", 0x7FC0), ("eco", 0x3F80)):
+        model = SmbModel(revision)
+        model.merge(pack_entry(0xFF80_0000, ONE, 5, 1, 0), one_beats)
+        outputs = model.merge(pack_entry(0xFF80_0000, ONE, 5, 0, 1), one_beats)
+        tally.check("masked row merged", outputs[0][0] == expected,
+                    f"{revision}: {outputs[0][0]:04x}, expected {expected:04x}")
+
+    # ERROR.NONFINITE sets on an infinite or NaN output and holds until cleared
+    model = SmbModel("eco")
+    model.merge(pack_entry(0, 0x4000_0000, 9, 1, 1), one_beats)
+    tally.check("nonfinite clear", model.nonfinite is False, "set by finite outputs")
+    huge_beats = [[0x7F7F_FFFF] * 8 for _ in range(16)]
+    model.merge(pack_entry(0, 0x3F00_0000, 9, 1, 1), huge_beats)
+    tally.check("nonfinite set", model.nonfinite is True, "not set by an overflow to infinity")
+    model.merge(pack_entry(0, 0x4000_0000, 9, 1, 1), one_beats)
+    tally.check("nonfinite sticky", model.nonfinite is True, "cleared by a finite row")
+    model.clear_nonfinite()
+    tally.check("nonfinite cleared", model.nonfinite is False, "still set after the clear")
+    tally.check("nonfinite in base", SmbModel().nonfinite is None, "the base revision has the flag")
+
     # A NaN maximum never swaps and gives s = NaN
     figures = entry_figures(ONE, ONE, (0x7FC0_0001, ONE, 1, 0, 0))
     tally.check("NaN maximum", figures.swap == 0 and figures.s == QNAN

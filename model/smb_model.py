@@ -9,6 +9,7 @@ COLUMNS = 128
 BEATS = 16
 ELEMENTS = 8
 NEGATIVE_INFINITY = 0xFF80_0000
+REVISIONS = ("base", "eco")
 
 StatEntry = namedtuple("StatEntry", "max sum row first last")
 Figures = namedtuple("Figures", "swap s max sum recip")
@@ -66,6 +67,11 @@ def entry_figures(running_max, running_sum, entry, masked_zero=False):
     return Figures(swap, scale, new_max, new_sum, recip)
 
 
+def bf16_nonfinite(value):
+    """True for a BF16 infinity or NaN."""
+    return (value >> 7) & 0xFF == 0xFF
+
+
 def merge_element(element, accumulator, figures, first):
     """Return the accumulator's new value for one incoming element."""
     if first:
@@ -86,12 +92,20 @@ class SmbModel:
     Holds the running max and sum of 64 rows and the 64 x 128 FP32 accumulators,
     every value an FP32 bit pattern (int). A row is undefined (None) until its
     first block; the RTL keeps no defined state over a core reset, which reset()
-    mirrors. masked_zero=True gives the revision in which a fully masked row
-    (both maxima -inf) takes s = +0 instead of NaN.
+    mirrors.
+
+    revision is "base" or "eco". The ECO revision gives a fully masked row (both
+    maxima -inf) s = +0 instead of NaN (ECO 1), and keeps ERROR.NONFINITE in
+    self.nonfinite (ECO 2), which sets when a last block sends an infinite or
+    NaN BF16 value and stays set until clear_nonfinite() or a core reset. The
+    base revision has no such flag, and self.nonfinite stays None.
     """
 
-    def __init__(self, masked_zero=False):
-        self.masked_zero = masked_zero
+    def __init__(self, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision is one of {', '.join(REVISIONS)}")
+        self.revision = revision
+        self.masked_zero = revision == "eco"
         self.reset()
 
     def reset(self):
@@ -100,6 +114,13 @@ class SmbModel:
         self.running_sum = [None] * ROWS
         self.accumulator = [[None] * COLUMNS for _ in range(ROWS)]
         self.figures = None
+        self.nonfinite = False if self.revision == "eco" else None
+
+    def clear_nonfinite(self):
+        """Write one to ERROR.NONFINITE."""
+        if self.revision != "eco":
+            raise ValueError("the base revision has no ERROR.NONFINITE")
+        self.nonfinite = False
 
     def merge(self, entry, beats):
         """Merge one block into its row.
@@ -138,4 +159,6 @@ class SmbModel:
                 if entry.last:
                     output_beat.append(bf16_round(fp_mul(merged, figures.recip)))
             outputs.append(output_beat)
+        if entry.last and self.revision == "eco":
+            self.nonfinite = self.nonfinite or any(bf16_nonfinite(value) for beat in outputs for value in beat)
         return outputs if entry.last else None
