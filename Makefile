@@ -2,8 +2,19 @@
 
 LEVEL ?= smb_slice
 NUM_CORES ?= 4
-BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
+
+# Pick the revision
+# The ECO revision builds in its own folder, from a copy of the RTL and bench
+# with the patches in eco/ applied.
+REVISION ?= base
+ifeq ($(REVISION),base)
+BUILD ?= build
+else ifeq ($(REVISION),eco)
+BUILD ?= build/eco
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
 
 ROOT := $(CURDIR)
 SMB_BUILD = $(ROOT)/$(BUILD)
@@ -23,14 +34,34 @@ SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 
 ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) SMB_BUILD=$(SMB_BUILD) \
-	NUM_CORES=$(NUM_CORES)
+	SMB_SOURCE=$(SMB_SOURCE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views eco close floorplan-check floorplan-check-bad scan-shift-bad four-state-bad eco-scale eco-scale-bad flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
+
+# Patch a copy of the RTL and bench for the ECO revision
+ifeq ($(REVISION),base)
+SMB_SOURCE = $(ROOT)
+else
+SMB_SOURCE = $(SMB_BUILD)/source
+PATCHES = $(sort $(wildcard eco/*.patch))
+
+$(SMB_SOURCE)/patched: $(PATCHES) $(wildcard rtl/*.sv tb/*.sv)
+	rm -rf $(SMB_SOURCE)
+	mkdir -p $(SMB_SOURCE)
+	cp -r rtl tb $(SMB_SOURCE)/
+	for patch in $(PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch --batch -p1 -d $(SMB_SOURCE) -i $(ROOT)/$$patch || exit 1; \
+	done
+	touch $@
+
+synth: $(SMB_SOURCE)/patched
+endif
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
-floorplan place cts grt route finish gds: partition-views
+floorplan place cts grt route finish gds eco: partition-views
 endif
 
 # Synthesize, and keep the netlist under the name that sign-off reads
@@ -38,8 +69,37 @@ synth:
 	$(ORFS_RUN) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(RESULTS)/1_2_yosys.v
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 
+ifeq ($(REVISION),base)
 floorplan place cts grt route finish gds: synth
 	$(ORFS) $@
+else
+floorplan place cts grt route finish gds:
+	@echo "the $(REVISION) revision's layout is the base's routed database with its ECO edits: make eco LEVEL=$(LEVEL) REVISION=$(REVISION)"
+	@false
+endif
+
+# Edit the base's routed database for the ECO revision
+# close_eco.tcl reads ECO_START, sources each edit script in ECO_TCL, routes
+# the changed nets and writes 6_1_fill.odb and 6_1_fill.sdc, from which the
+# stock final report and GDS steps write the revision's 6_final files.
+BASE_BUILD ?= build
+BASE_RESULTS = $(ROOT)/$(BASE_BUILD)/$(LEVEL)/results/asap7/$(LEVEL)/base
+ECO_TCL ?= $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
+
+ifneq ($(REVISION),base)
+eco: synth
+	test -f $(BASE_RESULTS)/6_final.odb
+	mkdir -p $(RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/eco_start.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/eco_start.sdc
+	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION)
+
+close:
+	test -n "$(ECO_TCL)"
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl ECO_START=$(RESULTS)/eco_start.odb \
+	    ECO_TCL="$(ECO_TCL)" RUN_LOG_NAME_STEM=close_eco
+	$(ORFS) do-6_report do-gds
+endif
 
 .PHONY: partition-views
 partition-views:
@@ -64,7 +124,11 @@ $(RESULTS)/3_place.odb:
 	$(MAKE) place LEVEL=$(LEVEL)
 
 $(RESULTS)/6_final.odb:
+ifeq ($(REVISION),base)
 	$(MAKE) finish LEVEL=$(LEVEL)
+else
+	$(MAKE) eco LEVEL=$(LEVEL)
+endif
 
 # Hold the placed design to the floorplan and scan targets
 CHECK_STAGE ?= 3_place
@@ -93,6 +157,16 @@ four-state-bad:
 	if python3 tests/four_state/four_state.py --source $(SMB_BUILD)/four_state/unreset \
 	    --work $(SMB_BUILD)/four_state/unreset_sim > $(SMB_BUILD)/four_state/unreset.log; then false; fi
 	grep -q "^UNKNOWN at .* stat_ready=x" $(SMB_BUILD)/four_state/unreset.log
+
+# Hold the ECO 1 scale unit to the model, and show that the check rejects a patch that tests one maximum
+eco-scale:
+	python3 tests/eco/eco1_scale.py --patch eco/eco1_masked_row.patch --work $(SMB_BUILD)/eco_scale/patched
+
+eco-scale-bad:
+	mkdir -p $(SMB_BUILD)/eco_scale
+	if python3 tests/eco/eco1_scale.py --patch tests/cases/eco1_one_maximum.patch \
+	    --work $(SMB_BUILD)/eco_scale/one_maximum > $(SMB_BUILD)/eco_scale/one_maximum.log; then false; fi
+	grep -q "^MISMATCH running 7f800000 incoming ff800000" $(SMB_BUILD)/eco_scale/one_maximum.log
 
 # Time the whole hierarchy flat, and measure the clock from the clk port
 # Both read the final netlists and parasitics that signoff run writes at each level.

@@ -7,7 +7,8 @@ export PLATFORM = asap7
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export DESIGN_JSON ?= designs/$(DESIGN_NAME).json
-export VERILOG_FILES ?= $(addprefix $(SMB_ROOT)/,$(shell cd $(SMB_ROOT) && python3 flow/lib/rtl_files.py $(DESIGN_JSON) $(RTL_FILE_OPTIONS)))
+export SMB_SOURCE ?= $(SMB_ROOT)
+export VERILOG_FILES ?= $(addprefix $(SMB_SOURCE)/,$(shell cd $(SMB_ROOT) && python3 flow/lib/rtl_files.py $(DESIGN_JSON) $(RTL_FILE_OPTIONS)))
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1

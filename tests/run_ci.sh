@@ -56,6 +56,10 @@ lane() {
 step model python3 model/check_model.py
 step fp_units bash tests/fp_units/run.sh
 
+# ECO 1 scale unit, and its bad-input twin
+step eco_scale make eco-scale
+step eco_scale_rejects make eco-scale-bad
+
 # Four-state reset run of the top's RTL, and its bad-input twin
 step four_state python3 tests/four_state/four_state.py
 step four_state_rejects make four-state-bad
