@@ -86,6 +86,21 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $fabric_sync
 # Skip their hold checks, because the two clocks are asynchronous
 set_false_path -hold -from [get_clocks clk] -to $fabric_synchronizers
 
+# Non-finite flag of the ECO revision
+# The OR of the slices' sticky flags is registered in the core and crosses as
+# a level into the status synchronizer, under the same bound as the other core
+# flags. Only the ECO revision has the register, so one file serves both.
+set nonfinite_flag {}
+foreach register [all_registers -clock clk -cells] {
+  if {[string match *u_clear_core*nonfinite_flag* [get_full_name $register]]} {
+    lappend nonfinite_flag $register
+  }
+}
+if {[llength $nonfinite_flag]} {
+  set_max_delay 1250 -ignore_clock_latency -from $nonfinite_flag -to $fabric_synchronizers
+  set_false_path -hold -from $nonfinite_flag -to $fabric_synchronizers
+}
+
 # Fabric to core crossings
 set core_synchronizers [clock_registers clk *stage1*]
 # Bound every fabric path into a first synchronizer stage to one core cycle

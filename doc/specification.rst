@@ -1665,5 +1665,7 @@ own. A fabric reset drops a pending bit 1 like a pending bit 0, and never change
 The crossing of the OR register is bounded like every core signal into a first synchronizer
 stage (1,250 ps), and the held mask into the flags like the protocol flag.
 
-ECO 2 adds 5 flops and about 10 gates to the top's own logic, and 1 flop and about 10 gates
-to each slice. The figures from synthesis of both revisions are in the run records.
+ECO 2 adds 9 flops to the top's own logic: the four sticky flags, their OR, the two
+synchronizer stages of bit 1, and bit 1 of the pending and the held mask. Each slice gains one
+flop, the detect register. Synthesis of both revisions gives the cell counts in the run
+records.

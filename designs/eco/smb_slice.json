@@ -1,0 +1,103 @@
+{
+  "top": "smb_slice",
+  "files": [
+    "build/eco/source/rtl/smb_pkg.sv",
+    "build/eco/source/rtl/smb_clock_gate.sv",
+    "build/eco/source/rtl/smb_sram_256x64.sv",
+    "build/eco/source/rtl/smb_bf16_round.sv",
+    "build/eco/source/rtl/smb_fp_add.sv",
+    "build/eco/source/rtl/smb_fp_csa_tree.sv",
+    "build/eco/source/rtl/smb_fp_leading_zeros.sv",
+    "build/eco/source/rtl/smb_fp_mul.sv",
+    "build/eco/source/rtl/smb_fp_prefix_adder.sv",
+    "build/eco/source/rtl/smb_slice.sv",
+    "build/eco/source/rtl/smb_slice_banks.sv",
+    "build/eco/source/rtl/smb_slice_lane.sv",
+    "build/eco/source/rtl/smb_slice_outbuf.sv",
+    "build/eco/source/rtl/smb_slice_records.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "smb_tb",
+    "files": [
+      "build/eco/source/rtl/smb_sync.sv",
+      "build/eco/source/rtl/smb_regfile_64x64.sv",
+      "build/eco/source/rtl/smb_fp_exp.sv",
+      "build/eco/source/rtl/smb_fp_exp_table.sv",
+      "build/eco/source/rtl/smb_fp_recip.sv",
+      "build/eco/source/rtl/smb_fp_recip_table.sv",
+      "build/eco/source/rtl/smb_stats.sv",
+      "build/eco/source/rtl/smb_stats_inflight.sv",
+      "build/eco/source/rtl/smb_stats_queue.sv",
+      "build/eco/source/rtl/smb_stats_scale.sv",
+      "build/eco/source/rtl/smb_stats_sum.sv",
+      "build/eco/source/rtl/smb_ahb_regs.sv",
+      "build/eco/source/rtl/smb_broadcast.sv",
+      "build/eco/source/rtl/smb_clear_core.sv",
+      "build/eco/source/rtl/smb_clear_fabric.sv",
+      "build/eco/source/rtl/smb_core_status.sv",
+      "build/eco/source/rtl/smb_gather.sv",
+      "build/eco/source/rtl/smb_issue.sv",
+      "build/eco/source/rtl/smb_reset_sync.sv",
+      "build/eco/source/rtl/smb_stage.sv",
+      "build/eco/source/rtl/smb_top.sv",
+      "build/eco/source/tb/smb_tb_ahb_master.sv",
+      "build/eco/source/tb/smb_tb_beat_source.sv",
+      "build/eco/source/tb/smb_tb_out_sink.sv",
+      "build/eco/source/tb/smb_tb_stat_source.sv",
+      "build/eco/source/tb/smb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=repeat",
+      "+test=gaps",
+      "+test=cold",
+      "+test=backpressure",
+      "+test=special",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_min +seed=3",
+      "+test=protocol"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/smb_model.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "flow": {
+    "config": "flow/smb_slice/config.mk",
+    "sdc": [
+      "constraints/smb_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  }
+}

@@ -1,0 +1,124 @@
+include = "signoff/smb_slice.limits.toml"
+design = "designs/eco/smb_slice.json"
+
+# The layout is the base's, edited by ECO 2; synth is the patched RTL's own netlist
+[files]
+synth = "build/eco/smb_slice/results/asap7/smb_slice/base/1_synth.v"
+odb = "build/eco/smb_slice/results/asap7/smb_slice/base/6_final.odb"
+gds = "build/eco/smb_slice/results/asap7/smb_slice/base/6_final.gds"
+
+# ECO 2 adds the nonfinite port at its reserved position and its register
+[frozen]
+start = "build/smb_slice/results/asap7/smb_slice/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["nonfinite*"]
+reason = "the new output nonfinite and the register behind it, which joins an existing clock leaf and scan chain"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smb_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smb_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# The rest of the design around this partition, for the bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# Slice output buffer, returning as out_pop through the gather
+[[timing.port]]
+name = ["out_valid"]
+output_ns = [0.0, 0.965]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["out_pop"]
+input_ns = [0.0, 0.325]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["out_data"]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Scale records from the broadcast registers in the channel
+[[timing.port]]
+name = ["scale_*"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Beats from the launch registers along the corridors
+[[timing.port]]
+name = ["beat_*"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Non-finite flag to the top's sticky flags
+[[timing.port]]
+name = ["nonfinite"]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Core reset from the top's reset register
+[[timing.port]]
+name = ["core_reset"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Scan ports, wired straight to the top's scan ports
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.925]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.825]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Every other port, the clock among them
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the chain outputs low"

@@ -1,0 +1,104 @@
+include = "signoff/smb_stats.limits.toml"
+design = "designs/eco/smb_stats.json"
+
+# The layout is the base's, edited by ECO 1; synth is the patched RTL's own netlist
+[files]
+synth = "build/eco/smb_stats/results/asap7/smb_stats/base/1_synth.v"
+odb = "build/eco/smb_stats/results/asap7/smb_stats/base/6_final.odb"
+gds = "build/eco/smb_stats/results/asap7/smb_stats/base/6_final.gds"
+
+# ECO 1 adds only logic on the max-select path, and no register
+[frozen]
+start = "build/smb_stats/results/asap7/smb_stats/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smb_stats_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smb_stats_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# The rest of the design around this partition, for the bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+# Entries from the input staging and slot credits from the issue control
+[[timing.port]]
+name = ["stat_valid", "stat_data", "scale_credit"]
+input_ns = [0.0, 0.325]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Queue space back to the input staging
+[[timing.port]]
+name = ["stat_ready"]
+output_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Scale records and reciprocals to the broadcast, idle to the core status
+[[timing.port]]
+name = ["scale_valid", "scale_slot", "scale_row", "scale_first", "scale_last", "scale_swap", "scale_value",
+        "scale_recip_valid", "scale_recip_slot", "scale_recip", "stat_idle"]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Core reset from the top's reset register
+[[timing.port]]
+name = ["core_reset"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Scan ports, wired straight to the top's scan ports
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.925]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 3.425]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.825]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Every other port, the clock among them
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the chain outputs low"

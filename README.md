@@ -73,6 +73,9 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make finish LEVEL=smb_slice` | routed database, final netlist and GDS |
 | `make views LEVEL=smb_slice` | a partition's abstract and one Liberty view per corner, from the routed database |
 | `make floorplan-check LEVEL=... CHECK_STAGE=6_final` | floorplan, pin, layer, SLVT, utilization and scan targets |
+| `make synth LEVEL=smb_stats REVISION=eco` | the ECO revision's netlist, synthesized from a copy of the RTL with `eco/*.patch` applied, under `build/eco/` |
+| `make eco LEVEL=smb_slice REVISION=eco` | the ECO revision's layout: the base's routed database with the level's edit scripts `eco/LEVEL_eco*.tcl` |
+| `signoff run signoff/smb_slice_eco.toml` | sign-off of the ECO revision at one level (also `smb_stats_eco`, `smb_top_eco`) |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks; `RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make flat-sta` | flat timing in every mode and corner, and flat clock insertion and skew from the `clk` port |
 | `python3 tests/scan_shift/scan_shift.py LEVEL` | shifts a pattern through every scan chain of a final netlist |
@@ -96,5 +99,5 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `flow/` | the flow: a shared Tcl library and each level's settings, floorplan, power grid and clock files |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
-| `eco/` | the ECO patches |
+| `eco/` | the ECO revision's RTL patches and gate-level edit scripts |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
