@@ -83,7 +83,7 @@ endif
 # the changed nets and writes 6_1_fill.odb and 6_1_fill.sdc, from which the
 # stock final report and GDS steps write the revision's 6_final files.
 BASE_BUILD ?= build
-BASE_RESULTS = $(ROOT)/$(BASE_BUILD)/$(LEVEL)/results/asap7/$(LEVEL)/base
+BASE_RESULTS = $(abspath $(BASE_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base
 ECO_TCL ?= $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
 
 ifneq ($(REVISION),base)
@@ -95,7 +95,8 @@ eco: synth
 	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION)
 
 close:
-	test -n "$(ECO_TCL)"
+	@test -n "$(ECO_TCL)" || { echo "no edit script eco/$(LEVEL)_eco*.tcl"; false; }
+	@test -f $(ROOT)/flow/lib/close_eco.tcl || { echo "no closing stage flow/lib/close_eco.tcl"; false; }
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl ECO_START=$(RESULTS)/eco_start.odb \
 	    ECO_TCL="$(ECO_TCL)" RUN_LOG_NAME_STEM=close_eco
 	$(ORFS) do-6_report do-gds
