@@ -69,7 +69,10 @@ Early sign-off and bench
 
 ``signoff run --early`` on each synthesized netlist passed its constraint checks (exceptions,
 constrained, sdc) at all three levels. In the top's effective constraints the new crossing is
-bounded from ``u_clear_core/nonfinite_flag$_SDFF_PP0_`` in both modes.
+bounded from ``u_clear_core/nonfinite_flag$_SDFF_PP0_`` in both modes. The base revision
+is unchanged by the make and constraint edits. Its top synthesizes to the same 5,438 cells,
+module by module, and its early run passes with 16 exceptions against 20 in the ECO revision,
+none of them naming the new register.
 
 The bench (``--only design,bench``) passed every run but one, on ``smb_stats_eco`` and on
 ``smb_top_eco`` alike:
