@@ -566,6 +566,7 @@ module smb_tb;
 
   // Register expectations
 
+  logic    revision_eco;
   logic    error_known;
   logic    error_value;
   logic    ctrl_value;
@@ -573,8 +574,88 @@ module smb_tb;
   int   fabric_low_edges;
   int   ahb_transfers;
 
+  // Track ERROR.NONFINITE in the ECO revision
+  // A non-finite word can set the flag from the din handshake of its beat on, because the gather may
+  // take it from the slices well before dout. So every word between the two handshakes is counted.
+  realtime nonfinite_entry [$];
+  realtime nonfinite_zero_time;
+  realtime nonfinite_zero_bound;
+  logic    nonfinite_zero_clear;
+  logic    nonfinite_zero_firm;
+  logic    nonfinite_since_zero;
+  realtime nonfinite_sure_time;
+  realtime nonfinite_taken_time;
+  int      nonfinite_taken;
+
+  function automatic logic bf16_nonfinite(input logic [127:0] data);
+    for (int element = 0; element < 8; element++) begin
+      if (data[16 * element + 7 +: 8] == 8'hff) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Start from a clear written or a core reset, which has acted by bound_ns
+  task automatic nonfinite_zero(input realtime bound_ns, input logic by_clear);
+    nonfinite_zero_time = $realtime;
+    nonfinite_zero_bound = $realtime + bound_ns;
+    nonfinite_zero_clear = by_clear;
+    nonfinite_zero_firm = 1'b1;
+    nonfinite_since_zero = nonfinite_entry.size() > 0;
+    nonfinite_sure_time = -1.0;
+  endtask
+
+  // Note non-finite words between the din and dout handshakes, sampled away from the rising edge
+  always @(negedge clk) begin
+    int in_flight;
+    int position;
+    if (revision_eco && rst_n && reset_high_edges > READY_HOLD_EDGES) begin
+      in_flight = 0;
+      for (int i = 0; i < owed - received; i++) begin
+        position = u_out_sink.index + i;
+        if (position < u_out_sink.DEPTH && bf16_nonfinite(u_out_sink.records[position][127:0])) begin
+          in_flight++;
+        end
+      end
+      if (in_flight > 0) begin
+        nonfinite_since_zero = 1'b1;
+      end
+      while (nonfinite_entry.size() < in_flight) begin
+        nonfinite_entry.push_back($realtime);
+      end
+    end
+  end
+
+  // Take non-finite beats on dout in order
+  always @(posedge clk) begin
+    realtime entry;
+    if (revision_eco && rst_n && dout_valid && dout_ready && bf16_nonfinite(dout_data)) begin
+      entry = (nonfinite_entry.size() > 0) ? nonfinite_entry.pop_front() : $realtime;
+      nonfinite_taken++;
+      nonfinite_taken_time = $realtime;
+      if (entry > nonfinite_zero_bound) begin
+        nonfinite_sure_time = $realtime;
+      end
+    end
+  end
+
+  task automatic check_nonfinite(input logic value, input realtime start);
+    if (!value && nonfinite_sure_time >= 0.0 && start - nonfinite_sure_time > CROSSING_NS) begin
+      fail($sformatf("ERROR.NONFINITE reads 0 %0.1f ns after a non-finite beat was taken on dout",
+                     start - nonfinite_sure_time));
+    end
+    if (value && nonfinite_zero_firm && !nonfinite_since_zero && start > nonfinite_zero_bound) begin
+      fail($sformatf("ERROR.NONFINITE reads 1 with no non-finite result since the clear or core reset %0.1f ns before",
+                     start - nonfinite_zero_time));
+    end
+  endtask
+
   // Check the bus during a fabric reset
   always @(posedge hclk) begin
+    if (!hresetn && nonfinite_zero_clear && $realtime < nonfinite_zero_bound) begin
+      nonfinite_zero_firm = 1'b0;
+    end
     if (!hresetn) begin
       fabric_low_edges++;
       ctrl_value = 1'b1;
@@ -617,6 +698,10 @@ module smb_tb;
       error_known = 1'b0;
       clear_written_time = $realtime;
     end
+    if (address == ERROR_ADDRESS && revision_eco && value[1]) begin
+      clear_written_time = $realtime;
+      nonfinite_zero(CLEAR_NS, 1'b1);
+    end
   endtask
 
   task automatic check_reading(input logic [11:0] address, input logic [31:0] value, input realtime start);
@@ -638,11 +723,14 @@ module smb_tb;
         check_status(value, start);
       end
       ERROR_ADDRESS: begin
-        if (value[31:1] != 31'h0) begin
+        if (value[31:1] != 31'h0 && !(revision_eco && value[31:2] == 30'h0)) begin
           fail($sformatf("ERROR reads %08x, unused bits set", value));
         end
         if (error_known && value[0] != error_value) begin
           fail($sformatf("ERROR.PROTOCOL reads %b, expected %b", value[0], error_value));
+        end
+        if (revision_eco) begin
+          check_nonfinite(value[1], start);
         end
       end
       ROWS_ADDRESS: begin
@@ -788,6 +876,8 @@ module smb_tb;
     rst_n = 1'b0;
     reset_fall_time = $realtime;
     core_resets++;
+    nonfinite_entry.delete();
+    nonfinite_zero(CROSSING_NS, 1'b0);
     rows_epoch++;
     rows_in_epoch[rows_epoch] = 0;
     source_hold = 1'b1;
@@ -961,6 +1051,9 @@ module smb_tb;
     ahb_read(ERROR_ADDRESS, value);
     clear_error();
     $display("%0t: every beat of a block wrong", $realtime);
+    if (revision_eco) begin
+      run_nonfinite();
+    end
   endtask
 
   // Exercise the registers
@@ -1192,6 +1285,210 @@ module smb_tb;
     $display("%0t: accept enable cleared and set with entries queued", $realtime);
   endtask
 
+  // ECO revision: wait for non-finite beats on dout and for the output to drain
+  task automatic wait_nonfinite(input int count);
+    while (nonfinite_taken < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_outputs();
+    while (received != owed) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic expect_error(input logic [1:0] want, input string what);
+    poll(ERROR_ADDRESS, 32'h3, {30'h0, want}, 40, what);
+  endtask
+
+  // Release the next block, which has non-finite results, and wait for its flag
+  task automatic raise_nonfinite(input int beats, input logic [1:0] want, input string what);
+    int previous;
+    wait_beat_pause();
+    previous = nonfinite_taken;
+    release_beats();
+    wait_nonfinite(previous + beats);
+    expect_error(want, what);
+  endtask
+
+  task automatic clear_flags(input logic [1:0] mask, input logic [1:0] want, input string what);
+    ahb_write(ERROR_ADDRESS, {30'h0, mask});
+    poll(STATUS_ADDRESS, 32'h4, 32'h0, 60, "error clear not finished");
+    expect_error(want, what);
+    error_known = 1'b1;
+    error_value = want[0];
+  endtask
+
+  // Check the non-finite flag of the ECO revision
+  task automatic run_nonfinite();
+    logic [31:0] value;
+    int          previous;
+    int          kept;
+    int          cleared;
+    realtime     written;
+    realtime     taken;
+
+    // Set the flag from each slice in turn, keep it over a finite block, then clear it
+    for (int slice = 0; slice < 4; slice++) begin
+      wait_beat_pause();
+      wait_outputs();
+      expect_error(2'b00, "ERROR not 0 before a non-finite result");
+      raise_nonfinite(1, 2'b10, $sformatf("non-finite result in slice %0d not flagged", slice));
+      wait_beat_pause();
+      wait_outputs();
+      ahb_read(ERROR_ADDRESS, value);
+      if (value[1:0] != 2'b10) begin
+        fail($sformatf("ERROR reads %08x after a finite block, ERROR.NONFINITE not kept", value));
+      end
+      clear_flags(2'b10, 2'b00, "ERROR.NONFINITE not cleared");
+      $display("%0t: slice %0d set ERROR.NONFINITE, which stayed set over a finite block and cleared", $realtime,
+               slice);
+    end
+
+    // Send the largest finite values, which must not set it
+    release_beats();
+    wait_beat_pause();
+    wait_outputs();
+    expect_error(2'b00, "ERROR.NONFINITE set by finite results");
+    $display("%0t: largest finite BF16 results left ERROR at 0", $realtime);
+
+    // Clear each flag while the other is set, then write zero, then clear both
+    raise_error();
+    raise_nonfinite(1, 2'b11, "ERROR.NONFINITE not set beside ERROR.PROTOCOL");
+    ahb_write(ERROR_ADDRESS, 32'h1);
+    poll(STATUS_ADDRESS, 32'h4, 32'h0, 60, "error clear not finished");
+    expect_error(2'b10, "a clear of ERROR.PROTOCOL changed ERROR.NONFINITE");
+    error_known = 1'b1;
+    error_value = 1'b0;
+    raise_error();
+    clear_flags(2'b10, 2'b01, "a clear of ERROR.NONFINITE changed ERROR.PROTOCOL");
+    raise_nonfinite(1, 2'b11, "ERROR.NONFINITE not set again");
+    ahb_write(ERROR_ADDRESS, 32'h0);
+    wait_hclk(20);
+    expect_error(2'b11, "a write of zero changed ERROR");
+    clear_flags(2'b11, 2'b00, "ERROR not cleared by a write of 3");
+    $display("%0t: each flag cleared alone with the other set", $realtime);
+
+    // Clear while the flag sets again. Each block sets it with its first beat and again with its last,
+    // and the clear is written later in each trial. The write's data phase ends at most one hclk cycle
+    // before it returns, its request rises within the next hclk cycle and the core acts within four clk
+    // edges. A word sets the flag at most three edges before dout takes it.
+    kept = 0;
+    cleared = 0;
+    for (int trial = 0; trial < 17; trial++) begin
+      wait_beat_pause();
+      previous = nonfinite_taken;
+      release_beats();
+      wait_clk(12 + 3 * trial);
+      ahb_write(ERROR_ADDRESS, 32'h2);
+      written = $realtime;
+      wait_nonfinite(previous + 2);
+      taken = nonfinite_taken_time;
+      wait_outputs();
+      poll(STATUS_ADDRESS, 32'h4, 32'h0, 60, "error clear not finished");
+      ahb_read(ERROR_ADDRESS, value);
+      if (taken - 3.0 * period_ns > written + HCLK_PERIOD_NS + 4.0 * period_ns) begin
+        kept++;
+        if (!value[1]) begin
+          fail($sformatf("non-finite beat taken %0.3f ns after a clear was cleared by it", taken - written));
+        end
+      end else if (taken < written - HCLK_PERIOD_NS - period_ns) begin
+        cleared++;
+        if (value[1]) begin
+          fail($sformatf("clear written %0.3f ns after the last non-finite beat left ERROR.NONFINITE set",
+                         written - taken));
+        end
+      end
+      $display("%0t: last non-finite beat %0.3f ns after a clear, ERROR.NONFINITE %0d", $realtime, taken - written,
+               value[1]);
+    end
+    if (kept == 0 || cleared == 0) begin
+      fail($sformatf("clear sweep reached %0d trials with the flag set after the clear and %0d before it", kept,
+                     cleared));
+    end
+    if (value[1]) begin
+      clear_flags(2'b10, 2'b00, "ERROR.NONFINITE not cleared");
+    end
+
+    // Reset the core alone with both flags set, and read during it and in the first cycle after it
+    raise_nonfinite(1, 2'b10, "ERROR.NONFINITE not set");
+    raise_error();
+    wait_beat_pause();
+    error_known = 1'b0;
+    fork
+      core_reset(MIN_CORE_RESET, 1'b0);
+      begin
+        wait (!rst_n);
+        wait_hclk(12);
+        ahb_read(ERROR_ADDRESS, value);
+        if (value[1:0] != 2'b00) begin
+          fail($sformatf("ERROR reads %08x %0.1f ns into a core reset", value, $realtime - reset_fall_time));
+        end
+        wait (rst_n);
+        ahb_read(ERROR_ADDRESS, value);
+        if (value[1:0] != 2'b00) begin
+          fail($sformatf("ERROR reads %08x in the first cycle after a core reset", value));
+        end
+      end
+    join
+
+    // Read again once the core has left reset, since the flags must not come back
+    wait_hclk(40);
+    ahb_read(ERROR_ADDRESS, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("ERROR reads %08x %0.1f ns after a core reset", value, $realtime - reset_rise_time));
+    end
+    error_known = 1'b1;
+    error_value = 1'b0;
+    $display("%0t: both flags read during and after a core reset", $realtime);
+
+    // Reset the fabric alone with both flags set, and read ERROR in the first cycle after it
+    raise_nonfinite(1, 2'b10, "ERROR.NONFINITE not set after a core reset");
+    raise_error();
+    fabric_reset(MIN_FABRIC_RESET, 1'b1, 1'b0, ERROR_ADDRESS);
+    if (result_data[0][1:0] != 2'b11) begin
+      fail($sformatf("ERROR reads %08x in the first cycle after a fabric reset", result_data[0]));
+    end
+    $display("%0t: a fabric reset kept both flags", $realtime);
+
+    // Take a non-finite beat while the fabric is in reset
+    clear_flags(2'b10, 2'b01, "ERROR.NONFINITE not cleared");
+    wait_beat_pause();
+    previous = nonfinite_taken;
+    release_beats();
+    fabric_reset(40, 1'b0, 1'b0, ERROR_ADDRESS);
+    if (nonfinite_taken == previous) begin
+      fail("no non-finite beat was taken during the fabric reset");
+    end
+    if (result_data[0][1:0] != 2'b11) begin
+      fail($sformatf("ERROR reads %08x after a non-finite beat was taken in a fabric reset", result_data[0]));
+    end
+    $display("%0t: a non-finite beat taken in a fabric reset set the flag", $realtime);
+
+    // Cut a clear of both flags with a fabric reset, which must act in full or not at all
+    for (int offset = 0; offset < 4; offset++) begin
+      raise_error();
+      raise_nonfinite(1, 2'b11, "both flags not set");
+      request_clear();
+      transfer(0, 1'b1, ERROR_ADDRESS, 32'h3);
+      for (int i = 1; i <= offset; i++) begin
+        transfer(i, 1'b0, ID_ADDRESS, 32'h0);
+      end
+      request_run();
+      fabric_reset(MIN_FABRIC_RESET, 1'b0, 1'b0, STATUS_ADDRESS);
+      poll(STATUS_ADDRESS, 32'h4, 32'h0, 60, "error clear pending after a fabric reset");
+      ahb_read(ERROR_ADDRESS, value);
+      if (value[1:0] == 2'b01 || value[1:0] == 2'b10) begin
+        fail($sformatf("a clear of both flags cut by a fabric reset left ERROR at %08x", value));
+      end
+      error_known = 1'b1;
+      error_value = value[0];
+      $display("%0t: a fabric reset %0d transfers after a clear of both flags left ERROR at %0d", $realtime,
+               offset, value[1:0]);
+    end
+  endtask
+
   // Reset the core alone in mid-traffic
   task automatic run_reset_core();
     logic [31:0] value;
@@ -1411,7 +1708,8 @@ module smb_tb;
   // Main sequence
 
   initial begin
-    int core_reset_edges;
+    int    core_reset_edges;
+    string revision_name;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -1422,8 +1720,12 @@ module smb_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.25;
     end
+    if (!$value$plusargs("revision=%s", revision_name)) begin
+      revision_name = "base";
+    end
+    revision_eco = revision_name == "eco";
     $timeformat(-9, 3, " ns", 0);
-    $display("%s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("%s: seed %0d, clk period %0.3f ns, %s revision", test_name, seed, period_ns, revision_name);
     void'($urandom(seed));
 
     // Start the clocks, with hclk 0.3% slow so that its phase against clk drifts. Both start low from
@@ -1475,6 +1777,14 @@ module smb_tb;
     error_value = 1'b0;
     ctrl_value = 1'b1;
     clear_written_time = 0.0;
+    nonfinite_taken = 0;
+    nonfinite_taken_time = 0.0;
+    nonfinite_zero_time = 0.0;
+    nonfinite_zero_bound = 0.0;
+    nonfinite_zero_clear = 1'b0;
+    nonfinite_zero_firm = 1'b0;
+    nonfinite_since_zero = 1'b0;
+    nonfinite_sure_time = -1.0;
     wrong_time = 0.0;
     wrong_seen = 0;
     fabric_low_edges = 0;
@@ -1516,6 +1826,7 @@ module smb_tb;
         rst_n = 1'b1;
         reset_rise_time = $realtime;
         source_hold = 1'b0;
+        nonfinite_zero(CROSSING_NS, 1'b0);
       end
       request_run();
     join
@@ -1547,6 +1858,9 @@ module smb_tb;
     end else if (test_name != "repeat" && test_name != "gaps" && test_name != "cold"
                  && test_name != "special") begin
       fail($sformatf("unknown run %s", test_name));
+    end
+    if (revision_name != "base" && !revision_eco) begin
+      fail($sformatf("unknown revision %s", revision_name));
     end
     finish_run();
   end

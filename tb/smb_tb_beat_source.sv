@@ -63,7 +63,7 @@ module smb_tb_beat_source #(
     for (int i = 0; i < DEPTH; i++) begin
       records[i] = {END_SEGMENT, 288'h0};
     end
-    if (!$value$plusargs("test=%s", name)) begin
+    if (!$value$plusargs("cases=%s", name) && !$value$plusargs("test=%s", name)) begin
       name = "workload";
     end
     path = $sformatf("tests/cases/%s_din.hex", name);

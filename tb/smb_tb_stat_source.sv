@@ -51,7 +51,7 @@ module smb_tb_stat_source #(
     for (int i = 0; i < DEPTH; i++) begin
       records[i] = {END_SEGMENT, 88'h0};
     end
-    if (!$value$plusargs("test=%s", name)) begin
+    if (!$value$plusargs("cases=%s", name) && !$value$plusargs("test=%s", name)) begin
       name = "workload";
     end
     path = $sformatf("tests/cases/%s_stat.hex", name);

@@ -65,18 +65,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=repeat",
-      "+test=gaps",
-      "+test=cold",
-      "+test=backpressure",
-      "+test=special",
-      "+test=ahb",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=reset_min +seed=3",
-      "+test=protocol"
+      "+test=workload +revision=eco",
+      "+test=random +seed=1 +revision=eco",
+      "+test=repeat +revision=eco +cases=repeat_eco",
+      "+test=gaps +revision=eco",
+      "+test=cold +revision=eco",
+      "+test=backpressure +revision=eco",
+      "+test=special +revision=eco",
+      "+test=ahb +revision=eco",
+      "+test=reset_core +revision=eco",
+      "+test=reset_fabric +revision=eco",
+      "+test=reset_min +seed=3 +revision=eco",
+      "+test=protocol +revision=eco +cases=protocol_eco"
     ],
     "instance": "dut.u_slice0"
   },
