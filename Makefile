@@ -37,7 +37,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views eco close floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views eco close floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -176,6 +176,26 @@ eco-scale-bad:
 	if python3 tests/eco/eco1_scale.py --patch tests/cases/eco1_one_maximum.patch \
 	    --work $(SMB_BUILD)/eco_scale/one_maximum > $(SMB_BUILD)/eco_scale/one_maximum.log; then false; fi
 	grep -q "^MISMATCH running 7f800000 incoming ff800000" $(SMB_BUILD)/eco_scale/one_maximum.log
+
+# Show that the ECO revision's bench runs reject a planted fault in each flag path and in ECO 1
+ECO_PROTOCOL_RUN = +test=protocol +revision=eco +cases=protocol_eco
+ECO_REPEAT_RUN = +test=repeat +revision=eco +cases=repeat_eco
+
+eco-bench-bad:
+	mkdir -p $(SMB_BUILD)/eco_bench
+	for fault in clear_both one_half reset_kept; do \
+	  echo "eco bench: planted fault eco2_$$fault"; \
+	  if python3 tests/eco/eco_bench.py --patch tests/cases/eco2_$$fault.patch --plusargs "$(ECO_PROTOCOL_RUN)" \
+	      --work $(SMB_BUILD)/eco_bench/$$fault > $(SMB_BUILD)/eco_bench/$$fault.log; then exit 1; fi; \
+	  grep -q "^BENCH FAIL protocol" $(SMB_BUILD)/eco_bench/$$fault.log || exit 1; \
+	done
+	grep -q "ERROR.NONFINITE reads 0 .* after a non-finite beat" $(SMB_BUILD)/eco_bench/clear_both.log
+	grep -q "ERROR.NONFINITE reads 0 .* after a non-finite beat" $(SMB_BUILD)/eco_bench/one_half.log
+	grep -q "ERROR reads .* after a core reset" $(SMB_BUILD)/eco_bench/reset_kept.log
+	if python3 tests/eco/eco_bench.py --patch tests/cases/eco1_one_maximum.patch --instead eco/eco1_masked_row.patch \
+	    --plusargs "$(ECO_REPEAT_RUN)" --work $(SMB_BUILD)/eco_bench/one_maximum > $(SMB_BUILD)/eco_bench/one_maximum.log; \
+	    then false; fi
+	grep -q "^BENCH ERROR .* output beat .* expected tag" $(SMB_BUILD)/eco_bench/one_maximum.log
 
 # Time the whole hierarchy flat, and measure the clock from the clk port
 # Both read the final netlists and parasitics that signoff run writes at each level.
