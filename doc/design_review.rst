@@ -80,12 +80,13 @@ every run.
      - minor
      - s is computed in IEEE arithmetic. Equal finite maxima give 1, and a fully masked row
        gives NaN, which ECO 1 changes to 0.
-     - ``special`` (one and two masked blocks)
+     - ``special`` (one and two masked blocks), and ``repeat`` in the ECO revision (equal
+       maxima, masked rows and masked repeats with s = 0)
    * - R9
      - With ECO 2 one shared clear wipes both error flags.
      - minor
      - The clear carries a held mask with one bit for each flag.
-     - ``ahb`` in the ECO 2 revision (clear one flag, the other stays set), since the base
+     - ``protocol`` in the ECO revision (clear one flag, the other stays set), since the base
        has one flag
    * - R10
      - The scale bound had two start points, and counted from the handshake it fails for an

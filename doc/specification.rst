@@ -1567,6 +1567,59 @@ every slice within 15 cycles of acceptance, and no bank read and written in one 
 assertions in the RTL, which every run evaluates. With one lane a further assertion in the
 slice checks that no two beats arrive on consecutive edges.
 
+Runs of the ECO revision
+------------------------
+
+The ECO revision runs the same testbench on its patched copy of the RTL. Its design files add
+``+revision=eco`` to every run, so that the testbench reads ``ERROR`` by the revision's register
+map, and ``+cases=NAME`` to two runs, which then read the vectors ``NAME_*.hex`` in place of the
+run's own. Without these plusargs the testbench behaves as in the base revision. The
+generator writes the two vector sets with the model's ECO switch, from the seed of the run that
+they extend, so each starts with that run's blocks. The other runs keep the base vectors,
+whose outputs are the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Run
+     - Vectors
+     - Stimulus added to the base run
+   * - ``repeat``
+     - ``repeat_eco``
+     - Fully masked rows of two and three blocks, a masked block into a live row, a live
+       block into a masked row and both in turn, equal maxima (finite, +0 against -0, +inf,
+       and -inf with zero sums), +inf against -inf in both orders, eight bursts of four
+       entries from idle in which masked rows repeat back to back or one entry apart, and a
+       stream of masked rows repeating.
+   * - ``protocol``
+     - ``protocol_eco``
+     - A non-finite result from each slice in turn (+inf, NaN, an FP32 value that rounds to
+       BF16 infinity, -inf, in both halves of the word), which must set ``NONFINITE``, keep it
+       over a finite block and clear on a write of 2. Then the largest finite BF16 values,
+       which must not set it. Each flag is cleared while the other is set, and a write of 0
+       changes nothing. In 17 trials a clear is written at a later point between a block's
+       first and last non-finite beat. A flag set after the clear has acted must stay set,
+       and a clear written after the last non-finite beat must clear it, and both outcomes
+       must occur. A core reset with both flags set must clear them, read during the reset
+       and in the first cycle after it. A fabric reset must keep them, read in the first
+       cycle after it, and a non-finite beat taken during a fabric reset must set the flag.
+       Four clears of both flags are cut by a fabric reset, and each must act in full or not
+       at all.
+
+In every run of the ECO revision ``ERROR.NONFINITE`` is also checked against the outputs. A
+non-finite word can set the flag from the ``din`` handshake of its beat, because the gather may
+take it from the slices long before ``dout``. The flag must therefore read 0 when no non-finite
+word has been between the ``din`` and ``dout`` handshakes since the last clear or core reset
+acted (100 ns after a written clear, 25 ns after ``rst_n`` falls, and never after a clear that a
+fabric reset may have cut). It must read 1 from 25 ns after ``dout`` takes a non-finite word
+that entered after the last clear had acted.
+
+You run one of these runs with a planted fault through ``tests/eco/eco_bench.py``, and
+``make eco-bench-bad`` shows that the runs reject the faults in ``tests/cases/``: a clear of
+either flag that clears the non-finite flags, a detect of the upper BF16 value alone, flags kept
+over a core reset, and the ECO 1 patch that tests only the incoming maximum.
+
 ECOs
 ====
 

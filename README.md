@@ -75,6 +75,7 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make floorplan-check LEVEL=... CHECK_STAGE=6_final` | floorplan, pin, layer, SLVT, utilization and scan targets |
 | `make synth LEVEL=smb_stats REVISION=eco` | the ECO revision's netlist, synthesized from a copy of the RTL with `eco/*.patch` applied, under `build/eco/` |
 | `make eco LEVEL=smb_slice REVISION=eco` | the ECO revision's layout: the base's routed database with the level's edit scripts `eco/LEVEL_eco*.tcl` |
+| `make eco-bench-bad` | the ECO revision's protocol and repeat runs against planted faults in `tests/cases/`, each of which must fail |
 | `signoff run signoff/smb_slice_eco.toml` | sign-off of the ECO revision at one level (also `smb_stats_eco`, `smb_top_eco`) |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks; `RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make flat-sta` | flat timing in every mode and corner, and flat clock insertion and skew from the `clk` port |
