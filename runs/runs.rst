@@ -179,6 +179,8 @@ Records:
   in flat shift-mode timing, and the corrected check at SS, TT and FF.
 * ``2026-12-25-bench-survivors.rst``: the statistics unit's own bench, the output store peak and
   the faults that the bench checks reject.
+* ``2026-12-25-eco-bench-cases.rst``: the ECO revision's bench cases, its register map in the
+  testbench and the planted faults that the new cases reject.
 
 ``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the second
 full pass, and ``excerpts/*second_full*`` hold its sign-off summaries. The pictures
