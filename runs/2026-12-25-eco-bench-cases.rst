@@ -16,7 +16,7 @@ every run. The ECO 1 and ECO 2 cases were added to the ``repeat`` and ``protocol
 their own vectors (``+cases=repeat_eco`` and ``+cases=protocol_eco``), because a bench has at
 most twelve runs. The base revision's design files are unchanged, and without the plusargs the
 testbench behaves as before. The ``protocol``, ``ahb`` and ``reset_core`` logs of ``smb_top``
-match those of the earlier testbench line for line, apart from the first line, which now names
+match those of the earlier testbench (run on the ECO revision's RTL) line for line, apart from the first line, which now names
 the revision.
 
 Every base vector file was also generated with the model's ECO switch, and all 36 are identical
