@@ -26,7 +26,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
@@ -104,6 +104,16 @@ flat-sta:
 flat-sta-bad:
 	bash tests/run_flat_sta.sh bad-timing
 	bash tests/run_flat_sta.sh bad-clock
+
+# Apply a level's ECO scripts to a routed database, and write it with its netlist
+# The result is the start of the equivalence proof, before any routing.
+ECO_EDIT_ODB ?= $(RESULTS)/6_final.odb
+ECO_EDIT_TCL ?= $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
+
+eco-edit:
+	test -n "$(ECO_EDIT_TCL)"
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_edit.tcl ECO_ODB=$(ECO_EDIT_ODB) ECO_TCL="$(ECO_EDIT_TCL)" \
+	    ECO_OUT=$(WORK)/eco_edit RUN_LOG_NAME_STEM=eco_edit
 
 # Report placed timing on the committed functional constraints
 timing:
