@@ -65,7 +65,16 @@ proc eco_place {inst} {
   if {$count == 0} {
     error "ECO: nothing placed around [$inst getName]"
   }
-  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  eco_locate $inst [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# Set a new cell's location, inside the core
+proc eco_locate {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
 
@@ -78,4 +87,138 @@ proc eco_report {label} {
       [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   }
   puts "$label: [llength $::eco_added] cells added, none moved"
+}
+
+# Find the signal behind a port, past the port buffer that the flow added
+proc eco_port_signal {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "ECO: no port $name"
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT" && [llength [$net getITerms]] == 1} {
+      return [[$inst findITerm Y] getNet]
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+      return [[$inst findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+# Return the net of a buffer tree, from its root, whose driver is nearest to a point
+# Repair and hold buffering split a high-fanout input such as core_reset, and
+# every net of the tree carries the same value.
+proc eco_nearest_in_tree {root x y} {
+  set best $root
+  set best_distance -1
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $best
+}
+
+# Tell whether a clock net comes from a port through buffers alone
+proc eco_free_clock {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CKBUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Find the nearest scan flop on a free-running clock leaf that is not a chain end
+# Its scan output feeds exactly one scan input, after which a new flop can join.
+proc eco_scan_neighbour {x y port} {
+  set best NULL
+  set best_distance -1
+  set free_leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch $::eco_added $inst] >= 0} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best_distance >= 0 && $distance >= $best_distance} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $free_leaves $leaf]} {
+      dict set free_leaves $leaf [eco_free_clock $leaf $port]
+    }
+    if {![dict get $free_leaves $leaf]} {
+      continue
+    }
+    set scan_loads 0
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        incr scan_loads
+      }
+    }
+    if {$scan_loads != 1} {
+      continue
+    }
+    set best $inst
+    set best_distance $distance
+  }
+  if {$best eq "NULL"} {
+    error "ECO: no scan flop on a free $port leaf"
+  }
+  return $best
+}
+
+# Add a scan flop on a neighbour's clock leaf and scan enable, and link it into the chain after it
+# The chain runs from QN to SI, so it inverts at every flop as the stitched chains do.
+proc eco_flop {master name data neighbour} {
+  set block [ord::get_db_block]
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
+  foreach pin {CLK SE} {
+    [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
+  }
+  [$flop findITerm D] connect $data
+  regsub {\$.*} $name "" signal
+  set output [odb::dbNet_create $block "[string map {[ _ ] {}} $signal]_qn"]
+  [$flop findITerm QN] connect $output
+
+  set link [[$neighbour findITerm QN] getNet]
+  foreach iterm [$link getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect $output
+      break
+    }
+  }
+  [$flop findITerm SI] connect $link
+  lappend ::eco_added $flop
+  return $flop
 }
