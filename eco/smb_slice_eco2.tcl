@@ -15,8 +15,15 @@ if {[$block findBTerm nonfinite] ne "NULL"} {
   error "ECO: the slice has a nonfinite port already"
 }
 
-# Find the word leaving the slice, inside its port buffers
-set valid [eco_port_signal out_valid]
+# Find the word leaving the slice
+# out_valid is taken on its port net, past the port buffer, because the port
+# has little slack: a load on the buffer's input cost it 11 to 13 ps on
+# placement estimates, one beside the buffer's 8 fF port load 4.
+set valid [[$block findBTerm out_valid] getNet]
+set valid_buffer [$valid getFirstOutput]
+if {$valid_buffer eq "NULL"} {
+  error "ECO: out_valid has no port buffer"
+}
 set pop [eco_port_signal out_pop]
 foreach bit {30 29 28 27 26 25 24 23 14 13 12 11 10 9 8 7} {
   set data($bit) [eco_port_signal "out_data\[$bit\]"]
@@ -39,10 +46,9 @@ set exponent [eco_gate AO22x1_ASAP7_75t_R nonfinite_exponent \
         B1 [eco_out $ones(lower_high)] B2 [eco_out $ones(lower_low)]]]
 eco_place $exponent
 
-# Qualify with the pop, and clear on core_reset
-set sent [eco_gate NAND3x1_ASAP7_75t_R nonfinite_not_sent \
-  [list A [eco_out $exponent] B $valid C $pop]]
-eco_place $sent
+# Qualify with out_valid and out_pop, and clear on core_reset
+set sent [eco_gate NAND3x1_ASAP7_75t_R nonfinite_not_sent [list A [eco_out $exponent] B $valid C $pop]]
+eco_locate $sent {*}[[$valid_buffer getInst] getLocation]
 
 lassign [$sent getLocation] sent_x sent_y
 set reset [eco_nearest_in_tree [[$block findBTerm core_reset] getNet] $sent_x $sent_y]

@@ -11,7 +11,10 @@ set instances_before [llength [$block getInsts]]
 # Edit
 foreach script $::env(ECO_TCL) {
   puts "ECO edit: $script on $::env(ECO_ODB)"
-  source $script
+  if {[catch {source $script} message]} {
+    puts $::errorInfo
+    error "ECO edit: $script failed: $message"
+  }
 }
 
 # Write the database and the netlist

@@ -17,10 +17,10 @@ proc eco_inst {name} {
   return $inst
 }
 
-# Add a gate that drives a new net named after its signal
+# Add a gate that drives a new net named after its signal, or the net given
 # The instance takes the signal's name with _gate, since Verilog keeps cells
 # and nets in one name space.
-proc eco_gate {master signal inputs} {
+proc eco_gate {master signal inputs {output ""}} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
@@ -28,9 +28,16 @@ proc eco_gate {master signal inputs} {
   }
   set inst [odb::dbInst_create $block $cell ${signal}_gate]
   foreach {pin net} $inputs {
-    [$inst findITerm $pin] connect $net
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO: $master has no pin $pin"
+    }
+    $iterm connect $net
   }
-  [$inst findITerm Y] connect [odb::dbNet_create $block $signal]
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block $signal]
+  }
+  [$inst findITerm Y] connect $output
   lappend ::eco_added $inst
   return $inst
 }
@@ -41,7 +48,7 @@ proc eco_out {inst} {
 }
 
 # Place a new cell at the mean position of the drivers of its inputs and the loads of its output
-# Cells that are not placed yet, new gates among them, are left out.
+# Cells that are not placed yet, new gates among them, and macros are left out.
 proc eco_place {inst} {
   set x 0
   set y 0
@@ -53,7 +60,8 @@ proc eco_place {inst} {
     }
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour eq $inst || ![$neighbour isPlaced] || [$other isOutputSignal] == [$iterm isOutputSignal]} {
+      if {$neighbour eq $inst || ![$neighbour isPlaced] || [[$neighbour getMaster] isBlock]
+          || [$other isOutputSignal] == [$iterm isOutputSignal]} {
         continue
       }
       lassign [$neighbour getLocation] other_x other_y
@@ -87,6 +95,28 @@ proc eco_report {label} {
       [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
   }
   puts "$label: [llength $::eco_added] cells added, none moved"
+}
+
+# Return the net on a pin of a named instance
+proc eco_pin_net {name pin} {
+  set net [[[eco_inst $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "ECO: $name/$pin is not connected"
+  }
+  return $net
+}
+
+# Move one pin of a named instance from the net that it is on to another
+# The pin must be on the expected net, so that an edit never lands on a
+# netlist that differs from the one it was written for.
+proc eco_rewire {name pin expected net} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  if {[$iterm getNet] ne $expected} {
+    error "ECO: $name/$pin is on [[$iterm getNet] getName], not [$expected getName]"
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts "ECO: $name/$pin moved from [$expected getName] to [$net getName]"
 }
 
 # Find the signal behind a port, past the port buffer that the flow added
@@ -132,7 +162,7 @@ proc eco_nearest_in_tree {root x y} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend queue [[$inst findITerm Y] getNet]
       }
     }
@@ -159,12 +189,15 @@ proc eco_free_clock {net port} {
 
 # Find the nearest scan flop on a free-running clock leaf that is not a chain end
 # Its scan output feeds exactly one scan input, after which a new flop can join.
-proc eco_scan_neighbour {x y port} {
+# Flops in the exclude list, such as registers whose outputs must keep their
+# load, are passed over.
+proc eco_scan_neighbour {x y port {exclude {}}} {
   set best NULL
   set best_distance -1
   set free_leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch $::eco_added $inst] >= 0} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch $::eco_added $inst] >= 0
+        || [lsearch $exclude $inst] >= 0} {
       continue
     }
     lassign [$inst getLocation] inst_x inst_y
