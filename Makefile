@@ -37,7 +37,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views eco close floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views eco close eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -210,6 +210,16 @@ flat-sta-bad:
 	bash tests/run_flat_sta.sh bad-clock
 	bash tests/run_flat_sta.sh gate-case
 	bash tests/run_flat_sta.sh bad-gate
+
+# Apply a level's ECO scripts to a routed database, and write it with its netlist
+# The result is the start of the equivalence proof, before any routing.
+ECO_EDIT_ODB ?= $(RESULTS)/6_final.odb
+ECO_EDIT_TCL ?= $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
+
+eco-edit:
+	test -n "$(ECO_EDIT_TCL)"
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_edit.tcl ECO_ODB=$(ECO_EDIT_ODB) ECO_TCL="$(ECO_EDIT_TCL)" \
+	    ECO_OUT=$(WORK)/eco_edit RUN_LOG_NAME_STEM=eco_edit
 
 # Report placed timing on the committed functional constraints
 timing:
