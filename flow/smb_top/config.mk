@@ -32,6 +32,9 @@ export DIE_AREA = 0 0 447.84 223.92
 export CORE_AREA = 1.08 1.08 446.76 222.84
 export MAX_ROUTING_LAYER = M7
 
+# Scan replacement, then the fence of the far broadcast registers
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = clk {20 21 22 23} hclk {24}
