@@ -31,12 +31,12 @@ set core_clock [at_mean_arrival clk]
 
 # Scale records from the broadcast registers in the channel
 set scale_inputs [get_ports {scale_*}]
-set_input_delay {*}$core_clock -max 350 $scale_inputs
+set_input_delay {*}$core_clock -max 275 $scale_inputs
 set_input_delay {*}$core_clock -min 0 $scale_inputs
 
 # Beats from the launch registers along the corridors
 set beat_inputs [get_ports {beat_*}]
-set_input_delay {*}$core_clock -max 600 $beat_inputs
+set_input_delay {*}$core_clock -max 525 $beat_inputs
 set_input_delay {*}$core_clock -min 0 $beat_inputs
 
 # Output buffer and gather
@@ -44,9 +44,9 @@ set_input_delay {*}$core_clock -min 0 $beat_inputs
 # gather, so out_valid must reach its pin 250 ps after the clock.
 set_output_delay {*}$core_clock -max 965 [get_ports out_valid]
 set_output_delay {*}$core_clock -min 0 [get_ports out_valid]
-set_output_delay {*}$core_clock -max 350 [get_ports {out_data[*]}]
+set_output_delay {*}$core_clock -max 250 [get_ports {out_data[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {out_data[*]}]
-set_input_delay {*}$core_clock -max 325 [get_ports out_pop]
+set_input_delay {*}$core_clock -max 350 [get_ports out_pop]
 set_input_delay {*}$core_clock -min 0 [get_ports out_pop]
 
 # Non-finite flag to the top's sticky flags
@@ -58,13 +58,13 @@ if {[llength $flag_outputs]} {
 }
 
 # Core reset from the top's reset register
-set_input_delay {*}$core_clock -max 500 [get_ports core_reset]
+set_input_delay {*}$core_clock -max 400 [get_ports core_reset]
 set_input_delay {*}$core_clock -min 0 [get_ports core_reset]
 
 # Scan ports, wired straight to the top's scan ports
 set_input_delay {*}$core_clock -max 925 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$core_clock -max 700 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max 825 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 825 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 875 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

@@ -30,27 +30,34 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # Entries from the input staging and slot credits from the issue control
-set entry_inputs [get_ports {stat_valid stat_data[*] scale_credit}]
-set_input_delay {*}$core_clock -max 325 $entry_inputs
+set entry_inputs [get_ports {stat_valid stat_data[*]}]
+set_input_delay {*}$core_clock -max 350 $entry_inputs
 set_input_delay {*}$core_clock -min 0 $entry_inputs
+set_input_delay {*}$core_clock -max 250 [get_ports scale_credit]
+set_input_delay {*}$core_clock -min 0 [get_ports scale_credit]
 
 # Queue space back to the input staging
-set_output_delay {*}$core_clock -max 350 [get_ports stat_ready]
+set_output_delay {*}$core_clock -max 325 [get_ports stat_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports stat_ready]
 
 # Scale records and reciprocals to the broadcast, idle to the core status
-set record_outputs [get_ports -filter {direction == output} {scale_* stat_idle}]
-set_output_delay {*}$core_clock -max 300 $record_outputs
+# The valid bits also enable the near broadcast clock gates.
+set valid_outputs [get_ports {scale_valid scale_recip_valid}]
+set_output_delay {*}$core_clock -max 250 $valid_outputs
+set_output_delay {*}$core_clock -min 0 $valid_outputs
+set record_outputs [get_ports {scale_slot[*] scale_row[*] scale_first scale_last scale_swap scale_value[*]
+  scale_recip_slot[*] scale_recip[*] stat_idle}]
+set_output_delay {*}$core_clock -max 150 $record_outputs
 set_output_delay {*}$core_clock -min 0 $record_outputs
 
 # Core reset from the top's reset register
-set_input_delay {*}$core_clock -max 500 [get_ports core_reset]
+set_input_delay {*}$core_clock -max 525 [get_ports core_reset]
 set_input_delay {*}$core_clock -min 0 [get_ports core_reset]
 
 # Scan ports, wired straight to the top's scan ports
 set_input_delay {*}$core_clock -max 925 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-set_input_delay {*}$core_clock -max 700 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -max 825 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 825 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 875 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

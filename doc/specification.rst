@@ -1065,7 +1065,7 @@ not a measurement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 28 14 20 14
+   :widths: 22 30 14 20 14
 
    * - Partition ports
      - Other side in the top
@@ -1073,99 +1073,111 @@ not a measurement.
      - Outside time
      - Budget
    * - slice ``scale_*`` in
-     - broadcast registers, one net to four slices
-     - 170 um
-     - 120 + 153 + 50 = 323 ps
-     - 350 ps
+     - far broadcast registers, fenced in the middle of the channel, one net to four slices
+     - 116 um
+     - 120 + 104 + 50 = 274 ps
+     - 275 ps
    * - slice ``beat_*`` in
-     - issue control launch registers, one set feeding both corridors
-     - 440 um
-     - 120 + 396 + 50 = 566 ps
-     - 600 ps
+     - issue control launch registers at the west end of the corridors
+     - 393 um
+     - 120 + 354 + 50 = 524 ps
+     - 525 ps
    * - slice ``out_valid`` out
      - AND gate of the gather beside the slice, back to ``out_pop``
-     - 15 um
+     - 1 um
      - the pin is reached 250 ps after the clock
      - 965 ps
    * - slice ``out_pop`` in
-     - the same AND gate, from ``out_valid`` and the gather's grant
-     - 110 um
-     - 250 + 20 + 14 + 30 = 314 ps
-     - 325 ps
-   * - slice ``out_data`` out
-     - gather capture register at the east pins
-     - 271 um
-     - 244 + 45 + 50 = 339 ps
+     - the same AND gate, from ``out_valid`` and from the gather's grant register
+     - 161 um
+     - 120 + 145 + 20 + 50 = 335 ps
      - 350 ps
+   * - slice ``out_data`` out
+     - gather capture registers at the east pins
+     - 149 um
+     - 134 + 45 + 50 = 229 ps
+     - 250 ps
    * - slice ``nonfinite`` out (ECO 2)
-     - sticky flag register in the core clear logic
-     - 300 um
+     - sticky flag register in the core status logic
+     - 300 um, not measured
      - 270 + 45 + 50 = 365 ps
      - 375 ps
+   * - slice ``core_reset`` in
+     - one reset register for the partitions and the top
+     - 156 um
+     - 120 + 140 + 75 + 50 = 385 ps
+     - 400 ps
    * - stats ``stat_valid``, ``stat_data`` in
      - staging buffer, through a 4:1 mux
-     - 50 um
-     - 120 + 40 + 50 + 45 + 50 = 305 ps
-     - 325 ps
+     - 81 um
+     - 120 + 40 + 50 + 73 + 50 = 333 ps
+     - 350 ps
    * - stats ``scale_credit`` in
      - issue control register
-     - 110 um
-     - 120 + 99 + 50 = 269 ps
-     - 325 ps
+     - 84 um
+     - 120 + 76 + 50 = 246 ps
+     - 250 ps
    * - stats ``stat_ready`` out
      - staging logic, about ten gate levels, into its register
-     - 50 um
-     - 45 + 200 + 45 + 50 = 340 ps
-     - 350 ps
+     - 13 um
+     - 12 + 200 + 45 + 50 = 307 ps
+     - 325 ps
    * - stats ``scale_valid``, ``scale_recip_valid`` out
-     - broadcast clock gates and the busy register
-     - 180 um
-     - 45 + 70 + 40 + 50 = 205 ps, 162 + 20 + 45 + 50 = 277 ps
-     - 300 ps
+     - near broadcast registers and clock gates
+     - 144 um
+     - 130 + 70 + 50 = 250 ps
+     - 250 ps
    * - stats other ``scale_*`` and ``stat_idle`` out
-     - broadcast registers and the busy register
-     - 180 um
-     - at most 277 ps
-     - 300 ps
-   * - ``core_reset`` in, both
-     - one reset register for the partitions and the top
-     - 270 um
-     - 120 + 243 + 75 + 50 = 488 ps
-     - 500 ps
+     - near broadcast registers and the busy register
+     - 47 um
+     - 42 + 45 + 50 = 137 ps
+     - 150 ps
+   * - stats ``core_reset`` in
+     - the reset register at the north-east corner
+     - 288 um
+     - 120 + 259 + 75 + 50 = 504 ps
+     - 525 ps
    * - ``scan_in`` in, both
-     - top ``scan_in`` ports
-     - 160 um
-     - 694 ps, 3,194 ps in ``shift``
-     - 700 ps, 3,200 ps
+     - top ``scan_in`` ports on the south edge
+     - 285 um
+     - 500 + 256 + 50 = 806 ps, 3,306 ps in ``shift``
+     - 825 ps, 3,325 ps
    * - ``scan_out`` out, both
-     - top ``scan_out`` ports
-     - 160 um
-     - 819 ps, 3,194 ps in ``shift``
-     - 825 ps, 3,200 ps
+     - top ``scan_out`` ports on the south edge
+     - 209 um
+     - 625 + 188 + 50 = 863 ps, 3,238 ps in ``shift``
+     - 875 ps, 3,250 ps
    * - ``scan_en`` in, both
      - top ``scan_en`` port, spread over the whole top
-     - 400 um
+     - 400 um, not measured
      - 910 ps, 3,410 ps in ``shift``
      - 925 ps, 3,425 ps
 
-The wire lengths were taken for a top of about 545 x 272 um with a west column 120 um wide. The
-floorplan now gives 508.68 x 254.34 um (see `Floorplan`_), and the budgets are to be checked
-again against the placed top. The derivation places the far broadcast registers near the middle
-of the channel, the issue control's launch registers at the west end of the corridors, the
-gather's capture registers at the east pins, and each partition's scan ports on the south edge
-below it. The 40 ps in the clock gate line is the gated clock running ahead of its registers,
-and the 75 ps in the ``core_reset`` line is the fanout buffering of the reset net. The
-functional ports keep the same budgets in ``shift``, because the top's registers and wires do
-not change. Only the scan ports follow the top's shift budget of 30% of the period.
+The wire lengths are the Manhattan distances from each partition pin to the register or port at
+the far end of its worst path, read from the placed top at its frozen outline (``make
+budget-report LEVEL=smb_top``). The outside time adds the clock-to-output time, the gates and
+0.9 ps/um for the wire to the 50 ps clock offset allowance, and the budget rounds it up to
+25 ps. The 40 ps and 50 ps in the ``stat_data`` line are the buffering of the mux select and the
+mux, the 70 ps in the valid line is the enable setup of the near clock gates, and the 75 ps in
+the ``core_reset`` lines is the fanout buffering of the reset net. The ``scan_en`` pins are held
+constant in both modes, so their budget never binds and their wire was not measured, and the
+``nonfinite`` pin exists only in the ECO 2 revision. The functional ports keep the same
+budgets in ``shift``, because the top's registers and wires do not change. Only the scan ports
+follow the top's shift budget of 30% of the period.
+
+The far broadcast registers are fenced in the middle of the channel, between the two slice
+columns' scale pins. Without the fence the placer drew them to the statistics unit, and the
+farthest scale pin was 243 um away.
 
 ``out_valid`` and ``out_pop`` form one path through the top. The slice gets 250 ps from its
 clock to the ``out_valid`` pin, the top 34 ps plus a 30 ps register offset for the AND gate,
-and the slice 890 ps from ``out_pop`` to its registers, 1,204 ps in all. The ``scan_out``
-budget leaves the partition 390 ps from the last flop of a chain to its pin, so each chain
+and the slice 865 ps from ``out_pop`` to its registers, 1,179 ps in all. The ``scan_out``
+budget leaves the partition 340 ps from the last flop of a chain to its pin, so each chain
 must end near its ``scan_out`` pin.
 
-If the top grows further, the ``beat_*`` and ``scale_*`` budgets must be checked again
-first, because their wires are the longest.
+If the top's outline or its register placement changes, run the report again and compare the
+outside times with the budgets, ``beat_*`` and ``core_reset`` first, because their wires are
+the longest.
 
 Scan
 ====
@@ -1222,7 +1234,7 @@ flops, the clock tree and repair, plus its macros, at the planned utilization. T
 1.08 um inside the die on every side, so that the outer rails and the pins stay clear of each
 other. The slice was sized again for one lane. The table gives the outlines that the first
 routed databases were built in, and their utilization after routing (cells, taps and macros
-over the core, without filler).
+over the core, without filler). Every level is now built at the outlines at RTL freeze below.
 
 .. list-table::
    :header-rows: 1
@@ -1255,12 +1267,13 @@ Top outline
 The top is a 2:1 rectangle. Its height holds two slice rows, with a corridor along each outer
 edge and the central channel between them, all 12 um wide:
 
-* height: 3 x 12 um + 2 x 93.42 um = 222.84 um of core, 225.18 um of die after snapping to rows
-* width: 2 x 225.18 um = 450.36 um of die
+* height: 3 x 12 um + 2 x 92.88 um = 221.76 um of core, 223.92 um of die
+* width: 2 x 223.92 um = 447.84 um of die
 
-From the west, the width holds a 10 um staging strip, the statistics unit (97.2 um), a 12 um
-channel, two slices of 150.12 um with a 6 um gap between them, and the gather strip at the east
-pins. Partitions are placed at x positions that are multiples of 0.432 um, so that their M5 pins
+From the west, the width holds a 10 um staging strip, the statistics unit (91.422 um), a 12 um
+channel, two slices of 148.554 um with a 6 um gap between them, and the gather strip at the east
+pins (29.5 um). Snapped to the partitions' grids, the south corridor is 11.88 um, the channel
+11.88 um and the north corridor 12.15 um. Partitions are placed at x positions that are multiples of 0.432 um, so that their M5 pins
 fall on the top's tracks.
 
 Outlines at RTL freeze

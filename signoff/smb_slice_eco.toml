@@ -40,27 +40,27 @@ load_ff = 8.0
 
 [[timing.port]]
 name = ["out_pop"]
-input_ns = [0.0, 0.325]
+input_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 [[timing.port]]
 name = ["out_data"]
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 # Scale records from the broadcast registers in the channel
 [[timing.port]]
 name = ["scale_*"]
-input_ns = [0.0, 0.35]
+input_ns = [0.0, 0.275]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 # Beats from the launch registers along the corridors
 [[timing.port]]
 name = ["beat_*"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
@@ -74,7 +74,7 @@ load_ff = 8.0
 # Core reset from the top's reset register
 [[timing.port]]
 name = ["core_reset"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
@@ -96,16 +96,16 @@ load_ff = 8.0
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.825]
+input_ns = [0.0, 0.825]
+output_ns = [0.0, 0.875]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 3.2]
+input_ns = [0.0, 3.325]
+output_ns = [0.0, 3.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 

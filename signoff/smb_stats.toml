@@ -31,30 +31,42 @@ plusargs = ["+test=stats_idle +seed=1", "+test=stats_idle +seed=2"]
 
 # Entries from the input staging and slot credits from the issue control
 [[timing.port]]
-name = ["stat_valid", "stat_data", "scale_credit"]
-input_ns = [0.0, 0.325]
+name = ["stat_valid", "stat_data"]
+input_ns = [0.0, 0.35]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scale_credit"]
+input_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 # Queue space back to the input staging
 [[timing.port]]
 name = ["stat_ready"]
-output_ns = [0.0, 0.35]
+output_ns = [0.0, 0.325]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 # Scale records and reciprocals to the broadcast, idle to the core status
 [[timing.port]]
-name = ["scale_valid", "scale_slot", "scale_row", "scale_first", "scale_last", "scale_swap", "scale_value",
-        "scale_recip_valid", "scale_recip_slot", "scale_recip", "stat_idle"]
-output_ns = [0.0, 0.3]
+name = ["scale_valid", "scale_recip_valid"]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["scale_slot", "scale_row", "scale_first", "scale_last", "scale_swap", "scale_value",
+        "scale_recip_slot", "scale_recip", "stat_idle"]
+output_ns = [0.0, 0.15]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 # Core reset from the top's reset register
 [[timing.port]]
 name = ["core_reset"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
@@ -76,16 +88,16 @@ load_ff = 8.0
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
-output_ns = [0.0, 0.825]
+input_ns = [0.0, 0.825]
+output_ns = [0.0, 0.875]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [0.0, 3.2]
-output_ns = [0.0, 3.2]
+input_ns = [0.0, 3.325]
+output_ns = [0.0, 3.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
