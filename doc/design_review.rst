@@ -5,7 +5,9 @@ Design review
 The architecture plan of the softmax merge buffer was reviewed before design work began. The
 reviewers had only the requirements and the plan, and worked concrete cases through it. Each
 finding below was shown with a failing case, and the plan was fixed. Rows R1 to R13 come from
-that review. Rows S1 to S4 are cases from a second reading of the plan that also held.
+that review. Rows S1 to S4 are cases from a second reading of the plan that also held. Rows
+I1 to I7 come from a reading of the implementation at commit cadc107 (its scripts, reports and
+documents, with no flow run), after the second full pass.
 
 The runs named in the last column are the top-level testbench's runs (``+test=NAME``). The
 assertions on the 14-cycle beat bound, the 15-cycle scale bound and bank clashes are active in
@@ -145,3 +147,60 @@ every run.
      - The enable gates only ``stat_ready``, and ``IDLE`` means every accepted entry, beat
        and output has drained.
      - ``ahb`` (enable cleared while entries are queued)
+   * - I1
+     - The partition port budgets were derived for a 545 x 272 um top, while the levels were
+       built larger than the outlines at RTL freeze (the statistics unit by 13%).
+     - serious
+     - Every level is built at its frozen outline, and the budgets are derived again from the
+       wire lengths of the placed 447.84 x 223.92 um top. The far broadcast registers are
+       fenced in the middle of the channel, which the derivation assumes.
+     - ``make budget-report LEVEL=smb_top``, the die-area goals and the partitions' port
+       checks at sign-off, flat timing
+   * - I2
+     - The top's own clock tree came from the tree builder, balanced on placement estimates.
+       Flat skew was 135.6 ps at SS, port registers sat up to 94.8 ps from their mean, and a
+       register 132 um from its leaf buffer saw 186.8 ps of clock slew.
+     - serious
+     - One spine tap for each register group (west, channel, east), each ending in free and
+       gated branch roots, leaf clusters of at most 40 um, clock gates held in place while the
+       tree is built, and branches and groups balanced to the partitions' mean arrival.
+     - flat clock check at SS and FF, the top's clock slew and port-register skew at sign-off
+   * - I3
+     - Hold at FF was 4.4 ps short on 28 ``u_stage`` entry registers, whose gated clock came
+       later than the free-running register feeding them.
+     - serious
+     - Gated and free branches of a group are balanced to the same latency, and what is left
+       is repaired by the closing ECO stage.
+     - the top's hold at sign-off, flat timing at FF
+   * - I4
+     - There was no closing ECO stage. Its first attempt rerouted the whole block, because
+       extraction in the ECO session rewrote every net's wires.
+     - serious
+     - A scripted stage on the routed database reads sign-off's parasitics, changes a bounded
+       number of cells and routes only the nets it names.
+     - the stage's own list of changed nets against a comparison of the two databases
+   * - I5
+     - Flat timing in ``shift`` reported 9,999 unconstrained endpoints, while each level's own
+       sign-off timed the same registers.
+     - serious
+     - The installed STA disables a clock gate's unconditional arc once a conditional arc's
+       condition holds (SE at 1), so only the falling edge passed. The flat check reads copies
+       of the libraries in which that arc's condition is removed.
+     - flat timing in ``func`` and ``shift`` at SS, TT and FF; ``make flat-sta-bad``
+       (``gate-case``, ``bad-gate``)
+   * - I6
+     - Three surviving mutants were test gaps: the slice's output latency, ``stat_idle`` while
+       only the statistics unit is busy, and an output store word that is never written.
+     - minor
+     - The bench checks the output latency exactly; the statistics unit has a bench of its own
+       that holds ``stat_idle`` low while a merge or reciprocal runs. The output store never
+       holds more than 18 of its 23 words, because the 24 credits keep 5 words in the gather
+       and one at the head, so 5 words of each slice's store are never used (a sizing
+       finding; the RTL is frozen).
+     - ``smb_tb`` latency check, ``smb_stats_tb`` (``stats_idle``), ``make store-peak``
+   * - I7
+     - The ``make signoff`` rehearsal found both partitions already built in its clone.
+     - minor
+     - ``make signoff`` is to run from a clean clone with an empty ``build/``, each step's time
+       recorded.
+     - not yet run at the frozen outlines
