@@ -969,7 +969,10 @@ The top's own registers are clocked from a spine of ``BUFx12f`` buffers that run
 trunk from the ``clk`` pin down the east strip to the east end of the central channel. From
 there, each register group below has a tap of its own, a buffer chain at a pitch of 60 um to
 the centre of the group's registers. A centre that falls inside a partition is moved out
-across the partition's edge that faces the die's centre.
+across the partition's edge that faces the die's centre. The strip west of the statistics
+unit is reached differently, because a tap from the channel end would have to pass the unit's
+corners. Its chain leaves the spine at the first buffer, runs west along the north corridor
+and then straight down the strip.
 
 .. list-table::
    :header-rows: 1
@@ -978,9 +981,12 @@ across the partition's edge that faces the die's centre.
    * - Group
      - Instances
      - Place
-   * - ``west``
-     - ``u_stage``, ``u_issue``
-     - staging strip and beat launch registers
+   * - ``stage``
+     - ``u_stage`` and ``u_issue`` registers west of every partition
+     - staging strip
+   * - ``issue``
+     - every other register of ``u_stage`` and ``u_issue``
+     - beat launch registers at the west ends of the corridors and the channel
    * - ``channel``
      - every other top instance on ``clk``
      - central channel, around the broadcast
@@ -989,10 +995,11 @@ across the partition's edge that faces the die's centre.
      - east end of the channel
 
 At its end, a tap splits into a free-running branch and a branch that feeds the group's clock
-gates, each rooted in a ``BUFx16f``. The tree builder then builds a tree only below these
-roots, below each clock gate and on ``hclk``, with leaf clusters of at most 40 um in diameter.
-A register that still lies more than 40 um from its leaf buffer is given a copy of that buffer
-beside it, fed from the same net. The clock gates are the strongest ICG of the library (``ICGx4``).
+gates, each rooted in a ``BUFx16f`` at the centre of its own sinks. The tree builder then
+builds a tree only below these roots, below each clock gate and on ``hclk``, with leaf
+clusters of at most 40 um in diameter. A register that still lies more than 40 um from its
+leaf buffer is given a copy of the nearest leaf buffer of the same clock and clock gate,
+placed beside the register and fed like that buffer. The clock gates are the strongest ICG of the library (``ICGx4``).
 During the tree they and the branch roots are held in place, because the builder would
 otherwise clone a gate whose registers lie far apart and leave the clone's net without a tree.
 
@@ -1002,13 +1009,16 @@ middle of its slow view's insertion range, and then balances the tree in four st
 slow corner:
 
 #. Delay stages at the heads of the trunk's taps even out the partitions.
-#. A leaf whose registers arrive more than 20 ps before the latest leaf of its branch gets a
-   delay stage ahead of its buffer.
+#. A leaf whose registers arrive more than 20 ps before the latest leaf of its branch, taken
+   before the first delay stage, gets a delay stage ahead of its buffer.
 #. A branch more than 10 ps ahead of the latest branch of its group gets a delay stage ahead
    of its root or its clock gate, so that gated and free-running registers of a group are
    clocked together.
-#. A group more than 10 ps ahead of the partitions' mean gets a delay stage at the head of its
-   tap, and a group more than 10 ps behind it delays the trunk instead.
+#. The target is the later of the partitions' mean and the mean of the top's registers before
+   this step. If the top's mean is more than 10 ps later, the trunk gets delay stages.
+   Otherwise a group more than 10 ps ahead of the target gets a delay stage at the head of its
+   tap. A late group is left as it is, so that the insertion stays at the lowest common
+   arrival.
 
 Placement estimates read the routed top's tree and trunk about 10% slower than sign-off's
 extraction, so the views' insertion is scaled by 0.9 in this comparison. You can read the

@@ -144,6 +144,8 @@ set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set spine_net [clock_path clkbuf_spine $buffer_master \
   [list [list $spine_x [expr {$die_height - 6.0}]] [list $spine_x $channel_y]] $clock_net]
 puts [format "Clock: spine from x %.1f um down to the channel at y %.1f um" $spine_x $channel_y]
+set first_spine_net [$block findNet clkbuf_spine_0_net]
+set ::west_edge [tcl::mathfunc::min {*}[lmap box $::block_boxes {lindex $box 0}]]
 
 # Detach the sinks from clk
 dict for {key iterms} $sinks {
@@ -161,7 +163,7 @@ dict for {key iterms} $sinks {
 # when a buffer of its own list drives it.
 set ::clock_taps [dict create]
 set tree_nets {}
-foreach group {west channel east} {
+foreach group {stage issue channel east} {
   if {![dict exists $sinks [list $group free]] && ![dict exists $sinks [list $group gate]]} {
     continue
   }
@@ -177,28 +179,57 @@ foreach group {west channel east} {
     }
   }
   lassign [outside_blocks [mean $xs] [mean $ys]] tap_x tap_y
+
+  # Choose the tap's path
+  # A group in the strip west of every partition is reached along the north
+  # corridor from the spine's first buffer and then straight down the strip,
+  # because a path from the channel end would wander around the statistics
+  # unit's corners.
+  set corridor_y [expr {$die_height - 6.0}]
+  if {$tap_x < $::west_edge} {
+    set start_net $first_spine_net
+    set start_y $corridor_y
+    set corners [list [list $spine_x $corridor_y] [list $tap_x $corridor_y] [list $tap_x $tap_y]]
+  } else {
+    set start_net $spine_net
+    set start_y $channel_y
+    set corners [list [list $spine_x $channel_y] [list $tap_x $channel_y] [list $tap_x $tap_y]]
+  }
+
   set head_net [odb::dbNet_create $block clk_${group}_head]
   $head_net setSigType CLOCK
   set head [odb::dbInst_create $block $delay_master clkbuf_${group}_delay_0]
   $head setSourceType TIMING
-  $head setLocation [ord::microns_to_dbu [expr {$spine_x - 2.0}]] [ord::microns_to_dbu $channel_y]
+  $head setLocation [ord::microns_to_dbu [expr {$spine_x - 2.0}]] [ord::microns_to_dbu $start_y]
   $head setPlacementStatus PLACED
-  [$head findITerm A] connect $spine_net
+  [$head findITerm A] connect $start_net
   [$head findITerm Y] connect $head_net
-  set tap_net [clock_path clkbuf_${group}_tap $buffer_master \
-    [list [list $spine_x $channel_y] [list $tap_x $channel_y] [list $tap_x $tap_y]] $head_net]
+  set tap_net [clock_path clkbuf_${group}_tap $buffer_master $corners $head_net]
   dict set ::clock_taps $group head $head
   foreach kind {free gate} {
     if {![dict exists $sinks [list $group $kind]]} {
       continue
     }
-    set net [clock_buffer clkbuf_${group}_$kind $root_master $tap_x $tap_y $tap_net]
+
+    # Place the branch root at the centre of its own sinks
+    # The channel group's clock gates lie along the channel while its
+    # free registers reach into the north corridor, and a gate root at the
+    # group's centre came 50 ps late.
+    set kind_xs {}
+    set kind_ys {}
+    foreach iterm [dict get $sinks [list $group $kind]] {
+      lassign [$iterm getAvgXY] found x y
+      lappend kind_xs [microns $x]
+      lappend kind_ys [microns $y]
+    }
+    lassign [outside_blocks [mean $kind_xs] [mean $kind_ys]] root_x root_y
+    set net [clock_buffer clkbuf_${group}_$kind $root_master $root_x $root_y $tap_net]
     foreach iterm [dict get $sinks [list $group $kind]] {
       $iterm connect $net
     }
     dict set ::clock_taps $group $kind [[$net getFirstOutput] getInst]
     lappend tree_nets [$net getName]
-    puts [format "Clock: %s tap at (%.1f, %.1f) um, %d %s sinks on %s" $group $tap_x $tap_y \
+    puts [format "Clock: %s tap at (%.1f, %.1f) um, %d %s sinks on %s" $group $root_x $root_y \
       [llength [dict get $sinks [list $group $kind]]] $kind [$net getName]]
   }
 }

@@ -1,12 +1,31 @@
 # Top clock groups
 
+# Find the west edge of the partitions
+proc ::partition_west_edge {} {
+  if {![info exists ::partition_west_edge]} {
+    set ::partition_west_edge 1e9
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set ::partition_west_edge [expr {min($::partition_west_edge, [[$inst getBBox] xMin])}]
+      }
+    }
+  }
+  return $::partition_west_edge
+}
+
 # Name the register group of a top instance
-# Each group has a tap of its own on the spine. Everything on clk outside
-# the staging, issue and gather blocks sits along the central channel.
+# Each group has a tap of its own on the spine. The staging and issue
+# registers west of every partition form the strip group, and the others
+# of those two blocks the issue group. Everything on clk outside the
+# staging, issue and gather blocks sits along the central channel.
 proc ::clock_group {inst_name} {
   switch -glob -- $inst_name {
     u_stage/* - u_issue/* {
-      return west
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {[lindex [$inst getLocation] 0] < [partition_west_edge]} {
+        return stage
+      }
+      return issue
     }
     u_gather/* {
       return east

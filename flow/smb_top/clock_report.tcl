@@ -140,7 +140,7 @@ puts [format "%-8s %-6s %6s %8s %9s %8s %8s %8s %8s" group branch sinks clusters
 set groups [register_groups]
 set hclk_pins [all_registers -clock hclk -clock_pins]
 set farthest_pins {}
-foreach group {west channel east hclk} {
+foreach group {stage issue channel east hclk} {
   set all {}
   foreach kind {free gated all} {
     if {$group eq "hclk"} {
@@ -154,6 +154,9 @@ foreach group {west channel east hclk} {
       set pins [dict get $groups [list $group $kind]]
       set all [concat $all $pins]
     } else {
+      continue
+    }
+    if {[llength $pins] == 0} {
       continue
     }
     lassign [leaf_clusters $pins] leaves distance farthest

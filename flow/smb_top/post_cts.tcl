@@ -143,24 +143,57 @@ for {set round 1} {$round <= 6} {incr round} {
 # region's registers from one buffer at its centre: in the channel group, a
 # register of u_core_status sat 95 um from its leaf buffer. Registers more
 # than 40 um from their leaf buffer are grouped within 30 um of each other,
-# and each group gets a copy of the leaf buffer at its centre, fed like it.
+# and each group gets a copy of the nearest leaf buffer behind the same gate,
+# fed like it. A copy fed from the far leaf's own feed came 100 ps late at
+# the frozen outline and the leaf balance then raised its whole group.
+proc ::branch_key {net} {
+  if {[behind_gate $net]} {
+    return [[gate_of $net] getName]
+  }
+  return free
+}
 set far_leaves [dict create]
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    continue
+set leaf_buffers [dict create]
+set far_keys [dict create]
+foreach clock_name {clk hclk} {
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set key [list $clock_name [branch_key $net]]
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver findITerm A] ne "NULL" && ![dict exists $leaf_buffers [$driver getName]]} {
+      lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+      dict set leaf_buffers [$driver getName] [list [microns $driver_x] [microns $driver_y] $key]
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 40.0} {
+      dict lappend far_leaves [$net getName] [list [microns $x] [microns $y] $iterm]
+      dict set far_keys [$net getName] $key
+    }
   }
-  set net [$iterm getNet]
-  lassign [$iterm getAvgXY] found x y
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 40.0} {
-    dict lappend far_leaves [$net getName] [list [microns $x] [microns $y] $iterm]
+}
+proc ::nearest_leaf {x y key fallback leaf_buffers} {
+  set best $fallback
+  set best_distance 1e9
+  dict for {name entry} $leaf_buffers {
+    lassign $entry leaf_x leaf_y leaf_key
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_key eq $key && $distance < $best_distance} {
+      set best [[ord::get_db_block] findInst $name]
+      set best_distance $distance
+    }
   }
+  return $best
 }
 set split_index 0
 dict for {net_name far} $far_leaves {
-  set leaf_driver [[[$block findNet $net_name] getFirstOutput] getInst]
-  set feed [[$leaf_driver findITerm A] getNet]
+  set far_net [$block findNet $net_name]
+  set far_driver [[$far_net getFirstOutput] getInst]
+  set key [dict get $far_keys $net_name]
   while {[llength $far] > 0} {
     lassign [lindex $far 0] seed_x seed_y
     set cluster {}
@@ -176,14 +209,19 @@ dict for {net_name far} $far_leaves {
     set far $rest
     set center_x [mean [lmap entry $cluster {lindex $entry 0}]]
     set center_y [mean [lmap entry $cluster {lindex $entry 1}]]
+    set leaf_driver [nearest_leaf $center_x $center_y $key $far_driver $leaf_buffers]
+    if {[$leaf_driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set feed [[$leaf_driver findITerm A] getNet]
     set net [clock_buffer clkbuf_split_$split_index [$leaf_driver getMaster] $center_x $center_y $feed]
     foreach entry $cluster {
       set iterm [lindex $entry 2]
       $iterm disconnect
       $iterm connect $net
     }
-    puts [format "Clock: %d registers of %s on clkbuf_split_%d at (%.1f, %.1f) um" \
-      [llength $cluster] $net_name $split_index $center_x $center_y]
+    puts [format "Clock: %d registers of %s on clkbuf_split_%d at (%.1f, %.1f) um, fed like %s" \
+      [llength $cluster] $net_name $split_index $center_x $center_y [$leaf_driver getName]]
     incr split_index
   }
 }
@@ -193,11 +231,10 @@ if {$split_index > 0} {
 }
 
 # Delay the early leaves of each branch
-# The tree builder reaches the staging registers west of the statistics unit
-# around the unit's corners, up to 130 ps after the issue registers beside
-# the tap on the same net. A leaf whose registers arrive more than 20 ps
-# before its branch's latest leaf gets a delay stage ahead of its buffer,
-# once a round.
+# The tree builder balances each net on estimates of its own, and leaves of
+# one branch can still differ by tens of picoseconds. A leaf whose registers
+# arrive more than 20 ps before its branch's latest leaf gets a delay stage
+# ahead of its buffer, once a round.
 proc ::leaf_arrivals {} {
   set leaves [dict create]
   dict for {key pins} [register_groups] {
@@ -214,15 +251,19 @@ proc ::leaf_arrivals {} {
   }
   return $leaves
 }
+# Each branch's target is its latest leaf before the first round, because a
+# target taken afresh each round climbed with every stage that overshot it.
 set stage 0
 for {set round 1} {$round <= 10} {incr round} {
   set leaves [leaf_arrivals]
-  set latest [dict create]
-  dict for {key arrivals} $leaves {
-    set root [lindex $key 0]
-    set value [mean $arrivals]
-    if {![dict exists $latest $root] || $value > [dict get $latest $root]} {
-      dict set latest $root $value
+  if {$round == 1} {
+    set latest [dict create]
+    dict for {key arrivals} $leaves {
+      set root [lindex $key 0]
+      set value [mean $arrivals]
+      if {![dict exists $latest $root] || $value > [dict get $latest $root]} {
+        dict set latest $root $value
+      }
     }
   }
   set added 0
@@ -279,12 +320,14 @@ proc ::branch_input {root} {
 set branch_stage 0
 for {set round 1} {$round <= 16} {incr round} {
   set branches [group_branches]
-  set latest [dict create]
-  dict for {key arrivals} $branches {
-    set group [lindex $key 0]
-    set value [mean $arrivals]
-    if {![dict exists $latest $group] || $value > [dict get $latest $group]} {
-      dict set latest $group $value
+  if {$round == 1} {
+    set latest [dict create]
+    dict for {key arrivals} $branches {
+      set group [lindex $key 0]
+      set value [mean $arrivals]
+      if {![dict exists $latest $group] || $value > [dict get $latest $group]} {
+        dict set latest $group $value
+      }
     }
   }
   set added 0
@@ -302,9 +345,13 @@ for {set round 1} {$round <= 16} {incr round} {
   estimate_parasitics -placement
 }
 
-# Bring every group to the partitions' mean register arrival
-# A group more than 10 ps early gets a delay stage ahead of its tap, and a
-# group more than 10 ps late delays the trunk instead, once a round.
+# Bring every group to the lowest common arrival
+# The target is the later of the partitions' mean register arrival and the
+# top registers' mean before this step. While the top's mean is more than
+# 10 ps later than the partitions, the trunk gets a delay stage, and
+# otherwise each group more than 10 ps early gets one ahead of its tap, once
+# a round. A late group is left as it is, because raising everything to the
+# latest group cost 100 ps of insertion.
 proc ::partition_target {pins} {
   return [mean [lmap iterm $pins {partition_arrival $iterm}]]
 }
@@ -321,18 +368,25 @@ proc ::group_means {} {
   }
   return $means
 }
+proc ::top_mean {} {
+  set arrivals {}
+  dict for {key pins} [register_groups] {
+    foreach pin $pins {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [mean $arrivals]
+}
+set natural_mean [top_mean]
+puts [format "Clock: top registers at %.1f ps before the group balance" $natural_mean]
 for {set round 1} {$round <= 40} {incr round} {
   set target [partition_target $partition_pins]
   set means [group_means]
-  set late 0
   set added 0
   dict for {group value} $means {
     puts [format "Clock: round %d, %s group at %.1f ps, partitions at %.1f ps" $round $group $value $target]
-    if {$value - $target > 10.0} {
-      set late 1
-    }
   }
-  if {$late} {
+  if {$natural_mean - $target > 10.0} {
     delay_ahead [$trunk_head findITerm A] clkbuf_trunk_delay_$round
     incr added
   } else {
