@@ -966,33 +966,38 @@ within the 300 ps trunk budget. ``hclk`` has its own small tree from its pin on 
 edge to the AHB block.
 
 The top's own registers are clocked from a spine of ``BUFx12f`` buffers that runs beside the
-trunk from the ``clk`` pin down the east strip to the east end of the central channel. From
-there, each register group below has a tap of its own, a buffer chain at a pitch of 60 um to
-the centre of the group's registers. A centre that falls inside a partition is moved out
-across the partition's edge that faces the die's centre. The strip west of the statistics
-unit is reached differently, because a tap from the channel end would have to pass the unit's
-corners. Its chain leaves the spine at the first buffer, runs west along the north corridor
-and then straight down the strip.
+trunk from the ``clk`` pin down the east strip to the east end of the central channel. The
+registers are grouped by where they are placed, not by module. A gated register counts where
+it stands, and a clock gate whose registers fall into several groups is copied once for each
+further group, with the same enable and test inputs, and placed at the centre of its own
+registers. The regions are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 80
 
-   * - Group
-     - Instances
+   * - Region
      - Place
-   * - ``stage``
-     - ``u_stage`` and ``u_issue`` registers west of every partition
-     - staging strip
-   * - ``issue``
-     - every other register of ``u_stage`` and ``u_issue``
-     - beat launch registers at the west ends of the corridors and the channel
+   * - ``north``
+     - west of the statistics unit's east edge and north of the unit
+   * - ``south``
+     - west of the statistics unit's east edge and south of the unit
+   * - ``strip``
+     - the staging strip along the statistics unit's west edge
    * - ``channel``
-     - every other top instance on ``clk``
-     - central channel, around the broadcast
+     - between the statistics unit and the east edge of the slices
    * - ``east``
-     - ``u_gather``
-     - east end of the channel
+     - east of the slices
+
+A region whose registers span more than 100 um is cut at the middle of its longer side until
+every part spans less, and the parts are named with the suffixes ``_0`` (west or south) and
+``_1``. Each group has a tap of its own, a buffer chain at a pitch of 60 um to the centre of
+the group's registers. A centre that falls inside a partition is moved out across the
+partition's edge that faces the die's centre. Taps east of the statistics unit leave the end
+of the spine and run west along the channel. The north corridor and the staging strip are
+reached from the spine's first buffer along the north corridor, and the south corridor from
+the channel's west end down the gap between the statistics unit and the slices, because a
+path to a centre west of the unit would otherwise wander around the unit's corners.
 
 At its end, a tap splits into a free-running branch and a branch that feeds the group's clock
 gates, each rooted in a ``BUFx16f`` at the centre of its own sinks. The tree builder then
@@ -1014,11 +1019,11 @@ slow corner:
 #. A branch more than 10 ps ahead of the latest branch of its group gets a delay stage ahead
    of its root or its clock gate, so that gated and free-running registers of a group are
    clocked together.
-#. The target is the later of the partitions' mean and the mean of the top's registers before
-   this step. If the top's mean is more than 10 ps later, the trunk gets delay stages.
-   Otherwise a group more than 10 ps ahead of the target gets a delay stage at the head of its
-   tap. A late group is left as it is, so that the insertion stays at the lowest common
-   arrival.
+#. The target is the partitions' mean on the shortest trunk. A group more than 10 ps ahead of
+   the target gets a delay stage at the head of its tap. Only if a group ends more than 10 ps
+   after the target does the trunk get one delay stage, and never a second one, so that the
+   insertion stays at the partitions' natural arrival. The flow reports every group that
+   still ends late, with the number of buffers in its tap.
 
 Placement estimates read the routed top's tree and trunk about 10% slower than sign-off's
 extraction, so the views' insertion is scaled by 0.9 in this comparison. You can read the

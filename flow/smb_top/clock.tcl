@@ -41,6 +41,84 @@ foreach inst [$block getInsts] {
 }
 puts "Clock: $gates clock gates made ICGx4_ASAP7_75t_SL"
 
+# Group the registers by where they are placed
+# A gated register counts where it stands, not where its gate stands.
+set points {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set loads [list $iterm]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set loads {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads $load
+      }
+    }
+  }
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [[$load getInst] getName]]
+  }
+}
+set ::clock_group_of [place_groups $points]
+
+# Give each group its own copy of a clock gate
+# A gate whose registers lie in several groups is copied once for each
+# further group, with the same enable and test inputs, and every copy stands
+# at the centre of its own registers. At the frozen outline one gate of
+# u_issue fed launch registers in both west corridors, and its tree ran
+# around the statistics unit.
+set copies 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set by_group [dict create]
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      dict lappend by_group [dict get $::clock_group_of [[$load getInst] getName]] $load
+    }
+  }
+  set order [lsort -decreasing -integer -index 1 \
+    [lmap group [dict keys $by_group] {list $group [llength [dict get $by_group $group]]}]]
+  foreach entry $order {
+    set group [lindex $entry 0]
+    set loads [dict get $by_group $group]
+    if {$entry eq [lindex $order 0]} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$group]
+      $copy setSourceType TIMING
+      foreach pin [$gate getITerms] {
+        set pin_name [[$pin getMTerm] getName]
+        if {$pin_name ne "GCLK" && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+          [$copy findITerm $pin_name] connect [$pin getNet]
+        }
+      }
+      set gated_net [odb::dbNet_create $block [$copy getName]_gclk]
+      $gated_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $gated_net
+      foreach load $loads {
+        $load disconnect
+        $load connect $gated_net
+      }
+      incr copies
+    }
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $copy setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    $copy setPlacementStatus PLACED
+    dict set ::clock_group_of [$copy getName] $group
+  }
+}
+puts "Clock: $copies clock gate copies, [llength [lsort -unique [dict values $::clock_group_of]]] register groups"
+
 # Sort the clk sinks into groups, registers apart from clock gates
 set sinks [dict create]
 foreach iterm [$clock_net getITerms] {
@@ -145,7 +223,6 @@ set spine_net [clock_path clkbuf_spine $buffer_master \
   [list [list $spine_x [expr {$die_height - 6.0}]] [list $spine_x $channel_y]] $clock_net]
 puts [format "Clock: spine from x %.1f um down to the channel at y %.1f um" $spine_x $channel_y]
 set first_spine_net [$block findNet clkbuf_spine_0_net]
-set ::west_edge [tcl::mathfunc::min {*}[lmap box $::block_boxes {lindex $box 0}]]
 
 # Detach the sinks from clk
 dict for {key iterms} $sinks {
@@ -155,15 +232,24 @@ dict for {key iterms} $sinks {
 }
 
 # Build one tap a group
-# Each tap starts with a delay stage at the spine's end, where the balance
-# after the tree adds stages, and runs at the chain pitch to the centre of
-# its registers. There it splits into a free-running branch and a branch to
+# Each tap starts with a delay stage at the spine, where the balance after
+# the tree adds stages, and runs at the chain pitch to the centre of its
+# registers. There it splits into a free-running branch and a branch to
 # the group's clock gates, so that a delay stage can go ahead of either.
 # Each branch root is a BUFx16f, because the tree builder leaves a net alone
 # when a buffer of its own list drives it.
+lassign [west_partition_box] west_left west_bottom west_right west_top
+set gap_right [microns [$die xMax]]
+foreach box $::block_boxes {
+  if {[lindex $box 0] > $west_left} {
+    set gap_right [expr {min($gap_right, [lindex $box 0])}]
+  }
+}
+set gap_x [expr {($west_right + $gap_right) / 2.0}]
+set corridor_y [expr {$die_height - 6.0}]
 set ::clock_taps [dict create]
 set tree_nets {}
-foreach group {stage issue channel east} {
+foreach group [lsort -unique [dict values $::clock_group_of]] {
   if {![dict exists $sinks [list $group free]] && ![dict exists $sinks [list $group gate]]} {
     continue
   }
@@ -181,19 +267,24 @@ foreach group {stage issue channel east} {
   lassign [outside_blocks [mean $xs] [mean $ys]] tap_x tap_y
 
   # Choose the tap's path
-  # A group in the strip west of every partition is reached along the north
-  # corridor from the spine's first buffer and then straight down the strip,
-  # because a path from the channel end would wander around the statistics
-  # unit's corners.
-  set corridor_y [expr {$die_height - 6.0}]
-  if {$tap_x < $::west_edge} {
+  # West of the statistics unit's east edge, the north corridor and the
+  # strip are reached along the north corridor from the spine's first
+  # buffer, and the south corridor from the channel's west end down the gap
+  # between the statistics unit and the slices. A path to the unit's centre
+  # would wander around its corners.
+  if {$tap_x >= $west_right} {
+    set start_net $spine_net
+    set start_y $channel_y
+    set corners [list [list $spine_x $channel_y] [list $tap_x $channel_y] [list $tap_x $tap_y]]
+  } elseif {$tap_y > $west_top || $tap_x < $west_left} {
     set start_net $first_spine_net
     set start_y $corridor_y
     set corners [list [list $spine_x $corridor_y] [list $tap_x $corridor_y] [list $tap_x $tap_y]]
   } else {
     set start_net $spine_net
     set start_y $channel_y
-    set corners [list [list $spine_x $channel_y] [list $tap_x $channel_y] [list $tap_x $tap_y]]
+    set corners [list [list $spine_x $channel_y] [list $gap_x $channel_y] [list $gap_x $tap_y] \
+      [list $tap_x $tap_y]]
   }
 
   set head_net [odb::dbNet_create $block clk_${group}_head]

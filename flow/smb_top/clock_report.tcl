@@ -140,7 +140,7 @@ puts [format "%-8s %-6s %6s %8s %9s %8s %8s %8s %8s" group branch sinks clusters
 set groups [register_groups]
 set hclk_pins [all_registers -clock hclk -clock_pins]
 set farthest_pins {}
-foreach group {stage issue channel east hclk} {
+foreach group [concat [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] hclk] {
   set all {}
   foreach kind {free gated all} {
     if {$group eq "hclk"} {

@@ -345,13 +345,12 @@ for {set round 1} {$round <= 16} {incr round} {
   estimate_parasitics -placement
 }
 
-# Bring every group to the lowest common arrival
-# The target is the later of the partitions' mean register arrival and the
-# top registers' mean before this step. While the top's mean is more than
-# 10 ps later than the partitions, the trunk gets a delay stage, and
-# otherwise each group more than 10 ps early gets one ahead of its tap, once
-# a round. A late group is left as it is, because raising everything to the
-# latest group cost 100 ps of insertion.
+# Bring every group to the partitions' arrival
+# The target is the partitions' mean register arrival on the shortest trunk.
+# Each group more than 10 ps early gets a delay stage ahead of its tap, once
+# a round. Only when a group ends more than 10 ps after the target does the
+# trunk get one delay stage, and never a second, because raising the trunk
+# to the latest group raised the flat insertion by 170 ps.
 proc ::partition_target {pins} {
   return [mean [lmap iterm $pins {partition_arrival $iterm}]]
 }
@@ -368,17 +367,7 @@ proc ::group_means {} {
   }
   return $means
 }
-proc ::top_mean {} {
-  set arrivals {}
-  dict for {key pins} [register_groups] {
-    foreach pin $pins {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  return [mean $arrivals]
-}
-set natural_mean [top_mean]
-puts [format "Clock: top registers at %.1f ps before the group balance" $natural_mean]
+set trunk_stages 0
 for {set round 1} {$round <= 40} {incr round} {
   set target [partition_target $partition_pins]
   set means [group_means]
@@ -386,8 +375,10 @@ for {set round 1} {$round <= 40} {incr round} {
   dict for {group value} $means {
     puts [format "Clock: round %d, %s group at %.1f ps, partitions at %.1f ps" $round $group $value $target]
   }
-  if {$natural_mean - $target > 10.0} {
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$latest - $target > 10.0 && $trunk_stages == 0} {
     delay_ahead [$trunk_head findITerm A] clkbuf_trunk_delay_$round
+    incr trunk_stages
     incr added
   } else {
     dict for {group value} $means {
@@ -405,6 +396,23 @@ for {set round 1} {$round <= 40} {incr round} {
 if {$round > 40} {
   error "Clock: 40 rounds of delay stages do not bring the groups to the partitions"
 }
+
+# Report the groups that end after the target
+# Such a group's tap is too far from the spine to reach the partitions'
+# arrival, and the flat window grows by its lateness.
+dict for {group value} $means {
+  if {$value - $target > 10.0} {
+    set chain 0
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_${group}_tap_* [$inst getName]]} {
+        incr chain
+      }
+    }
+    puts [format "Clock: %s group ends %.1f ps after the partitions, behind %d tap buffers" \
+      $group [expr {$value - $target}] $chain]
+  }
+}
+puts "Clock: $trunk_stages trunk delay stages"
 
 # Legalize the chains and hand over to the common steps
 detailed_placement
