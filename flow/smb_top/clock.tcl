@@ -217,7 +217,6 @@ set channel_y [expr {$channel_y / [llength $::partition_clock_pins]}]
 
 # Build the spine from the port down the east strip to the channel
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set spine_net [clock_path clkbuf_spine $buffer_master \
   [list [list $spine_x [expr {$die_height - 6.0}]] [list $spine_x $channel_y]] $clock_net]
@@ -232,9 +231,9 @@ dict for {key iterms} $sinks {
 }
 
 # Build one tap a group
-# Each tap starts with a delay stage at the spine, where the balance after
-# the tree adds stages, and runs at the chain pitch to the centre of its
-# registers. There it splits into a free-running branch and a branch to
+# Each tap runs at the chain pitch from the spine to the centre of its
+# registers, and the balance after the tree adds delay stages ahead of its
+# first buffer. There it splits into a free-running branch and a branch to
 # the group's clock gates, so that a delay stage can go ahead of either.
 # Each branch root is a BUFx16f, because the tree builder leaves a net alone
 # when a buffer of its own list drives it.
@@ -287,15 +286,8 @@ foreach group [lsort -unique [dict values $::clock_group_of]] {
       [list $tap_x $tap_y]]
   }
 
-  set head_net [odb::dbNet_create $block clk_${group}_head]
-  $head_net setSigType CLOCK
-  set head [odb::dbInst_create $block $delay_master clkbuf_${group}_delay_0]
-  $head setSourceType TIMING
-  $head setLocation [ord::microns_to_dbu [expr {$spine_x - 2.0}]] [ord::microns_to_dbu $start_y]
-  $head setPlacementStatus PLACED
-  [$head findITerm A] connect $start_net
-  [$head findITerm Y] connect $head_net
-  set tap_net [clock_path clkbuf_${group}_tap $buffer_master $corners $head_net]
+  set tap_net [clock_path clkbuf_${group}_tap $buffer_master $corners $start_net]
+  set head [$block findInst clkbuf_${group}_tap_0]
   dict set ::clock_taps $group head $head
   foreach kind {free gate} {
     if {![dict exists $sinks [list $group $kind]]} {

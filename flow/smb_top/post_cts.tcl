@@ -10,7 +10,6 @@ foreach inst $::fixed_clock_drivers {
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 
 # Scale the views' insertion to the estimate
 # Placement estimates read the top's tree and trunk alike about 10% slower
@@ -26,19 +25,11 @@ foreach entry $::partition_clock_pins {
   lappend partition_pins [[$block findInst $inst_name] findITerm $pin_name]
 }
 
-# Start the trunk with one delay stage beside the port
+# Find the port
 set port_box [[$clock_net get1stBTerm] getBBox]
 set port_x [microns [$port_box xCenter]]
 set die [$block getDieArea]
 set die_height [microns [$die yMax]]
-set trunk_net [odb::dbNet_create $block clk_trunk]
-$trunk_net setSigType CLOCK
-set trunk_head [odb::dbInst_create $block $delay_master clkbuf_trunk_delay_0]
-$trunk_head setSourceType TIMING
-$trunk_head setLocation [ord::microns_to_dbu [expr {$port_x - 4.0}]] [ord::microns_to_dbu [expr {$die_height - 10.0}]]
-$trunk_head setPlacementStatus PLACED
-[$trunk_head findITerm A] connect $clock_net
-[$trunk_head findITerm Y] connect $trunk_net
 
 # Group the partition pins into taps by x
 set pins_by_x {}
@@ -63,7 +54,8 @@ puts [format "Clock: %d trunk taps, channel at y %.2f um, trunk centre at x %.2f
 # Build the trunk from the port down the east strip and west along the channel
 set spine_x [expr {min($port_x, [microns [$die xMax]] - 8.0)}]
 set center_net [clock_path clkbuf_trunk $trunk_master [list [list $spine_x [expr {$die_height - 6.0}]] \
-  [list $spine_x $channel_y] [list $center_x $channel_y]] $trunk_net]
+  [list $spine_x $channel_y] [list $center_x $channel_y]] $clock_net]
+set trunk_head [$block findInst clkbuf_trunk_0]
 
 # Build one branch a trunk tap, each with the same number of buffers
 set branch_steps 1
