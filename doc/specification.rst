@@ -991,7 +991,7 @@ registers. The regions are:
 
 A region whose registers span more than 100 um is cut at the middle of its longer side until
 every part spans less, and the parts are named with the suffixes ``_0`` (west or south) and
-``_1``. Each group has a tap of its own, a buffer chain at a pitch of 60 um to the centre of
+``_1``. Each group has a tap of its own, a buffer chain at a pitch of 90 um to the centre of
 the group's registers. A centre that falls inside a partition is moved out across the
 partition's edge that faces the die's centre. Taps east of the statistics unit leave the end
 of the spine and run west along the channel. The north corridor and the staging strip are

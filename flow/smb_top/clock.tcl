@@ -176,8 +176,11 @@ proc ::clock_buffer {name master x y input_net} {
 
 # Lay a buffer chain along a path of straight legs
 # Buffers stand at a fixed pitch along each leg, so that every chain has the
-# same delay per micron, and the first one stands at the path's start.
-set ::chain_pitch 60.0
+# same delay per micron, and the first one stands at the path's start. At a
+# 60 um pitch the south corridor's tap ended 16 ps after the partitions and
+# the trunk had to wait for it, while at 90 um the whole clock came 35 ps
+# earlier with the same window and 48 ps of slew at the chain inputs.
+set ::chain_pitch 90.0
 proc ::clock_path {name master corners input_net} {
   set points [list [lindex $corners 0]]
   foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
