@@ -26,7 +26,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close close-compare close-compare-bad views floorplan-check floorplan-check-bad scan-shift-bad four-state-bad flat-sta flat-sta-bad timing clock-report picture ci ci-place signoff clean
 
 # Run the partitions' views ahead of the top's floorplan
 ifeq ($(LEVEL),smb_top)
@@ -40,6 +40,50 @@ synth:
 
 floorplan place cts grt route finish gds: synth
 	$(ORFS) $@
+
+# Close a routed level by ECO
+# Edit scripts in ECO_TCL run first, then hold and clock slew repair, and
+# only the changed nets are routed again. The closed database, its netlist,
+# SDC and merged GDS stand next to the input as 7_close.*.
+CLOSE_INPUT ?= $(RESULTS)/6_final.odb
+CLOSE_SDC ?= $(RESULTS)/6_final.sdc
+CLOSE_PARASITICS ?= $(SMB_BUILD)/signoff/$(LEVEL)/parasitics
+CLOSE_SPEF ?= slow $(CLOSE_PARASITICS)/SS.spef fast $(CLOSE_PARASITICS)/FF.spef
+ECO_TCL ?=
+CLOSE_MAX_CHANGES ?= 300
+CLOSE_HOLD_MARGIN ?= 5
+CLOSE_SLEW_MARGIN ?= 20
+CLOSE_CLOCK_SLEW ?= 60
+CLOSE_CLOCK_REACH ?= 40
+CLOSE_ROUTE_MARGIN ?= 3
+CLOSE_ROUTE_END_ITER ?= 10
+CLOSE_VARIANT = $(WORK)/results/asap7/$(LEVEL)/close
+
+close:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl RUN_LOG_NAME_STEM=7_close \
+	    CLOSE_INPUT="$(CLOSE_INPUT)" CLOSE_SDC="$(CLOSE_SDC)" CLOSE_SPEF="$(CLOSE_SPEF)" ECO_TCL="$(ECO_TCL)" \
+	    CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
+	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
+	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER)
+	mkdir -p $(CLOSE_VARIANT)
+	cp $(RESULTS)/7_close.def $(CLOSE_VARIANT)/6_final.def
+	$(ORFS) FLOW_VARIANT=close do-gds
+	cp $(CLOSE_VARIANT)/6_final.gds $(RESULTS)/7_close.gds
+
+# Show that the closed database differs from its input only on listed nets
+CLOSE_LIST = $(WORK)/reports/asap7/$(LEVEL)/base/close_changes.txt
+
+close-compare:
+	python3 tests/compare_wires.py $(CLOSE_INPUT) $(RESULTS)/7_close.odb --list $(CLOSE_LIST) \
+	    --out $(WORK)/reports/asap7/$(LEVEL)/base/close_wire_diff.txt
+
+# Show that the comparison rejects a closed database with one more net taken up
+close-compare-bad:
+	CLOSE_OUTPUT=$(RESULTS)/7_close.odb CLOSE_LIST=$(CLOSE_LIST) BAD_ODB=$(RESULTS)/7_close_extra.odb \
+	    openroad -no_init -no_splash -exit tests/cases/close_extra_reroute.tcl
+	if python3 tests/compare_wires.py $(CLOSE_INPUT) $(RESULTS)/7_close_extra.odb --list $(CLOSE_LIST) \
+	    > $(WORK)/logs/asap7/$(LEVEL)/base/close_compare_bad.log; then false; fi
+	grep -q "^FAIL: 1 nets differ that the list does not name" $(WORK)/logs/asap7/$(LEVEL)/base/close_compare_bad.log
 
 .PHONY: partition-views
 partition-views:

@@ -1,0 +1,521 @@
+# Closing ECO on a routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set max_changes $::env(CLOSE_MAX_CHANGES)
+puts "Closing: [ord::thread_count] threads, at most $max_changes changed instances"
+
+# Time each step
+set step_start [clock seconds]
+set step_times {}
+proc step_done {name} {
+  global step_start step_times
+  set seconds [expr {[clock seconds] - $step_start}]
+  lappend step_times $name $seconds
+  puts [format "Closing: step %-26s %6d s" $name $seconds]
+  set step_start [clock seconds]
+}
+
+# Load the routed database with both corners
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CLOSE_INPUT)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Give escaped names their plain form
+# Under a kept module the tree builder escapes the slashes in its names, and
+# sign-off's parasitics carry the plain form. Every such name is put back
+# before anything is written.
+set escaped_names {}
+set stored_names {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $object rename $plain
+    lappend escaped_names $object $name
+    dict set stored_names $plain $name
+  }
+}
+puts "Closing: [expr {[llength $escaped_names] / 2}] escaped names read in plain form"
+
+# Read sign-off's parasitics for each corner
+# Extraction in this session would rewrite the stored wires of every net.
+foreach {corner spef} $::env(CLOSE_SPEF) {
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+read_sdc $::env(CLOSE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+step_done load
+
+# Find register clock pins over the slew limit
+set clock_slew_limit $::env(CLOSE_CLOCK_SLEW)
+proc slow_clock_pins {} {
+  global clock_slew_limit
+  set found {}
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_limit} {
+      lappend found [get_full_name $pin] $slew
+    }
+  }
+  return $found
+}
+
+# Report what sign-off judges here
+proc report_closing {label} {
+  foreach corner $::env(CORNERS) {
+    puts "Closing: $label, worst hold paths at the $corner corner"
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
+  }
+  report_check_types -max_slew -max_capacitance -violators
+  set slow_pins [slow_clock_pins]
+  set worst 0.0
+  dict for {pin slew} $slow_pins {
+    set worst [expr {max($worst, $slew)}]
+  }
+  puts [format "Closing: %s hold %.2f ps on %d endpoints, setup %.2f ps, %d slew and %d capacitance violations" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts [format "Closing: %s %d register clock pins over %s ps, worst %.1f ps" \
+    $label [dict size $slow_pins] $::clock_slew_limit $worst]
+}
+
+report_closing before
+step_done report_before
+
+# Take the fillers out and note the placement
+remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+set wired_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+  if {[$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
+global_route -start_incremental
+step_done snapshot
+
+# Source the edit scripts
+foreach script [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : {}}] {
+  puts "Closing: edit $script"
+  source $script
+}
+step_done edits
+
+# Add a buffer near far clock sinks
+# A leaf net that reaches registers far from its buffer is slow at its far
+# end. Those sinks move to a copy of the leaf buffer placed at their centre,
+# fed from the leaf net, so that they keep one buffer stage more and lose
+# the long wire.
+set clock_reach [expr {$::env(CLOSE_CLOCK_REACH) * $dbu}]
+set repeaters 0
+set slow_nets {}
+dict for {pin_name slew} [slow_clock_pins] {
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  dict set slow_nets [$net getName] $net
+}
+dict for {net_name net} $slow_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_reach} {
+      lappend far $iterm
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {$far eq {}} {
+    continue
+  }
+  set name "clkbuf_close_$repeaters"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] $name]
+  set branch [odb::dbNet_create $block "clknet_close_$repeaters"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts "Closing: $net_name gives [llength $far] far sinks to $name"
+  incr repeaters
+}
+step_done clock_repeaters
+
+# Repair slew and hold
+# Nets that changed lose their parasitics, and repair estimates them from
+# placement (EST-0027).
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin $::env(CLOSE_SLEW_MARGIN) -verbose
+}
+set buffer_percent [expr {100.0 * $max_changes / [llength [$block getInsts]]}]
+repair_timing -hold -hold_margin $::env(CLOSE_HOLD_MARGIN) -max_buffer_percent $buffer_percent -verbose
+step_done repair
+
+# Place only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+step_done detailed_placement
+
+# List the changed instances and hold them to the bound
+set changes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name]} {
+    dict set changes $name added
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [lindex $now 0]} {
+    dict set changes $name resized
+  } elseif {[dict get $cells_before $name] ne $now} {
+    dict set changes $name moved
+  }
+}
+dict for {name before} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    dict set changes $name removed
+  }
+}
+puts "Closing: [dict size $changes] changed instances"
+if {[dict size $changes] > $max_changes} {
+  error "Closing: [dict size $changes] changed instances, more than the limit of $max_changes"
+}
+
+# Remove the wires of every net whose pins changed or moved
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name]} {
+    dict set reroute $name new
+  } elseif {[dict get $pins_before $name] ne [net_pins $net]} {
+    dict set reroute $name connection
+  }
+}
+dict for {name kind} $changes {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $reroute [$net getName]]} {
+      dict set reroute [$net getName] $kind
+    }
+  }
+}
+dict for {name kind} $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Closing: [dict size $reroute] nets to route again"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $reports/close_congestion.rpt
+
+# Name the nets whose wires the global router took as well
+# The router drops the wire of a net whose pin access changed beside a new
+# cell, and leaves it to the detailed router.
+dict for {name flag} $wired_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $reroute $name]} {
+    dict set reroute $name global_route
+  }
+}
+step_done global_route
+
+# Keep guides only on the nets to route
+# The track assigner adds wires on every guide it reads, to routed nets too.
+# The other guides are put back after detailed routing.
+set kept_guides {}
+foreach net [$block getNets] {
+  if {[dict exists $reroute [$net getName]]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  if {$guides ne {}} {
+    dict set kept_guides [$net getName] $guides
+    $net clearGuides
+  }
+}
+
+# Find the box of each changed net
+proc widen {box other} {
+  lassign $box x0 y0 x1 y1
+  lassign $other ox0 oy0 ox1 oy1
+  return [list [expr {min($x0, $ox0)}] [expr {min($y0, $oy0)}] [expr {max($x1, $ox1)}] [expr {max($y1, $oy1)}]]
+}
+proc touches {box other} {
+  lassign $box x0 y0 x1 y1
+  lassign $other ox0 oy0 ox1 oy1
+  return [expr {$x0 <= $ox1 && $ox0 <= $x1 && $y0 <= $oy1 && $oy0 <= $y1}]
+}
+set net_boxes {}
+dict for {name kind} $reroute {
+  set net [$block findNet $name]
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  set box {}
+  foreach shape $boxes {
+    set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set box [expr {$box eq {} ? $corners : [widen $box $corners]}]
+  }
+  if {$box ne {}} {
+    dict set net_boxes $name $box
+  }
+}
+
+# Group the nets into regions with a margin of gcells
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set reach [expr {$::env(CLOSE_ROUTE_MARGIN) * max($step_x, $step_y)}]
+set regions {}
+dict for {name box} $net_boxes {
+  lassign $box x0 y0 x1 y1
+  set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  set names [list $name]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set others {}
+    foreach region $regions {
+      lassign $region other other_names
+      if {[touches $box $other]} {
+        set box [widen $box $other]
+        lappend names {*}$other_names
+        set merged 1
+      } else {
+        lappend others $region
+      }
+    }
+    set regions $others
+  }
+  lappend regions [list $box $names]
+}
+
+# Snap a box outward to the grid lines
+proc grid_span {lines low high} {
+  set first 0
+  set last [expr {[llength $lines] - 1}]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {[lindex $lines $index] <= $low} {
+      set first $index
+    }
+  }
+  for {set index [expr {[llength $lines] - 1}]} {$index >= 0} {incr index -1} {
+    if {[lindex $lines $index] >= $high} {
+      set last $index
+    }
+  }
+  return [list $first $last]
+}
+set region_index 0
+foreach region $regions {
+  lassign $region box names
+  puts [format "Closing: region %d holds %d nets in %.1f x %.1f um" $region_index [llength $names] \
+    [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}]]
+  incr region_index
+}
+step_done prepare_route
+
+# Route each region in detail on its own
+# The router tiles the whole die with its workers, and on a routed die each
+# pass took 14 to 36 minutes however few nets had changed. For each region
+# the die and the global routing grid shrink to it, and only its nets keep
+# their guides. Shapes outside stay as they are. Pin access is run once,
+# before the first region, from a fresh read of the whole design, and the
+# router takes its workers from the grid at each route.
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+set route_violations 0
+set region_index 0
+foreach region $regions {
+  lassign $region box names
+  lassign [grid_span $grid_x [lindex $box 0] [lindex $box 2]] first_x last_x
+  lassign [grid_span $grid_y [lindex $box 1] [lindex $box 3]] first_y last_y
+  set window [list [lindex $grid_x $first_x] [lindex $grid_y $first_y] [lindex $grid_x $last_x] [lindex $grid_y $last_y]]
+  puts [format "Closing: region %d, %d nets, %.2f %.2f %.2f %.2f um, %d x %d gcells" $region_index [llength $names] \
+    {*}[lmap value $window {expr {$value / double($dbu)}}] [expr {$last_x - $first_x}] [expr {$last_y - $first_y}]]
+
+  # Take the guides of the other regions' nets off
+  set other_guides {}
+  dict for {name kind} $reroute {
+    if {$name in $names} {
+      continue
+    }
+    set net [$block findNet $name]
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    dict set other_guides $name $guides
+    $net clearGuides
+  }
+
+  # Shrink the die and the grid, and route
+  $block setDieArea [odb::new_Rect {*}$window]
+  $grid resetGrid
+  $grid addGridPatternX [lindex $window 0] [expr {$last_x - $first_x}] $step_x
+  $grid addGridPatternY [lindex $window 1] [expr {$last_y - $first_y}] $step_y
+  if {$region_index == 0} {
+    pin_access {*}$access_args
+    step_done pin_access
+  }
+  detailed_route -no_pin_access -output_drc $reports/close_route_drc_$region_index.rpt \
+    -droute_end_iter $::env(CLOSE_ROUTE_END_ITER) -verbose 1 {*}$access_args
+  incr route_violations [drt::detailed_route_num_drvs]
+  step_done "detailed_route_$region_index"
+
+  # Restore the die, the grid and the other guides
+  $block setDieArea [odb::new_Rect {*}$die_box]
+  $grid resetGrid
+  $grid addGridPatternX [lindex $grid_x 0] [expr {[llength $grid_x] - 1}] $step_x
+  $grid addGridPatternY [lindex $grid_y 0] [expr {[llength $grid_y] - 1}] $step_y
+  dict for {name guides} $other_guides {
+    set net [$block findNet $name]
+    foreach guide $guides {
+      odb::dbGuide_create $net {*}$guide
+    }
+  }
+  incr region_index
+}
+dict for {name guides} $kept_guides {
+  set net [$block findNet $name]
+  foreach guide $guides {
+    odb::dbGuide_create $net {*}$guide
+  }
+}
+
+# Fill again
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+step_done fill
+
+# List the changes
+set unrouted {}
+dict for {name kind} $reroute {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $name
+  }
+}
+proc stored_name {name} {
+  global stored_names
+  return [expr {[dict exists $stored_names $name] ? [dict get $stored_names $name] : $name}]
+}
+set list_file [open $reports/close_changes.txt w]
+puts $list_file "# instances: name, change"
+dict for {name kind} $changes {
+  puts $list_file "instance [stored_name $name] $kind"
+}
+puts $list_file "# nets routed again: name, reason"
+dict for {name kind} $reroute {
+  puts $list_file "net [stored_name $name] $kind"
+}
+close $list_file
+puts "Closing: [dict size $changes] instances and [dict size $reroute] nets listed in close_changes.txt"
+puts "Closing: $route_violations routing violations, [llength $unrouted] listed nets without a wire"
+
+# Put the escaped names back and write the result
+foreach {object name} $escaped_names {
+  $object rename $name
+}
+write_db $results/7_close.odb
+write_sdc -no_timestamp $results/7_close.sdc
+write_verilog $results/7_close.v -remove_cells [find_physical_only_masters]
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/7_close.def
+step_done write
+
+# Time the result on its own extraction
+foreach {object name} $escaped_names {
+  regsub -all {\\/} $name / plain
+  $object rename $plain
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/7_close.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $results/7_close.spef
+}
+report_closing after
+step_done report_after
+
+foreach {name seconds} $step_times {
+  puts [format "Closing: time %-26s %6d s" $name $seconds]
+}
+if {$route_violations > 0 || $unrouted ne {}} {
+  error "Closing: the route left $route_violations violations and [llength $unrouted] unrouted nets"
+}

@@ -75,6 +75,9 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make floorplan-check LEVEL=... CHECK_STAGE=6_final` | floorplan, pin, layer, SLVT, utilization and scan targets |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks; `RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make flat-sta` | flat timing in every mode and corner, and flat clock insertion and skew from the `clk` port |
+| `make close LEVEL=...` | closing ECO on the routed database: edit scripts in `ECO_TCL`, clock slew and hold repair, at most `CLOSE_MAX_CHANGES` (300) changed instances, only the changed nets routed again; writes `7_close.odb`, `.sdc`, `.v`, `.gds` and the list `close_changes.txt` |
+| `make close-compare LEVEL=...` | the wires of every net in `6_final.odb` and `7_close.odb`, with the nets that differ held to the list |
+| `make close-compare-bad LEVEL=...` | shows that the comparison rejects a closed database with one unlisted net taken apart |
 | `python3 tests/scan_shift/scan_shift.py LEVEL` | shifts a pattern through every scan chain of a final netlist |
 | `python3 tests/four_state/four_state.py` | four-state run of the top from unknown state; `--netlist` runs the final netlists |
 | `python3 model/check_model.py` | reference model against float64 within its error bounds |
