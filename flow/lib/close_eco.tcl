@@ -359,6 +359,38 @@ dict for {name box} $net_boxes {
   lappend regions [list $box $names]
 }
 
+# Join regions whose joint box costs less routing than a pin access
+# Each region pays for a pin access over the whole design, about as long as
+# CLOSE_ROUTE_JOIN gcells of routing, so two regions are routed as one when
+# their joint box adds fewer gcells than that.
+set join_area [expr {$::env(CLOSE_ROUTE_JOIN) * double($step_x) * $step_y}]
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {double($x1 - $x0) * ($y1 - $y0)}]
+}
+while {[llength $regions] > 1} {
+  set best {}
+  set best_cost $join_area
+  for {set first 0} {$first < [llength $regions]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $regions]} {incr second} {
+      set box_a [lindex $regions $first 0]
+      set box_b [lindex $regions $second 0]
+      set cost [expr {[box_area [widen $box_a $box_b]] - [box_area $box_a] - [box_area $box_b]}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $first $second]
+      }
+    }
+  }
+  if {$best eq {}} {
+    break
+  }
+  lassign $best first second
+  set joined [list [widen [lindex $regions $first 0] [lindex $regions $second 0]] \
+    [concat [lindex $regions $first 1] [lindex $regions $second 1]]]
+  set regions [lreplace [lreplace $regions $second $second] $first $first $joined]
+}
+
 # Snap a box outward to the grid lines
 proc grid_span {lines low high} {
   set first 0
@@ -384,28 +416,69 @@ foreach region $regions {
 }
 step_done prepare_route
 
+# Read the router's markers inside a window
+# Each marker is returned as its rule and the nets it names.
+proc read_markers {file window} {
+  lassign $window x0 y0 x1 y1
+  set markers {}
+  set rule ""
+  set nets {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^violation type: (.*)$} $line -> rule]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.*)$} $source -> name]} {
+          lappend nets [string map {\\[ [ \\] ] \\\\ \\} $name]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> bx0 by0 bx1 by1]} {
+      set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+      if {$bx1 * $scale >= $x0 && $bx0 * $scale <= $x1 && $by1 * $scale >= $y0 && $by0 * $scale <= $y1} {
+        lappend markers [list $rule $nets]
+      }
+    }
+  }
+  close $handle
+  return $markers
+}
+
 # Route each region in detail on its own
-# The router tiles the whole die with its workers, and on a routed die each
-# pass took 14 to 36 minutes however few nets had changed. For each region
-# the die and the global routing grid shrink to it, and only its nets keep
-# their guides. Shapes outside stay as they are. Pin access is run once,
-# before the first region, from a fresh read of the whole design, and the
-# router takes its workers from the grid at each route.
-set die [$block getDieArea]
-set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+# The router tiles the die with its workers, and on a routed die each pass
+# took 14 to 36 minutes however few nets had changed. For each region the die
+# and the global routing grid shrink to it with a margin, and only its nets
+# keep their guides, while every shape stays as it is. With the grid alone
+# shrunk, the border workers still reach the die's edges. The router keeps
+# the die of its first read, so pin access reads the design afresh for each
+# route.
+#
+# The router's passes end at CLOSE_ROUTE_END_ITER, so that it routes only
+# the nets without wires and leaves the others alone. Markers that name
+# none of the changed nets stand in the input database already. A marker
+# between a changed net and an untouched one takes the untouched net's wire
+# away, gives the net its guides back and routes the region again, at most
+# CLOSE_ROUTE_ROUNDS times.
+set end_iteration $::env(CLOSE_ROUTE_END_ITER)
+set rounds $::env(CLOSE_ROUTE_ROUNDS)
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-set route_violations 0
+set eco_markers 0
+set old_markers 0
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set region_index 0
+proc guide_box {net box} {
+  foreach guide [$net getGuides] {
+    set shape [$guide getBox]
+    set box [widen $box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+  }
+  return $box
+}
 foreach region $regions {
   lassign $region box names
-  lassign [grid_span $grid_x [lindex $box 0] [lindex $box 2]] first_x last_x
-  lassign [grid_span $grid_y [lindex $box 1] [lindex $box 3]] first_y last_y
-  set window [list [lindex $grid_x $first_x] [lindex $grid_y $first_y] [lindex $grid_x $last_x] [lindex $grid_y $last_y]]
-  puts [format "Closing: region %d, %d nets, %.2f %.2f %.2f %.2f um, %d x %d gcells" $region_index [llength $names] \
-    {*}[lmap value $window {expr {$value / double($dbu)}}] [expr {$last_x - $first_x}] [expr {$last_y - $first_y}]]
 
   # Take the guides of the other regions' nets off
   set other_guides {}
@@ -422,22 +495,84 @@ foreach region $regions {
     $net clearGuides
   }
 
-  # Shrink the die and the grid, and route
-  $block setDieArea [odb::new_Rect {*}$window]
-  $grid resetGrid
-  $grid addGridPatternX [lindex $window 0] [expr {$last_x - $first_x}] $step_x
-  $grid addGridPatternY [lindex $window 1] [expr {$last_y - $first_y}] $step_y
-  if {$region_index == 0} {
-    pin_access {*}$access_args
-    step_done pin_access
-  }
-  detailed_route -no_pin_access -output_drc $reports/close_route_drc_$region_index.rpt \
-    -droute_end_iter $::env(CLOSE_ROUTE_END_ITER) -verbose 1 {*}$access_args
-  incr route_violations [drt::detailed_route_num_drvs]
-  step_done "detailed_route_$region_index"
+  for {set round 0} {$round <= $rounds} {incr round} {
 
-  # Restore the die, the grid and the other guides
-  $block setDieArea [odb::new_Rect {*}$die_box]
+    # Shrink the grid to the region
+    lassign [grid_span $grid_x [lindex $box 0] [lindex $box 2]] first_x last_x
+    lassign [grid_span $grid_y [lindex $box 1] [lindex $box 3]] first_y last_y
+    set window [list [lindex $grid_x $first_x] [lindex $grid_y $first_y] [lindex $grid_x $last_x] [lindex $grid_y $last_y]]
+    puts [format "Closing: region %d round %d, %d nets, %.2f %.2f %.2f %.2f um, %d x %d gcells" \
+      $region_index $round [llength $names] {*}[lmap value $window {expr {$value / double($dbu)}}] \
+      [expr {$last_x - $first_x}] [expr {$last_y - $first_y}]]
+    $block setDieArea [odb::new_Rect {*}$window]
+    $grid resetGrid
+    $grid addGridPatternX [lindex $window 0] [expr {$last_x - $first_x}] $step_x
+    $grid addGridPatternY [lindex $window 1] [expr {$last_y - $first_y}] $step_y
+
+    # Route
+    set drc_file $reports/close_route_drc_${region_index}_${round}.rpt
+    pin_access {*}$access_args
+    step_done "pin_access_${region_index}_$round"
+    detailed_route -no_pin_access -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1 {*}$access_args
+    $block setDieArea [odb::new_Rect {*}$die_box]
+    step_done "route_${region_index}_$round"
+
+    # Sort the markers
+    set neighbours {}
+    set eco_count 0
+    set old_count 0
+    foreach marker [read_markers $drc_file $window] {
+      lassign $marker rule nets
+      set touches_change 0
+      foreach name $nets {
+        if {[dict exists $reroute $name]} {
+          set touches_change 1
+        }
+      }
+      if {!$touches_change} {
+        incr old_count
+        continue
+      }
+      incr eco_count
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set neighbours $name $net
+        }
+      }
+    }
+    puts "Closing: region $region_index round $round, $eco_count markers on changed nets, $old_count on untouched nets only"
+    if {$eco_count == 0 || $round == $rounds} {
+      break
+    }
+
+    # Route every signal net of those markers again
+    # The router takes a net with a wire as fixed, so changed nets lose their
+    # new wires too.
+    dict for {name net} $neighbours {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $reroute $name]} {
+        continue
+      }
+      if {[dict exists $kept_guides $name]} {
+        foreach guide [dict get $kept_guides $name] {
+          odb::dbGuide_create $net {*}$guide
+        }
+        dict unset kept_guides $name
+      }
+      dict set reroute $name neighbour
+      lappend names $name
+      lassign [guide_box $net $box] x0 y0 x1 y1
+      set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+      puts "Closing: $name shares a marker with a changed net and is routed again"
+    }
+  }
+  incr eco_markers $eco_count
+  incr old_markers $old_count
+
+  # Restore the grid and the other guides
   $grid resetGrid
   $grid addGridPatternX [lindex $grid_x 0] [expr {[llength $grid_x] - 1}] $step_x
   $grid addGridPatternY [lindex $grid_y 0] [expr {[llength $grid_y] - 1}] $step_y
@@ -455,6 +590,8 @@ dict for {name guides} $kept_guides {
     odb::dbGuide_create $net {*}$guide
   }
 }
+set route_violations $eco_markers
+puts "Closing: $eco_markers markers on changed nets and $old_markers on untouched nets only after the route"
 
 # Fill again
 filler_placement $::env(FILL_CELLS)
