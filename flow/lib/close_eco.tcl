@@ -444,6 +444,21 @@ proc read_markers {file window} {
   return $markers
 }
 
+# Keep a copy of every untouched wire
+# The router writes the wires of nets with a non-default rule back without
+# their TAPER flags, though their shapes stay as they were. After the route
+# such a net gets its copy back, and so does every other untouched net whose
+# wire keeps its number of elements. A net whose wire changed is listed.
+set wire_copies {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set wire_copies [$net getName] $copy
+}
+
 # Route each region in detail on its own
 # The router tiles the die with its workers, and on a routed die each pass
 # took 14 to 36 minutes however few nets had changed. For each region the die
@@ -590,6 +605,24 @@ dict for {name guides} $kept_guides {
     odb::dbGuide_create $net {*}$guide
   }
 }
+# Put the untouched wires back
+set restored 0
+dict for {name copy} $wire_copies {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {![dict exists $reroute $name]} {
+    if {$wire eq "NULL" || ([$net getNonDefaultRule] eq "NULL" && [$wire count] != [$copy count])} {
+      dict set reroute $name router
+      puts "Closing: the router changed the wire of $name"
+    } else {
+      odb::dbWire_destroy $wire
+      [odb::dbWire_create $net] append $copy
+      incr restored
+    }
+  }
+  odb::dbWire_destroy $copy
+}
+puts "Closing: $restored untouched wires restored from their copies"
 set route_violations $eco_markers
 puts "Closing: $eco_markers markers on changed nets and $old_markers on untouched nets only after the route"
 
@@ -641,12 +674,23 @@ foreach {object name} $escaped_names {
   regsub -all {\\/} $name / plain
   $object rename $plain
 }
+# The writer's divider is the slash that the plain names hold, so the SPEF
+# is given sign-off's divider before it is read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/7_close.spef
+set handle [open $results/7_close.spef]
+set text [read $handle]
+close $handle
+regsub {\*DIVIDER /} $text {*DIVIDER |} text
+set handle [open $results/7_close.spef w]
+puts -nonewline $handle $text
+close $handle
+sta::set_path_divider |
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $results/7_close.spef
 }
+sta::set_path_divider /
 report_closing after
 step_done report_after
 
