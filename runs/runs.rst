@@ -160,6 +160,16 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,695 (own cells)
+   * - closing ECO
+     - flow of 365c942, closing stage
+     - ``smb_top``
+     - ``7_close``, timing and clock sign-off
+     - +165.3
+     - 0
+     - +5.0
+     - not read
+     - not run
+     - not read
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -175,6 +185,8 @@ Records:
 * ``2026-12-24-first-full-pass.rst``: every level to GDS and through the whole sign-off.
 * ``2026-12-25-second-full-pass.rst``: the rebuilt levels, the rebalanced top clock and the
   ``make signoff`` rehearsal.
+* ``2026-12-25-closing-eco.rst``: the closing stage on the second pass's top, hold and clock
+  slew repaired, and the nets that it routed again.
 
 ``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the second
 full pass, and ``excerpts/*second_full*`` hold its sign-off summaries. The pictures
