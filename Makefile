@@ -37,7 +37,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views eco close eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views eco close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -79,28 +79,70 @@ floorplan place cts grt route finish gds:
 endif
 
 # Edit the base's routed database for the ECO revision
-# close_eco.tcl reads ECO_START, sources each edit script in ECO_TCL, routes
-# the changed nets and writes 6_1_fill.odb and 6_1_fill.sdc, from which the
-# stock final report and GDS steps write the revision's 6_final files.
+# The closing stage sources the level's edit scripts, repairs what they
+# leave, routes the changed nets and writes 7_close.* beside the copy of the
+# base's database. Repair reads the base's sign-off parasitics.
 BASE_BUILD ?= build
 BASE_RESULTS = $(abspath $(BASE_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base
-ECO_TCL ?= $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
+ECO_EDITS = $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
 
 ifneq ($(REVISION),base)
 eco: synth
+	@test -n "$(ECO_EDITS)" || { echo "no edit script eco/$(LEVEL)_eco*.tcl"; false; }
 	test -f $(BASE_RESULTS)/6_final.odb
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/eco_start.odb
 	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/eco_start.sdc
-	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION)
+	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
+	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(abspath $(BASE_BUILD))/signoff/$(LEVEL)/parasitics \
+	    ECO_TCL="$(ECO_EDITS)"
+endif
+
+# Close a routed level by ECO
+# Edit scripts in ECO_TCL run first, then hold and clock slew repair, and
+# only the changed nets are routed again. The closed database, its netlist,
+# SDC and merged GDS stand next to the input as 7_close.*.
+CLOSE_INPUT ?= $(RESULTS)/6_final.odb
+CLOSE_SDC ?= $(RESULTS)/6_final.sdc
+CLOSE_PARASITICS ?= $(SMB_BUILD)/signoff/$(LEVEL)/parasitics
+CLOSE_SPEF ?= slow $(CLOSE_PARASITICS)/SS.spef fast $(CLOSE_PARASITICS)/FF.spef
+ECO_TCL ?=
+CLOSE_MAX_CHANGES ?= 300
+CLOSE_HOLD_MARGIN ?= 5
+CLOSE_SLEW_MARGIN ?= 20
+CLOSE_CLOCK_SLEW ?= 60
+CLOSE_CLOCK_REACH ?= 40
+CLOSE_ROUTE_MARGIN ?= 3
+CLOSE_ROUTE_END_ITER ?= 2
+CLOSE_ROUTE_ROUNDS ?= 3
+CLOSE_ROUTE_JOIN ?= 2500
+CLOSE_VARIANT = $(WORK)/results/asap7/$(LEVEL)/close
 
 close:
-	@test -n "$(ECO_TCL)" || { echo "no edit script eco/$(LEVEL)_eco*.tcl"; false; }
-	@test -f $(ROOT)/flow/lib/close_eco.tcl || { echo "no closing stage flow/lib/close_eco.tcl"; false; }
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl ECO_START=$(RESULTS)/eco_start.odb \
-	    ECO_TCL="$(ECO_TCL)" RUN_LOG_NAME_STEM=close_eco
-	$(ORFS) do-6_report do-gds
-endif
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl RUN_LOG_NAME_STEM=7_close \
+	    CLOSE_INPUT="$(CLOSE_INPUT)" CLOSE_SDC="$(CLOSE_SDC)" CLOSE_SPEF="$(CLOSE_SPEF)" ECO_TCL="$(ECO_TCL)" \
+	    CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
+	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
+	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN)
+	mkdir -p $(CLOSE_VARIANT) $(WORK)/logs/asap7/$(LEVEL)/close
+	cp $(RESULTS)/7_close.def $(CLOSE_VARIANT)/6_final.def
+	$(ORFS) FLOW_VARIANT=close do-gds
+	cp $(CLOSE_VARIANT)/6_final.gds $(RESULTS)/7_close.gds
+
+# Show that the closed database differs from its input only on listed nets
+CLOSE_LIST = $(WORK)/reports/asap7/$(LEVEL)/base/close_changes.txt
+
+close-compare:
+	python3 tests/compare_wires.py $(CLOSE_INPUT) $(RESULTS)/7_close.odb --list $(CLOSE_LIST) \
+	    --out $(WORK)/reports/asap7/$(LEVEL)/base/close_wire_diff.txt
+
+# Show that the comparison rejects a closed database with one more net taken up
+close-compare-bad:
+	CLOSE_OUTPUT=$(RESULTS)/7_close.odb CLOSE_LIST=$(CLOSE_LIST) BAD_ODB=$(RESULTS)/7_close_extra.odb \
+	    openroad -no_init -no_splash -exit tests/cases/close_extra_reroute.tcl
+	if python3 tests/compare_wires.py $(CLOSE_INPUT) $(RESULTS)/7_close_extra.odb --list $(CLOSE_LIST) \
+	    > $(WORK)/logs/asap7/$(LEVEL)/base/close_compare_bad.log; then false; fi
+	grep -q "^FAIL: 1 nets differ that the list does not name" $(WORK)/logs/asap7/$(LEVEL)/base/close_compare_bad.log
 
 .PHONY: partition-views
 partition-views:
@@ -111,7 +153,11 @@ partition-views:
 # The typical view serves only the top's power and IR analysis.
 # The views come from the routed partition. VIEW_STAGE=3_place gives early
 # views from the placement, timed with ideal clocks and estimated wires.
+ifeq ($(REVISION),base)
 VIEW_STAGE ?= 6_final
+else
+VIEW_STAGE ?= 7_close
+endif
 
 views: $(VIEWS)/$(LEVEL).lef
 

@@ -4,8 +4,8 @@ design = "designs/eco/smb_slice.json"
 # The layout is the base's, edited by ECO 2; synth is the patched RTL's own netlist
 [files]
 synth = "build/eco/smb_slice/results/asap7/smb_slice/base/1_synth.v"
-odb = "build/eco/smb_slice/results/asap7/smb_slice/base/6_final.odb"
-gds = "build/eco/smb_slice/results/asap7/smb_slice/base/6_final.gds"
+odb = "build/eco/smb_slice/results/asap7/smb_slice/base/7_close.odb"
+gds = "build/eco/smb_slice/results/asap7/smb_slice/base/7_close.gds"
 
 # ECO 2 adds the nonfinite port at its reserved position and its register
 [frozen]

@@ -4,8 +4,8 @@ design = "designs/eco/smb_stats.json"
 # The layout is the base's, edited by ECO 1; synth is the patched RTL's own netlist
 [files]
 synth = "build/eco/smb_stats/results/asap7/smb_stats/base/1_synth.v"
-odb = "build/eco/smb_stats/results/asap7/smb_stats/base/6_final.odb"
-gds = "build/eco/smb_stats/results/asap7/smb_stats/base/6_final.gds"
+odb = "build/eco/smb_stats/results/asap7/smb_stats/base/7_close.odb"
+gds = "build/eco/smb_stats/results/asap7/smb_stats/base/7_close.gds"
 
 # ECO 1 adds only logic on the max-select path, and no register
 [frozen]

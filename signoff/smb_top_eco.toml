@@ -5,8 +5,8 @@ patience = 4
 # The layout is the base's, edited by ECO 2; synth is the patched RTL's own netlist
 [files]
 synth = "build/eco/smb_top/results/asap7/smb_top/base/1_synth.v"
-odb = "build/eco/smb_top/results/asap7/smb_top/base/6_final.odb"
-gds = "build/eco/smb_top/results/asap7/smb_top/base/6_final.gds"
+odb = "build/eco/smb_top/results/asap7/smb_top/base/7_close.odb"
+gds = "build/eco/smb_top/results/asap7/smb_top/base/7_close.gds"
 
 # ECO 2 adds the sticky flags, their OR and one bit of the status synchronizer, clear mask and pending clear
 [frozen]
@@ -34,13 +34,13 @@ model = ["sim/fakeregfile_64x64.v"]
 [[macro]]
 name = "smb_stats"
 lef = "build/eco/smb_stats/views/smb_stats.lef"
-gds = "build/eco/smb_stats/results/asap7/smb_stats/base/6_final.gds"
+gds = "build/eco/smb_stats/results/asap7/smb_stats/base/7_close.gds"
 lib = { slow = "build/eco/smb_stats/views/smb_stats_slow.lib", fast = "build/eco/smb_stats/views/smb_stats_fast.lib", typical = "build/eco/smb_stats/views/smb_stats_typical.lib" }
 
 [[macro]]
 name = "smb_slice"
 lef = "build/eco/smb_slice/views/smb_slice.lef"
-gds = "build/eco/smb_slice/results/asap7/smb_slice/base/6_final.gds"
+gds = "build/eco/smb_slice/results/asap7/smb_slice/base/7_close.gds"
 lib = { slow = "build/eco/smb_slice/views/smb_slice_slow.lib", fast = "build/eco/smb_slice/views/smb_slice_fast.lib", typical = "build/eco/smb_slice/views/smb_slice_typical.lib" }
 
 [[crossing]]
