@@ -1,30 +1,30 @@
 name,figure,value
 smb_slice,bench_cycles_per_row,32
-smb_slice,cell_area_um2,3266.78
-smb_slice,core_area_um2,13502.8
-smb_slice,die_area_um2,14024.2
+smb_slice,cell_area_um2,3260.48
+smb_slice,core_area_um2,13280.9
+smb_slice,die_area_um2,13797.7
 smb_slice,excepted_endpoints,0
 smb_slice,exceptions,2
-smb_slice,hold_slack_ns,0.002947
+smb_slice,hold_slack_ns,0.001009
 smb_slice,period_ns,1.25
-smb_slice,power_mw,27.2057
-smb_slice,setup_slack_ns,0.037281
+smb_slice,power_mw,27.1742
+smb_slice,setup_slack_ns,0.045556
 smb_slice,synth_cells,18979
 smb_slice,timed_endpoints,11022
-smb_slice,wire_length_um,96870.7
+smb_slice,wire_length_um,96238.6
 smb_stats,bench_cycles_per_row,32
-smb_stats,cell_area_um2,5844.57
-smb_stats,core_area_um2,14370
-smb_stats,die_area_um2,14906.6
+smb_stats,cell_area_um2,5846.29
+smb_stats,core_area_um2,12677
+smb_stats,die_area_um2,13181.2
 smb_stats,excepted_endpoints,0
 smb_stats,exceptions,2
-smb_stats,hold_slack_ns,0.00158
+smb_stats,hold_slack_ns,0.004185
 smb_stats,period_ns,1.25
-smb_stats,power_mw,16.7294
-smb_stats,setup_slack_ns,0.032692
+smb_stats,power_mw,16.6758
+smb_stats,setup_slack_ns,0.033797
 smb_stats,synth_cells,39029
 smb_stats,timed_endpoints,13356
-smb_stats,wire_length_um,159218
+smb_stats,wire_length_um,157304
 smb_top,bench_cycles_per_row,32
 smb_top,cell_area_um2,1694.92
 smb_top,core_area_um2,99957.6
