@@ -516,6 +516,20 @@ foreach region $regions {
     lassign [grid_span $grid_x [lindex $box 0] [lindex $box 2]] first_x last_x
     lassign [grid_span $grid_y [lindex $box 1] [lindex $box 3]] first_y last_y
     set window [list [lindex $grid_x $first_x] [lindex $grid_y $first_y] [lindex $grid_x $last_x] [lindex $grid_y $last_y]]
+
+    # Keep the die's own edge where the region reaches it
+    # A port pin that the window cuts has no access point, and the router
+    # then stops (DRT-1231 on the slice's core_reset and scan_in pins).
+    foreach side {0 1} {
+      if {[lindex $box $side] <= [lindex $die_box $side]} {
+        lset window $side [lindex $die_box $side]
+      }
+    }
+    foreach side {2 3} {
+      if {[lindex $box $side] >= [lindex $die_box $side]} {
+        lset window $side [lindex $die_box $side]
+      }
+    }
     puts [format "Closing: region %d round %d, %d nets, %.2f %.2f %.2f %.2f um, %d x %d gcells" \
       $region_index $round [llength $names] {*}[lmap value $window {expr {$value / double($dbu)}}] \
       [expr {$last_x - $first_x}] [expr {$last_y - $first_y}]]
