@@ -20,7 +20,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drive the inputs and load the outputs like the neighbouring blocks
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's own timing views are written with timing_view set, because
+# write_timing_model would add the driver to every arc of the clock ports.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 8 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -1,6 +1,6 @@
-# Partition abstract and timing view
+# Abstract and timing views
 
-# Load the partition with one corner's libraries
+# Load the level with one corner's libraries
 # Each corner is written in a session of its own. With several corners loaded,
 # write_timing_model gives every view the slow corner's clock-to-output, which
 # would hide hold misses at the top.
@@ -12,6 +12,17 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
+
+# Read every escaped name in its plain form
+# Under a kept module the tree builder escapes the slashes in its names,
+# while the top's copied clock gates hold plain slashes. Only plain names
+# and sign-off's divider give every net its parasitics when read back.
+set block [ord::get_db_block]
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+  }
+}
 
 # Read the constraints without driving cells
 # write_timing_model would count the clock port's driver into every arc.
@@ -30,8 +41,20 @@ if {$::clock_tree_built} {
   # Delays on the extraction held in the session came out far shorter than on
   # the same parasitics read from a file, as sign-off reads them: 127 ps
   # against about 165 ps of the slice's clock insertion at the slow corner.
-  write_spef $::env(VIEWS)/${design}_$corner.spef
-  read_spef $::env(VIEWS)/${design}_$corner.spef
+  set spef $::env(VIEWS)/${design}_$corner.spef
+  write_spef $spef
+
+  # Read it back with sign-off's divider
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  regsub {\*DIVIDER /} $text {*DIVIDER |} text
+  set handle [open $spef w]
+  puts -nonewline $handle $text
+  close $handle
+  sta::set_path_divider |
+  read_spef $spef
+  sta::set_path_divider /
 } else {
   estimate_parasitics -placement
 }

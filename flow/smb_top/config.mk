@@ -23,6 +23,7 @@ export SMB_BUILD ?= $(SMB_ROOT)/build
 export ADDITIONAL_LEFS = $(SMB_BUILD)/smb_slice/views/smb_slice.lef $(SMB_BUILD)/smb_stats/views/smb_stats.lef
 export SLOW_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_slow.lib $(SMB_BUILD)/smb_stats/views/smb_stats_slow.lib
 export FAST_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_fast.lib $(SMB_BUILD)/smb_stats/views/smb_stats_fast.lib
+export TYPICAL_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_typical.lib $(SMB_BUILD)/smb_stats/views/smb_stats_typical.lib
 export ADDITIONAL_GDS = $(SMB_BUILD)/smb_slice/results/asap7/smb_slice/base/6_final.gds $(SMB_BUILD)/smb_stats/results/asap7/smb_stats/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
