@@ -37,7 +37,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views eco close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views handoff handoff-bad release-views eco close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -166,6 +166,60 @@ $(VIEWS)/$(LEVEL).lef: $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/lib/write_views
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=fast VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_fast
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_slow
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=typical VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_typical
+
+# Collect the hand-off views of every level
+# GDS and netlist are the final database's, LEF and Liberty come from views,
+# and the SPEF is sign-off's own extraction of that database, taken only if
+# sign-off's record of the database matches it.
+ifeq ($(REVISION),base)
+SIGNOFF_SUFFIX =
+else
+SIGNOFF_SUFFIX = _$(REVISION)
+endif
+SIGNOFF_RUNS ?= $(ROOT)/build/signoff
+HANDOFF = $(SMB_BUILD)/handoff
+HANDOFF_LEVELS ?= smb_slice smb_stats smb_top
+
+handoff:
+	python3 flow/lib/collect_handoff.py --root $(ROOT) --build $(SMB_BUILD) --signoff $(SIGNOFF_RUNS) \
+	    --suffix "$(SIGNOFF_SUFFIX)" --stage $(VIEW_STAGE) --out $(HANDOFF) $(HANDOFF_LEVELS)
+
+# Show that the collection refuses SPEF from a sign-off run on another
+# database, and views older than the database
+HANDOFF_BAD = $(SMB_BUILD)/handoff_bad
+BAD_RUN = $(HANDOFF_BAD)/signoff/smb_slice$(SIGNOFF_SUFFIX)
+BAD_RESULTS = $(HANDOFF_BAD)/build/smb_slice/results/asap7/smb_slice/base
+BAD_VIEWS = $(HANDOFF_BAD)/build/smb_slice/views
+COLLECT = python3 flow/lib/collect_handoff.py --root $(ROOT) --suffix "$(SIGNOFF_SUFFIX)" --stage $(VIEW_STAGE)
+
+handoff-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(BAD_RUN) $(BAD_RESULTS) $(BAD_VIEWS)
+	ln -s $(abspath $(SIGNOFF_RUNS))/smb_slice$(SIGNOFF_SUFFIX)/parasitics $(BAD_RUN)/parasitics
+	sed 's/@STAGE@/$(VIEW_STAGE)/' tests/cases/handoff_other_database.json > $(BAD_RUN)/report.json
+	if $(COLLECT) --build $(SMB_BUILD) --signoff $(HANDOFF_BAD)/signoff --out $(HANDOFF_BAD)/other smb_slice \
+	    > $(HANDOFF_BAD)/other.log; then false; fi
+	grep -q "^FAIL: .* timed another $(VIEW_STAGE).odb of smb_slice" $(HANDOFF_BAD)/other.log
+	for suffix in odb gds v; do ln -s $(SMB_BUILD)/smb_slice/results/asap7/smb_slice/base/$(VIEW_STAGE).$$suffix $(BAD_RESULTS)/; done
+	cp $(SMB_BUILD)/smb_slice/views/smb_slice.lef $(SMB_BUILD)/smb_slice/views/smb_slice_*.lib $(BAD_VIEWS)/
+	touch -d 2000-01-01 $(BAD_VIEWS)/*
+	if $(COLLECT) --build $(HANDOFF_BAD)/build --signoff $(SIGNOFF_RUNS) --out $(HANDOFF_BAD)/stale smb_slice \
+	    > $(HANDOFF_BAD)/stale.log; then false; fi
+	grep -q "^FAIL: smb_slice: .* older than" $(HANDOFF_BAD)/stale.log
+
+# Copy the abstracts and timing models of every level into the release
+# Sign-off holds the committed copies equal to the views that the flow
+# writes again, by the rebuilt entries of each configuration.
+RELEASE = $(ROOT)/release/$(REVISION)
+
+release-views:
+	mkdir -p $(RELEASE)
+	for level in $(HANDOFF_LEVELS); do \
+	  for view in $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib; do \
+	    test -f $(SMB_BUILD)/$$level/views/$$view || { echo "FAIL: missing $(SMB_BUILD)/$$level/views/$$view"; exit 1; }; \
+	    cp $(SMB_BUILD)/$$level/views/$$view $(RELEASE)/$$view; \
+	  done; \
+	done
 
 $(RESULTS)/3_place.odb:
 	$(MAKE) place LEVEL=$(LEVEL)

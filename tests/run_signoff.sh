@@ -109,6 +109,11 @@ background four_state_netlist python3 tests/four_state/four_state.py --netlist
 background four_state_rejects make four-state-bad
 collect
 
+# Write the top's views and collect every level's hand-off views
+step smb_top_views make views LEVEL=smb_top NUM_CORES="$cores"
+step handoff make handoff
+step handoff_rejects make handoff-bad
+
 # Time the hierarchy flat and measure the clock from the clk port
 step flat_timing bash tests/run_flat_sta.sh timing
 step flat_clock bash tests/run_flat_sta.sh clock

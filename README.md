@@ -71,7 +71,10 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make place LEVEL=smb_slice` | placed database, one saved database per stage |
 | `make place LEVEL=smb_top` | the partitions' views first, then the top |
 | `make finish LEVEL=smb_slice` | routed database, final netlist and GDS |
-| `make views LEVEL=smb_slice` | a partition's abstract and one Liberty view per corner, from the routed database |
+| `make views LEVEL=smb_slice` | a level's abstract and one Liberty view per corner, from the routed database (also `smb_stats`, `smb_top`) |
+| `make handoff` | every level's GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode under `build/handoff/` (`REVISION=eco`: `build/eco/handoff/`), from the final databases, views and sign-off runs |
+| `make handoff-bad` | shows that the collection refuses SPEF from a sign-off run on another database |
+| `make release-views` | copies every level's LEF and Liberty views into `release/REVISION/`, to be committed with a release |
 | `make floorplan-check LEVEL=... CHECK_STAGE=6_final` | floorplan, pin, layer, SLVT, utilization and scan targets |
 | `make synth LEVEL=smb_stats REVISION=eco` | the ECO revision's netlist, synthesized from a copy of the RTL with `eco/*.patch` applied, under `build/eco/` |
 | `make eco LEVEL=smb_slice REVISION=eco` | the ECO revision's layout: the base's routed database with the level's edit scripts `eco/LEVEL_eco*.tcl` |
