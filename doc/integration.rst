@@ -5,7 +5,7 @@ Integration notes
 ``smb_top`` is placed 64 times on the chip, once beside each tensor core. The tensor core
 abuts its west edge, the write-back network takes its output on the east edge, and the fabric
 reaches its registers over AHB-Lite on the north edge. The block is a 2:1 rectangle of
-508.68 x 254.34 um, routed on M1 to M7, so the chip can route over it on M8 and M9. Its power
+447.84 x 223.92 um, routed on M1 to M7, so the chip can route over it on M8 and M9. Its power
 grid ends in M7 straps over the whole die.
 
 The pins of each interface sit on the edge that faces its partner, with ``clk`` and ``rst_n``
@@ -15,45 +15,212 @@ specification*, section Floorplan, gives the span of every pin group.
 Hand-off views
 ==============
 
-Both revisions of each level are handed over, the base revision and the revision with both
-ECOs, and each comes with these views:
+Both revisions of each level are handed over, the base revision and the ECO revision, and
+each level comes with the views below. ``make handoff`` collects them for the base revision
+into ``build/handoff/LEVEL/`` and ``make handoff REVISION=eco`` for the ECO revision into
+``build/eco/handoff/LEVEL/``, for ``smb_slice``, ``smb_stats`` and ``smb_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 14 30 56
 
    * - View
-     - Contents
+     - File
+     - Source
    * - GDS
-     - the full layout
+     - ``LEVEL.gds``
+     - the final database's merged layout (``6_final.gds``, or ``7_close.gds`` in the ECO
+       revision)
    * - LEF
-     - abstract with pins, obstructions and power pins
+     - ``LEVEL.lef``
+     - the abstract that ``make views`` writes, with pins, obstructions and power pins
    * - Liberty
-     - timing model, one file for the slow corner and one for the fast corner
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - the timing models that ``make views`` writes, one session a corner
    * - Netlist
-     - the final Verilog netlist
+     - ``LEVEL.v``
+     - the final database's Verilog netlist (``6_final.v`` or ``7_close.v``)
    * - SPEF
-     - extracted parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typical.spef``
+     - sign-off's own extraction, ``build/signoff/NAME/parasitics/{SS,FF,TT}.spef``
    * - SDC
-     - constraints for the modes ``func`` and ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, and ``smb_top_flow.sdc`` for the top
+     - ``constraints/``, and the top's flow constraints ``flow/smb_top/flow.sdc``
 
-``make views LEVEL=NAME`` writes the LEF abstract and one Liberty view per corner of a level
-into ``build/NAME/views/``. Each Liberty view is written in a session that loads only its own
-corner, from constraints without a driving cell on the clock port. With several corners loaded,
-the fast view would get the slow clock-to-output delay and hide hold violations at the next
-level. A driving cell on the clock port would add its delay, about 25 ps, to every arc of the
-view. The views are timed on parasitics that are extracted, written to SPEF and read back, as
-sign-off reads them. On the extraction held in the session, the slice's clock insertion read
-110 to 144 ps at the slow corner, against 132 to 189 ps from the SPEF.
+``sources.txt`` beside the views names the file that each was copied from and the verdict of
+the sign-off run. NAME is the level for the base revision and ``LEVEL_eco`` for the ECO
+revision. The kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics, and the corners differ only in the cell libraries that you read with them.
+
+You build the views in this order, because each step reads the one before:
+
+#. The final database, ``make finish LEVEL=...`` or, in the ECO revision, ``make eco
+   LEVEL=... REVISION=eco``.
+#. The abstract and timing views, ``make views LEVEL=...``. The top needs the views of both
+   partitions, which its floorplan step writes first.
+#. Sign-off, ``signoff run signoff/NAME.toml``, which writes the netlist export and the
+   parasitics.
+#. ``make handoff``.
+
+The collection stops with a ``FAIL`` line for every input that is missing. It also refuses
+a level whose LEF or Liberty is older than its database, and one whose sign-off run read
+another database than the one in the build folder, because the SPEF would then belong to
+other wires. ``make handoff-bad`` shows both refusals on the slice, with a sign-off record
+from another database (``tests/cases/handoff_other_database.json``) and with copies of its
+views dated before the database. You can collect fewer levels with ``HANDOFF_LEVELS``, for
+example ``HANDOFF_LEVELS="smb_slice smb_stats"``.
+
+Using the views
+---------------
+
+To place the block, read ``smb_top.lef`` and stream ``smb_top.gds`` in at the end. Time it
+with one Liberty view per corner, each in a session that loads only that corner's libraries.
+With several corners loaded, the fast view would take the slow clock-to-output delay and hide
+hold violations at the next level. The views are written from constraints without a driving
+cell on the clock ports, since a driving cell would add its delay, about 25 ps, to every arc.
+They are timed on parasitics that are extracted, written to SPEF and read back, as sign-off
+reads them.
+
+The top's timing views contain the partitions through their own Liberty views, so paths
+through a partition are timed by its model and not by its gates. For flat timing read every
+level's netlist, link ``smb_top``, and read each level's SPEF, the top's at the top and each
+partition's with ``read_spef -path`` on every instance of it (``u_stats``, ``u_slice0`` to
+``u_slice3``), as ``make flat-sta`` does. The SPEF files name ``|`` as their hierarchy
+divider, because the netlists hold plain names with slashes. OpenSTA takes the divider from the
+file. In an OpenROAD session on a database, give it with ``sta::set_path_divider |`` before
+``read_spef``.
+
+The SDC files count every port budget from the mean clock arrival at the level's registers,
+through ``at_mean_arrival`` of the sign-off tool's ``/opt/signoff/sdc.tcl``. Before the tree
+is built this is the clock itself. Set ``::clock_tree_built`` to 1 before you read the SDC on
+a database with a clock tree, so that the budgets count from the tree. ``smb_top_flow.sdc``
+adds the scan enable paths into the fabric registers that the flow times. It reads
+``constraints/smb_top_func.sdc`` through ``SMB_ROOT``.
+
+Release views
+-------------
+
+A release commits the abstracts and timing models of every level under ``release/base/`` and
+``release/eco/``, so that the cluster can start before it can build the block.
+``make release-views`` copies each level's LEF and its three Liberty views from the build
+folder into ``release/REVISION/``. Sign-off then holds each committed view equal to the one
+that the flow writes again, LEF exactly and Liberty figures within 1% or 0.5 ps. Each
+configuration takes two entries for its own level, shown here for the slice's base revision:
+
+.. code-block:: toml
+
+   [[rebuilt]]
+   committed = "release/base/smb_slice.lef"
+   built = "build/smb_slice/views/smb_slice.lef"
+
+   [[rebuilt]]
+   committed = "release/base/smb_slice_*.lib"
+   built = "build/smb_slice/views/smb_slice_*.lib"
+
+The ECO revision's configurations name ``release/eco/`` and ``build/eco/LEVEL/views/``. The
+entries join the configurations together with the first committed release views, because
+sign-off fails a listed view that is missing.
 
 Clock and reset entry
 =====================
 
 ``clk`` enters at the north-east corner, where the cluster clock spine ends. Inside the block
 its insertion delay is at most 600 ps and its skew at most 100 ps, from the ``clk`` port to
-every register and SRAM clock pin at every corner. The insertion delay that the built tree
-reaches is to be measured, and the Liberty view carries it for balancing against the rest of
-the cluster.
+every register and SRAM clock pin at every corner. The *Softmax merge buffer specification*,
+section Clocks, splits this between the top's trunk and the partitions and describes the
+trunk.
+
+Partition clock latency
+-----------------------
+
+Each partition's Liberty view carries its clock insertion as the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk``. The figures below are those of the partitions at
+the outlines at RTL freeze, built and given their views by the flow of commit 1c6f8b4 and
+signed off with PASS (figures recorded at commit 7e74c00). The last column is sign-off's
+``clock_arrival_clk_func_CORNER_ns`` of the same runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 24 22 22
+
+   * - Partition
+     - Corner
+     - Insertion in the view
+     - Mean of the view
+     - Sign-off arrival
+   * - ``smb_slice``
+     - SS
+     - 131.3 to 174.7 ps
+     - 153.0 ps
+     - 173.3 ps
+   * -
+     - TT
+     - 100.3 to 138.0 ps
+     - 119.1 ps
+     - 132.0 ps
+   * -
+     - FF
+     - 83.4 to 119.4 ps
+     - 101.4 ps
+     - 110.9 ps
+   * - ``smb_stats``
+     - SS
+     - 149.4 to 199.7 ps
+     - 174.6 ps
+     - 205.8 ps
+   * -
+     - TT
+     - 116.2 to 158.0 ps
+     - 137.1 ps
+     - 155.5 ps
+   * -
+     - FF
+     - 98.4 to 137.2 ps
+     - 117.8 ps
+     - 129.9 ps
+
+Sign-off read the skew at the registers as 30.6 ps in the slice and 35.2 ps in the statistics
+unit, against 40 ps for each.
+
+Partition pin arrival window
+----------------------------
+
+The top's trunk must bring the clock edge to each partition's ``clk`` pin within a window,
+so that the partitions' registers and the top's own registers share one mean arrival T. A
+partition whose view has the mean insertion m (table above) must see its pin within 20 ps of
+T - m, and never later than 300 ps after the ``clk`` port. At SS that puts the statistics
+unit's pin 21.6 ps ahead of the slices' pins. The flow measures m from the slow views and
+balances the tree at SS, and the flat clock check (``make flat-sta``) then holds every
+corner to 600 ps and 100 ps.
+
+The top at these outlines has no sign-off run yet, so its windows are still to be measured. In
+the second full pass, whose partitions and top had the earlier outlines, the partitions' pins
+saw the clock 260 to 285 ps after the port at SS and their registers 422.8 to 462.8 ps. Flat
+insertion was 367.1 to 502.7 ps at SS and 258.0 to 378.5 ps at FF, with skew of 135.6 ps and
+120.5 ps. The spread came from the top's own tree, not from the partition pins.
+
+The cluster balances its spine against the top's own view. Written from the top of the second
+full pass with the partitions' views of that pass, it carries these insertion ranges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 343.5 to 494.0 ps
+     - 278.3 to 414.7 ps
+     - 245.2 to 374.9 ps
+   * - ``hclk``
+     - 58.8 to 70.8 ps
+     - 47.9 to 58.8 ps
+     - 42.5 to 53.2 ps
+
+Other clocks and resets
+-----------------------
 
 ``hclk`` runs at 500 MHz and is asynchronous to ``clk``. It enters on the north edge with
 the AHB-Lite port and clocks only the AHB block in the top.
@@ -104,67 +271,142 @@ The minimum input and output delay is 0 on every port. The input delay of 500 ps
 block 750 ps of the 1,250 ps period, less the uncertainty of 35 ps, from the pin to its
 register.
 
+Inside the block, every partition port has a budget for the time that the top uses on the
+other side of the pin. The budgets, the figures that they rest on and the way to check them
+again after a change of the top are given in the *Softmax merge buffer specification*, section
+Partition port budgets. Each partition's SDC carries them.
+
 Power
 =====
 
 For power analysis each ``fakeram_256x64`` counts 3.0 mW and each ``fakeregfile_64x64``
-1.5 mW.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Level
-     - SRAMs
-     - SRAM power
-     - Logic power
-   * - ``smb_slice``, each of 4
-     - 4 x 256x64
-     - 12.0 mW
-     - to be measured
-   * - ``smb_stats``
-     - 2 x 64x64
-     - 3.0 mW
-     - to be measured
-   * - ``smb_top`` in total
-     - 18
-     - 51.0 mW
-     - to be measured
-
-The logic power comes from the activity of the testbench's workload run, which streams row
-blocks at the full beat rate, one beat every two cycles with the one-lane slice.
+1.5 mW, which is 12.0 mW of SRAM power in each slice, 3.0 mW in the statistics unit and
+51.0 mW in the block.
 
 The static IR drop limit of 3% per rail covers the whole block and is shared between its
 levels, because their drops add. The partitions take 1.5% and the top takes 1.5%, each
 measured from its own power pins. The drop in the chip's grid above the block is not part of
 this share.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``smb_slice``
+     - 1.5%
+     - 0.38%
+     - sign-off at the outlines at RTL freeze
+   * - ``smb_stats``
+     - 1.5%
+     - 0.91%
+     - sign-off at the outlines at RTL freeze
+   * - ``smb_top``
+     - 1.5%
+     - 1.06%
+     - sign-off of the second full pass, earlier outline
+
+These runs give at most 0.91% + 1.06% = 1.97% for a partition and the top together.
+
+Revisions
+=========
+
+The base revision is the frozen RTL. The ECO revision adds two functional changes to the
+base's routed databases. Each is a script on the routed database, proved equivalent to the
+changed RTL and signed off again, and the *Softmax merge buffer specification*, section ECOs,
+describes both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - ECO
+     - Levels
+     - Change seen at the views
+   * - 1
+     - ``smb_stats``
+     - A fully masked row (both maxima negative infinity) gives s = +0 instead of NaN. The
+       ports do not change.
+   * - 2
+     - ``smb_slice``, ``smb_top``
+     - Each slice gets the output ``nonfinite``, whose pin was reserved from the first
+       floorplan, so the slice's LEF and Liberty gain that pin. The top gains the register
+       bit ``ERROR.NONFINITE`` and its clear, and its own ports do not change.
+
+The ECO revision keeps the macros, outlines, clock tree and ports of the base, apart from the
+slices' new output, and each ECO adds or moves at most 300 cells per partition. The
+revisions are built side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - ``REVISION``
+     - Final database
+     - Hand-off folder
+     - Sign-off configurations
+   * - ``base``
+     - ``6_final.odb``
+     - ``build/handoff/``
+     - ``signoff/smb_slice.toml``, ``smb_stats.toml``, ``smb_top.toml``
+   * - ``eco``
+     - ``7_close.odb``
+     - ``build/eco/handoff/``
+     - ``signoff/smb_slice_eco.toml``, ``smb_stats_eco.toml``, ``smb_top_eco.toml``
+
+ECO procedure
+=============
+
+You run an ECO on the base's routed databases, the partitions first and the top last,
+because the top's closing stage and sign-off read the partitions' new views.
+
+#. Synthesize the revision's RTL, ``make synth LEVEL=... REVISION=eco``. Its netlist is what
+   sign-off's equivalence check compares the edited layout with.
+#. Edit and close the layout, ``make eco LEVEL=... REVISION=eco``. This copies the base's
+   ``6_final.odb`` into ``build/eco/`` as ``eco_start.odb`` and runs the closing stage. The
+   closing stage sources the level's edit scripts ``eco/LEVEL_eco*.tcl``, repairs hold and
+   clock slew within ``CLOSE_MAX_CHANGES`` (300) changed instances, routes only the nets that
+   changed, and writes ``7_close.odb`` with its SDC, netlist, GDS and the list of changed
+   nets ``close_changes.txt``. Repair reads the base's sign-off parasitics, so the base must
+   have been signed off first.
+#. Check that only listed nets changed, ``make close-compare LEVEL=... REVISION=eco
+   CLOSE_INPUT=build/eco/LEVEL/results/asap7/LEVEL/base/eco_start.odb``.
+#. Write the revision's views from ``7_close.odb``, ``make views LEVEL=... REVISION=eco``.
+#. Sign off the revision, ``signoff run signoff/LEVEL_eco.toml``. Besides every check of the
+   base, its equivalence check proves the layout against the revision's netlist, and its
+   frozen check holds the ports, outline, clock tree and placement to the base's routed
+   database, apart from the instances that the ECO adds.
+#. Collect the views, ``make handoff REVISION=eco``.
+
+A further ECO is a new edit script ``eco/LEVEL_ecoN.tcl`` and, where the RTL changes, a patch
+in ``eco/``. The closing stage runs every edit script of the level in name order, always on
+a fresh copy of the base's database.
+
 Scan
 ====
 
 The block has 25 scan chains on ``scan_in[24:0]`` and ``scan_out[24:0]`` on the south edge,
-with ``scan_en`` and ``test_mode``. Chains 0 to 19 run through the partitions, four in each,
-chains 20 to 23 through the top's own ``clk`` registers and chain 24 through its ``hclk``
-registers. Each chain holds about 1,000 flops at most and stays in one clock domain. The
-partitions' chains hold 855 flops (statistics unit) and 784 flops (slices) at most, and the
-top's own chains are to be measured. Every scan flop has only an inverting output, so the
-data inverts at each flop of a chain. Shift runs at 100 MHz with both clocks at 10 ns,
-``test_mode`` = 1 and ``scan_en`` = 1. With ``test_mode`` = 1 the core reset synchronizer is
-bypassed, so ``rst_n`` acts on the core at the next ``clk`` edge.
+with ``scan_en`` and ``test_mode``. Chains 0 to 3 run through the statistics unit (806 flops
+at most), chains 4 to 19 through the slices, four in each (645 flops at most), chains 20 to 23
+through the top's own ``clk`` registers (516 flops at most) and chain 24 through its 93
+``hclk`` registers. Every scan flop has only an inverting output, so the data inverts at each
+flop of a chain. Shift runs at 100 MHz with both clocks at 10 ns, ``test_mode`` = 1 and
+``scan_en`` = 1. With ``test_mode`` = 1 the core reset synchronizer is bypassed, so ``rst_n``
+acts on the core at the next ``clk`` edge.
 
 Not signed off
 ==============
 
-The design is placed at every level, but it has no clock tree, routing or sign-off run yet.
-These items are open:
+Both partitions sign off at the outlines at RTL freeze. The top at these outlines has no
+sign-off run yet, and these items are open:
 
-* The clock trees are not built, so the insertion delay and skew are to be measured.
-* The static IR drop has not been analysed at any level.
-* Only the LEF and Liberty views of the placed partitions exist. GDS, netlist, SPEF and the
-  views of the top and of the ECO revisions follow from the routed databases.
-* The throughput goal of 16 cycles per row block is open. The design uses one lane per slice,
-  for which the workload run measures 32 cycles per row block, and only the two-lane slice
-  meets the goal.
-* Every placement so far used the two-lane slice. The slice outline has not yet been sized
-  again for one lane.
-* The logic power and the lengths of the top's own scan chains are to be measured.
+* The top of the second full pass missed hold by 4.4 ps at FF on 28 endpoints, clock slew at
+  TT (186.8 ps against 60 ps) and the skew of its port registers (94.8 ps against 62.5 ps).
+  The flat clock skew was 135.6 ps at SS against 100 ps.
+* The ECO revision has no routed database at these outlines, so its views are not built.
+* No release views are committed yet, and the rebuilt entries above are not yet in the
+  sign-off configurations.
+* The top's partition pin arrival windows at these outlines are to be measured.
