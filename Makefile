@@ -212,14 +212,14 @@ handoff-bad:
 # writes again, by the rebuilt entries of each configuration.
 RELEASE = $(ROOT)/release/$(REVISION)
 
+RELEASE_VIEWS = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(SMB_BUILD)/$(level)/views/$(level),.lef _slow.lib _fast.lib _typical.lib))
+
 release-views:
+	missing=0; for view in $(RELEASE_VIEWS); do \
+	  test -f $$view || { echo "FAIL: missing $$view"; missing=1; }; \
+	done; test $$missing = 0
 	mkdir -p $(RELEASE)
-	for level in $(HANDOFF_LEVELS); do \
-	  for view in $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib; do \
-	    test -f $(SMB_BUILD)/$$level/views/$$view || { echo "FAIL: missing $(SMB_BUILD)/$$level/views/$$view"; exit 1; }; \
-	    cp $(SMB_BUILD)/$$level/views/$$view $(RELEASE)/$$view; \
-	  done; \
-	done
+	cp $(RELEASE_VIEWS) $(RELEASE)/
 
 $(RESULTS)/3_place.odb:
 	$(MAKE) place LEVEL=$(LEVEL)
