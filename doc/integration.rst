@@ -58,8 +58,7 @@ You build the views in this order, because each step reads the one before:
    LEVEL=... REVISION=eco``.
 #. The abstract and timing views, ``make views LEVEL=...``. The top needs the views of both
    partitions, which its floorplan step writes first.
-#. Sign-off, ``signoff run signoff/NAME.toml``, which writes the netlist export and the
-   parasitics.
+#. Sign-off, ``signoff run signoff/NAME.toml``, which extracts the parasitics.
 #. ``make handoff``.
 
 The collection stops with a ``FAIL`` line for every input that is missing. It also refuses
