@@ -22,8 +22,8 @@ def fail(message):
     sys.exit(1)
 
 
-def final_netlist(build, level):
-    return os.path.join(build, level, "results", "asap7", level, "base", "6_final.v")
+def final_netlist(build, level, stage):
+    return os.path.join(build, level, "results", "asap7", level, "base", f"{stage}.v")
 
 
 def rtl_sources(source):
@@ -38,9 +38,11 @@ def main():
     parser.add_argument("--source", default=ROOT, help="folder holding rtl/ and sim/ (default: the repository)")
     parser.add_argument("--netlist", action="store_true", help="simulate the final netlists instead of the RTL")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder of the flow")
-    parser.add_argument("--top-netlist", help="top netlist (default: its 6_final.v)")
-    parser.add_argument("--slice-netlist", help="slice netlist (default: its 6_final.v)")
-    parser.add_argument("--stats-netlist", help="statistics unit netlist (default: its 6_final.v)")
+    parser.add_argument("--stage", default="6_final",
+                        help="stage of the default netlists (7_close with --build build/eco for the ECO revision)")
+    parser.add_argument("--top-netlist", help="top netlist (default: its STAGE.v)")
+    parser.add_argument("--slice-netlist", help="slice netlist (default: its STAGE.v)")
+    parser.add_argument("--stats-netlist", help="statistics unit netlist (default: its STAGE.v)")
     parser.add_argument("--work", help="simulation folder (default: build/four_state/rtl or netlist)")
     arguments = parser.parse_args()
     sys.stdout.reconfigure(line_buffering=True)
@@ -55,9 +57,9 @@ def main():
     # Collect the design files
     if arguments.netlist:
         files = [
-            arguments.top_netlist or final_netlist(build, "smb_top"),
-            arguments.slice_netlist or final_netlist(build, "smb_slice"),
-            arguments.stats_netlist or final_netlist(build, "smb_stats"),
+            arguments.top_netlist or final_netlist(build, "smb_top", arguments.stage),
+            arguments.slice_netlist or final_netlist(build, "smb_slice", arguments.stage),
+            arguments.stats_netlist or final_netlist(build, "smb_stats", arguments.stage),
         ]
         files = [os.path.abspath(path) for path in files]
         models = os.path.join(work, "cell_models.v")

@@ -36,8 +36,8 @@ def fail(message):
     sys.exit(1)
 
 
-def final_netlist(build, level):
-    return os.path.join(build, level, "results", "asap7", level, "base", "6_final.v")
+def final_netlist(build, level, stage):
+    return os.path.join(build, level, "results", "asap7", level, "base", f"{stage}.v")
 
 
 def read_chains(path):
@@ -166,9 +166,11 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a random pattern through every scan chain of a netlist")
     parser.add_argument("level", choices=["smb_slice", "smb_stats", "smb_top"])
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder of the flow")
-    parser.add_argument("--netlist", help="netlist of the level (default: its 6_final.v)")
-    parser.add_argument("--slice-netlist", help="slice netlist for the top (default: its 6_final.v)")
-    parser.add_argument("--stats-netlist", help="statistics unit netlist for the top (default: its 6_final.v)")
+    parser.add_argument("--stage", default="6_final",
+                        help="stage of the default netlists (7_close with --build build/eco for the ECO revision)")
+    parser.add_argument("--netlist", help="netlist of the level (default: its STAGE.v)")
+    parser.add_argument("--slice-netlist", help="slice netlist for the top (default: its STAGE.v)")
+    parser.add_argument("--stats-netlist", help="statistics unit netlist for the top (default: its STAGE.v)")
     parser.add_argument("--work", help="simulation folder (default: build/scan_shift/LEVEL)")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
@@ -177,12 +179,12 @@ def main():
     start = time.time()
     level = arguments.level
     build = os.path.abspath(arguments.build)
-    netlist = os.path.abspath(arguments.netlist or final_netlist(build, level))
+    netlist = os.path.abspath(arguments.netlist or final_netlist(build, level, arguments.stage))
     work = os.path.abspath(arguments.work or os.path.join(build, "scan_shift", level))
     os.makedirs(work, exist_ok=True)
     partitions = {
-        "smb_slice": os.path.abspath(arguments.slice_netlist or final_netlist(build, "smb_slice")),
-        "smb_stats": os.path.abspath(arguments.stats_netlist or final_netlist(build, "smb_stats")),
+        "smb_slice": os.path.abspath(arguments.slice_netlist or final_netlist(build, "smb_slice", arguments.stage)),
+        "smb_stats": os.path.abspath(arguments.stats_netlist or final_netlist(build, "smb_stats", arguments.stage)),
     }
 
     # Collect the netlists
