@@ -10,8 +10,10 @@ FLOW_HOME ?= /opt/orfs/flow
 REVISION ?= base
 ifeq ($(REVISION),base)
 BUILD ?= build
+PARTITION_STAGE = 6_final
 else ifeq ($(REVISION),eco)
 BUILD ?= build/eco
+PARTITION_STAGE = 7_close
 else
 $(error REVISION is base or eco, not $(REVISION))
 endif
@@ -34,7 +36,7 @@ SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
 
 ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(WORK) SMB_BUILD=$(SMB_BUILD) \
-	SMB_SOURCE=$(SMB_SOURCE) NUM_CORES=$(NUM_CORES)
+	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: synth floorplan place cts grt route finish gds views handoff handoff-bad release-views eco close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean

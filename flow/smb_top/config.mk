@@ -24,7 +24,10 @@ export ADDITIONAL_LEFS = $(SMB_BUILD)/smb_slice/views/smb_slice.lef $(SMB_BUILD)
 export SLOW_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_slow.lib $(SMB_BUILD)/smb_stats/views/smb_stats_slow.lib
 export FAST_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_fast.lib $(SMB_BUILD)/smb_stats/views/smb_stats_fast.lib
 export TYPICAL_MACRO_LIBS = $(SMB_BUILD)/smb_slice/views/smb_slice_typical.lib $(SMB_BUILD)/smb_stats/views/smb_stats_typical.lib
-export ADDITIONAL_GDS = $(SMB_BUILD)/smb_slice/results/asap7/smb_slice/base/6_final.gds $(SMB_BUILD)/smb_stats/results/asap7/smb_stats/base/6_final.gds
+# The ECO revision merges the partitions' closed layouts (SMB_PARTITION_STAGE = 7_close).
+export SMB_PARTITION_STAGE ?= 6_final
+export ADDITIONAL_GDS = $(SMB_BUILD)/smb_slice/results/asap7/smb_slice/base/$(SMB_PARTITION_STAGE).gds \
+	$(SMB_BUILD)/smb_stats/results/asap7/smb_stats/base/$(SMB_PARTITION_STAGE).gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
