@@ -380,6 +380,9 @@ because the top's closing stage and sign-off read the partitions' new views.
    database, apart from the instances that the ECO adds.
 #. Collect the views, ``make handoff REVISION=eco``.
 
+``make signoff`` takes every level of the revision through these steps after the base's
+sign-off, the two partitions side by side and the top last.
+
 A further ECO is a new edit script ``eco/LEVEL_ecoN.tcl`` and, where the RTL changes, a patch
 in ``eco/``. The closing stage runs every edit script of the level in name order, always on
 a fresh copy of the base's database.

@@ -4,22 +4,60 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-7}
+dry=${DRY:-0}
 out=build/signoff_run
+if [ "$dry" = 1 ]; then
+  out=build/signoff_dry
+fi
 mkdir -p "$out"
+rm -f "$out"/*.time "$out/steps.txt"
 passed=0
 failed=0
 failures=()
+steps=()
 
-# Count a finished step
+# Print a tool command in a dry run, else run it
+# Functions of this script still run in a dry run, so that their own tool
+# commands are printed.
+launch() {
+  if [ "$dry" = 1 ] && ! declare -F "$1" >/dev/null; then
+    echo "    $*"
+    return 0
+  fi
+  "$@"
+}
+
+# Run a step, and write its own start, end and exit status when it ends
+timed() {
+  local name=$1 start status
+  shift
+  start=$(date +%s)
+  if [ "$dry" = 1 ]; then
+    launch "$@"
+  else
+    launch "$@" >"$out/$name.log" 2>&1
+  fi
+  status=$?
+  echo "$start $(date +%s) $status" >"$out/$name.time"
+  return $status
+}
+
+# Count a finished step from its time file
 record() {
-  local name=$1 status=$2 start=$3
-  if [ "$status" -eq 0 ]; then
+  local name=$1 status=$2 start end duration="?"
+  if read -r start end _ <"$out/$name.time" 2>/dev/null; then
+    duration=$((end - start))
+  fi
+  if [ "$dry" = 1 ]; then
     passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - start)) s"
+    echo "--- $name printed"
+  elif [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $duration s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "--- $name FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+    echo "--- $name FAILED in $duration s, last lines of $out/$name.log:"
     tail -15 "$out/$name.log"
   fi
 }
@@ -29,38 +67,61 @@ step() {
   local name=$1
   shift
   echo "=== $name: $*"
-  local start=$SECONDS
-  "$@" >"$out/$name.log" 2>&1
-  record "$name" $? $start
+  steps+=("$name")
+  timed "$name" "$@"
+  record "$name" $?
 }
 
 # Start a step in the background, and count it when the batch is collected
+# A dry run takes the steps one at a time, so that the printed commands stay in order.
 names=()
 pids=()
-starts=()
 background() {
   local name=$1
   shift
+  if [ "$dry" = 1 ]; then
+    step "$name" "$@"
+    return
+  fi
   echo "=== $name (background): $*"
-  starts+=($SECONDS)
+  steps+=("$name")
   names+=("$name")
-  "$@" >"$out/$name.log" 2>&1 &
+  timed "$name" "$@" &
   pids+=($!)
 }
 collect() {
   local index
   for index in "${!pids[@]}"; do
     wait "${pids[$index]}"
-    record "${names[$index]}" $? "${starts[$index]}"
+    record "${names[$index]}" $?
   done
   names=()
   pids=()
-  starts=()
+}
+
+# Write the table of every step's start, end and duration
+summary() {
+  local name start end code result
+  printf "%-28s %-8s %-8s %8s  %s\n" step start end seconds result
+  for name in "${steps[@]}"; do
+    if ! read -r start end code <"$out/$name.time" 2>/dev/null; then
+      printf "%-28s %-8s %-8s %8s  %s\n" "$name" - - - "no time file"
+      continue
+    fi
+    result=passed
+    if [ "$dry" = 1 ]; then
+      result="not run"
+    elif [ "$code" -ne 0 ]; then
+      result="FAILED (exit $code)"
+    fi
+    printf "%-28s %-8s %-8s %8d  %s\n" "$name" "$(date -u -d @"$start" +%H:%M:%S)" \
+      "$(date -u -d @"$end" +%H:%M:%S)" $((end - start)) "$result"
+  done
 }
 
 # Build a partition to GDS and write its views
 partition() {
-  make finish LEVEL="$1" NUM_CORES="$cores" && make views LEVEL="$1" NUM_CORES="$cores"
+  launch make finish LEVEL="$1" NUM_CORES="$cores" && launch make views LEVEL="$1" NUM_CORES="$cores"
 }
 
 # Sign off one level
@@ -71,9 +132,25 @@ if [ "${RECORD:-0}" = 1 ]; then
   record_flag=(--record)
 fi
 signoff_level() {
-  signoff run "signoff/$1.toml" -j "$2" "${record_flag[@]}"
+  launch signoff run "signoff/$1.toml" -j "$2" "${record_flag[@]}"
   local status=$?
+  if [ "$dry" = 1 ]; then
+    return $status
+  fi
   grep -E "^SIGNOFF (PASS|OPEN)" "$out/$1_signoff.log" >/dev/null && [ $status -eq 0 ]
+}
+
+# Sign off the partitions one after the other, since each may write runs/signoff.csv
+partition_signoffs() {
+  local suffix=$1 level status=0
+  for level in smb_slice smb_stats; do
+    if [ "$dry" = 1 ]; then
+      signoff_level "$level$suffix" 3 || status=1
+    else
+      signoff_level "$level$suffix" 3 >"$out/$level${suffix}_signoff.log" 2>&1 || status=1
+    fi
+  done
+  return $status
 }
 
 # Build the partitions side by side
@@ -87,15 +164,7 @@ for level in smb_slice smb_stats; do
   background "${level}_floorplan" make floorplan-check LEVEL=$level CHECK_STAGE=6_final
   background "${level}_scan_shift" python3 tests/scan_shift/scan_shift.py $level
 done
-
-# Sign off the partitions one after the other, since each may write runs/signoff.csv
-partition_signoffs() {
-  local status=0
-  signoff_level smb_slice 3 >"$out/smb_slice_signoff.log" 2>&1 || status=1
-  signoff_level smb_stats 3 >"$out/smb_stats_signoff.log" 2>&1 || status=1
-  return $status
-}
-background partition_signoffs partition_signoffs
+background partition_signoffs partition_signoffs ""
 background four_state_rtl python3 tests/four_state/four_state.py
 collect
 
@@ -119,9 +188,58 @@ step flat_timing bash tests/run_flat_sta.sh timing
 step flat_clock bash tests/run_flat_sta.sh clock
 step flat_rejects make flat-sta-bad
 
+# Patch the ECO revision's source once
+# Both partitions' ECOs would otherwise copy and patch the same folder side by side.
+step eco_source make "$(pwd -P)/build/eco/source/patched" REVISION=eco
+
+# Edit the partitions' signed-off layouts side by side, and write their views
+eco_partition() {
+  launch make eco LEVEL="$1" REVISION=eco NUM_CORES="$cores" &&
+    launch make views LEVEL="$1" REVISION=eco NUM_CORES="$cores"
+}
+background smb_slice_eco eco_partition smb_slice
+background smb_stats_eco eco_partition smb_stats
+collect
+
+# Edit the top on the partitions' ECO views, and sign off and check the partitions meanwhile
+eco_netlists=(--build build/eco --stage 7_close)
+background smb_top_eco make eco LEVEL=smb_top REVISION=eco NUM_CORES="$cores"
+background eco_partition_signoffs partition_signoffs _eco
+for level in smb_slice smb_stats; do
+  background "${level}_eco_wires" make close-compare LEVEL=$level REVISION=eco \
+    CLOSE_INPUT=build/eco/$level/results/asap7/$level/base/eco_start.odb
+  background "${level}_eco_scan_shift" python3 tests/scan_shift/scan_shift.py $level "${eco_netlists[@]}"
+done
+collect
+
+# Sign off the ECO top after its partitions, and simulate its netlists
+background smb_top_eco_signoff signoff_level smb_top_eco "$cores"
+background smb_top_eco_wires make close-compare LEVEL=smb_top REVISION=eco \
+  CLOSE_INPUT=build/eco/smb_top/results/asap7/smb_top/base/eco_start.odb
+background smb_top_eco_scan_shift python3 tests/scan_shift/scan_shift.py smb_top "${eco_netlists[@]}"
+background four_state_eco_netlist python3 tests/four_state/four_state.py --netlist "${eco_netlists[@]}"
+collect
+
+# Write the ECO top's views and collect the revision's hand-off views
+step smb_top_eco_views make views LEVEL=smb_top REVISION=eco NUM_CORES="$cores"
+step eco_handoff make handoff REVISION=eco
+
+# Time the ECO revision flat and measure its clock
+eco_flat=(--top build/signoff/smb_top_eco --slice build/signoff/smb_slice_eco --stats build/signoff/smb_stats_eco
+  --out build/eco/flat_sta)
+step eco_flat_timing bash tests/run_flat_sta.sh timing "${eco_flat[@]}"
+step eco_flat_clock bash tests/run_flat_sta.sh clock "${eco_flat[@]}"
+
+# Print and keep the step times
+echo
+summary | tee "$out/steps.txt"
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
+fi
+if [ "$dry" = 1 ]; then
+  echo "signoff: dry run, $passed steps printed and none run"
+  exit 0
 fi
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
