@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views handoff handoff-bad release-views eco close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -98,6 +98,12 @@ eco: synth
 	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
 	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(abspath $(BASE_BUILD))/signoff/$(LEVEL)/parasitics \
 	    ECO_TCL="$(ECO_EDITS)"
+	$(MAKE) eco-chains LEVEL=$(LEVEL) REVISION=$(REVISION)
+
+# Trace the chains of the edited database, which the new flops joined
+eco-chains:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_chains.tcl CHAINS_ODB=$(RESULTS)/7_close.odb \
+	    CHAINS_START=$(BASE_RESULTS)/scan_chains.txt CHAINS_OUT=$(RESULTS)/scan_chains.txt RUN_LOG_NAME_STEM=eco_chains
 endif
 
 # Close a routed level by ECO
