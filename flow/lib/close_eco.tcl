@@ -447,8 +447,25 @@ proc read_markers {file window} {
 # Keep a copy of every untouched wire
 # The router writes the wires of nets with a non-default rule back without
 # their TAPER flags, though their shapes stay as they were. After the route
-# such a net gets its copy back, and so does every other untouched net whose
-# wire keeps its number of elements. A net whose wire changed is listed.
+# an untouched net whose wire is element for element the same gets its copy
+# back, the opcodes of a net with a non-default rule aside. A net that the
+# router took up and routed again keeps the new wire and is listed, since
+# its copy would short the changed nets routed in its place (an LVS short
+# in the statistics unit's ECO 1 when only the element count was compared).
+proc same_wire {wire copy with_opcodes} {
+  if {[$wire count] != [$copy count]} {
+    return 0
+  }
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    if {[$wire getData $index] != [$copy getData $index]} {
+      return 0
+    }
+    if {$with_opcodes && [$wire getOpcode $index] != [$copy getOpcode $index]} {
+      return 0
+    }
+  }
+  return 1
+}
 set wire_copies {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} {
@@ -625,7 +642,7 @@ dict for {name copy} $wire_copies {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {![dict exists $reroute $name]} {
-    if {$wire eq "NULL" || ([$net getNonDefaultRule] eq "NULL" && [$wire count] != [$copy count])} {
+    if {$wire eq "NULL" || ![same_wire $wire $copy [expr {[$net getNonDefaultRule] eq "NULL"}]]} {
       dict set reroute $name router
       puts "Closing: the router changed the wire of $name"
     } else {

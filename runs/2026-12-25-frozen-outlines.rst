@@ -1,0 +1,127 @@
+Third full pass: every level at the frozen outlines
+===================================================
+
+Every level was built again at the outlines that the specification fixes at RTL freeze
+(Floorplan, Outlines at RTL freeze), with RTL frozen at 4fbf285. The partitions were built from
+commit 8dd5f49 in a clean clone, side by side on six threads each (``make finish`` and ``make
+views``). The top was placed from the same flow with the far broadcast fence of 7fd9f87, and its
+clock tree was built twice on that placement: once with the tree builder's tree of the second
+pass, and once with the placement-region taps of 3794334. The runs of record were made from the
+project's working checkout on those databases.
+
+Partitions
+----------
+
+.. code-block:: text
+
+   SIGNOFF PASS smb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS smb_stats: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The statistics unit's first run failed only ``record``, because ``runs/signoff.csv`` still held the
+die area of the old outline (14,907 against 13,181 um2). It was run again with ``--record``. The
+slice's run compared within 2% of the old record, and its figures were then renewed with
+``--only placement,size,structure,routing,power,slack --record`` on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Setup WNS (SS)
+     - Hold WNS (FF)
+     - Clock slew (TT)
+     - Utilization
+     - SLVT
+     - IR drop
+     - DRC
+   * - ``smb_slice``
+     - 148.554 x 92.88 um (13,797.7 um2)
+     - +45.6 ps
+     - +1.0 ps
+     - 54.3 ps
+     - 46.0%
+     - 1.6%
+     - 0.38%
+     - 0
+   * - ``smb_stats``
+     - 91.422 x 144.18 um (13,181.2 um2)
+     - +33.8 ps
+     - +4.2 ps
+     - 22.8 ps
+     - 50.3%
+     - 1.3%
+     - 0.91%
+     - 0
+
+Both partitions routed without overflow at global route and with no router violations. The
+slice took 88 minutes to GDS, 48 of them in detailed routing. The floorplan check passes at the
+slice and fails at the statistics unit on utilization alone (50.3% of its core against the
+planned 50%), so that row stays in ``signoff/pending``. Scan shift passes on both final
+netlists.
+
+Both partitions repaired hold to a 10 ps margin at global route (45 hold buffers in the slice,
+62 in the statistics unit). Sign-off, on extracted parasitics, reads +1.0 ps and +4.2 ps at FF,
+so 6 to 9 ps of that margin is spent between the global-route estimate and the routed
+extraction.
+
+Port budgets
+------------
+
+``make budget-report LEVEL=smb_top`` times every partition pin of the placed top at SS with
+ideal clocks and gives the distance to the register or port at the far end of its worst path.
+On the first placement at the frozen outline the far broadcast registers sat at the west end of
+the channel, beside the statistics unit, and the slices' scale pins were up to 243 um from them::
+
+   smb_slice scale_recip  input  357.9 ps  219.3 um  242.7 um  u_slice1/scale_recip[19] u_broadcast/recip_value[19]$_DFF_P_/QN
+
+A fence made in the floorplan lost its flops, because scan replacement creates every flop anew.
+Made after scan replacement (``flow/smb_top/post_floorplan.tcl``) and kept to whole rows, it held
+the 81 far broadcast cells at x = 242.1 um, and the longest scale wire fell to 116 um::
+
+   Floorplan: 81 far broadcast cells fenced at x = 242.1 um, between scale pins at 144.4 and 339.8 um
+   smb_slice scale_recip  input  283.3 ps  116.2 um  116.2 um  u_slice1/scale_recip[27] u_broadcast/recip_value[27]$_DFF_P_/QN
+
+The budgets of the specification (Partition port budgets) were derived again from that
+placement. The partitions now have more time on the scale, beat, ``out_data``, ``scale_credit``,
+``stat_ready`` and record ports, and less on ``out_pop`` (325 to 350 ps), ``stat_data`` (325 to
+350 ps), the statistics unit's ``core_reset`` (500 to 525 ps) and the scan ports. The partitions
+had been built against the old budgets and sign off against the new ones.
+
+Top clock
+---------
+
+The group taps of c019c44 (one tap for the west blocks, one for the gather, one for the rest)
+were built on the real placement and the final partition views. Before any balance the
+``channel`` group, which held every register outside the staging, issue and gather blocks and so
+spread from the north-west corner to the fence, came 180 ps after the partitions, and the group
+balance delayed the trunk until the partitions sat at 667 ps::
+
+   Clock: round 1, channel group at 675.4 ps, partitions at 496.7 ps
+   Clock: round 12, channel group at 675.4 ps, partitions at 667.4 ps
+
+That is over the 600 ps insertion limit, so the build was stopped after the tree. The taps of
+3794334 group the registers by where they are placed (north and south corridors, staging strip,
+channel and east strip, each cut until it spans at most 100 um), give a clock gate one copy for
+each group that its registers fall in, and never raise the trunk by more than one stage. On the
+same placement the tree builder's tree was built for comparison.
+
+.. list-table:: Placement estimates at CTS, flat from the ``clk`` port (no derates)
+   :header-rows: 1
+
+   * - Tree
+     - SS window
+     - FF window
+     - Flat insertion (SS)
+   * - tree builder (second pass's scripts)
+     - 409.9 to 497.8 ps (87.8 ps)
+     - 286.2 to 358.6 ps (72.4 ps)
+     - 497.8 ps
+   * - placement-region taps, 3794334
+     - 412.5 to 469.0 ps (56.5 ps)
+     - 264.9 to 325.9 ps (61.0 ps)
+     - 469.0 ps
+
+The tree builder's top was routed (76 minutes from placement on eight threads, no overflow,
+no router violations) and timed by sign-off's parasitics, slack and clock checks only: setup
++104.3 ps, hold -10.9 ps at FF on one endpoint (``din_data[124]`` to ``u_issue/port_data[124]``),
+and no clock slew or port-register skew miss.
