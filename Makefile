@@ -88,13 +88,20 @@ BASE_BUILD ?= build
 BASE_RESULTS = $(abspath $(BASE_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base
 ECO_EDITS = $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
 
+# The top's base ends with the closing stage, the partitions' with the flow
+ifeq ($(LEVEL),smb_top)
+BASE_STAGE = 7_close
+else
+BASE_STAGE = 6_final
+endif
+
 ifneq ($(REVISION),base)
 eco: synth
 	@test -n "$(ECO_EDITS)" || { echo "no edit script eco/$(LEVEL)_eco*.tcl"; false; }
-	test -f $(BASE_RESULTS)/6_final.odb
+	test -f $(BASE_RESULTS)/$(BASE_STAGE).odb
 	mkdir -p $(RESULTS)
-	cp $(BASE_RESULTS)/6_final.odb $(RESULTS)/eco_start.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(RESULTS)/eco_start.sdc
+	cp $(BASE_RESULTS)/$(BASE_STAGE).odb $(RESULTS)/eco_start.odb
+	cp $(BASE_RESULTS)/$(BASE_STAGE).sdc $(RESULTS)/eco_start.sdc
 	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
 	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(abspath $(BASE_BUILD))/signoff/$(LEVEL)/parasitics \
 	    ECO_TCL="$(ECO_EDITS)"

@@ -2,10 +2,14 @@ include = "signoff/smb_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The top's final database is the closing stage's; -D stage=6_final reads the routed one before it
+[vars]
+stage = "7_close"
+
 [files]
 synth = "build/smb_top/results/asap7/smb_top/base/1_synth.v"
-odb = "build/smb_top/results/asap7/smb_top/base/6_final.odb"
-gds = "build/smb_top/results/asap7/smb_top/base/6_final.gds"
+odb = "build/smb_top/results/asap7/smb_top/base/$stage.odb"
+gds = "build/smb_top/results/asap7/smb_top/base/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -10,7 +10,7 @@ gds = "build/eco/smb_top/results/asap7/smb_top/base/7_close.gds"
 
 # ECO 2 adds the sticky flags, their OR and one bit of the status synchronizer, clear mask and pending clear
 [frozen]
-start = "build/smb_top/results/asap7/smb_top/base/6_final.odb"
+start = "build/smb_top/results/asap7/smb_top/base/7_close.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_clear_core/nonfinite*", "u_ahb_regs/u_status_sync/stage1[3]*", "u_ahb_regs/u_status_sync/sync_out[3]*", "u_clear_fabric/pending[1]*", "u_clear_fabric/clear_mask[1]*"]
 reason = "the registers that ECO 2 adds, each on an existing clock leaf and scan chain"

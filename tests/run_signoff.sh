@@ -168,19 +168,27 @@ background partition_signoffs partition_signoffs ""
 background four_state_rtl python3 tests/four_state/four_state.py
 collect
 
+# Close the top: extract its routed database as sign-off does, then repair and route by ECO
+top_results=build/smb_top/results/asap7/smb_top/base
+step smb_top_start_parasitics signoff run signoff/smb_top.toml --only parasitics -D stage=6_final \
+  --out build/signoff/smb_top_start -j "$cores"
+step smb_top_close make close LEVEL=smb_top NUM_CORES="$cores" CLOSE_PARASITICS="$(pwd -P)/build/signoff/smb_top_start/parasitics"
+step smb_top_close_wires make close-compare LEVEL=smb_top
+
 # Check the top, and sign it off after the partitions, whose runs it reads
 background smb_top_signoff signoff_level smb_top "$cores"
-background smb_top_floorplan make floorplan-check LEVEL=smb_top CHECK_STAGE=6_final
+background smb_top_floorplan make floorplan-check LEVEL=smb_top CHECK_STAGE=7_close
 background slvt_check_rejects make floorplan-check-bad LEVEL=smb_slice CHECK_STAGE=6_final
-background smb_top_scan_shift python3 tests/scan_shift/scan_shift.py smb_top
+background smb_top_scan_shift python3 tests/scan_shift/scan_shift.py smb_top --netlist "$top_results/7_close.v"
 background scan_shift_rejects make scan-shift-bad
-background four_state_netlist python3 tests/four_state/four_state.py --netlist
+background four_state_netlist python3 tests/four_state/four_state.py --netlist --top-netlist "$top_results/7_close.v"
 background four_state_rejects make four-state-bad
 collect
 
 # Write the top's views and collect every level's hand-off views
-step smb_top_views make views LEVEL=smb_top NUM_CORES="$cores"
-step handoff make handoff
+step smb_top_views make views LEVEL=smb_top VIEW_STAGE=7_close NUM_CORES="$cores"
+step handoff make handoff HANDOFF_LEVELS="smb_slice smb_stats"
+step handoff_top make handoff HANDOFF_LEVELS=smb_top VIEW_STAGE=7_close
 step handoff_rejects make handoff-bad
 
 # Time the hierarchy flat and measure the clock from the clk port
