@@ -123,7 +123,13 @@ CLOSE_PARASITICS ?= $(SMB_BUILD)/signoff/$(LEVEL)/parasitics
 CLOSE_SPEF ?= slow $(CLOSE_PARASITICS)/SS.spef fast $(CLOSE_PARASITICS)/FF.spef
 ECO_TCL ?=
 CLOSE_MAX_CHANGES ?= 300
+# The first closed top repaired hold to +5.1 ps on estimates and read -1.8 ps
+# on one endpoint once the changed nets were routed, so the top keeps more.
+ifeq ($(LEVEL),smb_top)
+CLOSE_HOLD_MARGIN ?= 15
+else
 CLOSE_HOLD_MARGIN ?= 5
+endif
 CLOSE_SLEW_MARGIN ?= 20
 CLOSE_CLOCK_SLEW ?= 60
 CLOSE_CLOCK_REACH ?= 40
