@@ -418,6 +418,16 @@ step_done prepare_route
 
 # Read the router's markers inside a window
 # Each marker is returned as its rule and the nets it names.
+proc database_net_name {name} {
+  set block [ord::get_db_block]
+  foreach form [list $name [string map {\\[ [ \\] ]} $name] [string map {[ \\[ ] \\]} $name]] {
+    if {[$block findNet $form] ne "NULL"} {
+      return $form
+    }
+  }
+  return $name
+}
+
 proc read_markers {file window} {
   lassign $window x0 y0 x1 y1
   set markers {}
@@ -428,10 +438,11 @@ proc read_markers {file window} {
     if {[regexp {^violation type: (.*)$} $line -> rule]} {
       set nets {}
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.*)$} $source -> name]} {
-          lappend nets [string map {\\[ [ \\] ] \\\\ \\} $name]
-        }
+      # Take each name as the report writes it, and match it to the database's
+      # own form: read as a Tcl list, u_scale/smaller\[19\] lost its escapes,
+      # and a short on that changed net passed for one on untouched nets.
+      foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets [database_net_name $name]
       }
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> bx0 by0 bx1 by1]} {
       set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
