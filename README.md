@@ -10,13 +10,17 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 ![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-The design is **not signed off**. Every level has been built to GDS and through the whole
-sign-off twice; the second pass was a `make signoff` run from a clean clone. Both partitions
-sign off; the top is open, with every miss in `signoff/pending`. Each slice has one FP32 lane (`LANES` = 1 in
-`rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the block
-takes a beat every other cycle and merges a row in 32 cycles, the rate that the requirements
-accept for one lane; `LANES` = 2 is supported by the RTL and merges a row in 16. Figures that rest on the typical-only SRAM views are
-estimates.
+The design is **not signed off** as a whole. Every level has been built at the outlines fixed at
+RTL freeze (the third full pass, `runs/2026-12-25-frozen-outlines.rst`). Both partitions sign
+off. The top, closed by the ECO stage on its routed database, passes every check of its
+sign-off run that has ended, and flat timing and the flat clock check pass at every corner
+and mode; its DRC deck and so its verdict were still running when these figures were written.
+The statistics unit's routed utilization (50.3%) is over the planned 50%, and `make signoff`
+has not yet run from a clean clone at these outlines. Each slice has one FP32 lane (`LANES` = 1
+in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
+block takes a beat every other cycle and merges a row in 32 cycles, the rate that the
+requirements accept for one lane; `LANES` = 2 is supported by the RTL and merges a row in 16.
+Figures that rest on the typical-only SRAM views are estimates.
 
 The RTL is frozen at commit 4fbf285 (the RTL of every layout since). A later RTL change needs
 a reason from a report, a review or a failing test. The outlines that the routed cell areas give
@@ -24,28 +28,30 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 
 ## Targets and measured results
 
-Figures from the second full pass (`runs/2026-12-25-second-full-pass.rst`; every level built by
-the flow of commit 365c942, partitions from bbe27a2 with the views of 53afb34) unless the row
-names another run.
+Figures from the third full pass (`runs/2026-12-25-frozen-outlines.rst`): the partitions built
+by the flow of commit 8dd5f49, the top by the flow of 3794334 and closed by the ECO stage of
+2699201 (hold margin 15 ps), sign-off runs from the working checkout at a773452 (slice),
+ce6fbc5 (statistics unit) and dabdeb8 (top), unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +37.3 ps slice, +32.7 ps statistics unit, +164.8 ps top's own paths, +32.7 ps flat; hold WNS +2.9 ps slice, +1.6 ps statistics unit, **-4.4 ps** top (28 endpoints at FF, also flat) | sign-off and flat timing, second full pass |
-| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, second full pass |
-| scan shift | 10 ns | shift-mode setup met at every level (slice +6.60 ns); every chain of every level flushed in simulation | sign-off and scan shift run, second full pass |
+| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +45.6 ps slice, +33.8 ps statistics unit, +121.0 ps top's own paths, +33.8 ps flat; hold WNS +1.0 ps slice, +4.2 ps statistics unit, +4.0 ps top (at FF), +5.4 ps flat | sign-off and flat timing, third full pass |
+| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, third full pass |
+| scan shift | 10 ns | shift-mode setup met at every level (slice +6.49 ns, flat +746 ps at SS with 30% of the period outside); every chain of both partitions flushed in simulation | sign-off, flat timing and scan shift run, third full pass |
 | throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | bench workload, 4fbf285 |
-| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps | met at each level's sign-off; port registers within 11.9 ps (slice) and 16.8 ps (statistics unit) of the mean arrival, **up to 94.8 ps at the top** (limit 62.5) | sign-off, second full pass |
-| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | insertion met, **skew missed**: 367.1 to 502.7 ps at SS (skew 135.6 ps), 258.0 to 378.5 ps at FF (skew 120.5 ps); trunk 260 to 285 ps against 300; clock slew **186.8 ps** at TT on 10 top pins (limit 60) | flat clock check and sign-off, second full pass |
-| top outline and channels | 2:1, channels at most 12 um | 450.36 x 225.18 um, channel 12 um, corridors 12 um | floorplan check, second full pass |
-| utilization (final) | slice 46%, statistics unit 50% | 45.3% and 44.4% after routing | sign-off, second full pass |
-| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked | floorplan check, second full pass |
-| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 7.0% top | floorplan check, second full pass |
-| static IR drop | 1.5% per level (3% shared) | 0.40% slice, 1.00% statistics unit, 1.06% top (VSS; 0.99% VDD), so at most 2.06% for a partition and the top together | sign-off, second full pass |
-| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, second full pass |
-| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk), every chain flushed | scan shift run, second full pass |
-| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | sign-off size check, second full pass |
+| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off, with the partition budgets derived again from the placed top at its frozen outline | sign-off and `make budget-report`, third full pass |
+| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 364.6 to 449.9 ps at SS (skew 85.3 ps), 253.9 to 316.8 ps at FF (skew 62.9 ps); partition pins 248.8 to 267.0 ps at SS; clock slew and port-register skew pass at every level | flat clock check and sign-off, third full pass |
+| top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,281 um2), channel 11.88 um, corridors 11.88 and 12.15 um | floorplan, third full pass |
+| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals, third full pass |
+| utilization (final) | slice 46%, statistics unit 50% | 46.0% and **50.3%** after routing | sign-off and floorplan check, third full pass |
+| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check, third full pass |
+| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check, third full pass |
+| static IR drop | 1.5% per level (3% shared) | 0.38% slice, 0.91% statistics unit | sign-off, third full pass |
+| DRC, LVS | clean | 0 DRC and LVS clean at both partitions; LVS clean at the top | sign-off, third full pass |
+| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); chains traced at every level, and every chain of both partitions flushed | scan shift run, third full pass |
+| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, second full pass |
 | ECO 1 margin | setup margin on the max-select path | 382 ps slack without, 268 ps with the patch (synthesis, no wires) | statistics unit synthesis (Yosys and OpenSTA), 9b16707 |
-| bench, coverage, mutants | sign-off bars | 12 of 12 bench runs pass, 100% of 1,461 lines and 856 branches, mutants caught 30/30 and 20/20 control (top), 29/30 and 17/20 (statistics unit), 30/30 and 16/20 (slice) | CI and sign-off, first full pass |
+| bench, coverage, mutants | sign-off bars | 16 of 16 bench items at the top, 100% lines and branches, mutants as recorded in each level's sign-off | sign-off, third full pass |
 
 ## Building and testing
 
