@@ -125,3 +125,75 @@ The tree builder's top was routed (76 minutes from placement on eight threads, n
 no router violations) and timed by sign-off's parasitics, slack and clock checks only: setup
 +104.3 ps, hold -10.9 ps at FF on one endpoint (``din_data[124]`` to ``u_issue/port_data[124]``),
 and no clock slew or port-register skew miss.
+
+The top with the placement-region taps (flow of 3794334, seven threads) took 64 minutes from
+placement to GDS, 41 of them in detailed routing, with no overflow and no router violations.
+Its tree met the partitions without delaying the trunk::
+
+   Clock: round 13, south group at 457.3 ps, partitions at 451.6 ps
+   Clock: 0 trunk delay stages
+
+Its sign-off on ``6_final.odb`` (commit 46e54fe) passed the clock checks (clock slew and
+port-register skew) and every other check that ended before it was stopped, and missed hold::
+
+   FAIL  slack        28 of 30 items passed, 78 s
+        fail hold/func/FF: -0.010038 ns (at least 0), u_issue/port_data[79]$_DFF_P_/QN to u_issue/beat_data[79]$_DFF_P_/D; 22 of 5019 endpoints miss, by 0.09656 ns in all
+   PASS  clocks       16 of 16 items passed, 284 s
+
+Closing the top
+---------------
+
+The closing stage (``make close LEVEL=smb_top``) read that run's SS and FF parasitics. With a
+hold margin of 5 ps it added 35 hold buffers and reached +5.1 ps on the estimate, but once the
+70 changed nets were routed one endpoint read -1.8 ps::
+
+   u_issue/beat_data[93]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  318.12  316.33   -1.79 (VIOLATED)
+
+With the top's margin raised to 15 ps (2699201) the stage added 61 hold buffers, routed the 203
+listed nets in two regions (one marker on a changed net sent ``u_issue/_0238_`` back to the
+router), and ended at +5.4 ps in the session. ``make close-compare`` found exactly the listed
+nets changed::
+
+   compare: 61 added, 0 removed, 142 changed
+   compare: 203 nets named, 203 of them differ, 0 named nets are unchanged
+   PASS: every one of the 203 differing nets is named
+
+Of the 142 changed nets, most are clock nets with a non-default rule, whose wires the router
+writes back without their TAPER flags. Since aa8f225 an untouched wire is put back only where
+the router left it element for element the same, so these nets keep the router's wires and are
+listed.
+
+Sign-off of the closed top (``7_close.odb``, commit dabdeb8) passed every check that had ended
+when this record was written: setup +121.0 ps at SS and hold +4.0 ps at FF, clock slew and
+port-register skew, LVS, IR drop, routing, equivalence, bench, coverage and mutants. Its DRC
+deck was still running.
+
+Flat checks
+-----------
+
+Flat timing and the flat clock check read the closed top's sign-off netlist and parasitics with
+the partitions' runs of record. Both pass:
+
+.. code-block:: text
+
+   RESULT func SS setup worst 33.8 ps, TNS 0.0 ps, 0 violating endpoints
+   RESULT func FF hold worst 5.4 ps, TNS 0.0 ps, 0 violating endpoints
+   RESULT shift FF hold worst 5.4 ps, TNS 0.0 ps, 0 violating endpoints
+   Flat timing: 15730 register and SRAM clock pins, 0 missing a clock edge
+   FLAT TIMING PASS
+   RESULT SS    clk   all        15619    364.6    449.9    428.3     85.3
+   RESULT FF    clk   all        15619    253.9    316.8    292.7     62.9
+   FLAT CLOCK PASS
+
+The flat window is 85.3 ps at SS and 62.9 ps at FF, against 135.6 and 120.5 ps in the second
+pass, and insertion is at most 449.9 ps. The partitions' own hold at FF (+1.0 ps in the slice
+alone) reads no worse in flat timing, whose worst hold endpoint anywhere is +5.4 ps.
+
+Not done in this pass
+---------------------
+
+* ``make signoff`` from a clean clone at the frozen outlines: the levels were built by the same
+  make targets, but in working clones and with a restart of the top's clock stage.
+* The top's DRC result and its sign-off verdict were not in when this record was written.
+* The ECO revision: the statistics unit's ECO 1 and the slice's ECO 2 ran through the closing
+  stage (see ``runs/2026-12-25-closing-eco.rst`` for the stage); the top's ECO 2 did not start.
