@@ -170,6 +170,46 @@ macros, the partitions' outlines at the top).
      - not read
      - not run
      - not read
+   * - third full pass
+     - flow of 8dd5f49, frozen outline
+     - ``smb_slice``
+     - GDS, sign-off
+     - +45.6
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 6,069
+   * - third full pass
+     - flow of 8dd5f49, frozen outline
+     - ``smb_stats``
+     - GDS, sign-off
+     - +33.8
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 6,314
+   * - third full pass
+     - flow of 3794334, frozen outline
+     - ``smb_top``
+     - GDS, sign-off stopped in DRC
+     - not read
+     - not read
+     - -10.0
+     - 0
+     - not read
+     - not read
+   * - third full pass, closed
+     - 3794334, closing stage of 2699201
+     - ``smb_top``
+     - ``7_close``, sign-off
+     - +121.0
+     - 0
+     - +4.0
+     - 0
+     - running
+     - not read
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -193,8 +233,11 @@ Records:
   testbench and the planted faults that the new cases reject.
 * ``2026-12-25-closing-eco.rst``: the closing stage on the second pass's top, hold and clock
   slew repaired, and the nets that it routed again.
+* ``2026-12-25-frozen-outlines.rst``: every level at the frozen outlines, the port budgets
+  derived again, the placement-region clock taps, the closed top and the flat checks.
 
-``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the second
-full pass, and ``excerpts/*second_full*`` hold its sign-off summaries. The pictures
+``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the third
+full pass (the top before closing), and ``excerpts/*frozen*`` hold its sign-off summaries;
+``excerpts/*second_full*`` hold the second pass's. The pictures
 ``smb_top_placed.png``, ``smb_slice_placed.png`` and ``smb_stats_placed.png`` and the excerpts in
 ``excerpts/`` are of the one-lane trial placement at commit 7479767.
