@@ -37,7 +37,7 @@ ce6fbc5 (statistics unit) and dabdeb8 (top), unless the row names another run.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +45.6 ps slice, +33.8 ps statistics unit, +121.0 ps top's own paths, +33.8 ps flat; hold WNS +1.0 ps slice, +4.2 ps statistics unit, +4.0 ps top (at FF), +5.4 ps flat | sign-off and flat timing, third full pass |
 | fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, third full pass |
-| scan shift | 10 ns | shift-mode setup met at every level (slice +6.49 ns, flat +746 ps at SS with 30% of the period outside); every chain of both partitions flushed in simulation | sign-off, flat timing and scan shift run, third full pass |
+| scan shift | 10 ns | shift-mode setup met at every level (slice +6.49 ns, flat +746 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run, third full pass |
 | throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | bench workload, 4fbf285 |
 | port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off, with the partition budgets derived again from the placed top at its frozen outline | sign-off and `make budget-report`, third full pass |
 | clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 364.6 to 449.9 ps at SS (skew 85.3 ps), 253.9 to 316.8 ps at FF (skew 62.9 ps); partition pins 248.8 to 267.0 ps at SS; clock slew and port-register skew pass at every level | flat clock check and sign-off, third full pass |
@@ -48,7 +48,7 @@ ce6fbc5 (statistics unit) and dabdeb8 (top), unless the row names another run.
 | SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check, third full pass |
 | static IR drop | 1.5% per level (3% shared) | 0.38% slice, 0.91% statistics unit | sign-off, third full pass |
 | DRC, LVS | clean | 0 DRC and LVS clean at both partitions; LVS clean at the top | sign-off, third full pass |
-| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); chains traced at every level, and every chain of both partitions flushed | scan shift run, third full pass |
+| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, third full pass |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, second full pass |
 | ECO 1 margin | setup margin on the max-select path | 382 ps slack without, 268 ps with the patch (synthesis, no wires) | statistics unit synthesis (Yosys and OpenSTA), 9b16707 |
 | bench, coverage, mutants | sign-off bars | 16 of 16 bench items at the top, 100% lines and branches, mutants as recorded in each level's sign-off | sign-off, third full pass |
