@@ -163,10 +163,19 @@ writes back without their TAPER flags. Since aa8f225 an untouched wire is put ba
 the router left it element for element the same, so these nets keep the router's wires and are
 listed.
 
-Sign-off of the closed top (``7_close.odb``, commit dabdeb8) passed every check that had ended
-when this record was written: setup +121.0 ps at SS and hold +4.0 ps at FF, clock slew and
-port-register skew, LVS, IR drop, routing, equivalence, bench, coverage and mutants. Its DRC
-deck was still running.
+Sign-off of the closed top (``7_close.odb``, commit dabdeb8) passed 29 checks, with setup
++121.0 ps at SS, hold +4.0 ps at FF, clock slew, port-register skew, LVS, IR drop and DRC (the
+deck took 62 minutes), and failed only ``record``::
+
+   FAIL  record       13 of 16 items passed, 0 s
+        fail cell_area_um2: 1584.3, recorded as 1694.9 (within 33.9)
+        fail setup_slack_ns: 0.121, recorded as 0.16478 (within 0.025)
+        fail wire_length_um: 1.8606e+05, recorded as 1.9309e+05 (within 3.86e+03)
+   SIGNOFF FAIL smb_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The figures were then recorded from the same database with ``--only
+size,structure,slack,routing,placement,power --record``. A repeat of the whole run, which would
+compare with them, was started at 10:10 and had not ended when this record was written.
 
 Flat checks
 -----------
@@ -194,6 +203,34 @@ Not done in this pass
 
 * ``make signoff`` from a clean clone at the frozen outlines: the levels were built by the same
   make targets, but in working clones and with a restart of the top's clock stage.
-* The top's DRC result and its sign-off verdict were not in when this record was written.
-* The ECO revision: the statistics unit's ECO 1 and the slice's ECO 2 ran through the closing
-  stage (see ``runs/2026-12-25-closing-eco.rst`` for the stage); the top's ECO 2 did not start.
+* A sign-off run of the closed top that reads SIGNOFF PASS (see above).
+
+ECO revision
+------------
+
+``make eco LEVEL=smb_stats REVISION=eco`` copied the statistics unit's routed database and ran
+the closing stage with ``eco/smb_stats_eco1.tcl``. The first attempt left a short that
+sign-off's LVS found (``u_scale/_0094_`` to ``u_scale/smaller[19]``). The router had reported
+it, but the stage read the marker's net names as a Tcl list, which dropped the escapes of
+``smaller\[19\]``, and took the marker for one on untouched nets. With the names matched to
+the database's own form (dabdeb8) the marker sent ``u_scale/_0094_`` back to the router, and
+the third attempt routed clean::
+
+   Closing: region 0 round 0, 5 markers on changed nets, 21 on untouched nets only
+   Closing: u_scale/_0094_ shares a marker with a changed net and is routed again
+   Closing: region 0 round 1, 0 markers on changed nets, 34 on untouched nets only
+   compare: 258 nets named, 258 of them differ, 0 named nets are unchanged
+   PASS: every one of the 258 differing nets is named
+
+Sign-off of ``smb_stats_eco`` passed 29 checks, equivalence with the patched RTL and the
+``[frozen]`` check among them (21 cells added, none moved or resized, 233 nets routed again,
+setup +33.7 ps, hold +4.9 ps), and failed ``record`` only because ``runs/signoff.csv`` had no row
+for it; the row was then recorded. The traced chain report of the edited database equals the
+base's, since ECO 1 adds no flop. The max-select loop's routed slack before and after was not
+read in this pass.
+
+The slice's ECO 2 did not finish. Besides its 9 cells the closing stage repaired hold to its
+5 ps margin on a base at +1.0 ps, which added 129 hold buffers, so 284 nets were routed again
+over most of the slice. Two rounds left 21 and 22 markers on changed nets, and the third stopped
+with DRT-1231 on ``g_lane[0].u_lane/u_normalize_mul/product[31]$_SDFF_PP0_/D``. The top's ECO 2
+needs the slice's, and did not start.

@@ -25,17 +25,26 @@ smb_stats,setup_slack_ns,0.033797
 smb_stats,synth_cells,39029
 smb_stats,timed_endpoints,13356
 smb_stats,wire_length_um,157304
+smb_stats_eco,cell_area_um2,5848.49
+smb_stats_eco,core_area_um2,12677
+smb_stats_eco,die_area_um2,13181.2
+smb_stats_eco,hold_slack_ns,0.004856
+smb_stats_eco,period_ns,1.25
+smb_stats_eco,power_mw,16.6762
+smb_stats_eco,setup_slack_ns,0.033724
+smb_stats_eco,synth_cells,39132
+smb_stats_eco,wire_length_um,157461
 smb_top,bench_cycles_per_row,32
-smb_top,cell_area_um2,1694.92
-smb_top,core_area_um2,99957.6
-smb_top,die_area_um2,101412
+smb_top,cell_area_um2,1584.34
+smb_top,core_area_um2,98789.9
+smb_top,die_area_um2,100280
 smb_top,excepted_endpoints,96
 smb_top,exceptions,16
-smb_top,hold_slack_ns,-0.004396
+smb_top,hold_slack_ns,0.004046
 smb_top,max_delays_ns,1.25
 smb_top,period_ns,1.25
-smb_top,power_mw,130.022
-smb_top,setup_slack_ns,0.164776
+smb_top,power_mw,129.847
+smb_top,setup_slack_ns,0.121
 smb_top,synth_cells,5438
 smb_top,timed_endpoints,10441
-smb_top,wire_length_um,193091
+smb_top,wire_length_um,186063

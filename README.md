@@ -12,11 +12,15 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 The design is **not signed off** as a whole. Every level has been built at the outlines fixed at
 RTL freeze (the third full pass, `runs/2026-12-25-frozen-outlines.rst`). Both partitions sign
-off. The top, closed by the ECO stage on its routed database, passes every check of its
-sign-off run that has ended, and flat timing and the flat clock check pass at every corner
-and mode; its DRC deck and so its verdict were still running when these figures were written.
-The statistics unit's routed utilization (50.3%) is over the planned 50%, and `make signoff`
-has not yet run from a clean clone at these outlines. Each slice has one FP32 lane (`LANES` = 1
+off. The top, closed by the ECO stage on its routed database, passed all 29 checks of its
+sign-off run, DRC and LVS included, and failed only `record`, because `runs/signoff.csv` still
+held the second pass's figures; its figures were then recorded, and a repeat run that would read
+SIGNOFF PASS had not ended when this was written. Flat timing and the flat clock check pass at
+every corner and mode. The statistics unit's routed utilization (50.3%) is over the planned 50%,
+and `make signoff` has not yet run from a clean clone at these outlines. In the ECO revision,
+ECO 1 in the statistics unit passed 29 of 29 checks (equivalence and the frozen check included);
+ECO 2 in the slice stopped in the closing stage's router, and the top's ECO 2 has not run.
+Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
 block takes a beat every other cycle and merges a row in 32 cycles, the rate that the
 requirements accept for one lane; `LANES` = 2 is supported by the RTL and merges a row in 16.
@@ -47,10 +51,11 @@ ce6fbc5 (statistics unit) and dabdeb8 (top), unless the row names another run.
 | routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check, third full pass |
 | SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check, third full pass |
 | static IR drop | 1.5% per level (3% shared) | 0.38% slice, 0.91% statistics unit | sign-off, third full pass |
-| DRC, LVS | clean | 0 DRC and LVS clean at both partitions; LVS clean at the top | sign-off, third full pass |
+| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, third full pass |
 | scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, third full pass |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, second full pass |
 | ECO 1 margin | setup margin on the max-select path | 382 ps slack without, 268 ps with the patch (synthesis, no wires) | statistics unit synthesis (Yosys and OpenSTA), 9b16707 |
+| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 233 nets routed again, frozen check passed, setup +33.7 ps and hold +4.9 ps | sign-off of `smb_stats_eco`, dabdeb8 |
 | bench, coverage, mutants | sign-off bars | 16 of 16 bench items at the top, 100% lines and branches, mutants as recorded in each level's sign-off | sign-off, third full pass |
 
 ## Building and testing
