@@ -208,8 +208,8 @@ macros, the partitions' outlines at the top).
      - 0
      - +4.0
      - 0
-     - running
-     - not read
+     - 0
+     - 1,584 (own cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
