@@ -174,8 +174,10 @@ deck took 62 minutes), and failed only ``record``::
    SIGNOFF FAIL smb_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
 
 The figures were then recorded from the same database with ``--only
-size,structure,slack,routing,placement,power --record``. A repeat of the whole run, which would
-compare with them, was started at 10:10 and had not ended when this record was written.
+size,structure,slack,routing,placement,power --record``. The repeat of the whole run on the same
+database, from the checkout at 6e75392, compared with them and passed::
+
+   SIGNOFF PASS smb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Flat checks
 -----------
@@ -203,7 +205,6 @@ Not done in this pass
 
 * ``make signoff`` from a clean clone at the frozen outlines: the levels were built by the same
   make targets, but in working clones and with a restart of the top's clock stage.
-* A sign-off run of the closed top that reads SIGNOFF PASS (see above).
 
 ECO revision
 ------------

@@ -14,8 +14,8 @@ The design is **not signed off** as a whole. Every level has been built at the o
 RTL freeze (the third full pass, `runs/2026-12-25-frozen-outlines.rst`). Both partitions sign
 off. The top, closed by the ECO stage on its routed database, passed all 29 checks of its
 sign-off run, DRC and LVS included, and failed only `record`, because `runs/signoff.csv` still
-held the second pass's figures; its figures were then recorded, and a repeat run that would read
-SIGNOFF PASS had not ended when this was written. Flat timing and the flat clock check pass at
+held the second pass's figures; its figures were then recorded, and the repeat run of the same
+database (6e75392) reads SIGNOFF PASS. Flat timing and the flat clock check pass at
 every corner and mode. The statistics unit's routed utilization (50.3%) is over the planned 50%,
 and `make signoff` has not yet run from a clean clone at these outlines. In the ECO revision,
 ECO 1 in the statistics unit passed 29 of 29 checks (equivalence and the frozen check included);
