@@ -5,6 +5,23 @@ cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-7}
 dry=${DRY:-0}
+
+# Pick the revisions to build and sign off
+# REVISIONS=base stops after the base revision; REVISIONS=eco runs only the
+# ECO revision's steps, on the base revision that an earlier run built here.
+revisions=${REVISIONS:-base eco}
+for revision in $revisions; do
+  case $revision in
+    base | eco) ;;
+    *)
+      echo "signoff: REVISIONS lists base and eco, not $revision"
+      exit 2
+      ;;
+  esac
+done
+wanted() {
+  [[ " $revisions " == *" $1 "* ]]
+}
 out=build/signoff_run
 if [ "$dry" = 1 ]; then
   out=build/signoff_dry
@@ -153,6 +170,8 @@ partition_signoffs() {
   return $status
 }
 
+if wanted base; then
+
 # Build the partitions side by side
 background slice_build partition smb_slice
 background stats_build partition smb_stats
@@ -196,6 +215,10 @@ step flat_timing bash tests/run_flat_sta.sh timing
 step flat_clock bash tests/run_flat_sta.sh clock
 step flat_rejects make flat-sta-bad
 
+fi
+
+if wanted eco; then
+
 # Patch the ECO revision's source once
 # Both partitions' ECOs would otherwise copy and patch the same folder side by side.
 step eco_source make "$(pwd -P)/build/eco/source/patched" REVISION=eco
@@ -238,6 +261,8 @@ eco_flat=(--top build/signoff/smb_top_eco --slice build/signoff/smb_slice_eco --
 step eco_flat_timing bash tests/run_flat_sta.sh timing "${eco_flat[@]}"
 step eco_flat_clock bash tests/run_flat_sta.sh clock "${eco_flat[@]}"
 
+fi
+
 # Print and keep the step times
 echo
 summary | tee "$out/steps.txt"
@@ -249,5 +274,5 @@ if [ "$dry" = 1 ]; then
   echo "signoff: dry run, $passed steps printed and none run"
   exit 0
 fi
-echo "signoff: $passed passed, $failed failed"
+echo "signoff: $revisions: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
