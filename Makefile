@@ -125,8 +125,13 @@ ECO_TCL ?=
 CLOSE_MAX_CHANGES ?= 300
 # The first closed top repaired hold to +5.1 ps on estimates and read -1.8 ps
 # on one endpoint once the changed nets were routed, so the top keeps more.
+# The slice's base reads +1.0 ps of hold at FF, and a margin of 5 ps made its
+# ECO repair 129 endpoints that met hold and route 284 nets again, so the
+# slice repairs only real misses.
 ifeq ($(LEVEL),smb_top)
 CLOSE_HOLD_MARGIN ?= 15
+else ifeq ($(LEVEL),smb_slice)
+CLOSE_HOLD_MARGIN ?= 0
 else
 CLOSE_HOLD_MARGIN ?= 5
 endif
@@ -137,6 +142,7 @@ CLOSE_ROUTE_MARGIN ?= 3
 CLOSE_ROUTE_END_ITER ?= 2
 CLOSE_ROUTE_ROUNDS ?= 3
 CLOSE_ROUTE_JOIN ?= 2500
+CLOSE_ACCESS_RETRIES ?= 3
 CLOSE_VARIANT = $(WORK)/results/asap7/$(LEVEL)/close
 
 close:
@@ -144,7 +150,8 @@ close:
 	    CLOSE_INPUT="$(CLOSE_INPUT)" CLOSE_SDC="$(CLOSE_SDC)" CLOSE_SPEF="$(CLOSE_SPEF)" ECO_TCL="$(ECO_TCL)" \
 	    CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
 	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
-	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN)
+	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN) \
+	    CLOSE_ACCESS_RETRIES=$(CLOSE_ACCESS_RETRIES)
 	mkdir -p $(CLOSE_VARIANT) $(WORK)/logs/asap7/$(LEVEL)/close
 	cp $(RESULTS)/7_close.def $(CLOSE_VARIANT)/6_final.def
 	$(ORFS) FLOW_VARIANT=close do-gds

@@ -513,6 +513,39 @@ set old_markers 0
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set region_index 0
+set access_retries 0
+
+# Name the pin of the router's last DRT-1231 from this stage's log
+# The error that reaches Tcl holds only the message's number.
+proc access_failure {message} {
+  if {![string match *DRT-1231* $message]} {
+    error "Closing: the router stopped: $message"
+  }
+  set handle [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$pins eq {}} {
+    error "Closing: DRT-1231 without a pin name in the log"
+  }
+  return [lindex $pins end]
+}
+
+# Find the net of an instance pin or a port, in the database's escaped form
+proc pin_net {pin} {
+  set block [ord::get_db_block]
+  foreach form [list $pin [string map {\\[ [ \\] ]} $pin]] {
+    set iterm [$block findITerm $form]
+    if {$iterm ne "NULL"} {
+      return [$iterm getNet]
+    }
+    set bterm [$block findBTerm $form]
+    if {$bterm ne "NULL"} {
+      return [$bterm getNet]
+    }
+  }
+  return NULL
+}
 proc guide_box {net box} {
   foreach guide [$net getGuides] {
     set shape [$guide getBox]
@@ -570,9 +603,41 @@ foreach region $regions {
     set drc_file $reports/close_route_drc_${region_index}_${round}.rpt
     pin_access {*}$access_args
     step_done "pin_access_${region_index}_$round"
-    detailed_route -no_pin_access -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1 {*}$access_args
+    set failed [catch {detailed_route -no_pin_access -output_drc $drc_file -droute_end_iter $end_iteration \
+      -verbose 1 {*}$access_args} message]
     $block setDieArea [odb::new_Rect {*}$die_box]
     step_done "route_${region_index}_$round"
+
+    # Route the net of a pin without access point again
+    # The router can stop on a pin of an untouched net beside the new cells
+    # (DRT-1231 in the slice's ECO 2). That net loses its wire, gets its
+    # guides back and the region is routed again, at most
+    # CLOSE_ACCESS_RETRIES times in all.
+    if {$failed} {
+      set pin [access_failure $message]
+      set net [pin_net $pin]
+      if {$net eq "NULL" || [dict exists $reroute [$net getName]] || $access_retries >= $::env(CLOSE_ACCESS_RETRIES)} {
+        error "Closing: the router stopped in region $region_index round $round ($message, pin $pin), no retry left"
+      }
+      incr access_retries
+      set name [$net getName]
+      puts "Closing: pin $pin has no access point; $name is routed again (retry $access_retries)"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $kept_guides $name]} {
+        foreach guide [dict get $kept_guides $name] {
+          odb::dbGuide_create $net {*}$guide
+        }
+        dict unset kept_guides $name
+      }
+      dict set reroute $name access
+      lappend names $name
+      lassign [guide_box $net $box] x0 y0 x1 y1
+      set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+      incr round -1
+      continue
+    }
 
     # Sort the markers
     set neighbours {}
