@@ -42,11 +42,14 @@ puts "Closing: [expr {[llength $escaped_names] / 2}] escaped names read in plain
 
 # Read sign-off's parasitics for each corner
 # Extraction in this session would rewrite the stored wires of every net.
-foreach {corner spef} $::env(CLOSE_SPEF) {
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
+proc read_signoff_parasitics {} {
+  foreach {corner spef} $::env(CLOSE_SPEF) {
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    read_spef -corner $corner $spef
+    sta::set_path_divider /
+  }
 }
+read_signoff_parasitics
 read_sdc $::env(CLOSE_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -128,6 +131,13 @@ foreach script [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : {}}] {
   puts "Closing: edit $script"
   source $script
 }
+
+# Read sign-off's parasitics again
+# A new port or a rebuilt instance drops every net's parasitics, and repair
+# then timed the slice's ECO on bare pin loads (42 hold misses, up to -21 ps,
+# none of them real). Nets that an edit changed take their old wire, with the
+# pins that they still have.
+read_signoff_parasitics
 step_done edits
 
 # Add a buffer near far clock sinks
