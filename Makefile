@@ -125,13 +125,8 @@ ECO_TCL ?=
 CLOSE_MAX_CHANGES ?= 300
 # The first closed top repaired hold to +5.1 ps on estimates and read -1.8 ps
 # on one endpoint once the changed nets were routed, so the top keeps more.
-# The slice's base reads +1.0 ps of hold at FF, and a margin of 5 ps made its
-# ECO repair 129 endpoints that met hold and route 284 nets again, so the
-# slice repairs only real misses.
 ifeq ($(LEVEL),smb_top)
 CLOSE_HOLD_MARGIN ?= 15
-else ifeq ($(LEVEL),smb_slice)
-CLOSE_HOLD_MARGIN ?= 0
 else
 CLOSE_HOLD_MARGIN ?= 5
 endif
