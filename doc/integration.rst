@@ -370,7 +370,11 @@ because the top's closing stage and sign-off read the partitions' new views.
    clock slew within ``CLOSE_MAX_CHANGES`` (300) changed instances, routes only the nets that
    changed, and writes ``7_close.odb`` with its SDC, netlist, GDS and the list of changed
    nets ``close_changes.txt``. Repair reads the base's sign-off parasitics, so the base must
-   have been signed off first.
+   have been signed off first. They are read again after the edit scripts, because a new port
+   or a rebuilt instance drops the parasitics of every net, and repair would then time the
+   block on pin loads alone. Where the router stops on a pin without an access point
+   (DRT-1231), that pin's net is taken up and the region is routed again, at most
+   ``CLOSE_ACCESS_RETRIES`` (3) times.
 #. Check that only listed nets changed, ``make close-compare LEVEL=... REVISION=eco
    CLOSE_INPUT=build/eco/LEVEL/results/asap7/LEVEL/base/eco_start.odb``.
 #. Write the revision's views from ``7_close.odb``, ``make views LEVEL=... REVISION=eco``.
