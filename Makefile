@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -338,6 +338,39 @@ flat-sta-bad:
 	bash tests/run_flat_sta.sh bad-clock
 	bash tests/run_flat_sta.sh gate-case
 	bash tests/run_flat_sta.sh bad-gate
+
+# Report the max-select loop before and after ECO 1
+# Each database is timed at the slow corner on its sign-off parasitics, in a
+# session of its own. The ECO session also lists the cells that the ECO added.
+LOOP_REGISTERS ?= u_inflight/g_slot*.max*
+LOOP_BASE_ODB ?= $(BASE_RESULTS)/6_final.odb
+LOOP_BASE_SPEF ?= $(SIGNOFF_RUNS)/$(LEVEL)/parasitics/SS.spef
+LOOP_ECO_ODB ?= $(ROOT)/build/eco/$(LEVEL)/results/asap7/$(LEVEL)/base/7_close.odb
+LOOP_ECO_SPEF ?= $(SIGNOFF_RUNS)/$(LEVEL)_eco/parasitics/SS.spef
+LOOP_CHANGES ?= $(ROOT)/build/eco/$(LEVEL)/reports/asap7/$(LEVEL)/base/close_changes.txt
+LOOP_OUT = $(WORK)/reports/asap7/$(LEVEL)/base/loop
+LOOP_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/loop_report.tcl LOOP_REGISTERS="$(LOOP_REGISTERS)" LOOP_OUT=$(LOOP_OUT)
+LOOP_LOGS = $(WORK)/logs/asap7/$(LEVEL)/base
+
+.PHONY: loop-level
+loop-level:
+	@test "$(LEVEL)" = smb_stats || { echo "FAIL: the max-select loop is in smb_stats, not $(LEVEL)"; false; }
+
+loop-report: loop-level
+	$(LOOP_RUN) LOOP_LABEL=base LOOP_ODB=$(LOOP_BASE_ODB) LOOP_SPEF=$(LOOP_BASE_SPEF) RUN_LOG_NAME_STEM=loop_report_base
+	$(LOOP_RUN) LOOP_LABEL=eco LOOP_ODB=$(LOOP_ECO_ODB) LOOP_SPEF=$(LOOP_ECO_SPEF) \
+	    LOOP_BEFORE=$(LOOP_OUT)/loop_base.txt LOOP_BEFORE_ODB=$(LOOP_BASE_ODB) LOOP_CHANGES=$(LOOP_CHANGES) \
+	    RUN_LOG_NAME_STEM=loop_report_eco
+	cat $(LOOP_OUT)/loop_report.txt
+
+# Show that the report stops when the loop registers carry other names
+loop-report-bad: loop-level
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/loop_registers_renamed.tcl LOOP_ODB=$(LOOP_BASE_ODB) \
+	    LOOP_REGISTERS="$(LOOP_REGISTERS)" BAD_ODB=$(LOOP_OUT)/renamed.odb RUN_LOG_NAME_STEM=loop_registers_renamed
+	if $(LOOP_RUN) LOOP_LABEL=renamed LOOP_ODB=$(LOOP_OUT)/renamed.odb LOOP_SPEF=$(LOOP_BASE_SPEF) \
+	    RUN_LOG_NAME_STEM=loop_report_renamed; then false; fi
+	grep -qF "FAIL: no register matches $(LOOP_REGISTERS) in $(LOOP_OUT)/renamed.odb" $(LOOP_LOGS)/loop_report_renamed.log
+	rm $(LOOP_OUT)/renamed.odb
 
 # Apply a level's ECO scripts to a routed database, and write it with its netlist
 # The result is the start of the equivalence proof, before any routing.
