@@ -363,7 +363,8 @@ loop-report: loop-level
 	    RUN_LOG_NAME_STEM=loop_report_eco
 	cat $(LOOP_OUT)/loop_report.txt
 
-# Show that the report stops when the loop registers carry other names
+# Show that the report stops when the loop registers carry other names, and
+# when the ECO database is read with the base's parasitics
 loop-report-bad: loop-level
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/loop_registers_renamed.tcl LOOP_ODB=$(LOOP_BASE_ODB) \
 	    LOOP_REGISTERS="$(LOOP_REGISTERS)" BAD_ODB=$(LOOP_OUT)/renamed.odb RUN_LOG_NAME_STEM=loop_registers_renamed
@@ -371,6 +372,9 @@ loop-report-bad: loop-level
 	    RUN_LOG_NAME_STEM=loop_report_renamed; then false; fi
 	grep -qF "FAIL: no register matches $(LOOP_REGISTERS) in $(LOOP_OUT)/renamed.odb" $(LOOP_LOGS)/loop_report_renamed.log
 	rm $(LOOP_OUT)/renamed.odb
+	if $(LOOP_RUN) LOOP_LABEL=other_spef LOOP_ODB=$(LOOP_ECO_ODB) LOOP_SPEF=$(LOOP_BASE_SPEF) \
+	    RUN_LOG_NAME_STEM=loop_report_other_spef; then false; fi
+	grep -qE "^FAIL: [1-9][0-9]* drivers partly and [0-9]+ loaded drivers wholly without parasitics" $(LOOP_LOGS)/loop_report_other_spef.log
 
 # Apply a level's ECO scripts to a routed database, and write it with its netlist
 # The result is the start of the equivalence proof, before any routing.

@@ -93,15 +93,31 @@ foreach name [dict keys $path_cells] {
   }
 }
 
-# Check that every driver on the path has parasitics
+# Check that every loaded net has parasitics
+# A SPEF of another database reads with at most a few warnings, and leaves
+# the nets that differ partly or wholly without parasitics. Dummy clock loads
+# drive nothing and are left out.
 set annotation [capture report_parasitic_annotation -report_unannotated]
-foreach name [dict keys $path_cells] {
-  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
-    if {[string first " [get_full_name $pin]\n" " $annotation\n"] >= 0} {
-      fail "$name drives a net without parasitics on the loop path"
-    }
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+set loaded {}
+set section ""
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (unannotated|partially)} $name -> section] || $name eq "" || $section ne "unannotated"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {![llength $net]} {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend loaded $name
   }
 }
+if {$partial || [llength $loaded]} {
+  fail "$partial drivers partly and [llength $loaded] loaded drivers wholly without parasitics in $spef"
+}
+puts "Loop: every loaded net has parasitics"
 
 # Locate a cell by its centre in microns
 # Names come in the timer's form, and the database escapes their brackets.
