@@ -93,6 +93,13 @@ foreach name [dict keys $path_cells] {
   }
 }
 
+# Find the worst setup path into the loop registers from any start point
+# Max select also starts at the forwarding choice and the captured maxima.
+set entry [lindex [sta::find_timing_paths -path_delay max -to $data_pins -group_path_count 1 -endpoint_path_count 1] 0]
+set entry_slack [sta::time_sta_ui [$entry slack]]
+set entry_startpoint [get_full_name [get_property $entry startpoint]]
+puts [format "Loop: %s worst path into the loop registers from %s, slack %.1f ps" $label $entry_startpoint $entry_slack]
+
 # Check that every loaded net has parasitics
 # A SPEF of another database reads with at most a few warnings, and leaves
 # the nets that differ partly or wholly without parasitics. Dummy clock loads
@@ -110,7 +117,7 @@ foreach line [split $annotation "\n"] {
   if {![llength $net]} {
     set net [get_nets -quiet $name]
   }
-  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     lappend loaded $name
   }
 }
@@ -137,10 +144,11 @@ proc box_of {names} {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-# Write the worst loop path and the five worst loop endpoints
+# Write the worst loop path, the five worst loop endpoints and the worst path from any start
 set report [open $out/loop_$label.rpt w]
 puts $report [capture report_checks -path_delay max -from $registers -to $data_pins -fields {fanout cap slew} -digits 1]
 puts $report [capture report_checks -path_delay max -from $registers -to $data_pins -group_path_count 5 -endpoint_path_count 1 -format end]
+puts $report [capture report_checks -path_delay max -to $data_pins -fields {fanout cap slew} -digits 1]
 puts $report [format "%-44s %-22s %8s %16s" cell master arrival "centre (um)"]
 foreach {name time} $path_cells {
   lassign [centre $name] x y
@@ -152,7 +160,8 @@ puts [format "Loop: %s worst path %s to %s, slack %.1f ps, arrival %.1f ps, %d c
 
 # Keep the figures for the comparison
 set figures [list label $label odb $::env(LOOP_ODB) registers [llength $registers] slack $slack arrival $arrival \
-  required $required depth $depth startpoint $startpoint endpoint $endpoint path_box [box_of [dict keys $path_cells]] \
+  required $required depth $depth startpoint $startpoint endpoint $endpoint \
+  entry_slack $entry_slack entry_startpoint $entry_startpoint path_box [box_of [dict keys $path_cells]] \
   register_box [box_of [lmap cell $registers {get_full_name $cell}]]]
 set summary [open $out/loop_$label.txt w]
 puts $summary $figures
@@ -263,12 +272,16 @@ close $handle
 set table [open $out/loop_report.txt w]
 puts $table "Max-select loop at SS, registers $pattern, sign-off parasitics"
 puts $table ""
-puts $table [format "%-6s %9s %11s %11s %6s  %s" database "slack ps" "arrival ps" "required ps" depth "worst path"]
+puts $table [format "%-8s %9s %11s %11s %6s  %s" database "slack ps" "arrival ps" "required ps" depth "worst path"]
 foreach row [list $before $figures] {
-  puts $table [format "%-6s %9.1f %11.1f %11.1f %6d  %s -> %s" [dict get $row label] [dict get $row slack] \
+  puts $table [format "%-8s %9.1f %11.1f %11.1f %6d  %s -> %s" [dict get $row label] [dict get $row slack] \
     [dict get $row arrival] [dict get $row required] [dict get $row depth] [dict get $row startpoint] [dict get $row endpoint]]
 }
 puts $table ""
+foreach row [list $before $figures] {
+  puts $table [format "%-8s worst path into the loop registers from any start point: %.1f ps, from %s" \
+    [dict get $row label] [dict get $row entry_slack] [dict get $row entry_startpoint]]
+}
 puts $table [format "Loop registers: %d, centres within %.2f %.2f %.2f %.2f um" [dict get $figures registers] {*}[dict get $figures register_box]]
 puts $table [format "Worst %s path cells: centres within %.2f %.2f %.2f %.2f um" $label {*}[dict get $figures path_box]]
 puts $table $branch_line
