@@ -1758,8 +1758,9 @@ operand before the subtract register, so that d = +inf and exp(-\|d\|) = +0. The
 both maxima with negative infinity hangs on the max-select path. On the synthesized statistics
 unit (Yosys and OpenSTA at SS, ideal clock, no wires) the max-select loop arrives at 793 ps
 with 382 ps of slack in the base and at 907 ps with 268 ps of slack with the patch, so the base
-keeps the margin that ECO 1 needs. The placed figure follows with the first placed run of the
-patched revision.
+keeps the margin that ECO 1 needs. On the routed databases at SS with sign-off's parasitics
+(``make loop-report LEVEL=smb_stats``), the loop keeps 417.3 ps of slack in the base and
+404.7 ps after the gate-level edit, and the worst path into its registers 268.9 ps and 258.8 ps.
 
 ECO 2
 -----

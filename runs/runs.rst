@@ -235,6 +235,8 @@ Records:
   slew repaired, and the nets that it routed again.
 * ``2026-12-25-frozen-outlines.rst``: every level at the frozen outlines, the port budgets
   derived again, the placement-region clock taps, the closed top and the flat checks.
+* ``2026-12-25-max-select-loop.rst``: the max-select loop's routed slack at SS before and after
+  ECO 1, and the placement of the new gates beside it.
 
 ``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the third
 full pass (the top before closing), and ``excerpts/*frozen*`` hold its sign-off summaries;
