@@ -54,7 +54,7 @@ ce6fbc5 (statistics unit) and dabdeb8 (top), unless the row names another run.
 | DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, third full pass |
 | scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, third full pass |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, second full pass |
-| ECO 1 margin | setup margin on the max-select path | 382 ps slack without, 268 ps with the patch (synthesis, no wires) | statistics unit synthesis (Yosys and OpenSTA), 9b16707 |
+| ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, 6795502 |
 | ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 233 nets routed again, frozen check passed, setup +33.7 ps and hold +4.9 ps | sign-off of `smb_stats_eco`, dabdeb8 |
 | bench, coverage, mutants | sign-off bars | 16 of 16 bench items at the top, 100% lines and branches, mutants as recorded in each level's sign-off | sign-off, third full pass |
 
@@ -89,6 +89,8 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make floorplan-check LEVEL=... CHECK_STAGE=6_final` | floorplan, pin, layer, SLVT, utilization and scan targets |
 | `make synth LEVEL=smb_stats REVISION=eco` | the ECO revision's netlist, synthesized from a copy of the RTL with `eco/*.patch` applied, under `build/eco/` |
 | `make eco LEVEL=smb_slice REVISION=eco` | the ECO revision's layout: the base's routed database with the level's edit scripts `eco/LEVEL_eco*.tcl` |
+| `make loop-report LEVEL=smb_stats` | the max-select loop's worst routed setup path at SS before and after ECO 1, on sign-off's parasitics, with the cells that the ECO added and their distance to the loop |
+| `make loop-report-bad LEVEL=smb_stats` | shows that the loop report stops on renamed loop registers and on a SPEF of another database |
 | `make eco-bench-bad` | the ECO revision's protocol and repeat runs against planted faults in `tests/cases/`, each of which must fail |
 | `signoff run signoff/smb_slice_eco.toml` | sign-off of the ECO revision at one level (also `smb_stats_eco`, `smb_top_eco`) |
 | `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks, then the ECO revision edited, signed off and checked the same way; each step's start, end and duration go to `build/signoff_run/steps.txt`; `REVISIONS=base` stops after the base revision and `REVISIONS=eco` runs only the ECO revision's steps on a base built there before, `RECORD=1` writes the figures to `runs/signoff.csv`, `DRY=1` prints the steps' commands without running them |
