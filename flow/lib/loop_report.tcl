@@ -64,11 +64,38 @@ if {$registers eq {}} {
 set data_pins [get_pins -of_objects $registers -filter "name == D"]
 puts "Loop: [llength $registers] registers, [llength $data_pins] data pins"
 
+# Check that every loaded net has parasitics
+# A SPEF of another database reads with at most a few warnings, and leaves
+# the nets that differ partly or wholly without parasitics. Dummy clock loads
+# drive nothing and are left out.
+set annotation [capture report_parasitic_annotation -report_unannotated]
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+set loaded {}
+set section ""
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (unannotated|partially)} $name -> section] || $name eq "" || $section ne "unannotated"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {![llength $net]} {
+    set net [get_nets -quiet $name]
+  }
+  if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend loaded $name
+  }
+}
+if {$partial || [llength $loaded]} {
+  fail "$partial drivers partly and [llength $loaded] loaded drivers wholly without parasitics in $spef"
+}
+puts "Loop: every loaded net has parasitics"
+
 # Find the worst setup path from the loop registers back to them
 set ends [sta::find_timing_paths -path_delay max -from $registers -to $data_pins -group_path_count 1 -endpoint_path_count 1]
 if {$ends eq {}} {
   fail "no setup path from $pattern to $pattern"
 }
+
 # Read the path at once, because the next search frees it
 set worst [lindex $ends 0]
 set slack [sta::time_sta_ui [$worst slack]]
@@ -99,32 +126,6 @@ set entry [lindex [sta::find_timing_paths -path_delay max -to $data_pins -group_
 set entry_slack [sta::time_sta_ui [$entry slack]]
 set entry_startpoint [get_full_name [get_property $entry startpoint]]
 puts [format "Loop: %s worst path into the loop registers from %s, slack %.1f ps" $label $entry_startpoint $entry_slack]
-
-# Check that every loaded net has parasitics
-# A SPEF of another database reads with at most a few warnings, and leaves
-# the nets that differ partly or wholly without parasitics. Dummy clock loads
-# drive nothing and are left out.
-set annotation [capture report_parasitic_annotation -report_unannotated]
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-set loaded {}
-set section ""
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {[regexp {^Found \d+ (unannotated|partially)} $name -> section] || $name eq "" || $section ne "unannotated"} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {![llength $net]} {
-    set net [get_nets -quiet $name]
-  }
-  if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    lappend loaded $name
-  }
-}
-if {$partial || [llength $loaded]} {
-  fail "$partial drivers partly and [llength $loaded] loaded drivers wholly without parasitics in $spef"
-}
-puts "Loop: every loaded net has parasitics"
 
 # Locate a cell by its centre in microns
 # Names come in the timer's form, and the database escapes their brackets.
