@@ -28,7 +28,7 @@ but are not part of the recurrence.
      - 2 x 32
      - start paths into the loop
 
-``make loop-report LEVEL=smb_stats`` (``flow/lib/loop_report.tcl``, commit 6795502) timed the
+``make loop-report LEVEL=smb_stats`` (``flow/lib/loop_report.tcl``, commit d87839d) timed the
 base's routed ``6_final.odb`` of the third full pass and the ECO revision's ``7_close.odb``, each
 in its own OpenROAD session on two threads. Each session read the flow's ASAP7 SS libraries
 with the regfile view, sign-off's SS parasitics of that database and
@@ -138,9 +138,10 @@ of the base database with the loop registers renamed (``tests/cases/loop_registe
 gave ``FAIL: no register matches u_inflight/g_slot*.max* in .../renamed.odb``. The ECO
 database read with the base's SPEF gave ``FAIL: 65 drivers partly and 21 loaded drivers wholly
 without parasitics``. Without that check such a SPEF is read with warnings only, and the
-changed nets are timed without their wires. Before it stopped, that session read +268.9 ps on
-the worst path into the loop registers, the base's figure, against +258.8 ps with the ECO
-database's own SPEF.
+changed nets are timed without their wires. At 6795502, which timed the paths before this
+check, that session read +268.9 ps on the worst path into the loop registers, the base's
+figure, against +258.8 ps with the ECO database's own SPEF. The check now runs before any path
+is timed.
 
 Not checked
 -----------

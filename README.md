@@ -54,7 +54,7 @@ ce6fbc5 (statistics unit) and dabdeb8 (top), unless the row names another run.
 | DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, third full pass |
 | scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, third full pass |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, second full pass |
-| ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, 6795502 |
+| ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
 | ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 233 nets routed again, frozen check passed, setup +33.7 ps and hold +4.9 ps | sign-off of `smb_stats_eco`, dabdeb8 |
 | bench, coverage, mutants | sign-off bars | 16 of 16 bench items at the top, 100% lines and branches, mutants as recorded in each level's sign-off | sign-off, third full pass |
 
