@@ -89,9 +89,9 @@ capturing register grow with the slew::
                           -41.8 1358.1   library setup time                        ECO 1
 
 The synthesized figures in the specification (382 ps without and 268 ps with the patch, ideal
-clock and no wires) came from the patched RTL, in which synthesis moves the compare into the
-loop's own logic. The gate-level edit leaves that logic alone, so the routed loop loses only
-12.6 ps. The edit script's note gave 135 ps for the new branch in LVT on placement estimates,
+clock and no wires) came from the patched RTL, whose compare reads the running maximum ahead of
+the select. The gate-level edit reads the select's outputs instead (``select_max`` and
+``u_scale/smaller``) and leaves the loop's cells alone, so the routed loop loses only 12.6 ps. The edit script's note gave 135 ps for the new branch in LVT on placement estimates,
 and the routed branch reads +119.8 ps, from ``compare_select[3]`` to
 ``u_scale/operand_smaller[31]``.
 
@@ -113,7 +113,7 @@ cells of the worst loop path within x = 27.92 to 32.53 um and y = 70.61 to 96.80
    * - ``masked_row_operand_sign_gate``
      - AND2x2
      - 0.86 um, beside ``u_scale/_1834_``
-   * - 10 first-rank gates on ``select_max`` and ``u_scale/smaller``
+   * - 10 first-rank gates on the fraction bits of ``select_max`` and ``u_scale/smaller``
      - OR5x1, OR3x1
      - 1.08 to 4.43 um
    * - 4 first-rank gates on the sign and exponent bits, and their AND
@@ -127,8 +127,8 @@ cells of the worst loop path within x = 27.92 to 32.53 um and y = 70.61 to 96.80
      - 51.6 um
 
 ``hold10457`` is not ECO logic. The closing stage's hold repair added it at (15.20, 31.73) um,
-at the head of the hold buffers on the scan path into ``u_sum/u_add/big_1[3]``. Distances are Manhattan, between cell centres,
-so they are not wire lengths. The full list is in ``excerpts/smb_stats_max_select_loop.txt``.
+at the head of the hold buffers on the scan path into ``u_sum/u_add/big_1[3]``. Distances are
+Manhattan, between cell centres, so they are not wire lengths. The full list is in ``excerpts/smb_stats_max_select_loop.txt``.
 
 Checks of the report
 --------------------
