@@ -104,7 +104,7 @@ eco: synth
 	cp $(BASE_RESULTS)/$(BASE_STAGE).sdc $(RESULTS)/eco_start.sdc
 	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
 	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(abspath $(BASE_BUILD))/signoff/$(LEVEL)/parasitics \
-	    ECO_TCL="$(ECO_EDITS)"
+	    ECO_TCL="$(ECO_EDITS)" CLOSE_EDIT_SDC=$(ROOT)/flow/lib/flow.sdc
 	$(MAKE) eco-chains LEVEL=$(LEVEL) REVISION=$(REVISION)
 
 # Trace the chains of the edited database, which the new flops joined
@@ -122,6 +122,7 @@ CLOSE_SDC ?= $(RESULTS)/6_final.sdc
 CLOSE_PARASITICS ?= $(SMB_BUILD)/signoff/$(LEVEL)/parasitics
 CLOSE_SPEF ?= slow $(CLOSE_PARASITICS)/SS.spef fast $(CLOSE_PARASITICS)/FF.spef
 ECO_TCL ?=
+CLOSE_EDIT_SDC ?=
 CLOSE_MAX_CHANGES ?= 300
 # The first closed top repaired hold to +5.1 ps on estimates and read -1.8 ps
 # on one endpoint once the changed nets were routed, so the top keeps more.
@@ -146,7 +147,7 @@ close:
 	    CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
 	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
 	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN) \
-	    CLOSE_ACCESS_RETRIES=$(CLOSE_ACCESS_RETRIES)
+	    CLOSE_ACCESS_RETRIES=$(CLOSE_ACCESS_RETRIES) CLOSE_EDIT_SDC="$(CLOSE_EDIT_SDC)"
 	mkdir -p $(CLOSE_VARIANT) $(WORK)/logs/asap7/$(LEVEL)/close
 	cp $(RESULTS)/7_close.def $(CLOSE_VARIANT)/6_final.def
 	$(ORFS) FLOW_VARIANT=close do-gds

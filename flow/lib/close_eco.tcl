@@ -138,6 +138,15 @@ foreach script [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : {}}] {
 # none of them real). Nets that an edit changed take their old wire, with the
 # pins that they still have.
 read_signoff_parasitics
+
+# Read the level's constraints again after an edit
+# The input's constraints list the base's registers by name, so registers
+# that an edit adds would miss their crossing bounds and scan enable
+# multicycles (-2.85 ns of hold on the top's new hclk synchronizer).
+if {[info exists ::env(CLOSE_EDIT_SDC)] && $::env(CLOSE_EDIT_SDC) ne ""} {
+  read_sdc $::env(CLOSE_EDIT_SDC)
+  set_propagated_clock [all_clocks]
+}
 step_done edits
 
 # Add a buffer near far clock sinks
