@@ -126,10 +126,15 @@ foreach net [$block getNets] {
 global_route -start_incremental
 step_done snapshot
 
-# Source the edit scripts
+# Source the edit scripts, each in a scope of its own
+# The top's edit keeps an array named flag, which stopped this stage where it
+# later reads a scalar of that name.
+proc run_edit {script} {
+  source $script
+}
 foreach script [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : {}}] {
   puts "Closing: edit $script"
-  source $script
+  run_edit $script
 }
 
 # Read sign-off's parasitics again
