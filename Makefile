@@ -87,6 +87,7 @@ endif
 BASE_BUILD ?= build
 BASE_RESULTS = $(abspath $(BASE_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base
 ECO_EDITS = $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
+ECO_MASTERS = $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_masters*.tcl))
 
 # The top's base ends with the closing stage, the partitions' with the flow
 ifeq ($(LEVEL),smb_top)
@@ -104,7 +105,7 @@ eco: synth
 	cp $(BASE_RESULTS)/$(BASE_STAGE).sdc $(RESULTS)/eco_start.sdc
 	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
 	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(abspath $(BASE_BUILD))/signoff/$(LEVEL)/parasitics \
-	    ECO_TCL="$(ECO_EDITS)" CLOSE_EDIT_SDC=$(ROOT)/flow/lib/flow.sdc
+	    ECO_TCL="$(ECO_EDITS)" ECO_MASTER_TCL="$(ECO_MASTERS)" CLOSE_EDIT_SDC=$(ROOT)/flow/lib/flow.sdc
 	$(MAKE) eco-chains LEVEL=$(LEVEL) REVISION=$(REVISION)
 
 # Trace the chains of the edited database, which the new flops joined
@@ -122,6 +123,7 @@ CLOSE_SDC ?= $(RESULTS)/6_final.sdc
 CLOSE_PARASITICS ?= $(SMB_BUILD)/signoff/$(LEVEL)/parasitics
 CLOSE_SPEF ?= slow $(CLOSE_PARASITICS)/SS.spef fast $(CLOSE_PARASITICS)/FF.spef
 ECO_TCL ?=
+ECO_MASTER_TCL ?=
 CLOSE_EDIT_SDC ?=
 CLOSE_MAX_CHANGES ?= 300
 # The first closed top repaired hold to +5.1 ps on estimates and read -1.8 ps
@@ -143,7 +145,7 @@ CLOSE_VARIANT = $(WORK)/results/asap7/$(LEVEL)/close
 
 close:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl RUN_LOG_NAME_STEM=7_close \
-	    CLOSE_INPUT="$(CLOSE_INPUT)" CLOSE_SDC="$(CLOSE_SDC)" CLOSE_SPEF="$(CLOSE_SPEF)" ECO_TCL="$(ECO_TCL)" \
+	    CLOSE_INPUT="$(CLOSE_INPUT)" CLOSE_SDC="$(CLOSE_SDC)" CLOSE_SPEF="$(CLOSE_SPEF)" ECO_TCL="$(ECO_TCL)" ECO_MASTER_TCL="$(ECO_MASTER_TCL)" \
 	    CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
 	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
 	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN) \
@@ -375,7 +377,7 @@ loop-report-bad: loop-level
 # Apply a level's ECO scripts to a routed database, and write it with its netlist
 # The result is the start of the equivalence proof, before any routing.
 ECO_EDIT_ODB ?= $(RESULTS)/6_final.odb
-ECO_EDIT_TCL ?= $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
+ECO_EDIT_TCL ?= $(ECO_MASTERS) $(ECO_EDITS)
 
 eco-edit:
 	test -n "$(ECO_EDIT_TCL)"

@@ -13,51 +13,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set ::eco_added {}
 
-# Give the slices the view with the nonfinite pin
-# A master in the database takes no new pin, so the slice view of this
-# revision is read as a library of its own and each slice instance is built
-# again on it, at its place, with every connection it had.
-set slice_lef ""
-foreach lef [expr {[info exists ::env(ECO_SLICE_LEF)] ? $::env(ECO_SLICE_LEF) : $::env(ADDITIONAL_LEFS)}] {
-  if {[file tail $lef] eq "smb_slice.lef"} {
-    set slice_lef $lef
-  }
-}
-if {$slice_lef eq ""} {
-  error "ECO: no smb_slice.lef among the views"
-}
-set slice_library [odb::read_lef $db $slice_lef]
-set slice_master [$slice_library findMaster smb_slice]
-if {$slice_master eq "NULL" || [$slice_master findMTerm nonfinite] eq "NULL"} {
-  error "ECO: $slice_lef has no smb_slice with a nonfinite pin"
-}
-puts "ECO 2: slice view with nonfinite from $slice_lef"
-
+# Connect each slice's nonfinite output
+# The slices stand on the view with the nonfinite pin already, built again on
+# it by eco/smb_top_masters.tcl when the database was read.
 for {set slice 0} {$slice < 4} {incr slice} {
-  set old [eco_inst u_slice$slice]
-  if {[[$old getMaster] findMTerm nonfinite] ne "NULL"} {
-    error "ECO: u_slice$slice has a nonfinite pin already"
-  }
-  set location [$old getLocation]
-  set orient [$old getOrient]
-  set status [$old getPlacementStatus]
-  set connections {}
-  foreach iterm [$old getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $old
-  set new [odb::dbInst_create $block $slice_master u_slice$slice]
-  $new setOrient $orient
-  $new setLocation {*}$location
-  $new setPlacementStatus $status
-  foreach {pin net} $connections {
-    [$new findITerm $pin] connect $net
+  set pin [[eco_inst u_slice$slice] findITerm nonfinite]
+  if {$pin eq "NULL"} {
+    error "ECO: u_slice$slice has no nonfinite pin"
   }
   set flag($slice) [odb::dbNet_create $block "nonfinite\\\[$slice\\\]"]
-  [$new findITerm nonfinite] connect $flag($slice)
-  puts "ECO 2: u_slice$slice rebuilt on the new view with [expr {[llength $connections] / 2}] connections, nonfinite on [$flag($slice) getName]"
+  $pin connect $flag($slice)
+  puts "ECO 2: u_slice$slice nonfinite on [$flag($slice) getName]"
 }
 
 # Find the core side's taps

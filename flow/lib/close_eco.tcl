@@ -40,6 +40,21 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 }
 puts "Closing: [expr {[llength $escaped_names] / 2}] escaped names read in plain form"
 
+# Build instances again on new views
+# Each script runs in a scope of its own. The top's edit keeps an array named
+# flag, which stopped this stage where it later reads a scalar of that name.
+# A partition view with a new pin is taken in before the parasitics and
+# constraints are read, so that neither loses the partition's pins, and
+# before the global router watches for changes, so that the partition's nets
+# keep their wires.
+proc run_edit {script} {
+  source $script
+}
+foreach script [expr {[info exists ::env(ECO_MASTER_TCL)] ? $::env(ECO_MASTER_TCL) : {}}] {
+  puts "Closing: views $script"
+  run_edit $script
+}
+
 # Read sign-off's parasitics for each corner
 # Extraction in this session would rewrite the stored wires of every net.
 proc read_signoff_parasitics {} {
@@ -126,12 +141,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 step_done snapshot
 
-# Source the edit scripts, each in a scope of its own
-# The top's edit keeps an array named flag, which stopped this stage where it
-# later reads a scalar of that name.
-proc run_edit {script} {
-  source $script
-}
+# Source the edit scripts
 foreach script [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : {}}] {
   puts "Closing: edit $script"
   run_edit $script
