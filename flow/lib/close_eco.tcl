@@ -462,15 +462,27 @@ proc database_net_name {name} {
   return $name
 }
 
+proc database_inst_name {name} {
+  set block [ord::get_db_block]
+  foreach form [list $name [string map {\\[ [ \\] ]} $name] [string map {[ \\[ ] \\]} $name]] {
+    if {[$block findInst $form] ne "NULL"} {
+      return $form
+    }
+  }
+  return $name
+}
+
 proc read_markers {file window} {
   lassign $window x0 y0 x1 y1
   set markers {}
   set rule ""
   set nets {}
+  set insts {}
   set handle [open $file]
   foreach line [split [read $handle] \n] {
     if {[regexp {^violation type: (.*)$} $line -> rule]} {
       set nets {}
+      set insts {}
     } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
       # Take each name as the report writes it, and match it to the database's
       # own form: read as a Tcl list, u_scale/smaller\[19\] lost its escapes,
@@ -478,10 +490,13 @@ proc read_markers {file window} {
       foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
         lappend nets [database_net_name $name]
       }
+      foreach {source name} [regexp -all -inline {inst:(\S+)} $sources] {
+        lappend insts [database_inst_name $name]
+      }
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> bx0 by0 bx1 by1]} {
       set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
       if {$bx1 * $scale >= $x0 && $bx0 * $scale <= $x1 && $by1 * $scale >= $y0 && $by0 * $scale <= $y1} {
-        lappend markers [list $rule $nets]
+        lappend markers [list $rule $nets $insts]
       }
     }
   }
@@ -678,10 +693,18 @@ foreach region $regions {
     set eco_count 0
     set old_count 0
     foreach marker [read_markers $drc_file $window] {
-      lassign $marker rule nets
+      # A marker on a new or moved cell counts as a change too. The slice's new
+      # flag register was placed under the M2 wires of two untouched nets,
+      # and its shorts were left for sign-off's routing and LVS checks.
+      lassign $marker rule nets insts
       set touches_change 0
       foreach name $nets {
         if {[dict exists $reroute $name]} {
+          set touches_change 1
+        }
+      }
+      foreach name $insts {
+        if {[dict exists $changes $name]} {
           set touches_change 1
         }
       }
