@@ -11,8 +11,8 @@ gds = "build/eco/smb_slice/results/asap7/smb_slice/base/7_close.gds"
 [frozen]
 start = "build/smb_slice/results/asap7/smb_slice/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["nonfinite*"]
-reason = "the new output nonfinite and the register behind it, which joins an existing clock leaf and scan chain"
+except = ["nonfinite*", "out_data[0]"]
+reason = "the new output nonfinite and the register behind it, which joins an existing clock leaf and scan chain; out_data[0] keeps its pin, and only its neighbour in the edge order is now nonfinite, at the position reserved between out_valid and out_data"
 
 [[mode]]
 name = "func"
