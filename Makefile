@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -150,6 +150,11 @@ close:
 	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
 	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN) \
 	    CLOSE_ACCESS_RETRIES=$(CLOSE_ACCESS_RETRIES) CLOSE_EDIT_SDC="$(CLOSE_EDIT_SDC)"
+	$(MAKE) close-gds LEVEL=$(LEVEL) REVISION=$(REVISION)
+
+# Merge the closed layout with its cells' and partitions' GDS
+# A top merged again after a partition's layout changed keeps its own database.
+close-gds:
 	mkdir -p $(CLOSE_VARIANT) $(WORK)/logs/asap7/$(LEVEL)/close
 	cp $(RESULTS)/7_close.def $(CLOSE_VARIANT)/6_final.def
 	$(ORFS) FLOW_VARIANT=close do-gds
