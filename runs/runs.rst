@@ -210,6 +210,16 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,584 (own cells)
+   * - chains stitched by clock leaf
+     - flow of 1de8242, frozen outline
+     - ``smb_stats``
+     - GDS, sign-off
+     - +22.1
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 6,242
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -235,6 +245,8 @@ Records:
   slew repaired, and the nets that it routed again.
 * ``2026-12-25-frozen-outlines.rst``: every level at the frozen outlines, the port budgets
   derived again, the placement-region clock taps, the closed top and the flat checks.
+* ``2026-12-25-stats-utilization.rst``: the statistics unit's clock tree and hold buffers, and
+  its scan chains stitched again by clock leaf, which brought its routed utilization to 49.7%.
 
 ``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the third
 full pass (the top before closing), and ``excerpts/*frozen*`` hold its sign-off summaries;

@@ -4,7 +4,7 @@
 # A link between flops on two leaves loses about 8 ps of hold, and up to 15,
 # to the derate on the clock branches that they do not share, so the chains
 # are stitched again leaf by leaf before hold repair. Stitched by location
-# before the tree, 1,803 of the 3,221 links changed leaf, and 1,180 of those
+# before the tree, 1,799 of the 3,217 links changed leaf, and 1,180 of those
 # came under the hold margin. Each chain keeps its flops and both its ends.
 set block [ord::get_db_block]
 
