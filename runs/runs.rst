@@ -210,6 +210,16 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,584 (own cells)
+   * - chains stitched by clock leaf
+     - flow of 1de8242, frozen outline
+     - ``smb_stats``
+     - GDS, sign-off
+     - +22.1
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 6,242
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -237,6 +247,8 @@ Records:
   derived again, the placement-region clock taps, the closed top and the flat checks.
 * ``2026-12-25-max-select-loop.rst``: the max-select loop's routed slack at SS before and after
   ECO 1, and the placement of the new gates beside it.
+* ``2026-12-25-stats-utilization.rst``: the statistics unit's clock tree and hold buffers, and
+  its scan chains stitched again by clock leaf, which brought its routed utilization to 49.7%.
 
 ``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the third
 full pass (the top before closing), and ``excerpts/*frozen*`` hold its sign-off summaries;
