@@ -374,7 +374,16 @@ because the top's closing stage and sign-off read the partitions' new views.
    or a rebuilt instance drops the parasitics of every net, and repair would then time the
    block on pin loads alone. Where the router stops on a pin without an access point
    (DRT-1231), that pin's net is taken up and the region is routed again, at most
-   ``CLOSE_ACCESS_RETRIES`` (3) times.
+   ``CLOSE_ACCESS_RETRIES`` (3) times. After the edits the stage also reads the level's flow
+   constraints again, so that registers added by an edit fall under the crossing bounds and
+   scan enable multicycles that the constraints find by pattern.
+#. A partition view that gains a pin, such as the slice's ``nonfinite``, is taken in by a
+   script ``eco/LEVEL_masters*.tcl``. The stage runs it right after reading the database, ahead
+   of the parasitics, the constraints and the global router, so the partition's instances are
+   built again on the new view without losing their pins' parasitics or their nets' wires. The
+   old master is removed, because the router looks masters up by name.
+#. If a partition's layout changes after the top's closing stage, ``make close-gds
+   LEVEL=smb_top REVISION=eco`` merges the top's GDS again from its own database.
 #. Check that only listed nets changed, ``make close-compare LEVEL=... REVISION=eco
    CLOSE_INPUT=build/eco/LEVEL/results/asap7/LEVEL/base/eco_start.odb``.
 #. Write the revision's views from ``7_close.odb``, ``make views LEVEL=... REVISION=eco``.

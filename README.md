@@ -89,6 +89,7 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make floorplan-check LEVEL=... CHECK_STAGE=6_final` | floorplan, pin, layer, SLVT, utilization and scan targets |
 | `make synth LEVEL=smb_stats REVISION=eco` | the ECO revision's netlist, synthesized from a copy of the RTL with `eco/*.patch` applied, under `build/eco/` |
 | `make eco LEVEL=smb_slice REVISION=eco` | the ECO revision's layout: the base's routed database with the level's edit scripts `eco/LEVEL_eco*.tcl` |
+| `make close-gds LEVEL=smb_top REVISION=eco` | merges a closed level's GDS again from its own database, for a top whose partition layouts changed after its closing stage |
 | `make loop-report LEVEL=smb_stats` | the max-select loop's worst routed setup path at SS before and after ECO 1, on sign-off's parasitics, with the cells that the ECO added and their distance to the loop |
 | `make loop-report-bad LEVEL=smb_stats` | shows that the loop report stops on renamed loop registers and on a SPEF of another database |
 | `make eco-bench-bad` | the ECO revision's protocol and repeat runs against planted faults in `tests/cases/`, each of which must fail |
