@@ -201,6 +201,7 @@ every run.
    * - I7
      - The ``make signoff`` rehearsal found both partitions already built in its clone.
      - minor
-     - ``make signoff`` is to run from a clean clone with an empty ``build/``, each step's time
-       recorded.
-     - not yet run at the frozen outlines
+     - ``make signoff`` ran from a clean clone with an empty ``build/`` and built every level
+       itself, each step's time recorded. Every level signed off; the partitions' utilization
+       limits failed.
+     - ``make signoff`` from a clean clone of 6e5758c

@@ -220,6 +220,46 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 6,242
+   * - ``make signoff``, clean clone
+     - 6e5758c
+     - ``smb_slice``
+     - GDS, sign-off
+     - +43.9
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 6,082
+   * - ``make signoff``, clean clone
+     - 6e5758c
+     - ``smb_stats``
+     - GDS, sign-off
+     - +28.5
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 6,313
+   * - ``make signoff``, clean clone
+     - 6e5758c
+     - ``smb_top``
+     - ``7_close``, sign-off
+     - +146.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,581 (own cells)
+   * - ECO 1 on the third pass
+     - closing stage of 675543c
+     - ``smb_stats_eco``
+     - ``7_close``, sign-off
+     - +33.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 6,317
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -247,11 +287,17 @@ Records:
   derived again, the placement-region clock taps, the closed top and the flat checks.
 * ``2026-12-25-max-select-loop.rst``: the max-select loop's routed slack at SS before and after
   ECO 1, and the placement of the new gates beside it.
+* ``2026-12-25-clean-signoff.rst``: ``make signoff`` of the base revision from a clean clone,
+  its step times and the figures recorded in ``signoff.csv``.
+* ``2026-12-25-eco-revision.rst``: both ECOs on the third pass's routed databases, the closing
+  stage's faults that they found and the sign-off of each level.
 * ``2026-12-25-stats-utilization.rst``: the statistics unit's clock tree and hold buffers, and
   its scan chains stitched again by clock leaf, which brought its routed utilization to 49.7%.
 
-``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the third
-full pass (the top before closing), and ``excerpts/*frozen*`` hold its sign-off summaries;
+``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the clean
+``make signoff`` run (the partitions' ``6_final``, the closed top's ``7_close``), and
+``excerpts/*clean*`` hold its sign-off summaries, step times and flat checks;
+``excerpts/*frozen*`` hold the third pass's sign-off summaries and
 ``excerpts/*second_full*`` hold the second pass's. The pictures
 ``smb_top_placed.png``, ``smb_slice_placed.png`` and ``smb_stats_placed.png`` and the excerpts in
 ``excerpts/`` are of the one-lane trial placement at commit 7479767.

@@ -1,50 +1,54 @@
 name,figure,value
 smb_slice,bench_cycles_per_row,32
-smb_slice,cell_area_um2,3260.48
+smb_slice,cell_area_um2,3273.12
 smb_slice,core_area_um2,13280.9
 smb_slice,die_area_um2,13797.7
 smb_slice,excepted_endpoints,0
 smb_slice,exceptions,2
-smb_slice,hold_slack_ns,0.001009
+smb_slice,hold_slack_ns,0.002228
 smb_slice,period_ns,1.25
-smb_slice,power_mw,27.1742
-smb_slice,setup_slack_ns,0.045556
+smb_slice,power_mw,27.1809
+smb_slice,setup_slack_ns,0.043887
 smb_slice,synth_cells,18979
 smb_slice,timed_endpoints,11022
-smb_slice,wire_length_um,96238.6
+smb_slice,wire_length_um,96317.5
 smb_stats,bench_cycles_per_row,32
-smb_stats,cell_area_um2,5846.29
+smb_stats,cell_area_um2,5844.92
 smb_stats,core_area_um2,12677
 smb_stats,die_area_um2,13181.2
 smb_stats,excepted_endpoints,0
 smb_stats,exceptions,2
-smb_stats,hold_slack_ns,0.004185
+smb_stats,hold_slack_ns,0.00305
 smb_stats,period_ns,1.25
-smb_stats,power_mw,16.6758
-smb_stats,setup_slack_ns,0.033797
+smb_stats,power_mw,16.723
+smb_stats,setup_slack_ns,0.028465
 smb_stats,synth_cells,39029
 smb_stats,timed_endpoints,13356
-smb_stats,wire_length_um,157304
+smb_stats,wire_length_um,155797
+smb_top,bench_cycles_per_row,32
+smb_top,cell_area_um2,1581.22
+smb_top,core_area_um2,98789.9
+smb_top,die_area_um2,100280
+smb_top,excepted_endpoints,96
+smb_top,exceptions,16
+smb_top,hold_slack_ns,0.012397
+smb_top,max_delays_ns,1.25
+smb_top,period_ns,1.25
+smb_top,power_mw,129.882
+smb_top,setup_slack_ns,0.146307
+smb_top,synth_cells,5438
+smb_top,timed_endpoints,10465
+smb_top,wire_length_um,185565
+smb_stats_eco,bench_cycles_per_row,32
 smb_stats_eco,cell_area_um2,5848.49
 smb_stats_eco,core_area_um2,12677
 smb_stats_eco,die_area_um2,13181.2
+smb_stats_eco,excepted_endpoints,0
+smb_stats_eco,exceptions,2
 smb_stats_eco,hold_slack_ns,0.004856
 smb_stats_eco,period_ns,1.25
 smb_stats_eco,power_mw,16.6762
 smb_stats_eco,setup_slack_ns,0.033724
 smb_stats_eco,synth_cells,39132
+smb_stats_eco,timed_endpoints,13356
 smb_stats_eco,wire_length_um,157461
-smb_top,bench_cycles_per_row,32
-smb_top,cell_area_um2,1584.34
-smb_top,core_area_um2,98789.9
-smb_top,die_area_um2,100280
-smb_top,excepted_endpoints,96
-smb_top,exceptions,16
-smb_top,hold_slack_ns,0.004046
-smb_top,max_delays_ns,1.25
-smb_top,period_ns,1.25
-smb_top,power_mw,129.847
-smb_top,setup_slack_ns,0.121
-smb_top,synth_cells,5438
-smb_top,timed_endpoints,10441
-smb_top,wire_length_um,186063

@@ -10,16 +10,16 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 ![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-The design is **not signed off** as a whole. Every level has been built at the outlines fixed at
-RTL freeze (the third full pass, `runs/2026-12-25-frozen-outlines.rst`). Both partitions sign
-off. The top, closed by the ECO stage on its routed database, passed all 29 checks of its
-sign-off run, DRC and LVS included, and failed only `record`, because `runs/signoff.csv` still
-held the second pass's figures; its figures were then recorded, and the repeat run of the same
-database (6e75392) reads SIGNOFF PASS. Flat timing and the flat clock check pass at
-every corner and mode. The statistics unit's routed utilization (50.3%) is over the planned 50%,
-and `make signoff` has not yet run from a clean clone at these outlines. In the ECO revision,
-ECO 1 in the statistics unit passed 29 of 29 checks (equivalence and the frozen check included);
-ECO 2 in the slice stopped in the closing stage's router, and the top's ECO 2 has not run.
+The base revision has been built and signed off by `make signoff` from a clean clone of
+6e5758c (`runs/2026-12-25-clean-signoff.rst`): `smb_slice`, `smb_stats` and `smb_top` each read
+SIGNOFF PASS, and flat timing and the flat clock check pass in every mode and at every corner.
+The run ended with 24 of 26 steps passed, because the partitions miss their utilization limits
+after routing (slice 46.09% against 46%, statistics unit 50.26% against 50%), which stays a
+pending item. In the ECO revision, built on the third full pass's signed-off databases, ECO 1
+signs off (`smb_stats_eco`, SIGNOFF PASS). ECO 2 is routed in the slice and the top, but its
+closing stage in the slice stopped on four router markers that sign-off's routing and LVS
+checks do not confirm, and the top's sign-off fails on the slew of three new `nonfinite` nets
+(914 ps against 320 ps). Release 1.0 is not cut, and no release views are committed.
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
 block takes a beat every other cycle and merges a row in 32 cycles, the rate that the
@@ -32,31 +32,31 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 
 ## Targets and measured results
 
-Figures from the third full pass (`runs/2026-12-25-frozen-outlines.rst`): the partitions built
-by the flow of commit 8dd5f49, the top by the flow of 3794334 and closed by the ECO stage of
-2699201 (hold margin 15 ps), sign-off runs from the working checkout at a773452 (slice),
-ce6fbc5 (statistics unit) and dabdeb8 (top), unless the row names another run.
+Base revision: figures from `make signoff` on a clean clone of 6e5758c, recorded in
+`runs/signoff.csv` (`runs/2026-12-25-clean-signoff.rst`), unless the row names another run.
+ECO revision: figures from `runs/2026-12-25-eco-revision.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +45.6 ps slice, +33.8 ps statistics unit, +121.0 ps top's own paths, +33.8 ps flat; hold WNS +1.0 ps slice, +4.2 ps statistics unit, +4.0 ps top (at FF), +5.4 ps flat | sign-off and flat timing, third full pass |
-| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, third full pass |
-| scan shift | 10 ns | shift-mode setup met at every level (slice +6.49 ns, flat +746 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run, third full pass |
-| throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | bench workload, 4fbf285 |
-| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off, with the partition budgets derived again from the placed top at its frozen outline | sign-off and `make budget-report`, third full pass |
-| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 364.6 to 449.9 ps at SS (skew 85.3 ps), 253.9 to 316.8 ps at FF (skew 62.9 ps); partition pins 248.8 to 267.0 ps at SS; clock slew and port-register skew pass at every level | flat clock check and sign-off, third full pass |
-| top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,281 um2), channel 11.88 um, corridors 11.88 and 12.15 um | floorplan, third full pass |
-| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals, third full pass |
-| utilization (final) | slice 46%, statistics unit 50% | 46.0% and **50.3%** after routing | sign-off and floorplan check, third full pass |
-| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check, third full pass |
-| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check, third full pass |
-| static IR drop | 1.5% per level (3% shared) | 0.38% slice, 0.91% statistics unit | sign-off, third full pass |
-| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, third full pass |
-| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, third full pass |
-| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, second full pass |
+| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +43.9 ps slice, +28.5 ps statistics unit, +146.3 ps top's own paths, +28.5 ps flat; hold WNS +2.2 ps slice, +3.1 ps statistics unit, +12.4 ps top (at FF), +2.9 ps flat | sign-off and flat timing, clean `make signoff` |
+| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, clean `make signoff` |
+| scan shift | 10 ns | shift-mode setup met at every level (slice +6.47 ns, top +0.59 ns, flat +588.5 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run, clean `make signoff` |
+| throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | sign-off bench, clean `make signoff` |
+| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off | sign-off, clean `make signoff` |
+| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 370.1 to 467.5 ps at SS (skew 97.4 ps), 258.0 to 319.5 ps at FF (skew 61.5 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off, clean `make signoff` |
+| top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,280 um2), channel 11.88 um, corridors 11.88 and 12.15 um | floorplan, third full pass |
+| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals, clean `make signoff` |
+| utilization (final) | slice 46%, statistics unit 50% | **46.09%** and **50.26%** after routing; 49.7% in a trial build of the statistics unit with its chains stitched by clock leaf | floorplan check, clean `make signoff`; `runs/2026-12-25-stats-utilization.rst` |
+| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check, clean `make signoff` |
+| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check, clean `make signoff` |
+| static IR drop | 1.5% per level (3% shared) | 0.41% slice, 0.91% statistics unit, 1.20% top | sign-off, clean `make signoff` |
+| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, clean `make signoff` |
+| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, clean `make signoff` |
+| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, clean `make signoff` |
 | ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
-| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 233 nets routed again, frozen check passed, setup +33.7 ps and hold +4.9 ps | sign-off of `smb_stats_eco`, dabdeb8 |
-| bench, coverage, mutants | sign-off bars | 16 of 16 bench items at the top, 100% lines and branches, mutants as recorded in each level's sign-off | sign-off, third full pass |
+| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 258 nets routed again, frozen check passed; ECO 2: slice 13 cells added, top 70 (38 of the edit, 32 hold buffers), none moved | ECO revision record |
+| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +33.7 ps, hold +4.9 ps); `smb_slice_eco` and `smb_top_eco` as in the ECO revision record | ECO revision record |
+| bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, clean `make signoff` |
 
 ## Building and testing
 
