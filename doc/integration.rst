@@ -415,13 +415,13 @@ acts on the core at the next ``clk`` edge.
 Not signed off
 ==============
 
-Both partitions sign off at the outlines at RTL freeze. The top at these outlines has no
-sign-off run yet, and these items are open:
+Every level of the base revision signs off, built by ``make signoff`` from a clean clone, and
+so do both partitions of the ECO revision. These items are open:
 
-* The top of the second full pass missed hold by 4.4 ps at FF on 28 endpoints, clock slew at
-  TT (186.8 ps against 60 ps) and the skew of its port registers (94.8 ps against 62.5 ps).
-  The flat clock skew was 135.6 ps at SS against 100 ps.
-* The ECO revision has no routed database at these outlines, so its views are not built.
+* The partitions' routed utilization is over its limit (slice 46.09% against 46%, statistics
+  unit 50.26% against 50%). The statistics unit's chains are now stitched by clock leaf after
+  the tree, which gave 49.7% in a trial build; the next full build is to carry it.
+* The top's ECO 2 fails sign-off on the slew of three ``nonfinite`` nets and on spacing and a
+  short at two new registers, and must be run again.
 * No release views are committed yet, and the rebuilt entries above are not yet in the
   sign-off configurations.
-* The top's partition pin arrival windows at these outlines are to be measured.

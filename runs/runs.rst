@@ -260,6 +260,26 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 6,317
+   * - ECO 2 on the third pass
+     - closing stage of ff48927
+     - ``smb_slice_eco``
+     - ``7_close``, sign-off
+     - +45.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 6,071
+   * - ECO 2 on the third pass
+     - closing stage of afa0105
+     - ``smb_top_eco``
+     - ``7_close``, sign-off failed (slew, routing)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 9 router markers in sign-off
+     - not read
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed

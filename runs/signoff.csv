@@ -12,6 +12,19 @@ smb_slice,setup_slack_ns,0.043887
 smb_slice,synth_cells,18979
 smb_slice,timed_endpoints,11022
 smb_slice,wire_length_um,96317.5
+smb_slice_eco,bench_cycles_per_row,32
+smb_slice_eco,cell_area_um2,3261.98
+smb_slice_eco,core_area_um2,13280.9
+smb_slice_eco,die_area_um2,13797.7
+smb_slice_eco,excepted_endpoints,0
+smb_slice_eco,exceptions,2
+smb_slice_eco,hold_slack_ns,0.005309
+smb_slice_eco,period_ns,1.25
+smb_slice_eco,power_mw,27.1759
+smb_slice_eco,setup_slack_ns,0.045595
+smb_slice_eco,synth_cells,18983
+smb_slice_eco,timed_endpoints,11028
+smb_slice_eco,wire_length_um,96381
 smb_stats,bench_cycles_per_row,32
 smb_stats,cell_area_um2,5844.92
 smb_stats,core_area_um2,12677
@@ -25,6 +38,19 @@ smb_stats,setup_slack_ns,0.028465
 smb_stats,synth_cells,39029
 smb_stats,timed_endpoints,13356
 smb_stats,wire_length_um,155797
+smb_stats_eco,bench_cycles_per_row,32
+smb_stats_eco,cell_area_um2,5848.49
+smb_stats_eco,core_area_um2,12677
+smb_stats_eco,die_area_um2,13181.2
+smb_stats_eco,excepted_endpoints,0
+smb_stats_eco,exceptions,2
+smb_stats_eco,hold_slack_ns,0.004856
+smb_stats_eco,period_ns,1.25
+smb_stats_eco,power_mw,16.6762
+smb_stats_eco,setup_slack_ns,0.033724
+smb_stats_eco,synth_cells,39132
+smb_stats_eco,timed_endpoints,13356
+smb_stats_eco,wire_length_um,157461
 smb_top,bench_cycles_per_row,32
 smb_top,cell_area_um2,1581.22
 smb_top,core_area_um2,98789.9
@@ -39,16 +65,3 @@ smb_top,setup_slack_ns,0.146307
 smb_top,synth_cells,5438
 smb_top,timed_endpoints,10465
 smb_top,wire_length_um,185565
-smb_stats_eco,bench_cycles_per_row,32
-smb_stats_eco,cell_area_um2,5848.49
-smb_stats_eco,core_area_um2,12677
-smb_stats_eco,die_area_um2,13181.2
-smb_stats_eco,excepted_endpoints,0
-smb_stats_eco,exceptions,2
-smb_stats_eco,hold_slack_ns,0.004856
-smb_stats_eco,period_ns,1.25
-smb_stats_eco,power_mw,16.6762
-smb_stats_eco,setup_slack_ns,0.033724
-smb_stats_eco,synth_cells,39132
-smb_stats_eco,timed_endpoints,13356
-smb_stats_eco,wire_length_um,157461

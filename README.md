@@ -16,10 +16,11 @@ SIGNOFF PASS, and flat timing and the flat clock check pass in every mode and at
 The run ended with 24 of 26 steps passed, because the partitions miss their utilization limits
 after routing (slice 46.09% against 46%, statistics unit 50.26% against 50%), which stays a
 pending item. In the ECO revision, built on the third full pass's signed-off databases, ECO 1
-signs off (`smb_stats_eco`, SIGNOFF PASS). ECO 2 is routed in the slice and the top, but its
-closing stage in the slice stopped on four router markers that sign-off's routing and LVS
-checks do not confirm, and the top's sign-off fails on the slew of three new `nonfinite` nets
-(914 ps against 320 ps). Release 1.0 is not cut, and no release views are committed.
+signs off (`smb_stats_eco`, SIGNOFF PASS). ECO 2 signs off in the slice (`smb_slice_eco`, SIGNOFF
+PASS), though its closing stage stopped on four router markers that sign-off does not confirm
+and the written database was carried on by hand. The top's ECO 2 is routed, but its sign-off
+fails on the slew of three new `nonfinite` nets (914 ps against 320 ps) and on shorts and
+spacing at two new registers, so it needs another run. Release 1.0 is not cut, and no release views are committed.
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
 block takes a beat every other cycle and merges a row in 32 cycles, the rate that the
@@ -54,8 +55,8 @@ ECO revision: figures from `runs/2026-12-25-eco-revision.rst`.
 | scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, clean `make signoff` |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, clean `make signoff` |
 | ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
-| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 258 nets routed again, frozen check passed; ECO 2: slice 13 cells added, top 70 (38 of the edit, 32 hold buffers), none moved | ECO revision record |
-| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +33.7 ps, hold +4.9 ps); `smb_slice_eco` and `smb_top_eco` as in the ECO revision record | ECO revision record |
+| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 233 nets rerouted; ECO 2: slice 13 cells added, none moved, 118 nets rerouted, top 70 added (38 of the edit, 32 hold buffers); frozen check passed in both partitions | ECO revision record |
+| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +33.7 ps, hold +4.9 ps), `smb_slice_eco` PASS (setup +45.6 ps, hold +5.3 ps); `smb_top_eco` fails electrical (slew) and routing | ECO revision record |
 | bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, clean `make signoff` |
 
 ## Building and testing
