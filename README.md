@@ -19,8 +19,9 @@ pending item. In the ECO revision, built on the third full pass's signed-off dat
 signs off (`smb_stats_eco`, SIGNOFF PASS). ECO 2 signs off in the slice (`smb_slice_eco`, SIGNOFF
 PASS), though its closing stage stopped on four router markers that sign-off does not confirm
 and the written database was carried on by hand. The top's ECO 2 is routed, but its sign-off
-fails on the slew of three new `nonfinite` nets (914 ps against 320 ps) and on shorts and
+fails on the slew of three new `nonfinite` nets (914 ps against 320 ps) and on a short and
 spacing at two new registers, so it needs another run. Release 1.0 is not cut, and no release views are committed.
+
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
 block takes a beat every other cycle and merges a row in 32 cycles, the rate that the
