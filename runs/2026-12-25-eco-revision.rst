@@ -127,5 +127,8 @@ the slice after this top had run (one short, eight end-of-line spacing markers).
 run of the top's ECO: the stage must estimate the new nets' wires before repair, and this run
 predates ff48927.
 
-Not done: the scan shift and four-state runs on the ECO top, the ECO revision's flat timing and
-flat clock checks, and its hand-off views.
+On the ECO revision's netlists the scan shift run flushed all 25 chains of the top
+(``SCAN SHIFT PASS smb_top: 25 chains``, the ``hclk`` chain now 97 flops long) and the
+four-state run passed (``FOUR STATE PASS (netlist, 54 s)``), both on the top as routed above.
+
+Not done: the ECO revision's flat timing and flat clock checks, and its hand-off views.
