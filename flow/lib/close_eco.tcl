@@ -216,12 +216,24 @@ dict for {net_name net} $slow_nets {
 }
 step_done clock_repeaters
 
-# Repair slew and hold
-# Nets that changed lose their parasitics, and repair estimates them from
-# placement (EST-0027).
+# Repair slew and capacitance
+# Nets that an edit creates have no wire in sign-off's parasitics, and repair
+# saw no load on them: three nonfinite nets of the top's ECO 2 crossed the die
+# unbuffered and reached 914 ps of slew at sign-off. After an edit every net
+# is estimated from placement for this repair, and sign-off's parasitics are
+# read again for hold repair.
+set edited [expr {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""}]
+if {$edited} {
+  estimate_parasitics -placement
+}
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   repair_design -slew_margin $::env(CLOSE_SLEW_MARGIN) -verbose
 }
+if {$edited} {
+  read_signoff_parasitics
+}
+
+# Repair hold
 set buffer_percent [expr {100.0 * $max_changes / [llength [$block getInsts]]}]
 repair_timing -hold -hold_margin $::env(CLOSE_HOLD_MARGIN) -max_buffer_percent $buffer_percent -verbose
 step_done repair
