@@ -131,4 +131,12 @@ On the ECO revision's netlists the scan shift run flushed all 25 chains of the t
 (``SCAN SHIFT PASS smb_top: 25 chains``, the ``hclk`` chain now 97 flops long) and the
 four-state run passed (``FOUR STATE PASS (netlist, 54 s)``), both on the top as routed above.
 
+Since 8f20f4a the closing stage repairs slew after an edit on placement estimates of every
+net, and reads sign-off's parasitics again for hold repair. A run of the top's ECO 2 with it, up
+to placement only, found the four unbuffered ``nonfinite`` nets (RSZ-0034) and put 17 buffers
+on them, after which the estimates showed no slew miss. The same partial run on the partitions
+changed their hold repair (12 changed instances instead of 13 in the slice, 20 instead of 21
+in the statistics unit), so their signed-off databases above are not what the stage now writes; the next
+ECO run rebuilds them. None of these were routed or signed off.
+
 Not done: the ECO revision's flat timing and flat clock checks, and its hand-off views.
