@@ -18,3 +18,6 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+export POST_CTS_TCL = $(FLOW_DIR)/lib/scan_restitch.tcl

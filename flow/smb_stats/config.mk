@@ -26,4 +26,4 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 
 # Clock tree
-export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/lib/scan_restitch.tcl

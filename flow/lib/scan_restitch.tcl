@@ -1,11 +1,12 @@
-# Statistics unit after the clock tree
+# Scan chains after the clock tree
 
 # Stitch each chain again, one clock leaf at a time
 # A link between flops on two leaves loses about 8 ps of hold, and up to 15,
-# to the derate on the clock branches that they do not share, so the chains
-# are stitched again leaf by leaf before hold repair. Stitched by location
-# before the tree, 1,799 of the 3,217 links changed leaf, and 1,180 of those
-# came under the hold margin. Each chain keeps its flops and both its ends.
+# to the derate on the clock branches that they do not share. Chains stitched
+# by location before the tree change leaf at more than half of their links
+# (1,799 of 3,217 in the statistics unit, 1,512 of 2,575 in the slice), and
+# most of those take a hold buffer. Each chain keeps its flops and both its
+# ends, so its ports and the paths to them stay as they are.
 set block [ord::get_db_block]
 
 # Read the chains that stitching wrote
