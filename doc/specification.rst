@@ -1210,6 +1210,14 @@ stripes by x, one per chain, and each stripe is ordered as a serpentine over ban
 2.7 um high. Synchronizer first stages are placed at the head of a chain, so that none ends a
 chain. The order is written to ``scan_chains.txt`` beside the database.
 
+In the partitions the chains are stitched again after the clock tree, before hold repair, one
+clock leaf at a time. A chain keeps its flops, its first flop and its last flop, so its ports
+and synchronizer rule are unchanged. Its leaves are visited in the order of their mean position
+in the first order, and the flops of a leaf by nearest neighbour. A link between two leaves
+loses about 8 ps of hold to the derate on the clock branches that the two flops do not share,
+and more than half of the links stitched by location change leaf. ``scan_chains.txt`` is
+written again with the new order.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 26 14 38
