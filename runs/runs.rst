@@ -220,6 +220,16 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 6,242
+   * - chains stitched by clock leaf
+     - flow of 8ef13a7, frozen outline
+     - ``smb_slice``
+     - GDS, sign-off (fails ``record`` on wire length)
+     - +42.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 6,017
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -249,6 +259,9 @@ Records:
   ECO 1, and the placement of the new gates beside it.
 * ``2026-12-25-stats-utilization.rst``: the statistics unit's clock tree and hold buffers, and
   its scan chains stitched again by clock leaf, which brought its routed utilization to 49.7%.
+* ``2026-12-25-slice-utilization.rst``: the slice's hold buffers, and its scan chains stitched
+  again by clock leaf with the script that both partitions now share, which brought its routed
+  utilization to 45.6%.
 
 ``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the third
 full pass (the top before closing), and ``excerpts/*frozen*`` hold its sign-off summaries;
