@@ -419,8 +419,8 @@ Every level of the base revision signs off, built by ``make signoff`` from a cle
 so do both partitions of the ECO revision. These items are open:
 
 * The partitions' routed utilization is over its limit (slice 46.09% against 46%, statistics
-  unit 50.26% against 50%). The statistics unit's chains are now stitched by clock leaf after
-  the tree, which gave 49.7% in a trial build; the next full build is to carry it.
+  unit 50.26% against 50%). Both partitions' chains are now stitched by clock leaf after the
+  tree, which gave 45.61% and 49.7% in trial builds; the next full build is to carry it.
 * The top's ECO 2 fails sign-off on the slew of three ``nonfinite`` nets and on spacing and a
   short at two new registers, and must be run again.
 * No release views are committed yet, and the rebuilt entries above are not yet in the

@@ -15,7 +15,8 @@ The base revision has been built and signed off by `make signoff` from a clean c
 SIGNOFF PASS, and flat timing and the flat clock check pass in every mode and at every corner.
 The run ended with 24 of 26 steps passed, because the partitions miss their utilization limits
 after routing (slice 46.09% against 46%, statistics unit 50.26% against 50%), which stays a
-pending item. In the ECO revision, built on the third full pass's signed-off databases, ECO 1
+pending item. Stitching the scan chains again by clock leaf after the tree, now in the flow,
+brought trial builds to 45.61% and 49.7%; the next full build is to carry it. In the ECO revision, built on the third full pass's signed-off databases, ECO 1
 signs off (`smb_stats_eco`, SIGNOFF PASS). ECO 2 signs off in the slice (`smb_slice_eco`, SIGNOFF
 PASS), though its closing stage stopped on four router markers that sign-off does not confirm
 and the written database was carried on by hand. The top's ECO 2 is routed, but its sign-off
@@ -48,7 +49,7 @@ ECO revision: figures from `runs/2026-12-25-eco-revision.rst`.
 | clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 370.1 to 467.5 ps at SS (skew 97.4 ps), 258.0 to 319.5 ps at FF (skew 61.5 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off, clean `make signoff` |
 | top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,280 um2), channel 11.88 um, corridors 11.88 and 12.15 um | floorplan, third full pass |
 | die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals, clean `make signoff` |
-| utilization (final) | slice 46%, statistics unit 50% | **46.09%** and **50.26%** after routing; 49.7% in a trial build of the statistics unit with its chains stitched by clock leaf | floorplan check, clean `make signoff`; `runs/2026-12-25-stats-utilization.rst` |
+| utilization (final) | slice 46%, statistics unit 50% | **46.09%** and **50.26%** after routing; 45.61% and 49.7% in trial builds with the chains stitched by clock leaf after the tree | floorplan check, clean `make signoff`; `runs/2026-12-25-slice-utilization.rst`, `runs/2026-12-25-stats-utilization.rst` |
 | routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check, clean `make signoff` |
 | SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check, clean `make signoff` |
 | static IR drop | 1.5% per level (3% shared) | 0.41% slice, 0.91% statistics unit, 1.20% top | sign-off, clean `make signoff` |
