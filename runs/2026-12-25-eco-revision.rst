@@ -92,7 +92,7 @@ Results
    * - Sign-off
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
-     - electrical and routing failed, the run was still going at the time of writing
+     - electrical, routing and LVS failed, the run was still going at the time of writing
    * - Setup and hold WNS, sign-off
      - +33.7 ps, +4.9 ps
      - +45.6 ps, +5.3 ps
@@ -123,7 +123,8 @@ The top's edit routed clean in the stage's terms, but its sign-off failed on two
 ``nonfinite`` nets, which cross the die from the slices to ``u_clear_core``, reach 914 ps of
 slew at SS against 320 ps, because repair ran before they had a wire and saw no load on them.
 Two of the new sticky flag registers stand under untouched M2 wires, the fault that was fixed in
-the slice after this top had run (one short, eight end-of-line spacing markers). Both need a new
+the slice after this top had run (one short, eight end-of-line spacing markers), and LVS
+reports the same short of ``net283`` into ``u_clear_core/nonfinite_seen[2]``. Both need a new
 run of the top's ECO: the stage must estimate the new nets' wires before repair, and this run
 predates ff48927.
 

@@ -58,7 +58,7 @@ ECO revision: figures from `runs/2026-12-25-eco-revision.rst`.
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, clean `make signoff` |
 | ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
 | ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 233 nets rerouted; ECO 2: slice 13 cells added, none moved, 118 nets rerouted, top 70 added (38 of the edit, 32 hold buffers); frozen check passed in both partitions | ECO revision record |
-| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +33.7 ps, hold +4.9 ps), `smb_slice_eco` PASS (setup +45.6 ps, hold +5.3 ps); `smb_top_eco` fails electrical (slew) and routing | ECO revision record |
+| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +33.7 ps, hold +4.9 ps), `smb_slice_eco` PASS (setup +45.6 ps, hold +5.3 ps); `smb_top_eco` fails electrical (slew), routing and LVS | ECO revision record |
 | bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, clean `make signoff` |
 
 ## Building and testing
