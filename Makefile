@@ -85,6 +85,9 @@ endif
 # leave, routes the changed nets and writes 7_close.* beside the copy of the
 # base's database. Repair reads the base's sign-off parasitics.
 BASE_BUILD ?= build
+# Sign-off's extraction of the base's routed database; make signoff extracts
+# its own copy, so that the base's sign-off can run at the same time
+ECO_PARASITICS ?= $(abspath $(BASE_BUILD))/signoff/$(LEVEL)/parasitics
 BASE_RESULTS = $(abspath $(BASE_BUILD))/$(LEVEL)/results/asap7/$(LEVEL)/base
 ECO_EDITS = $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_eco*.tcl))
 ECO_MASTERS = $(sort $(wildcard $(ROOT)/eco/$(LEVEL)_masters*.tcl))
@@ -104,7 +107,7 @@ eco: synth
 	cp $(BASE_RESULTS)/$(BASE_STAGE).odb $(RESULTS)/eco_start.odb
 	cp $(BASE_RESULTS)/$(BASE_STAGE).sdc $(RESULTS)/eco_start.sdc
 	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
-	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(abspath $(BASE_BUILD))/signoff/$(LEVEL)/parasitics \
+	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(ECO_PARASITICS) \
 	    ECO_TCL="$(ECO_EDITS)" ECO_MASTER_TCL="$(ECO_MASTERS)" CLOSE_EDIT_SDC=$(ROOT)/flow/lib/flow.sdc
 	$(MAKE) eco-chains LEVEL=$(LEVEL) REVISION=$(REVISION)
 

@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores=${NUM_CORES:-7}
+# The ECO revision's edits run beside the base's top on fewer threads
+eco_cores=${ECO_CORES:-4}
 dry=${DRY:-0}
 
 # Pick the revisions to build and sign off
@@ -27,11 +29,7 @@ if [ "$dry" = 1 ]; then
   out=build/signoff_dry
 fi
 mkdir -p "$out"
-rm -f "$out"/*.time "$out/steps.txt"
-passed=0
-failed=0
-failures=()
-steps=()
+rm -f "$out"/*.time "$out/steps.txt" "$out/steps.list"
 
 # Print a tool command in a dry run, else run it
 # Functions of this script still run in a dry run, so that their own tool
@@ -55,28 +53,32 @@ timed() {
     launch "$@" >"$out/$name.log" 2>&1
   fi
   status=$?
-  echo "$start $(date +%s) $status" >"$out/$name.time"
+  echo "$start $(date +%s) $status" >"$out/$name.time.new"
+  mv "$out/$name.time.new" "$out/$name.time"
   return $status
 }
 
-# Count a finished step from its time file
+# Print a finished step's result
+# The steps are counted at the end from their time files, since the ECO
+# revision's steps run in a lane of their own.
 record() {
   local name=$1 status=$2 start end duration="?"
   if read -r start end _ <"$out/$name.time" 2>/dev/null; then
     duration=$((end - start))
   fi
   if [ "$dry" = 1 ]; then
-    passed=$((passed + 1))
     echo "--- $name printed"
   elif [ "$status" -eq 0 ]; then
-    passed=$((passed + 1))
     echo "--- $name passed in $duration s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "--- $name FAILED in $duration s, last lines of $out/$name.log:"
     tail -15 "$out/$name.log"
   fi
+}
+
+# List a step in the order of its start
+listed() {
+  echo "$1" >>"$out/steps.list"
 }
 
 # Run one step, log it and count it
@@ -84,7 +86,7 @@ step() {
   local name=$1
   shift
   echo "=== $name: $*"
-  steps+=("$name")
+  listed "$name"
   timed "$name" "$@"
   record "$name" $?
 }
@@ -101,7 +103,7 @@ background() {
     return
   fi
   echo "=== $name (background): $*"
-  steps+=("$name")
+  listed "$name"
   names+=("$name")
   timed "$name" "$@" &
   pids+=($!)
@@ -120,7 +122,7 @@ collect() {
 summary() {
   local name start end code result
   printf "%-28s %-8s %-8s %8s  %s\n" step start end seconds result
-  for name in "${steps[@]}"; do
+  while read -r name; do
     if ! read -r start end code <"$out/$name.time" 2>/dev/null; then
       printf "%-28s %-8s %-8s %8s  %s\n" "$name" - - - "no time file"
       continue
@@ -133,7 +135,21 @@ summary() {
     fi
     printf "%-28s %-8s %-8s %8d  %s\n" "$name" "$(date -u -d @"$start" +%H:%M:%S)" \
       "$(date -u -d @"$end" +%H:%M:%S)" $((end - start)) "$result"
+  done <"$out/steps.list"
+}
+
+# Wait for a step of the other lane, and give its exit status
+await() {
+  local code
+  if [ "$dry" = 1 ]; then
+    return 0
+  fi
+  echo "... waiting for $1"
+  until [ -f "$out/$1.time" ]; do
+    sleep 30
   done
+  read -r _ _ code <"$out/$1.time"
+  return "$code"
 }
 
 # Build a partition to GDS and write its views
@@ -170,12 +186,86 @@ partition_signoffs() {
   return $status
 }
 
+# The ECO revision: its partitions start from the base's routed partitions,
+# and its top from the base's closed top. When both revisions are built, this
+# lane starts once the base's partitions are routed and runs beside the base's
+# top, on ECO_CORES threads.
+eco_partition() {
+  launch make eco LEVEL="$1" REVISION=eco NUM_CORES="$eco_cores" ECO_PARASITICS="$(pwd -P)/build/signoff/$1_eco_start/parasitics" &&
+    launch make views LEVEL="$1" REVISION=eco NUM_CORES="$eco_cores"
+}
+eco_lane() {
+  # Patch the ECO revision's source once
+  # Both partitions' ECOs would otherwise copy and patch the same folder side by side.
+  step eco_source make "$(pwd -P)/build/eco/source/patched" REVISION=eco
+
+  # Extract the base's partitions as sign-off does, in folders of their own,
+  # since the base's own sign-off may run at the same time
+  local level
+  for level in smb_slice smb_stats; do
+    background "${level}_eco_start_parasitics" signoff run "signoff/$level.toml" --only parasitics \
+      --out "build/signoff/${level}_eco_start" -j 2
+  done
+  collect
+
+  # Edit the partitions' signed-off layouts side by side, and write their views
+  background smb_slice_eco eco_partition smb_slice
+  background smb_stats_eco eco_partition smb_stats
+  collect
+
+  # Sign off and check the ECO partitions, and meanwhile edit the top
+  local eco_netlists=(--build build/eco --stage 7_close)
+  background eco_partition_signoffs partition_signoffs _eco
+  for level in smb_slice smb_stats; do
+    background "${level}_eco_wires" make close-compare LEVEL=$level REVISION=eco \
+      CLOSE_INPUT=build/eco/$level/results/asap7/$level/base/eco_start.odb
+    background "${level}_eco_scan_shift" python3 tests/scan_shift/scan_shift.py $level "${eco_netlists[@]}"
+  done
+
+  # The top's ECO starts from the base's closed top
+  if wanted base; then
+    await smb_top_close_wires || echo "... the base's smb_top_close_wires failed; the ECO top goes on and shows what follows"
+  fi
+  step smb_top_eco_start_parasitics signoff run signoff/smb_top.toml --only parasitics \
+    --out build/signoff/smb_top_eco_start -j "$eco_cores"
+  step smb_top_eco make eco LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores" \
+    ECO_PARASITICS="$(pwd -P)/build/signoff/smb_top_eco_start/parasitics"
+  collect
+
+  # Sign off the ECO top after its partitions, and simulate its netlists
+  background smb_top_eco_signoff signoff_level smb_top_eco "$cores"
+  background smb_top_eco_wires make close-compare LEVEL=smb_top REVISION=eco \
+    CLOSE_INPUT=build/eco/smb_top/results/asap7/smb_top/base/eco_start.odb
+  background smb_top_eco_scan_shift python3 tests/scan_shift/scan_shift.py smb_top "${eco_netlists[@]}"
+  background four_state_eco_netlist python3 tests/four_state/four_state.py --netlist "${eco_netlists[@]}"
+  collect
+
+  # Write the ECO top's views and collect the revision's hand-off views
+  step smb_top_eco_views make views LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores"
+  step eco_handoff make handoff REVISION=eco
+
+  # Time the ECO revision flat and measure its clock
+  local eco_flat=(--top build/signoff/smb_top_eco --slice build/signoff/smb_slice_eco
+    --stats build/signoff/smb_stats_eco --out build/eco/flat_sta)
+  step eco_flat_timing bash tests/run_flat_sta.sh timing "${eco_flat[@]}"
+  step eco_flat_clock bash tests/run_flat_sta.sh clock "${eco_flat[@]}"
+}
+
+eco_pid=
 if wanted base; then
 
 # Build the partitions side by side
 background slice_build partition smb_slice
 background stats_build partition smb_stats
 collect
+
+# Start the ECO revision's lane on the routed partitions
+# A dry run prints it after the base.
+if wanted eco && [ "$dry" != 1 ]; then
+  eco_lane >"$out/eco_lane.log" 2>&1 &
+  eco_pid=$!
+  echo "=== the ECO revision's steps run beside the base's, logged in $out/eco_lane.log"
+fi
 
 # Build the top on the partitions' views, and check the partitions meanwhile
 background top_build make finish LEVEL=smb_top NUM_CORES="$cores"
@@ -217,51 +307,33 @@ step flat_rejects make flat-sta-bad
 
 fi
 
+# Run the ECO revision alone, or after the base in a dry run, or wait for its lane
 if wanted eco; then
-
-# Patch the ECO revision's source once
-# Both partitions' ECOs would otherwise copy and patch the same folder side by side.
-step eco_source make "$(pwd -P)/build/eco/source/patched" REVISION=eco
-
-# Edit the partitions' signed-off layouts side by side, and write their views
-eco_partition() {
-  launch make eco LEVEL="$1" REVISION=eco NUM_CORES="$cores" &&
-    launch make views LEVEL="$1" REVISION=eco NUM_CORES="$cores"
-}
-background smb_slice_eco eco_partition smb_slice
-background smb_stats_eco eco_partition smb_stats
-collect
-
-# Edit the top on the partitions' ECO views, and sign off and check the partitions meanwhile
-eco_netlists=(--build build/eco --stage 7_close)
-background smb_top_eco make eco LEVEL=smb_top REVISION=eco NUM_CORES="$cores"
-background eco_partition_signoffs partition_signoffs _eco
-for level in smb_slice smb_stats; do
-  background "${level}_eco_wires" make close-compare LEVEL=$level REVISION=eco \
-    CLOSE_INPUT=build/eco/$level/results/asap7/$level/base/eco_start.odb
-  background "${level}_eco_scan_shift" python3 tests/scan_shift/scan_shift.py $level "${eco_netlists[@]}"
-done
-collect
-
-# Sign off the ECO top after its partitions, and simulate its netlists
-background smb_top_eco_signoff signoff_level smb_top_eco "$cores"
-background smb_top_eco_wires make close-compare LEVEL=smb_top REVISION=eco \
-  CLOSE_INPUT=build/eco/smb_top/results/asap7/smb_top/base/eco_start.odb
-background smb_top_eco_scan_shift python3 tests/scan_shift/scan_shift.py smb_top "${eco_netlists[@]}"
-background four_state_eco_netlist python3 tests/four_state/four_state.py --netlist "${eco_netlists[@]}"
-collect
-
-# Write the ECO top's views and collect the revision's hand-off views
-step smb_top_eco_views make views LEVEL=smb_top REVISION=eco NUM_CORES="$cores"
-step eco_handoff make handoff REVISION=eco
-
-# Time the ECO revision flat and measure its clock
-eco_flat=(--top build/signoff/smb_top_eco --slice build/signoff/smb_slice_eco --stats build/signoff/smb_stats_eco
-  --out build/eco/flat_sta)
-step eco_flat_timing bash tests/run_flat_sta.sh timing "${eco_flat[@]}"
-step eco_flat_clock bash tests/run_flat_sta.sh clock "${eco_flat[@]}"
-
+  if [ -n "$eco_pid" ]; then
+    wait "$eco_pid"
+    echo "=== the ECO revision's lane ended; its log:"
+    cat "$out/eco_lane.log"
+  else
+    eco_lane
+  fi
 fi
+
+# Count every step from its time file
+passed=0
+failed=0
+failures=()
+while read -r name; do
+  code=1
+  if [ -f "$out/$name.time" ]; then
+    read -r _ _ code <"$out/$name.time"
+  fi
+  if [ "$code" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done <"$out/steps.list"
 
 # Print and keep the step times
 echo
