@@ -505,15 +505,47 @@ proc read_markers {file window} {
       foreach {source name} [regexp -all -inline {inst:(\S+)} $sources] {
         lappend insts [database_inst_name $name]
       }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> bx0 by0 bx1 by1]} {
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> bx0 by0 bx1 by1 layer]} {
       set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
       if {$bx1 * $scale >= $x0 && $bx0 * $scale <= $x1 && $by1 * $scale >= $y0 && $by0 * $scale <= $y1} {
-        lappend markers [list $rule $nets $insts]
+        set gap [expr {round(min($bx1 - $bx0, $by1 - $by0) * $scale)}]
+        lappend markers [list $rule $nets $insts $layer $gap]
       }
     }
   }
   close $handle
   return $markers
+}
+
+# Tell a marker of a non-default rule's spacing alone
+# The base's route ends with no violation, yet each region route of this
+# stage reads 90 to 120 spacing markers between clock nets, which carry the
+# tree's double-spacing rule, and the supply rails or signal wires beside
+# them near cell pins (the router writes those wires back without the tapers
+# that let them narrow at a pin). Counted as changes, they pulled the frozen
+# clock nets into the route again, round after round: the slice's ECO 2
+# stopped on 4 of them, whose database then passed sign-off's DRC, routing
+# and LVS checks. A spacing marker that involves a net with a non-default
+# rule, and whose box is at least the layer's own minimum spacing in both
+# directions, so that the shapes are at least that far apart, is counted
+# apart and left to sign-off's DRC deck. Any other marker counts as before,
+# and so does a spacing marker narrower than the layer's minimum.
+proc ndr_spacing_only {rule nets insts layer_name gap} {
+  if {$rule ne "Metal Spacing" || [llength $insts] > 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  if {$layer eq "NULL" || $gap < [$layer getSpacing]} {
+    return 0
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Keep a copy of every untouched wire
@@ -571,6 +603,7 @@ append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set eco_markers 0
 set old_markers 0
+set ndr_markers 0
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set region_index 0
@@ -704,11 +737,16 @@ foreach region $regions {
     set neighbours {}
     set eco_count 0
     set old_count 0
+    set ndr_count 0
     foreach marker [read_markers $drc_file $window] {
       # A marker on a new or moved cell counts as a change too. The slice's new
       # flag register was placed under the M2 wires of two untouched nets,
       # and its shorts were left for sign-off's routing and LVS checks.
-      lassign $marker rule nets insts
+      lassign $marker rule nets insts layer gap
+      if {[ndr_spacing_only $rule $nets $insts $layer $gap]} {
+        incr ndr_count
+        continue
+      }
       set touches_change 0
       foreach name $nets {
         if {[dict exists $reroute $name]} {
@@ -725,14 +763,16 @@ foreach region $regions {
         continue
       }
       incr eco_count
+      # A clock net of the frozen tree is routed again only if it changed
       foreach name $nets {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
+            ([$net getNonDefaultRule] eq "NULL" || [dict exists $reroute $name])} {
           dict set neighbours $name $net
         }
       }
     }
-    puts "Closing: region $region_index round $round, $eco_count markers on changed nets, $old_count on untouched nets only"
+    puts "Closing: region $region_index round $round, $eco_count markers on changed nets, $old_count on untouched nets only, $ndr_count of non-default spacing only"
     if {$eco_count == 0 || $round == $rounds} {
       break
     }
@@ -762,6 +802,7 @@ foreach region $regions {
   }
   incr eco_markers $eco_count
   incr old_markers $old_count
+  incr ndr_markers $ndr_count
 
   # Restore the grid and the other guides
   $grid resetGrid
@@ -800,7 +841,7 @@ dict for {name copy} $wire_copies {
 }
 puts "Closing: $restored untouched wires restored from their copies"
 set route_violations $eco_markers
-puts "Closing: $eco_markers markers on changed nets and $old_markers on untouched nets only after the route"
+puts "Closing: $eco_markers markers on changed nets and $old_markers on untouched nets only after the route, and $ndr_markers of non-default spacing only, left to sign-off's DRC"
 
 # Fill again
 filler_placement $::env(FILL_CELLS)
