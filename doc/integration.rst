@@ -376,7 +376,14 @@ because the top's closing stage and sign-off read the partitions' new views.
    (DRT-1231), that pin's net is taken up and the region is routed again, at most
    ``CLOSE_ACCESS_RETRIES`` (3) times. After the edits the stage also reads the level's flow
    constraints again, so that registers added by an edit fall under the crossing bounds and
-   scan enable multicycles that the constraints find by pattern.
+   scan enable multicycles that the constraints find by pattern. The router's markers after
+   each region route are sorted: a marker on a changed net or a new or moved cell routes its
+   signal nets again in the next round, and the stage fails if any is left after the last
+   round. A spacing marker between a clock net that carries the tree's non-default rule and
+   a neighbour, whose box is at least the layer's minimum spacing both ways, is counted apart
+   and left to sign-off's DRC deck: the base's route ends with none, but every region route
+   of the stage reads 90 to 120 of them near cell pins on untouched clock nets. A clock net
+   is routed again only if the edit or the repair changed it.
 #. A partition view that gains a pin, such as the slice's ``nonfinite``, is taken in by a
    script ``eco/LEVEL_masters*.tcl``. The stage runs it right after reading the database, ahead
    of the parasitics, the constraints and the global router, so the partition's instances are
@@ -393,8 +400,11 @@ because the top's closing stage and sign-off read the partitions' new views.
    database, apart from the instances that the ECO adds.
 #. Collect the views, ``make handoff REVISION=eco``.
 
-``make signoff`` takes every level of the revision through these steps after the base's
-sign-off, the two partitions side by side and the top last.
+``make signoff`` takes every level of the revision through these steps in a lane of its own:
+it extracts the base's routed partitions into folders of its own (``ECO_PARASITICS``), edits
+the two partitions side by side as soon as the base's partitions are routed, and edits the
+top once the base's closing stage has written the top's ``7_close.odb``, while the base's
+top is signed off.
 
 A further ECO is a new edit script ``eco/LEVEL_ecoN.tcl`` and, where the RTL changes, a patch
 in ``eco/``. The closing stage runs every edit script of the level in name order, always on
