@@ -548,6 +548,14 @@ proc ndr_spacing_only {rule nets insts layer_name gap} {
   return 0
 }
 
+# A recheck marker is no violation: the router's connectivity check merged
+# wires of the net there after the pass's last rule check, and marks the spot
+# for the next pass. Each round routes its nets from scratch, so on the top's
+# ECO 2 one such spot on one net came back in every round, and the stage
+# stopped on it. It is counted apart, named in the log, and the written
+# database goes to sign-off, whose routing check and DRC deck read every
+# shape.
+
 # Keep a copy of every untouched wire
 # The router writes the wires of nets with a non-default rule back without
 # their TAPER flags, though their shapes stay as they were. After the route
@@ -604,6 +612,7 @@ append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 set eco_markers 0
 set old_markers 0
 set ndr_markers 0
+set recheck_markers 0
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set region_index 0
@@ -738,6 +747,7 @@ foreach region $regions {
     set eco_count 0
     set old_count 0
     set ndr_count 0
+    set recheck_count 0
     foreach marker [read_markers $drc_file $window] {
       # A marker on a new or moved cell counts as a change too. The slice's new
       # flag register was placed under the M2 wires of two untouched nets,
@@ -745,6 +755,11 @@ foreach region $regions {
       lassign $marker rule nets insts layer gap
       if {[ndr_spacing_only $rule $nets $insts $layer $gap]} {
         incr ndr_count
+        continue
+      }
+      if {$rule eq "Recheck"} {
+        incr recheck_count
+        puts "Closing: recheck marker of [join $nets { }] on $layer, left to sign-off's routing and DRC checks"
         continue
       }
       set touches_change 0
@@ -772,7 +787,7 @@ foreach region $regions {
         }
       }
     }
-    puts "Closing: region $region_index round $round, $eco_count markers on changed nets, $old_count on untouched nets only, $ndr_count of non-default spacing only"
+    puts "Closing: region $region_index round $round, $eco_count markers on changed nets, $old_count on untouched nets only, $ndr_count of non-default spacing only, $recheck_count to recheck"
     if {$eco_count == 0 || $round == $rounds} {
       break
     }
@@ -803,6 +818,7 @@ foreach region $regions {
   incr eco_markers $eco_count
   incr old_markers $old_count
   incr ndr_markers $ndr_count
+  incr recheck_markers $recheck_count
 
   # Restore the grid and the other guides
   $grid resetGrid
@@ -841,7 +857,7 @@ dict for {name copy} $wire_copies {
 }
 puts "Closing: $restored untouched wires restored from their copies"
 set route_violations $eco_markers
-puts "Closing: $eco_markers markers on changed nets and $old_markers on untouched nets only after the route, and $ndr_markers of non-default spacing only, left to sign-off's DRC"
+puts "Closing: $eco_markers markers on changed nets and $old_markers on untouched nets only after the route, and $ndr_markers of non-default spacing only and $recheck_markers to recheck, left to sign-off's checks"
 
 # Fill again
 filler_placement $::env(FILL_CELLS)
