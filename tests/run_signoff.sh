@@ -24,10 +24,13 @@ done
 wanted() {
   [[ " $revisions " == *" $1 "* ]]
 }
-out=build/signoff_run
+out=${SIGNOFF_OUT:-build/signoff_run}
 if [ "$dry" = 1 ]; then
   out=build/signoff_dry
 fi
+# REVISIONS=eco beside a base run that is still going: the folder of that
+# run's step files, whose smb_top_close_wires step the ECO top waits for
+base_steps=${AWAIT_BASE:-}
 mkdir -p "$out"
 rm -f "$out"/*.time "$out/steps.txt" "$out/steps.list"
 
@@ -138,17 +141,17 @@ summary() {
   done <"$out/steps.list"
 }
 
-# Wait for a step of the other lane, and give its exit status
+# Wait for a step of the base's lane, in this run's folder or another's, and give its exit status
 await() {
-  local code
+  local code folder=${2:-$out}
   if [ "$dry" = 1 ]; then
     return 0
   fi
-  echo "... waiting for $1"
-  until [ -f "$out/$1.time" ]; do
+  echo "... waiting for $1 in $folder"
+  until [ -f "$folder/$1.time" ]; do
     sleep 30
   done
-  read -r _ _ code <"$out/$1.time"
+  read -r _ _ code <"$folder/$1.time"
   return "$code"
 }
 
@@ -225,6 +228,8 @@ eco_lane() {
   # The top's ECO starts from the base's closed top
   if wanted base; then
     await smb_top_close_wires || echo "... the base's smb_top_close_wires failed; the ECO top goes on and shows what follows"
+  elif [ -n "$base_steps" ]; then
+    await smb_top_close_wires "$base_steps" || echo "... the base's smb_top_close_wires failed; the ECO top goes on and shows what follows"
   fi
   step smb_top_eco_start_parasitics signoff run signoff/smb_top.toml --only parasitics \
     --out build/signoff/smb_top_eco_start -j "$eco_cores"
