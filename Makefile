@@ -127,7 +127,9 @@ CLOSE_PARASITICS ?= $(SMB_BUILD)/signoff/$(LEVEL)/parasitics
 CLOSE_SPEF ?= slow $(CLOSE_PARASITICS)/SS.spef fast $(CLOSE_PARASITICS)/FF.spef
 ECO_TCL ?=
 ECO_MASTER_TCL ?=
-CLOSE_EDIT_SDC ?=
+# The level's own constraints, read on sign-off's parasitics (and again after
+# the edits), so that port budgets count from the register that sign-off picks
+CLOSE_EDIT_SDC ?= $(ROOT)/flow/lib/flow.sdc
 CLOSE_MAX_CHANGES ?= 300
 # The first closed top repaired hold to +5.1 ps on estimates and read -1.8 ps
 # on one endpoint once the changed nets were routed, so the top keeps more.

@@ -198,23 +198,27 @@ eco_partition() {
     launch make views LEVEL="$1" REVISION=eco NUM_CORES="$eco_cores"
 }
 eco_lane() {
-  # Patch the ECO revision's source once
-  # Both partitions' ECOs would otherwise copy and patch the same folder side by side.
-  step eco_source make "$(pwd -P)/build/eco/source/patched" REVISION=eco
-
-  # Extract the base's partitions as sign-off does, in folders of their own,
-  # since the base's own sign-off may run at the same time
   local level
-  for level in smb_slice smb_stats; do
-    background "${level}_eco_start_parasitics" signoff run "signoff/$level.toml" --only parasitics \
-      --out "build/signoff/${level}_eco_start" -j 2
-  done
-  collect
+  # ECO_FROM=signoff starts at the partitions' sign-off, on partitions that an
+  # earlier run here edited
+  if [ "${ECO_FROM:-source}" != signoff ]; then
+    # Patch the ECO revision's source once
+    # Both partitions' ECOs would otherwise copy and patch the same folder side by side.
+    step eco_source make "$(pwd -P)/build/eco/source/patched" REVISION=eco
 
-  # Edit the partitions' signed-off layouts side by side, and write their views
-  background smb_slice_eco eco_partition smb_slice
-  background smb_stats_eco eco_partition smb_stats
-  collect
+    # Extract the base's partitions as sign-off does, in folders of their own,
+    # since the base's own sign-off may run at the same time
+    for level in smb_slice smb_stats; do
+      background "${level}_eco_start_parasitics" signoff run "signoff/$level.toml" --only parasitics \
+        --out "build/signoff/${level}_eco_start" -j 2
+    done
+    collect
+
+    # Edit the partitions' signed-off layouts side by side, and write their views
+    background smb_slice_eco eco_partition smb_slice
+    background smb_stats_eco eco_partition smb_stats
+    collect
+  fi
 
   # Sign off and check the ECO partitions, and meanwhile edit the top
   local eco_netlists=(--build build/eco --stage 7_close)
@@ -259,10 +263,16 @@ eco_lane() {
 eco_pid=
 if wanted base; then
 
+# BASE_FROM=close starts at the top's closing stage, on levels that an
+# earlier run here built and checked
+base_from=${BASE_FROM:-build}
+if [ "$base_from" != close ]; then
+
 # Build the partitions side by side
 background slice_build partition smb_slice
 background stats_build partition smb_stats
 collect
+fi
 
 # Start the ECO revision's lane on the routed partitions
 # A dry run prints it after the base.
@@ -272,6 +282,7 @@ if wanted eco && [ "$dry" != 1 ]; then
   echo "=== the ECO revision's steps run beside the base's, logged in $out/eco_lane.log"
 fi
 
+if [ "$base_from" != close ]; then
 # Build the top on the partitions' views, and check the partitions meanwhile
 background top_build make finish LEVEL=smb_top NUM_CORES="$cores"
 for level in smb_slice smb_stats; do
@@ -281,6 +292,7 @@ done
 background partition_signoffs partition_signoffs ""
 background four_state_rtl python3 tests/four_state/four_state.py
 collect
+fi
 
 # Close the top: extract its routed database as sign-off does, then repair and route by ECO
 top_results=build/smb_top/results/asap7/smb_top/base

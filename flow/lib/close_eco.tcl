@@ -65,7 +65,25 @@ proc read_signoff_parasitics {} {
   }
 }
 read_signoff_parasitics
-read_sdc $::env(CLOSE_SDC)
+
+# Read the level's own constraints on sign-off's parasitics
+# The flow's written constraints name, for every port budget, the register
+# whose clock arrival was nearest the mean when the flow wrote them, on the
+# tree's estimates, and sign-off picks that register again on the extracted
+# layout. On the top the flow's pick was u_core_status/idle and sign-off's
+# u_issue/beat_data[218], and three input paths read -1.6 ps of hold at FF in
+# sign-off while this stage, on the written constraints, saw them above its
+# 15 ps margin. With the tree marked as built, the level's constraints pick
+# the register on the parasitics read above, as sign-off does (both corners
+# at once here, one at a time in sign-off). They are read once here, since
+# OpenSTA cannot replace an input delay that has a reference pin.
+set have_edits [expr {[info exists ::env(ECO_TCL)] && [llength $::env(ECO_TCL)] > 0}]
+if {[info exists ::env(CLOSE_EDIT_SDC)] && $::env(CLOSE_EDIT_SDC) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CLOSE_EDIT_SDC)
+} else {
+  read_sdc $::env(CLOSE_SDC)
+}
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -155,10 +173,10 @@ foreach script [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : {}}] {
 read_signoff_parasitics
 
 # Read the level's constraints again after an edit
-# The input's constraints list the base's registers by name, so registers
-# that an edit adds would miss their crossing bounds and scan enable
-# multicycles (-2.85 ns of hold on the top's new hclk synchronizer).
-if {[info exists ::env(CLOSE_EDIT_SDC)] && $::env(CLOSE_EDIT_SDC) ne ""} {
+# Constraints list registers by name, so registers that an edit adds would
+# miss their crossing bounds and scan enable multicycles (-2.85 ns of hold on
+# the top's new hclk synchronizer).
+if {$have_edits && [info exists ::env(CLOSE_EDIT_SDC)] && $::env(CLOSE_EDIT_SDC) ne ""} {
   read_sdc $::env(CLOSE_EDIT_SDC)
   set_propagated_clock [all_clocks]
 }
