@@ -623,6 +623,14 @@ foreach net [$block getNets] {
 # CLOSE_ROUTE_ROUNDS times.
 set end_iteration $::env(CLOSE_ROUTE_END_ITER)
 set rounds $::env(CLOSE_ROUTE_ROUNDS)
+# The last round's passes go on to CLOSE_ROUTE_LAST_END_ITER
+# A marker between a changed net and a supply shape came back in each round
+# of the slice's ECO 2 (3 nm of M3 spacing to VDD on net4252): the changed net
+# is routed from scratch each round and took the same track within the first
+# passes, while later passes work on the markers with other worker offsets
+# and higher costs on the marked spots. Any untouched net that those passes
+# change is listed, as every change of the router's is.
+set last_end_iteration $::env(CLOSE_ROUTE_LAST_END_ITER)
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -724,7 +732,8 @@ foreach region $regions {
     set drc_file $reports/close_route_drc_${region_index}_${round}.rpt
     pin_access {*}$access_args
     step_done "pin_access_${region_index}_$round"
-    set failed [catch {detailed_route -no_pin_access -output_drc $drc_file -droute_end_iter $end_iteration \
+    set failed [catch {detailed_route -no_pin_access -output_drc $drc_file \
+      -droute_end_iter [expr {$round == $rounds ? $last_end_iteration : $end_iteration}] \
       -verbose 1 {*}$access_args} message]
     $block setDieArea [odb::new_Rect {*}$die_box]
     step_done "route_${region_index}_$round"
