@@ -163,7 +163,10 @@ every run.
      - serious
      - One spine tap for each register group (west, channel, east), each ending in free and
        gated branch roots, leaf clusters of at most 40 um, clock gates held in place while the
-       tree is built, and branches and groups balanced to the partitions' mean arrival.
+       tree is built, and branches and groups balanced to the partitions' mean arrival. The
+       balance is made on placement estimates: in the full run with the chains stitched by
+       clock leaf, one leaf behind four delay stages came out latest after routing, and flat
+       skew at SS read 101.4 ps (open; balancing on the extracted routed top is not built).
      - flat clock check at SS and FF, the top's clock slew and port-register skew at sign-off
    * - I3
      - Hold at FF was 4.4 ps short on 28 ``u_stage`` entry registers, whose gated clock came
@@ -203,5 +206,6 @@ every run.
      - minor
      - ``make signoff`` ran from a clean clone with an empty ``build/`` and built every level
        itself, each step's time recorded. Every level signed off; the partitions' utilization
-       limits failed.
-     - ``make signoff`` from a clean clone of 6e5758c
+       limits failed. The run from a clean clone of df1c364, with the chains stitched by clock
+       leaf, passed both utilization limits.
+     - ``make signoff`` from clean clones of 6e5758c and df1c364

@@ -425,13 +425,16 @@ acts on the core at the next ``clk`` edge.
 Not signed off
 ==============
 
-Every level of the base revision signs off, built by ``make signoff`` from a clean clone, and
-so do both partitions of the ECO revision. These items are open:
+The base revision was built again by ``make signoff`` from a clean clone, with the scan chains
+stitched by clock leaf (run record "Full run with the chains stitched by clock leaf, both
+revisions"). Both partitions sign off and now pass their utilization limits after routing
+(45.6% and 49.7%). These items are open:
 
-* The partitions' routed utilization is over its limit (slice 46.09% against 46%, statistics
-  unit 50.26% against 50%). Both partitions' chains are now stitched by clock leaf after the
-  tree, which gave 45.61% and 49.7% in trial builds; the next full build is to carry it.
-* The top's ECO 2 fails sign-off on the slew of three ``nonfinite`` nets and on spacing and a
-  short at two new registers, and must be run again.
+* The flat clock check reads 101.4 ps of skew at SS, against 100 ps. The top's own registers
+  span 372.8 to 474.3 ps; the latest leaf sits behind delay stages that the top's clock script
+  added on placement estimates. The top's leaves are not yet balanced on the extracted routed
+  top. At FF the check passes (60.0 ps).
+* The ECO revision is not yet built on this base: the partitions' ECOs ran again after fixes to
+  the closing stage's marker handling, and the top's ECO 2 waits for them.
 * No release views are committed yet, and the rebuilt entries above are not yet in the
   sign-off configurations.
