@@ -169,3 +169,31 @@ net) and VDD, the same in rounds 1, 2 and 3. The changed net is routed from scra
 and the router's passes end at 2. Fix (945ae82): the last round's passes go on to
 ``CLOSE_ROUTE_LAST_END_ITER`` (10). The ECO lane was stopped, and both partitions' ECOs run
 again at 945ae82, so that the revision is built by one closing stage.
+
+Base revision, top closed again (``build/signoff_run2/steps.txt``)
+-------------------------------------------------------------------
+
+The base ran again from the top's closing stage at 945ae82 (``BASE_FROM=close``), on the same
+routed top. The closing stage read the level's own constraints on sign-off's parasitics, found
+22 endpoints under its 15 ps hold margin (18 in the first pass) and changed 24 instances (17).
+No marker was left on a changed net; 50 spacing markers of the clock's non-default rule were
+counted apart.
+
+* ``smb_top``: SIGNOFF PASS, 29 checks; setup +165.0 ps at SS, hold +14.2 ps at FF, IR drop
+  1.20% (VDD), DRC 0, LVS clean; SLVT 6.5% (floorplan check); scan shift passed on its 25
+  chains; four-state run of the closed netlist passed.
+* Flat timing: PASS in ``func`` and ``shift`` at SS, TT and FF; ``func`` setup +22.1 ps at SS,
+  hold +1.0 ps at FF; ``shift`` setup +591.0 ps at SS.
+* Flat clock: FAIL at SS, 372.8 to 474.3 ps, skew 101.5 ps (limit 100 ps); PASS at FF, 261.1 to
+  321.2 ps, skew 60.0 ps. The top's clock nets were not changed by the closing stage, so the
+  miss is the first pass's.
+
+Open after this run
+-------------------
+
+* The flat clock skew at SS (pending row ``flat_clock``): the top's leaves need balancing on the
+  extracted routed top, then a top rebuilt from its tree.
+* The ECO revision on this base: both partitions' ECOs ran again at 945ae82; the top's ECO 2 and
+  every ECO sign-off are still to run.
+* The statistics unit's hold at FF is +1.0 ps at its own sign-off and in flat timing; it passes,
+  with little margin.

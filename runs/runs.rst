@@ -291,6 +291,47 @@ macros, the partitions' outlines at the top).
      - 0
      - 6,017
 
+   * - chains stitched by clock leaf, full run
+     - clean clone of df1c364
+     - ``smb_slice``
+     - GDS, sign-off
+     - +42.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 3,208 (cells)
+   * - chains stitched by clock leaf, full run
+     - clean clone of df1c364
+     - ``smb_stats``
+     - GDS, sign-off
+     - +22.1
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 5,774 (cells)
+   * - chains stitched by clock leaf, full run
+     - df1c364, closing stage of 3f04314
+     - ``smb_top``
+     - ``7_close``, sign-off failed (hold at FF)
+     - +165.0
+     - 0
+     - -1.6
+     - 0
+     - 0
+     - 1,588 (own cells)
+   * - chains stitched by clock leaf, top closed again
+     - df1c364, closing stage of 945ae82
+     - ``smb_top``
+     - ``7_close``, sign-off
+     - +165.0
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 1,589 (own cells)
+
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
 cell area with the macros.
@@ -326,10 +367,14 @@ Records:
 * ``2026-12-25-slice-utilization.rst``: the slice's hold buffers, and its scan chains stitched
   again by clock leaf with the script that both partitions now share, which brought its routed
   utilization to 45.6%.
+* ``2026-12-25-restitched-full-run.rst``: ``make signoff`` from a clean clone with the chains
+  stitched by clock leaf, the top closed again after the closing stage read the level's own
+  constraints, the flat clock skew at SS, and the closing stage's marker handling.
 
-``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the clean
-``make signoff`` run (the partitions' ``6_final``, the closed top's ``7_close``), and
-``excerpts/*clean*`` hold its sign-off summaries, step times and flat checks;
+``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the full run
+with the chains stitched by clock leaf (the partitions' ``6_final``, the top's ``7_close`` of its
+second close), and ``excerpts/*restitched*`` hold its sign-off summaries, step times and flat
+checks; ``excerpts/*clean*`` hold those of the clean ``make signoff`` run of 6e5758c;
 ``excerpts/*frozen*`` hold the third pass's sign-off summaries and
 ``excerpts/*second_full*`` hold the second pass's. The pictures
 ``smb_top_placed.png``, ``smb_slice_placed.png`` and ``smb_stats_placed.png`` and the excerpts in
