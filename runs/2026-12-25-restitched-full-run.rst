@@ -149,7 +149,7 @@ ECO partitions
 
 In the second attempt (a5132f4, five threads each) the statistics unit's closing stage ended with
 no marker on changed nets (24 changed instances), and the slice's stopped after four rounds on
-router markers that came back in every round. Three kinds were found and fixed:
+router markers that came back in every round. The markers were of three kinds:
 
 * Spacing markers between clock nets, which carry the tree's double-spacing rule, and the supply
   rails or wires beside them: 83 to 109 in each round, also on untouched clock nets, while the
@@ -193,7 +193,10 @@ Open after this run
 
 * The flat clock skew at SS (pending row ``flat_clock``): the top's leaves need balancing on the
   extracted routed top, then a top rebuilt from its tree.
-* The ECO revision on this base: both partitions' ECOs ran again at 945ae82; the top's ECO 2 and
-  every ECO sign-off are still to run.
+* The ECO revision on this base: at 945ae82 the statistics unit's ECO 1 closed with no marker
+  on a changed net (24 changed instances, hold +5.36 ps in the stage) and its views were written;
+  the slice's ECO 2 still listed the net4252 marker after rounds 0 to 2, and its last round was
+  in its 9th of 10 passes when the run was stopped at the end of the working session. The top's
+  ECO 2 and every ECO sign-off are still to run.
 * The statistics unit's hold at FF is +1.0 ps at its own sign-off and in flat timing; it passes,
   with little margin.
