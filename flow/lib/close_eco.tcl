@@ -700,6 +700,7 @@ foreach region $regions {
     $net clearGuides
   }
 
+  set last_markers {}
   for {set round 0} {$round <= $rounds} {incr round} {
 
     # Shrink the grid to the region
@@ -775,6 +776,7 @@ foreach region $regions {
     set old_count 0
     set ndr_count 0
     set recheck_count 0
+    set markers_on_changes {}
     foreach marker [read_markers $drc_file $window] {
       # A marker on a new or moved cell counts as a change too. The slice's new
       # flag register was placed under the M2 wires of two untouched nets,
@@ -805,6 +807,7 @@ foreach region $regions {
         continue
       }
       incr eco_count
+      lappend markers_on_changes [list $rule [lsort $nets] [lsort $insts] $layer $gap]
       # A clock net of the frozen tree is routed again only if it changed
       foreach name $nets {
         set net [$block findNet $name]
@@ -818,6 +821,17 @@ foreach region $regions {
     if {$eco_count == 0 || $round == $rounds} {
       break
     }
+
+    # Go on to the last round when a round changed nothing
+    # The router is deterministic: in the slice's ECO 2 rounds 1 and 2 wrote
+    # the same report, each in 15 minutes, and only the last round's longer
+    # run of passes can then move the marker.
+    set markers_on_changes [lsort $markers_on_changes]
+    if {$markers_on_changes eq $last_markers && $round < $rounds - 1} {
+      puts "Closing: region $region_index round $round left the markers of the round before; the last round follows"
+      set round [expr {$rounds - 1}]
+    }
+    set last_markers $markers_on_changes
 
     # Route every signal net of those markers again
     # The router takes a net with a wire as fixed, so changed nets lose their
