@@ -108,7 +108,7 @@ eco: synth
 	cp $(BASE_RESULTS)/$(BASE_STAGE).sdc $(RESULTS)/eco_start.sdc
 	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
 	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(ECO_PARASITICS) \
-	    ECO_TCL="$(ECO_EDITS)" ECO_MASTER_TCL="$(ECO_MASTERS)" CLOSE_EDIT_SDC=$(ROOT)/flow/lib/flow.sdc
+	    ECO_TCL="$(ECO_EDITS)" ECO_MASTER_TCL="$(ECO_MASTERS)" CLOSE_EDIT_SDC=$(ROOT)/flow/lib/flow.sdc CLOSE_CLOCK_TCL=""
 	$(MAKE) eco-chains LEVEL=$(LEVEL) REVISION=$(REVISION)
 
 # Trace the chains of the edited database, which the new flops joined
@@ -127,6 +127,15 @@ CLOSE_PARASITICS ?= $(SMB_BUILD)/signoff/$(LEVEL)/parasitics
 CLOSE_SPEF ?= slow $(CLOSE_PARASITICS)/SS.spef fast $(CLOSE_PARASITICS)/FF.spef
 ECO_TCL ?=
 ECO_MASTER_TCL ?=
+# The top's base balances its own clock tree on sign-off's parasitics; the
+# ECO revision keeps the base's tree
+ifeq ($(LEVEL)-$(REVISION),smb_top-base)
+CLOSE_CLOCK_TCL ?= $(ROOT)/flow/smb_top/clock_balance.tcl
+else
+CLOSE_CLOCK_TCL ?=
+endif
+CLOCK_BALANCE_BAND ?= 35
+CLOCK_BALANCE_TOLERANCE ?= 20
 # The level's own constraints, read on sign-off's parasitics (and again after
 # the edits), so that port budgets count from the register that sign-off picks
 CLOSE_EDIT_SDC ?= $(ROOT)/flow/lib/flow.sdc
@@ -152,6 +161,7 @@ CLOSE_VARIANT = $(WORK)/results/asap7/$(LEVEL)/close
 close:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl RUN_LOG_NAME_STEM=7_close \
 	    CLOSE_INPUT="$(CLOSE_INPUT)" CLOSE_SDC="$(CLOSE_SDC)" CLOSE_SPEF="$(CLOSE_SPEF)" ECO_TCL="$(ECO_TCL)" ECO_MASTER_TCL="$(ECO_MASTER_TCL)" \
+	    CLOSE_CLOCK_TCL="$(CLOSE_CLOCK_TCL)" CLOCK_BALANCE_BAND=$(CLOCK_BALANCE_BAND) CLOCK_BALANCE_TOLERANCE=$(CLOCK_BALANCE_TOLERANCE) \
 	    CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
 	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
 	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_LAST_END_ITER=$(CLOSE_ROUTE_LAST_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN) \

@@ -159,6 +159,14 @@ foreach net [$block getNets] {
 global_route -start_incremental
 step_done snapshot
 
+# Source the clock edit of a base revision
+# The top balances its own clock tree here, on sign-off's parasitics. It adds
+# no register, so the constraints need not be read again.
+foreach script [expr {[info exists ::env(CLOSE_CLOCK_TCL)] ? $::env(CLOSE_CLOCK_TCL) : {}}] {
+  puts "Closing: clock edit $script"
+  run_edit $script
+}
+
 # Source the edit scripts
 foreach script [expr {[info exists ::env(ECO_TCL)] ? $::env(ECO_TCL) : {}}] {
   puts "Closing: edit $script"
@@ -240,7 +248,8 @@ step_done clock_repeaters
 # unbuffered and reached 914 ps of slew at sign-off. After an edit every net
 # is estimated from placement for this repair, and sign-off's parasitics are
 # read again for hold repair.
-set edited [expr {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""}]
+set edited [expr {([info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne "")
+  || ([info exists ::env(CLOSE_CLOCK_TCL)] && $::env(CLOSE_CLOCK_TCL) ne "")}]
 if {$edited} {
   estimate_parasitics -placement
 }
