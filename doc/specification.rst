@@ -1026,7 +1026,24 @@ slow corner:
    still ends late, with the number of buffers in its tap.
 
 Placement estimates read the routed top's tree and trunk about 10% slower than sign-off's
-extraction, so the views' insertion is scaled by 0.9 in this comparison. You can read the
+extraction, so the views' insertion is scaled by 0.9 in this comparison.
+
+The estimates do not follow the extraction evenly from group to group, so the top's closing
+stage balances the routed tree once more, on sign-off's parasitics of the routed top and
+without the constraints' derates, as the flat clock check measures it. The target is again
+the partitions' mean register arrival (pin arrival plus the middle of the slow view's
+insertion range). Only the top's own subtrees that hold no partition pin change, in two passes:
+
+#. From the root down, a subtree whose mean is more than 20 ps after the target loses one of
+   the delay stages that the steps above put in, and one more than 20 ps before it gets a
+   delay stage ahead of its root buffer or clock gate, where the subtree then stays within
+   35 ps of the target and its mean within 20 ps of it.
+#. From the leaves up, a subtree with a register more than 35 ps after the target loses a
+   delay stage, and one with a register more than 35 ps before it gets one, where none of its
+   registers then leaves that band.
+
+Each change is predicted from the measured delay of the stage, and the changed clock nets are
+routed again with the closing stage's other changes. You can read the
 result per group with ``make clock-report LEVEL=smb_top CHECK_STAGE=4_cts`` and
 ``CLOCK_CORNER=slow`` or ``fast``, which gives each branch's sinks, leaf clusters, largest
 register distance to its leaf buffer and arrival range against the partitions' mean.

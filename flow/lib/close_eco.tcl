@@ -936,8 +936,17 @@ puts $list_file "# nets routed again: name, reason"
 dict for {name kind} $reroute {
   puts $list_file "net [stored_name $name] $kind"
 }
+# A net that an edit removed, such as the output of a clock delay stage that
+# the top's clock balance took out, is listed as removed.
+set removed_nets 0
+dict for {name pins} $pins_before {
+  if {[$block findNet $name] eq "NULL"} {
+    puts $list_file "net [stored_name $name] removed"
+    incr removed_nets
+  }
+}
 close $list_file
-puts "Closing: [dict size $changes] instances and [dict size $reroute] nets listed in close_changes.txt"
+puts "Closing: [dict size $changes] instances, [dict size $reroute] nets routed again and $removed_nets removed nets listed in close_changes.txt"
 puts "Closing: $route_violations routing violations, [llength $unrouted] listed nets without a wire"
 
 # Put the escaped names back and write the result
