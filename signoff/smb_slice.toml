@@ -125,3 +125,12 @@ fails = "bench"
 patch = "tests/cases/gather_short_ring.patch"
 command = "make store-peak"
 says = "STORE PEAK FAIL"
+
+# Release views: the committed abstract and timing views equal the ones that the flow writes again
+[[rebuilt]]
+committed = "release/base/smb_slice.lef"
+built = "build/smb_slice/views/smb_slice.lef"
+
+[[rebuilt]]
+committed = "release/base/smb_slice_*.lib"
+built = "build/smb_slice/views/smb_slice_*.lib"

@@ -120,3 +120,12 @@ reason = "scan flops are swapped in and stitched after the floorplan; the RTL ti
 patch = "tests/cases/stat_idle_early.patch"
 command = "make stats-bench"
 says = "STATS BENCH FAIL"
+
+# Release views: the committed abstract and timing views equal the ones that the flow writes again
+[[rebuilt]]
+committed = "release/base/smb_stats.lef"
+built = "build/smb_stats/views/smb_stats.lef"
+
+[[rebuilt]]
+committed = "release/base/smb_stats_*.lib"
+built = "build/smb_stats/views/smb_stats_*.lib"
