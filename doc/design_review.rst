@@ -163,10 +163,12 @@ every run.
      - serious
      - One spine tap for each register group (west, channel, east), each ending in free and
        gated branch roots, leaf clusters of at most 40 um, clock gates held in place while the
-       tree is built, and branches and groups balanced to the partitions' mean arrival. The
-       balance is made on placement estimates: in the full run with the chains stitched by
-       clock leaf, one leaf behind four delay stages came out latest after routing, and flat
-       skew at SS read 101.4 ps (open; balancing on the extracted routed top is not built).
+       tree is built, and branches and groups balanced to the partitions' mean arrival on
+       placement estimates. After routing, the top's closing stage balances the tree again on
+       sign-off's parasitics (``flow/smb_top/clock_balance.tcl``): in the run with the clock
+       balance it took out six delay stages and put in two, and flat skew read 53.9 ps at SS
+       and 48.4 ps at FF, the top's own registers 396.0 to 440.0 ps at SS (before: 101.5 ps,
+       372.8 to 474.3 ps).
      - flat clock check at SS and FF, the top's clock slew and port-register skew at sign-off
    * - I3
      - Hold at FF was 4.4 ps short on 28 ``u_stage`` entry registers, whose gated clock came

@@ -192,11 +192,13 @@ unit's pin 21.6 ps ahead of the slices' pins. The flow measures m from the slow 
 balances the tree at SS, and the flat clock check (``make flat-sta``) then holds every
 corner to 600 ps and 100 ps.
 
-The top at these outlines has no sign-off run yet, so its windows are still to be measured. In
-the second full pass, whose partitions and top had the earlier outlines, the partitions' pins
-saw the clock 260 to 285 ps after the port at SS and their registers 422.8 to 462.8 ps. Flat
-insertion was 367.1 to 502.7 ps at SS and 258.0 to 378.5 ps at FF, with skew of 135.6 ps and
-120.5 ps. The spread came from the top's own tree, not from the partition pins.
+After routing, the top's closing stage balances the top's own tree once more on sign-off's
+parasitics (specification, Clocks). On the base revision of record (run record "Top clock
+balanced on the extracted routed top, and the ECO revision on the new base") the flat clock
+check read, at SS, the slices' pins at 257.9 to 260.8 ps and the statistics unit's at 242.8 ps,
+the partitions' registers at 404.0 to 449.9 ps and the top's own at 396.0 to 440.0 ps: 53.9 ps
+of skew. At FF the pins were at 175.3 to 181.6 ps and all registers at 262.6 to 311.0 ps, 48.4
+ps of skew.
 
 The cluster balances its spine against the top's own view. Written from the top of the second
 full pass with the partitions' views of that pass, it carries these insertion ranges:
@@ -427,14 +429,11 @@ Not signed off
 
 The base revision was built again by ``make signoff`` from a clean clone, with the scan chains
 stitched by clock leaf (run record "Full run with the chains stitched by clock leaf, both
-revisions"). Both partitions sign off and now pass their utilization limits after routing
-(45.6% and 49.7%). These items are open:
+revisions"), and its top was closed again with the clock balance (run record "Top clock
+balanced on the extracted routed top, and the ECO revision on the new base"). Every base level
+signs off, and the flat timing and flat clock checks pass. These items are open:
 
-* The flat clock check reads 101.4 ps of skew at SS, against 100 ps. The top's own registers
-  span 372.8 to 474.3 ps; the latest leaf sits behind delay stages that the top's clock script
-  added on placement estimates. The top's leaves are not yet balanced on the extracted routed
-  top. At FF the check passes (60.0 ps).
 * The ECO revision is not yet built on this base: the partitions' ECOs ran again after fixes to
   the closing stage's marker handling, and the top's ECO 2 waits for them.
-* No release views are committed yet, and the rebuilt entries above are not yet in the
-  sign-off configurations.
+* The base's release views are committed under ``release/base/`` with their rebuilt entries;
+  the ECO revision's are not yet.

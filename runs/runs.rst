@@ -331,6 +331,16 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,589 (own cells)
+   * - top closed with the clock balance
+     - df1c364, closing stage of 7904eb5
+     - ``smb_top``
+     - ``7_close``, sign-off
+     - +163.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,588 (own cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -370,10 +380,14 @@ Records:
 * ``2026-12-25-restitched-full-run.rst``: ``make signoff`` from a clean clone with the chains
   stitched by clock leaf, the top closed again after the closing stage read the level's own
   constraints, the flat clock skew at SS, and the closing stage's marker handling.
+* ``2026-12-26-clock-balance.rst``: the top's clock balanced on sign-off's parasitics in its
+  closing stage, which passes the flat clock check, the base's release views, and the ECO
+  revision on that base.
 
-``smb_slice_routed.png``, ``smb_stats_routed.png`` and ``smb_top_routed.png`` are of the full run
-with the chains stitched by clock leaf (the partitions' ``6_final``, the top's ``7_close`` of its
-second close), and ``excerpts/*restitched*`` hold its sign-off summaries, step times and flat
+``smb_slice_routed.png`` and ``smb_stats_routed.png`` are of the full run with the chains
+stitched by clock leaf (the partitions' ``6_final``), ``smb_top_routed.png`` is the top's
+``7_close`` with the clock balance, ``excerpts/*balanced*`` hold that top's sign-off summary,
+step times and flat checks, and ``excerpts/*restitched*`` hold its sign-off summaries, step times and flat
 checks; ``excerpts/*clean*`` hold those of the clean ``make signoff`` run of 6e5758c;
 ``excerpts/*frozen*`` hold the third pass's sign-off summaries and
 ``excerpts/*second_full*`` hold the second pass's. The pictures

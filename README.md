@@ -10,17 +10,16 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 ![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-The base revision was built again by `make signoff` from a clean clone of df1c364, with the scan
-chains stitched by clock leaf, its top closed again at 945ae82 after a fix to the closing stage
-(`runs/2026-12-25-restitched-full-run.rst`). `smb_slice`, `smb_stats` and `smb_top` each read
-SIGNOFF PASS; both partitions now pass their utilization limits after routing (45.6% against
-46%, 49.7% against 50%), and flat timing passes in every mode and at every corner. The flat clock
-check fails at SS: 101.5 ps of skew against 100 ps, from one late leaf of the top's own tree
-(a pending item; FF passes at 60.0 ps). The ECO revision is not yet built on this base: its
-partitions' closing stages ran again after three fixes to how the stage treats the router's
-markers, and the top's ECO 2 was not started. On the third full pass's base, ECO 1 and the
-slice's ECO 2 signed off and the top's ECO 2 did not (`runs/2026-12-25-eco-revision.rst`).
-Release 1.0 is not cut, and no release views are committed.
+The base revision's partitions were built by `make signoff` from a clean clone of df1c364, with
+the scan chains stitched by clock leaf (`runs/2026-12-25-restitched-full-run.rst`); its top was
+closed again at 7904eb5 by the closing stage that now balances the top's own clock tree on
+sign-off's parasitics (`runs/2026-12-26-clock-balance.rst`). `smb_slice`, `smb_stats` and
+`smb_top` each read SIGNOFF PASS; both partitions pass their utilization limits after routing
+(45.6% against 46%, 49.7% against 50%); flat timing passes in every mode and at every corner,
+and the flat clock check passes at SS (53.9 ps of skew against 100 ps) and FF (48.4 ps). The
+ECO revision's state is in its own table below. The base's abstracts and timing views are
+committed under `release/base/`. Release 1.0 is not cut: it needs one `make signoff` of both
+revisions from a clean clone at a single commit, which has not been run with these fixes.
 
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
@@ -34,31 +33,32 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 
 ## Targets and measured results
 
-Base revision: figures from `make signoff` on a clean clone of df1c364, the top closed and signed
-off again at 945ae82 (`runs/2026-12-25-restitched-full-run.rst`), unless the row names another
-run. ECO revision: figures from `runs/2026-12-25-eco-revision.rst` (third full pass's base).
+Base revision: partition figures from `make signoff` on a clean clone of df1c364
+(`runs/2026-12-25-restitched-full-run.rst`); top and flat figures from the top closed with the
+clock balance at 7904eb5 and signed off again (`runs/2026-12-26-clock-balance.rst`), unless the
+row names another run. ECO revision: figures from `runs/2026-12-25-eco-revision.rst` (third full pass's base).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +42.8 ps slice, +22.1 ps statistics unit, +165.0 ps top's own paths, +22.1 ps flat; hold WNS +3.0 ps slice, +1.0 ps statistics unit, +14.2 ps top (at FF), +1.0 ps flat | sign-off and flat timing, `make signoff` of df1c364 |
-| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, `make signoff` of df1c364 |
-| scan shift | 10 ns | shift-mode setup met at every level (flat +591.0 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run, `make signoff` of df1c364 |
-| throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | sign-off bench, `make signoff` of df1c364 |
-| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off | sign-off, `make signoff` of df1c364 |
-| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 372.8 to 474.3 ps at SS, **skew 101.5 ps**; 261.1 to 321.2 ps at FF (skew 60.0 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off, `make signoff` of df1c364 (open: pending `flat_clock`) |
+| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +42.8 ps slice, +22.1 ps statistics unit, +163.7 ps top's own paths, +22.1 ps flat; hold WNS +3.0 ps slice, +1.0 ps statistics unit, +12.4 ps top (at FF), +1.0 ps flat | sign-off and flat timing, partitions of df1c364, top closed at 7904eb5 |
+| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, `make signoff` of df1c364, top at 7904eb5 |
+| scan shift | 10 ns | shift-mode setup met at every level (flat +591.0 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run, `make signoff` of df1c364, top at 7904eb5 |
+| throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | sign-off bench, `make signoff` of df1c364, top at 7904eb5 |
+| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off | sign-off, `make signoff` of df1c364, top at 7904eb5 |
+| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 396.0 to 449.9 ps at SS (skew 53.9 ps); 262.6 to 311.0 ps at FF (skew 48.4 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off, top closed at 7904eb5 |
 | top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,280 um2), channel 11.88 um, corridors 11.88 and 12.15 um | floorplan, third full pass |
-| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals, `make signoff` of df1c364 |
-| utilization (final) | slice 46%, statistics unit 50% | 45.6% and 49.7% after routing | floorplan check, `make signoff` of df1c364 |
-| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check, `make signoff` of df1c364 |
-| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.5% top | floorplan check, `make signoff` of df1c364 |
-| static IR drop | 1.5% per level (3% shared) | 0.41% slice, 0.91% statistics unit, 1.20% top | sign-off, `make signoff` of df1c364 |
-| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, `make signoff` of df1c364 |
-| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, `make signoff` of df1c364 |
-| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, `make signoff` of df1c364 |
+| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals, `make signoff` of df1c364, top at 7904eb5 |
+| utilization (final) | slice 46%, statistics unit 50% | 45.6% and 49.7% after routing | floorplan check, `make signoff` of df1c364, top at 7904eb5 |
+| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check, `make signoff` of df1c364, top at 7904eb5 |
+| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check, `make signoff` of df1c364, top at 7904eb5 |
+| static IR drop | 1.5% per level (3% shared) | 0.41% slice, 0.91% statistics unit, 1.20% top | sign-off, `make signoff` of df1c364, top at 7904eb5 |
+| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, `make signoff` of df1c364, top at 7904eb5 |
+| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, `make signoff` of df1c364, top at 7904eb5 |
+| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, `make signoff` of df1c364, top at 7904eb5 |
 | ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
 | ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 233 nets rerouted; ECO 2: slice 13 cells added, none moved, 118 nets rerouted, top 70 added (38 of the edit, 32 hold buffers); frozen check passed in both partitions | ECO revision record |
 | ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +33.7 ps, hold +4.9 ps), `smb_slice_eco` PASS (setup +45.6 ps, hold +5.3 ps); `smb_top_eco` fails electrical (slew), routing and LVS | ECO revision record |
-| bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, `make signoff` of df1c364 |
+| bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, `make signoff` of df1c364, top at 7904eb5 |
 
 ## Building and testing
 
