@@ -122,3 +122,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the chain outputs low"
+
+# Release views: the committed abstract and timing views equal the ones that the flow writes again
+[[rebuilt]]
+committed = "release/eco/smb_slice.lef"
+built = "build/eco/smb_slice/views/smb_slice.lef"
+
+[[rebuilt]]
+committed = "release/eco/smb_slice_*.lib"
+built = "build/eco/smb_slice/views/smb_slice_*.lib"

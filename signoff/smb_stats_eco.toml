@@ -114,3 +114,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the chain outputs low"
+
+# Release views: the committed abstract and timing views equal the ones that the flow writes again
+[[rebuilt]]
+committed = "release/eco/smb_stats.lef"
+built = "build/eco/smb_stats/views/smb_stats.lef"
+
+[[rebuilt]]
+committed = "release/eco/smb_stats_*.lib"
+built = "build/eco/smb_stats/views/smb_stats_*.lib"
