@@ -24,7 +24,7 @@ smb_slice_eco,power_mw,27.1759
 smb_slice_eco,setup_slack_ns,0.045595
 smb_slice_eco,synth_cells,18983
 smb_slice_eco,timed_endpoints,11028
-smb_slice_eco,wire_length_um,96381
+smb_slice_eco,wire_length_um,98932.7
 smb_stats,bench_cycles_per_row,32
 smb_stats,cell_area_um2,5773.68
 smb_stats,core_area_um2,12677
