@@ -46,6 +46,23 @@ def read_nets(deffile):
     return nets
 
 
+def canonical(text):
+    """Give a net's DEF text with its connections in sorted order.
+
+    Rebuilding a partition instance on a new view (the top's ECO 2) connects
+    its pins again, and the DEF then lists the same connections in another
+    order while the wires are unchanged.
+    """
+    tokens = text.split()
+    index = 2
+    connections = []
+    while index < len(tokens) and tokens[index] == "(":
+        end = tokens.index(")", index)
+        connections.append(" ".join(tokens[index:end + 1]))
+        index = end + 1
+    return " ".join(tokens[:2] + sorted(connections) + tokens[index:])
+
+
 def read_list(path):
     named = set()
     with open(path) as handle:
@@ -82,7 +99,8 @@ def main():
     # Sort the nets that differ
     added = sorted(set(after) - set(before))
     removed = sorted(set(before) - set(after))
-    changed = sorted(name for name in set(before) & set(after) if before[name] != after[name])
+    changed = sorted(name for name in set(before) & set(after)
+                     if canonical(before[name]) != canonical(after[name]))
     differing = added + removed + changed
     print(f"compare: {len(added)} added, {len(removed)} removed, {len(changed)} changed")
     if args.out:
