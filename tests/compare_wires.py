@@ -41,7 +41,12 @@ def read_nets(deffile):
             elif name is not None:
                 lines.append(text)
             if name is not None and text.endswith(";"):
-                nets[name] = "\n".join(lines)
+                body = "\n".join(lines)
+                # Supply nets are left to sign-off's grid, IR and LVS checks.
+                # The top's ECO 2 connects the rebuilt slices' supply pins as
+                # plain pins, which lists VDD and VSS here with no wire.
+                if "+ USE POWER" not in body and "+ USE GROUND" not in body:
+                    nets[name] = body
                 name = None
     return nets
 
