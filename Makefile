@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close-again close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -158,15 +158,41 @@ CLOSE_ROUTE_JOIN ?= 2500
 CLOSE_ACCESS_RETRIES ?= 3
 CLOSE_VARIANT = $(WORK)/results/asap7/$(LEVEL)/close
 
+CLOSE_ARGS = CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
+	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
+	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_LAST_END_ITER=$(CLOSE_ROUTE_LAST_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN) \
+	    CLOSE_ACCESS_RETRIES=$(CLOSE_ACCESS_RETRIES) CLOSE_EDIT_SDC="$(CLOSE_EDIT_SDC)"
+CLOSE_LOGS = $(WORK)/logs/asap7/$(LEVEL)/base
+CLOSE_REPORTS = $(WORK)/reports/asap7/$(LEVEL)/base
+
+# The stage times its result on its own extraction at the end. A result with a
+# hold, slew or capacitance violation there goes through the stage once more,
+# on that extraction and without edits (the top's ECO 2 ended with one
+# nonfinite net at 347.6 ps of slew against 320 ps after its repair on
+# placement estimates). The second pass's changes join the first's list.
 close:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl RUN_LOG_NAME_STEM=7_close \
 	    CLOSE_INPUT="$(CLOSE_INPUT)" CLOSE_SDC="$(CLOSE_SDC)" CLOSE_SPEF="$(CLOSE_SPEF)" ECO_TCL="$(ECO_TCL)" ECO_MASTER_TCL="$(ECO_MASTER_TCL)" \
 	    CLOSE_CLOCK_TCL="$(CLOSE_CLOCK_TCL)" CLOCK_BALANCE_BAND=$(CLOCK_BALANCE_BAND) CLOCK_BALANCE_TOLERANCE=$(CLOCK_BALANCE_TOLERANCE) \
-	    CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
-	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
-	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_LAST_END_ITER=$(CLOSE_ROUTE_LAST_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN) \
-	    CLOSE_ACCESS_RETRIES=$(CLOSE_ACCESS_RETRIES) CLOSE_EDIT_SDC="$(CLOSE_EDIT_SDC)"
+	    $(CLOSE_ARGS)
+	rm -f $(CLOSE_LOGS)/7_close_again.log $(CLOSE_REPORTS)/close_changes_first.txt
+	status=0; python3 tests/close_after.py $(CLOSE_LOGS)/7_close.log || status=$$?; \
+	if [ $$status = 0 ]; then $(MAKE) close-again LEVEL=$(LEVEL) REVISION=$(REVISION); \
+	elif [ $$status != 1 ]; then false; fi
 	$(MAKE) close-gds LEVEL=$(LEVEL) REVISION=$(REVISION)
+
+close-again:
+	cp $(RESULTS)/7_close.odb $(RESULTS)/7_close_first.odb
+	cp $(RESULTS)/7_close.sdc $(RESULTS)/7_close_first.sdc
+	cp $(RESULTS)/7_close.spef $(RESULTS)/7_close_first.spef
+	cp $(CLOSE_REPORTS)/close_changes.txt $(CLOSE_REPORTS)/close_changes_first.txt
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl RUN_LOG_NAME_STEM=7_close_again \
+	    CLOSE_INPUT="$(RESULTS)/7_close_first.odb" CLOSE_SDC="$(RESULTS)/7_close_first.sdc" \
+	    CLOSE_SPEF="slow $(RESULTS)/7_close_first.spef fast $(RESULTS)/7_close_first.spef" ECO_TCL="" ECO_MASTER_TCL="" CLOSE_CLOCK_TCL="" \
+	    $(CLOSE_ARGS)
+	cat $(CLOSE_REPORTS)/close_changes_first.txt >> $(CLOSE_REPORTS)/close_changes.txt
+	status=0; python3 tests/close_after.py $(CLOSE_LOGS)/7_close_again.log || status=$$?; \
+	if [ $$status != 1 ]; then echo "FAIL: the second pass of the closing stage left violations or no timing"; false; fi
 
 # Merge the closed layout with its cells' and partitions' GDS
 # A top merged again after a partition's layout changed keeps its own database.
