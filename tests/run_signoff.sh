@@ -197,11 +197,23 @@ eco_partition() {
   launch make eco LEVEL="$1" REVISION=eco NUM_CORES="$eco_cores" ECO_PARASITICS="$(pwd -P)/build/signoff/$1_eco_start/parasitics" &&
     launch make views LEVEL="$1" REVISION=eco NUM_CORES="$eco_cores"
 }
+eco_top_again() {
+  launch make close-again LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores" &&
+    launch make close-gds LEVEL=smb_top REVISION=eco &&
+    launch make eco-chains LEVEL=smb_top REVISION=eco
+}
 eco_lane() {
   local level
+  case ${ECO_FROM:-source} in
+    source | signoff | top_again) ;;
+    *)
+      echo "signoff: ECO_FROM is source, signoff or top_again, not $ECO_FROM"
+      return 2
+      ;;
+  esac
   # ECO_FROM=signoff starts at the partitions' sign-off, on partitions that an
   # earlier run here edited
-  if [ "${ECO_FROM:-source}" != signoff ]; then
+  if [ "${ECO_FROM:-source}" = source ]; then
     # Patch the ECO revision's source once
     # Both partitions' ECOs would otherwise copy and patch the same folder side by side.
     step eco_source make "$(pwd -P)/build/eco/source/patched" REVISION=eco
@@ -220,8 +232,14 @@ eco_lane() {
     collect
   fi
 
-  # Sign off and check the ECO partitions, and meanwhile edit the top
+  # ECO_FROM=top_again starts at the second pass of the top's closing stage,
+  # on an ECO top that an earlier run here edited, and goes on to its sign-off
   local eco_netlists=(--build build/eco --stage 7_close)
+  if [ "${ECO_FROM:-source}" = top_again ]; then
+    step smb_top_eco_again eco_top_again
+  else
+
+  # Sign off and check the ECO partitions, and meanwhile edit the top
   background eco_partition_signoffs partition_signoffs _eco
   for level in smb_slice smb_stats; do
     background "${level}_eco_wires" make close-compare LEVEL=$level REVISION=eco \
@@ -240,6 +258,7 @@ eco_lane() {
   step smb_top_eco make eco LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores" \
     ECO_PARASITICS="$(pwd -P)/build/signoff/smb_top_eco_start/parasitics"
   collect
+  fi
 
   # Sign off the ECO top after its partitions, and simulate its netlists
   background smb_top_eco_signoff signoff_level smb_top_eco "$cores"
