@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds close-again close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -106,10 +106,10 @@ eco: synth
 	mkdir -p $(RESULTS)
 	cp $(BASE_RESULTS)/$(BASE_STAGE).odb $(RESULTS)/eco_start.odb
 	cp $(BASE_RESULTS)/$(BASE_STAGE).sdc $(RESULTS)/eco_start.sdc
-	$(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
+	status=0; $(MAKE) close LEVEL=$(LEVEL) REVISION=$(REVISION) CLOSE_INPUT=$(RESULTS)/eco_start.odb \
 	    CLOSE_SDC=$(RESULTS)/eco_start.sdc CLOSE_PARASITICS=$(ECO_PARASITICS) \
-	    ECO_TCL="$(ECO_EDITS)" ECO_MASTER_TCL="$(ECO_MASTERS)" CLOSE_EDIT_SDC=$(ROOT)/flow/lib/flow.sdc CLOSE_CLOCK_TCL=""
-	$(MAKE) eco-chains LEVEL=$(LEVEL) REVISION=$(REVISION)
+	    ECO_TCL="$(ECO_EDITS)" ECO_MASTER_TCL="$(ECO_MASTERS)" CLOSE_EDIT_SDC=$(ROOT)/flow/lib/flow.sdc CLOSE_CLOCK_TCL="" \
+	    || status=$$?; $(MAKE) eco-chains LEVEL=$(LEVEL) REVISION=$(REVISION) && exit $$status
 
 # Trace the chains of the edited database, which the new flops joined
 eco-chains:
@@ -180,6 +180,7 @@ close:
 	if [ $$status = 0 ]; then $(MAKE) close-again LEVEL=$(LEVEL) REVISION=$(REVISION); \
 	elif [ $$status != 1 ]; then false; fi
 	$(MAKE) close-gds LEVEL=$(LEVEL) REVISION=$(REVISION)
+	$(MAKE) close-check LEVEL=$(LEVEL) REVISION=$(REVISION)
 
 close-again:
 	cp $(RESULTS)/7_close.odb $(RESULTS)/7_close_first.odb
@@ -191,8 +192,12 @@ close-again:
 	    CLOSE_SPEF="slow $(RESULTS)/7_close_first.spef fast $(RESULTS)/7_close_first.spef" ECO_TCL="" ECO_MASTER_TCL="" CLOSE_CLOCK_TCL="" \
 	    $(CLOSE_ARGS)
 	cat $(CLOSE_REPORTS)/close_changes_first.txt >> $(CLOSE_REPORTS)/close_changes.txt
-	status=0; python3 tests/close_after.py $(CLOSE_LOGS)/7_close_again.log || status=$$?; \
-	if [ $$status != 1 ]; then echo "FAIL: the second pass of the closing stage left violations or no timing"; false; fi
+
+# Fail on violations that the last pass left, once the GDS is written
+close-check:
+	log=$(CLOSE_LOGS)/7_close.log; if [ -f $(CLOSE_LOGS)/7_close_again.log ]; then log=$(CLOSE_LOGS)/7_close_again.log; fi; \
+	status=0; python3 tests/close_after.py $$log || status=$$?; \
+	if [ $$status != 1 ]; then echo "FAIL: the closing stage's last pass left violations or no timing ($$log)"; false; fi
 
 # Merge the closed layout with its cells' and partitions' GDS
 # A top merged again after a partition's layout changed keeps its own database.

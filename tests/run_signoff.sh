@@ -199,15 +199,19 @@ eco_partition() {
 }
 eco_top_again() {
   launch make close-again LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores" &&
-    launch make close-gds LEVEL=smb_top REVISION=eco &&
-    launch make eco-chains LEVEL=smb_top REVISION=eco
+    eco_top_written
+}
+eco_top_written() {
+  launch make close-gds LEVEL=smb_top REVISION=eco &&
+    launch make eco-chains LEVEL=smb_top REVISION=eco &&
+    launch make close-check LEVEL=smb_top REVISION=eco
 }
 eco_lane() {
   local level
   case ${ECO_FROM:-source} in
-    source | signoff | top_again) ;;
+    source | signoff | top_again | top_written) ;;
     *)
-      echo "signoff: ECO_FROM is source, signoff or top_again, not $ECO_FROM"
+      echo "signoff: ECO_FROM is source, signoff, top_again or top_written, not $ECO_FROM"
       return 2
       ;;
   esac
@@ -235,8 +239,12 @@ eco_lane() {
   # ECO_FROM=top_again starts at the second pass of the top's closing stage,
   # on an ECO top that an earlier run here edited, and goes on to its sign-off
   local eco_netlists=(--build build/eco --stage 7_close)
+  # ECO_FROM=top_written starts where the second pass has written the
+  # database: the GDS, the chains and the pass's own check
   if [ "${ECO_FROM:-source}" = top_again ]; then
     step smb_top_eco_again eco_top_again
+  elif [ "${ECO_FROM:-source}" = top_written ]; then
+    step smb_top_eco_written eco_top_written
   else
 
   # Sign off and check the ECO partitions, and meanwhile edit the top
