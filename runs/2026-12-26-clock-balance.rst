@@ -110,4 +110,67 @@ Release views of the base
 
 ``make release-views REVISION=base`` copied the three levels' LEF and Liberty views from this
 build folder into ``release/base/`` (813e4a6), and the base configurations name them under
-``[[rebuilt]]``.
+``[[rebuilt]]``. ``signoff run --release`` then read SIGNOFF PASS at each base level, with the
+``rebuilt`` check passing (the committed views equal the built ones) and ``record`` within 2% of
+``runs/signoff.csv``:
+
+* ``smb_slice``: 31 checks passed (``-j 3``, at 813e4a6);
+* ``smb_stats``: 31 checks passed (``-j 3``, at 813e4a6);
+* ``smb_top``: 31 checks passed (``-j 6``, at 813e4a6, on the database above).
+
+The release views of the ECO partitions were copied the same way (257dd02), and ``signoff run
+--release`` read SIGNOFF PASS at ``smb_slice_eco`` (31 checks, at 3692980, after its wire length
+was renewed) and ``smb_stats_eco`` (31 checks, at c4aab9e). Excerpts:
+``runs/excerpts/*_release_signoff.txt`` and ``*_eco_balanced_signoff.txt``.
+
+ECO revision on this base
+-------------------------
+
+The ECO partitions started from the base partitions of df1c364 (both closing stages edit the
+routed ``6_final``), the ECO top from the base top closed with the clock balance.
+
+* Statistics unit, ECO 1: closing stage at 945ae82 (run of the earlier record), 24 instances
+  added, none moved, 262 nets listed (24 new, 68 whose pins changed, 3 neighbours of a marker,
+  167 whose wires the router changed, mostly clock nets of the frozen tree); no marker on a
+  changed net, hold +5.36 ps in the stage. ``make close-compare``: every one of the 262 differing
+  nets named.
+* Slice, ECO 2: closing stage at d7a7d77, six threads, 13 instances added (9 of the edit, 4 hold
+  buffers), none moved, 118 nets listed (78 whose wires the router changed). The net4252 marker
+  (3 nm of M3 spacing to VDD) came back in rounds 1 and 2 and was gone after the last round's 10
+  passes: no marker on a changed net, hold +5.27 ps. ``make close-compare``: 118 nets, all named.
+* Top, ECO 2: closing stage at 7904eb5 from the base top closed with the clock balance, six
+  threads, 60 instances added and 100 nets routed again; no marker on a changed net, hold
+  +15.48 ps, and one slew miss on its own extraction (``wire5336/A``, 347.6 ps at SS against
+  320 ps), on a repeater net of the nonfinite flag's wire across the die. Repair had run on
+  placement estimates.
+
+``REVISIONS=eco ECO_FROM=signoff AWAIT_BASE=build/signoff_run3 SIGNOFF_OUT=build/signoff_run_eco3
+NUM_CORES=8 ECO_CORES=6 make signoff`` (7904eb5, started 01:32) signed off the ECO partitions and
+edited the top:
+
+* ``smb_stats_eco``: SIGNOFF PASS, 30 checks; setup +22.1 ps, hold +5.4 ps, frozen passed.
+* ``smb_slice_eco``: SIGNOFF FAIL on ``record`` alone: its routed wire length, 98,933 um, was
+  more than 2% from the figure recorded on the third pass's base (96,381 um). Every other check
+  passed (setup +42.8 ps, hold +5.3 ps, frozen passed). The figure was renewed with ``signoff run
+  signoff/smb_slice_eco.toml --only routing --record`` on the same database (3692980).
+* ``smb_top_eco_wires`` failed: the comparison named 181 nets whose wires were unchanged, since
+  the ECO rebuilds the slice instances on their new view and the DEF then lists the same
+  connections in another order, and VDD and VSS, which appear among the regular nets with the
+  rebuilt slices' supply pins. Fixes: connections compared as a set, supply nets left to
+  sign-off's grid, IR and LVS checks; on the same databases the comparison then passed (100
+  nets, every one named). The rebuilt slices' supply pins are not marked special in the
+  database (a weakness of ``eco/smb_top_masters.tcl``, not changed in this run).
+* ``smb_top_eco``'s sign-off was stopped in its DRC after it had read the slew miss (electrical)
+  and passed routing and LVS.
+
+Closing stage, second pass (4036525): a result that the stage's own extraction times with a
+hold, slew or capacitance violation goes through the stage once more, on that extraction and
+without edits. On the ECO top (``ECO_FROM=top_again``, build/signoff_run_eco4) the second pass
+found 20 slew violations on wire load models (repair_design had no estimated parasitics), resized
+four instances and added two buffers in 16 nets, and routed 12 nets again over the whole die in
+75 minutes; rounds 0 and 1 left the same 29 V5 cut-spacing markers on net1899, so the stage went
+on to its last round, which left none. The miss itself stayed: ``wire5336/A`` at 328.0 ps. The
+step failed its own check, and, as the GDS was then written only after that check, left the first
+pass's GDS beside the second pass's database; the sign-off started on that pair was stopped. Fix
+(e965844): ``close-check`` runs after the GDS and the chains are written, and
+``ECO_FROM=top_written`` resumes there.

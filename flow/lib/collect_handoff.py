@@ -20,12 +20,17 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def signed_off_database(report_path, level, stage):
-    """Hash of the level's database that the sign-off run read, and its verdict."""
+def signed_off_database(report_path, build, level, stage):
+    """Hash of the level's database that the sign-off run read, and its verdict.
+
+    An ECO revision's run also reads the base's database as its frozen start,
+    so the database is looked up under the revision's own build folder.
+    """
     with open(report_path) as handle:
         report = json.load(handle)
-    suffix = f"/{level}/results/asap7/{level}/base/{stage}.odb"
-    hashes = [value for key, value in report.get("inputs", {}).items() if key.endswith(suffix)]
+    wanted = os.path.normpath(os.path.join(build, level, "results", "asap7", level, "base", f"{stage}.odb"))
+    hashes = [value for key, value in report.get("inputs", {}).items()
+              if os.path.normpath(os.path.join(arguments.root, key)) == wanted]
     if len(hashes) != 1:
         return None, report.get("verdict", "none")
     return hashes[0], report.get("verdict", "none")
@@ -83,7 +88,8 @@ for level in arguments.levels:
         continue
 
     # Take the SPEF only from a sign-off run on this database
-    signed_hash, verdict = signed_off_database(os.path.join(run, "report.json"), level, arguments.stage)
+    signed_hash, verdict = signed_off_database(os.path.join(run, "report.json"), os.path.abspath(arguments.build), level,
+                                                 arguments.stage)
     if signed_hash is None:
         failures.append(f"{run}/report.json names no {arguments.stage}.odb of {level}")
         continue
