@@ -88,3 +88,12 @@ reason = "these bits are 0 in the ID value 0x534D4201 and in every other registe
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "registers are word-aligned, so address bits [1:0] are ignored; htrans[0] only tells SEQ from NONSEQ; the only writable fields are bit 0 of CTRL and bits 0 and 1 of ERROR"
+
+# Release views: the committed abstract and timing views equal the ones that the flow writes again
+[[rebuilt]]
+committed = "release/eco/smb_top.lef"
+built = "build/eco/smb_top/views/smb_top.lef"
+
+[[rebuilt]]
+committed = "release/eco/smb_top_*.lib"
+built = "build/eco/smb_top/views/smb_top_*.lib"
