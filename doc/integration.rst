@@ -385,7 +385,14 @@ because the top's closing stage and sign-off read the partitions' new views.
    a neighbour, whose box is at least the layer's minimum spacing both ways, is counted apart
    and left to sign-off's DRC deck: the base's route ends with none, but every region route
    of the stage reads 90 to 120 of them near cell pins on untouched clock nets. A clock net
-   is routed again only if the edit or the repair changed it.
+   is routed again only if the edit or the repair changed it. A round that leaves the same
+   markers as the round before goes on to the last round, whose passes run longer.
+   After writing the database, the stage extracts it and times it. If that timing shows a
+   hold, slew or capacitance violation, the stage runs once more on that extraction and
+   without edits (``make close-again``), and the second pass's changes join the list. The
+   GDS and, in an ECO, the scan chains are written next, and ``make close-check`` then
+   fails if the last pass left a violation. Nets that an edit removes, such as the output of
+   a clock delay stage that the top's clock balance takes out, are listed as removed.
 #. A partition view that gains a pin, such as the slice's ``nonfinite``, is taken in by a
    script ``eco/LEVEL_masters*.tcl``. The stage runs it right after reading the database, ahead
    of the parasitics, the constraints and the global router, so the partition's instances are
@@ -429,11 +436,22 @@ Not signed off
 
 The base revision was built again by ``make signoff`` from a clean clone, with the scan chains
 stitched by clock leaf (run record "Full run with the chains stitched by clock leaf, both
-revisions"), and its top was closed again with the clock balance (run record "Top clock
-balanced on the extracted routed top, and the ECO revision on the new base"). Every base level
-signs off, and the flat timing and flat clock checks pass. These items are open:
+revisions"), and its top was closed again with the clock balance; the ECO revision was built
+on that base (run record "Top clock balanced on the extracted routed top, and the ECO revision
+on the new base"). Every base level and both ECO partitions sign off, also under ``signoff run
+--release``, and the flat timing and flat clock checks pass in both revisions. These items
+are open:
 
-* The ECO revision is not yet built on this base: the partitions' ECOs ran again after fixes to
-  the closing stage's marker handling, and the top's ECO 2 waits for them.
-* The base's release views are committed under ``release/base/`` with their rebuilt entries;
-  the ECO revision's are not yet.
+* The ECO top has one slew miss: ``wire5336/A``, a repeater on the new flag's wire across the
+  die, at 328.0 ps at SS against 320 ps (pending ``smb_top_eco:electrical``). The closing
+  stage's second pass repaired on wire load models, since the stage reads sign-off's
+  parasitics and repair has then no estimate of its own, and did not change that net's
+  driver. Sizing the driver (``wire5337``) on the extracted parasitics has not been run.
+* The rebuilt slices' supply pins in the ECO top are connected as plain pins, not special ones
+  (``eco/smb_top_masters.tcl``); the top's grid, IR and LVS checks pass on it.
+* Release views of both revisions are committed under ``release/``; every level but the ECO
+  top reads SIGNOFF PASS under ``signoff run --release``, and the ECO top cannot, with its
+  pending row.
+* Release 1.0 needs one ``make signoff`` of both revisions from a clean clone at a single
+  commit; the runs of record were made in one clone with the fixes of the run record pulled in
+  between steps.

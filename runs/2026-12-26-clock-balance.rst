@@ -174,3 +174,44 @@ step failed its own check, and, as the GDS was then written only after that chec
 pass's GDS beside the second pass's database; the sign-off started on that pair was stopped. Fix
 (e965844): ``close-check`` runs after the GDS and the chains are written, and
 ``ECO_FROM=top_written`` resumes there.
+
+ECO top from the written database (``build/signoff_run_eco5/steps.txt``)
+-------------------------------------------------------------------------
+
+``REVISIONS=eco ECO_FROM=top_written SIGNOFF_OUT=build/signoff_run_eco5 NUM_CORES=10 ECO_CORES=6
+make signoff`` at e965844 (the pending row of the slew miss, 676e86f, in the clone), started at
+03:59::
+
+   step                         start    end       seconds  result
+   smb_top_eco_written          03:59:17 04:00:12       55  FAILED (exit 2)
+   smb_top_eco_signoff          04:00:12 04:42:03     2511  FAILED (exit 1)
+   smb_top_eco_wires            04:00:12 04:00:16        4  passed
+   smb_top_eco_scan_shift       04:00:12 04:07:42      450  passed
+   four_state_eco_netlist       04:00:12 04:01:04       52  passed
+   smb_top_eco_views            04:42:03 04:43:38       95  passed
+   eco_handoff                  04:43:38 04:43:40        2  FAILED (exit 2)
+   eco_flat_timing              04:43:40 04:48:51      311  passed
+   eco_flat_clock               04:48:51 04:51:35      164  passed
+
+* ``smb_top_eco_written`` wrote the GDS and the chains and then failed, as it should, on the slew
+  miss that the second pass left.
+* ``smb_top_eco``: SIGNOFF FAIL, 28 checks passed; setup +163.0 ps at SS, hold +13.4 ps at FF,
+  routing, DRC (0) and LVS pass, clocks and equivalence pass. Open: electrical, the slew miss
+  (``wire5336/A`` 328.0 ps at SS in ``func`` and ``shift``, under the pending row). Failed:
+  ``frozen``, one moved cell, ``u_issue/_0999_``, which the second pass resized and the legalizer
+  moved by one site (54 nm); and ``record``, as ``runs/signoff.csv`` had no rows for the ECO top.
+  The moved cell is now listed under the configuration's ``[frozen] except`` with its reason, and
+  the rows were written by a run of its own with ``--record`` (below).
+* ``eco_handoff`` failed: the collection looked for the top's ``7_close.odb`` among the sign-off
+  run's inputs by its end and found two, the ECO top's and the base top's that ``[frozen]`` reads.
+  Fix (a282006): the database is looked up under the revision's own build folder. ``make handoff
+  REVISION=eco`` then collected all three levels; ``make handoff-bad`` still rejects its two bad
+  inputs. The base's hand-off was collected again too, after the base top's views were written
+  again (they had become older than the database that the identical second close wrote; the new
+  views are byte for byte the committed release views).
+* The ECO revision's flat checks pass: timing in ``func`` and ``shift`` at SS, TT and FF (``func``
+  setup +22.1 ps at SS, hold +5.3 ps at FF), clock 396.0 to 449.9 ps at SS (53.9 ps of skew) and
+  262.6 to 311.1 ps at FF (48.5 ps).
+* The ECO top's release views were copied (475a6d2); ``signoff run --only rebuilt`` passed on them.
+
+Excerpts: ``runs/excerpts/eco_balanced_run.txt``, ``smb_top_eco_balanced_signoff.txt``.

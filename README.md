@@ -16,10 +16,14 @@ closed again at 7904eb5 by the closing stage that now balances the top's own clo
 sign-off's parasitics (`runs/2026-12-26-clock-balance.rst`). `smb_slice`, `smb_stats` and
 `smb_top` each read SIGNOFF PASS; both partitions pass their utilization limits after routing
 (45.6% against 46%, 49.7% against 50%); flat timing passes in every mode and at every corner,
-and the flat clock check passes at SS (53.9 ps of skew against 100 ps) and FF (48.4 ps). The
-ECO revision's state is in its own table below. The base's abstracts and timing views are
-committed under `release/base/`. Release 1.0 is not cut: it needs one `make signoff` of both
-revisions from a clean clone at a single commit, which has not been run with these fixes.
+and the flat clock check passes at SS (53.9 ps of skew against 100 ps) and FF (48.4 ps). Each
+base level also reads SIGNOFF PASS under `signoff run --release`, with its committed release
+views (`release/base/`) equal to the built ones. The ECO revision was built on this base: both
+ECO partitions sign off, also under `--release`; the ECO top passes every check but one slew
+miss (328.0 ps against 320 ps at SS) on a repeater of the new flag's wire, which stays open
+(pending `smb_top_eco:electrical`); its flat timing and clock checks pass. Release 1.0 is not
+cut: it needs one `make signoff` of both revisions from a clean clone at a single commit, which
+has not been run with these fixes.
 
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
@@ -36,7 +40,7 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 Base revision: partition figures from `make signoff` on a clean clone of df1c364
 (`runs/2026-12-25-restitched-full-run.rst`); top and flat figures from the top closed with the
 clock balance at 7904eb5 and signed off again (`runs/2026-12-26-clock-balance.rst`), unless the
-row names another run. ECO revision: figures from `runs/2026-12-25-eco-revision.rst` (third full pass's base).
+row names another run. ECO revision: figures from the same record, built on that base.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -56,8 +60,8 @@ row names another run. ECO revision: figures from `runs/2026-12-25-eco-revision.
 | scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, `make signoff` of df1c364, top at 7904eb5 |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, `make signoff` of df1c364, top at 7904eb5 |
 | ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
-| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added, none moved, 233 nets rerouted; ECO 2: slice 13 cells added, none moved, 118 nets rerouted, top 70 added (38 of the edit, 32 hold buffers); frozen check passed in both partitions | ECO revision record |
-| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +33.7 ps, hold +4.9 ps), `smb_slice_eco` PASS (setup +45.6 ps, hold +5.3 ps); `smb_top_eco` fails electrical (slew), routing and LVS | ECO revision record |
+| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 24 cells added, none moved; ECO 2: slice 13 added, none moved; top 62 added and 4 resized (one of them moved by one site in legalization); frozen check passed in both partitions | `runs/2026-12-26-clock-balance.rst` |
+| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +22.1 ps, hold +5.4 ps) and `smb_slice_eco` PASS (+42.8 ps, +5.3 ps), each also under `--release`; `smb_top_eco` setup +163.0 ps, hold +13.4 ps, routing, DRC and LVS pass, **one slew miss of 328.0 ps against 320 ps** at SS (pending `smb_top_eco:electrical`) | `runs/2026-12-26-clock-balance.rst` |
 | bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, `make signoff` of df1c364, top at 7904eb5 |
 
 ## Building and testing
