@@ -446,7 +446,9 @@ are open:
   die, at 328.0 ps at SS against 320 ps (pending ``smb_top_eco:electrical``). The closing
   stage's second pass repaired on wire load models, since the stage reads sign-off's
   parasitics and repair has then no estimate of its own, and did not change that net's
-  driver. Sizing the driver (``wire5337``) on the extracted parasitics has not been run.
+  driver. In a timing session on the stage's extraction, sizing that driver (``wire5337``) up
+  from ``BUFx6f`` to ``BUFx12f`` left the slew at 328.0 ps: it is the wire's own, and the net
+  needs a repeater at its middle, which has not been built.
 * The rebuilt slices' supply pins in the ECO top are connected as plain pins, not special ones
   (``eco/smb_top_masters.tcl``); the top's grid, IR and LVS checks pass on it.
 * Release views of both revisions are committed under ``release/``; every level but the ECO

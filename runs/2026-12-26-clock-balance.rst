@@ -215,3 +215,14 @@ make signoff`` at e965844 (the pending row of the slew miss, 676e86f, in the clo
 * The ECO top's release views were copied (475a6d2); ``signoff run --only rebuilt`` passed on them.
 
 Excerpts: ``runs/excerpts/eco_balanced_run.txt``, ``smb_top_eco_balanced_signoff.txt``.
+
+The slew miss
+-------------
+
+In a timing session on the ECO top's ``7_close.odb`` with the stage's own extraction and the
+flow's constraints, ``wire5336/A`` read 328.0 ps (rise) at SS. Its net, ``net5329``, is driven by
+``wire5337`` (``BUFx6f_ASAP7_75t_L``), one of the repeaters that the first pass put on the
+nonfinite flag's wire. With the driver replaced by ``BUFx6f_ASAP7_75t_SL``, ``BUFx8``,
+``BUFx10`` and ``BUFx12f`` in turn, the slew stayed at 328.0 ps: it comes from the wire's
+resistance, and only a repeater at the middle of the net, placed and routed by a further pass,
+can bring it under 320 ps. That pass has not been run.
