@@ -223,6 +223,6 @@ In a timing session on the ECO top's ``7_close.odb`` with the stage's own extrac
 flow's constraints, ``wire5336/A`` read 328.0 ps (rise) at SS. Its net, ``net5329``, is driven by
 ``wire5337`` (``BUFx6f_ASAP7_75t_L``), one of the repeaters that the first pass put on the
 nonfinite flag's wire. With the driver replaced by ``BUFx6f_ASAP7_75t_SL``, ``BUFx8``,
-``BUFx10`` and ``BUFx12f`` in turn, the slew stayed at 328.0 ps: it comes from the wire's
+``BUFx10`` and ``BUFx12f`` in turn, the slew stayed at 328.0 ps, which points to the wire's
 resistance, and only a repeater at the middle of the net, placed and routed by a further pass,
 can bring it under 320 ps. That pass has not been run.
