@@ -182,7 +182,9 @@ every run.
        extraction in the ECO session rewrote every net's wires.
      - serious
      - A scripted stage on the routed database reads sign-off's parasitics, changes a bounded
-       number of cells and routes only the nets it names.
+       number of cells and routes only the nets it names. A result that its own extraction
+       times with a violation goes through the stage once more; on the ECO top that pass left
+       one slew miss of 328.0 ps against 320 ps, open.
      - the stage's own list of changed nets against a comparison of the two databases
    * - I5
      - Flat timing in ``shift`` reported 9,999 unconstrained endpoints, while each level's own
