@@ -213,6 +213,10 @@ make signoff`` at e965844 (the pending row of the slew miss, 676e86f, in the clo
   setup +22.1 ps at SS, hold +5.3 ps at FF), clock 396.0 to 449.9 ps at SS (53.9 ps of skew) and
   262.6 to 311.1 ps at FF (48.5 ps).
 * The ECO top's release views were copied (475a6d2); ``signoff run --only rebuilt`` passed on them.
+* ``signoff run signoff/smb_top_eco.toml --record -j 10`` at a282006, with the moved cell under
+  ``[frozen] except``, on the same database: SIGNOFF OPEN, 29 checks passed, frozen among them;
+  open: electrical (the slew miss); its 14 figures written to ``runs/signoff.csv``. Excerpt:
+  ``runs/excerpts/smb_top_eco_record_signoff.txt``.
 
 Excerpts: ``runs/excerpts/eco_balanced_run.txt``, ``smb_top_eco_balanced_signoff.txt``.
 

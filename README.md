@@ -61,7 +61,7 @@ row names another run. ECO revision: figures from the same record, built on that
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, `make signoff` of df1c364, top at 7904eb5 |
 | ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
 | ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 24 cells added, none moved; ECO 2: slice 13 added, none moved; top 62 added and 4 resized (one of them moved by one site in legalization); frozen check passed in both partitions | `runs/2026-12-26-clock-balance.rst` |
-| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +22.1 ps, hold +5.4 ps) and `smb_slice_eco` PASS (+42.8 ps, +5.3 ps), each also under `--release`; `smb_top_eco` setup +163.0 ps, hold +13.4 ps, routing, DRC and LVS pass, **one slew miss of 328.0 ps against 320 ps** at SS (pending `smb_top_eco:electrical`) | `runs/2026-12-26-clock-balance.rst` |
+| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +22.1 ps, hold +5.4 ps) and `smb_slice_eco` PASS (+42.8 ps, +5.3 ps), each also under `--release`; `smb_top_eco` SIGNOFF OPEN: setup +163.0 ps, hold +13.4 ps, routing, DRC, LVS and frozen pass, **one slew miss of 328.0 ps against 320 ps** at SS (pending `smb_top_eco:electrical`) | `runs/2026-12-26-clock-balance.rst` |
 | bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, `make signoff` of df1c364, top at 7904eb5 |
 
 ## Building and testing
