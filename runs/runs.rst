@@ -341,6 +341,36 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,588 (own cells)
+   * - ECO revision on the clock-balanced base
+     - ECO 1, closing stage of 945ae82
+     - ``smb_stats_eco``
+     - ``7_close``, sign-off
+     - +22.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 5,776.1
+   * - ECO revision on the clock-balanced base
+     - ECO 2, closing stage of d7a7d77
+     - ``smb_slice_eco``
+     - ``7_close``, sign-off
+     - +42.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 3,209.7
+   * - ECO revision on the clock-balanced base
+     - ECO 2, closing stage of 7904eb5 and its second pass at 4036525
+     - ``smb_top_eco``
+     - ``7_close``, sign-off (open: one slew miss)
+     - +163.0
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 1,597.6 (own cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
