@@ -350,7 +350,7 @@ macros, the partitions' outlines at the top).
      - +5.4
      - 0
      - 0
-     - 5,776.1
+     - 6,244
    * - ECO revision on the clock-balanced base
      - ECO 2, closing stage of d7a7d77
      - ``smb_slice_eco``
@@ -360,7 +360,7 @@ macros, the partitions' outlines at the top).
      - +5.3
      - 0
      - 0
-     - 3,209.7
+     - 6,019
    * - ECO revision on the clock-balanced base
      - ECO 2, closing stage of 7904eb5 and its second pass at 4036525
      - ``smb_top_eco``
