@@ -148,6 +148,9 @@ else
 CLOSE_HOLD_MARGIN ?= 5
 endif
 CLOSE_SLEW_MARGIN ?= 20
+# The buffer that splits a net over a limit on extracted wires, where the
+# net's own driver is no buffer
+CLOSE_REPEATER ?= BUFx6f_ASAP7_75t_L
 CLOSE_CLOCK_SLEW ?= 60
 CLOSE_CLOCK_REACH ?= 40
 CLOSE_ROUTE_MARGIN ?= 3
@@ -158,7 +161,7 @@ CLOSE_ROUTE_JOIN ?= 2500
 CLOSE_ACCESS_RETRIES ?= 3
 CLOSE_VARIANT = $(WORK)/results/asap7/$(LEVEL)/close
 
-CLOSE_ARGS = CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) \
+CLOSE_ARGS = CLOSE_MAX_CHANGES=$(CLOSE_MAX_CHANGES) CLOSE_HOLD_MARGIN=$(CLOSE_HOLD_MARGIN) CLOSE_SLEW_MARGIN=$(CLOSE_SLEW_MARGIN) CLOSE_REPEATER=$(CLOSE_REPEATER) \
 	    CLOSE_CLOCK_SLEW=$(CLOSE_CLOCK_SLEW) CLOSE_CLOCK_REACH=$(CLOSE_CLOCK_REACH) \
 	    CLOSE_ROUTE_MARGIN=$(CLOSE_ROUTE_MARGIN) CLOSE_ROUTE_END_ITER=$(CLOSE_ROUTE_END_ITER) CLOSE_ROUTE_LAST_END_ITER=$(CLOSE_ROUTE_LAST_END_ITER) CLOSE_ROUTE_ROUNDS=$(CLOSE_ROUTE_ROUNDS) CLOSE_ROUTE_JOIN=$(CLOSE_ROUTE_JOIN) \
 	    CLOSE_ACCESS_RETRIES=$(CLOSE_ACCESS_RETRIES) CLOSE_EDIT_SDC="$(CLOSE_EDIT_SDC)"
@@ -169,7 +172,8 @@ CLOSE_REPORTS = $(WORK)/reports/asap7/$(LEVEL)/base
 # hold, slew or capacitance violation there goes through the stage once more,
 # on that extraction and without edits (the top's ECO 2 ended with one
 # nonfinite net at 347.6 ps of slew against 320 ps after its repair on
-# placement estimates). The second pass's changes join the first's list.
+# placement estimates). Without edits a net over a slew or capacitance limit
+# is split half way by a buffer. The second pass's changes join the first's list.
 close:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/close_eco.tcl RUN_LOG_NAME_STEM=7_close \
 	    CLOSE_INPUT="$(CLOSE_INPUT)" CLOSE_SDC="$(CLOSE_SDC)" CLOSE_SPEF="$(CLOSE_SPEF)" ECO_TCL="$(ECO_TCL)" ECO_MASTER_TCL="$(ECO_MASTER_TCL)" \

@@ -12,8 +12,8 @@ gds = "build/eco/smb_top/results/asap7/smb_top/base/7_close.gds"
 [frozen]
 start = "build/smb_top/results/asap7/smb_top/base/7_close.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_clear_core/nonfinite*", "u_ahb_regs/u_status_sync/stage1[3]*", "u_ahb_regs/u_status_sync/sync_out[3]*", "u_clear_fabric/pending[1]*", "u_clear_fabric/clear_mask[1]*", "u_issue/_0999_"]
-reason = "the registers that ECO 2 adds, each on an existing clock leaf and scan chain; u_issue/_0999_, which the closing stage's second pass resized in its slew repair and the legalizer moved by one site"
+except = ["u_clear_core/nonfinite*", "u_ahb_regs/u_status_sync/stage1[3]*", "u_ahb_regs/u_status_sync/sync_out[3]*", "u_clear_fabric/pending[1]*", "u_clear_fabric/clear_mask[1]*"]
+reason = "the registers that ECO 2 adds, each on an existing clock leaf and scan chain"
 
 [[mode]]
 name = "func"

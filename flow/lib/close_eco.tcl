@@ -242,22 +242,105 @@ dict for {net_name net} $slow_nets {
 }
 step_done clock_repeaters
 
+# Split each net that breaks a slew or capacitance limit on extracted wires
+# Without an edit the parasitics read are extracted ones, and repair_design
+# times the nets that it adds as bare pins: on the top's ECO 2 its second pass
+# put a BUFx2 on the far side of a 31 fF nonfinite wire, which then reached
+# 328 ps of slew against 320, and no driver size brought the wire's far end
+# under the limit (327.9 ps with BUFx16f). Each such net is split instead by
+# a buffer half way from its driver to the mean of its loads, which halves
+# the wire that each stage drives.
+proc violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match "*VIOLATED*" $line]} {
+      if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+        error "Closing: unread limit report line: $line"
+      }
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+proc split_violating_nets {} {
+  global block dbu
+  set split {}
+  foreach name [violating_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "Closing: limit violation on $name, which is no instance pin"
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [dict exists $split [$net getName]]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "Closing: [$net getName] is a clock net, left to the clock steps"
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts "Closing: [$net getName] has no driving instance pin and is not split"
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock] || ![string match "BUF*" [$master getName]]} {
+      set master [[ord::get_db] findMaster $::env(CLOSE_REPEATER)]
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver && [$iterm isInputSignal]} {
+        lassign [pin_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      puts "Closing: [$net getName] has no instance loads and is not split"
+      continue
+    }
+    lassign [pin_xy $driver] driver_x driver_y
+    set x [expr {($driver_x + $sum_x / double($loads)) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / double($loads)) / 2.0 / $dbu}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [$master getName] -net [$net getName] \
+      -location [list $x $y] -buffer_name close_repeater -net_name close_repeater_net]]
+    dict set split [$net getName] [$buffer getName]
+    puts [format "Closing: %s breaks a limit on extracted wires, split by %s (%s) at (%.2f, %.2f) for %d loads" \
+      [$net getName] [$buffer getName] [$master getName] $x $y $loads]
+  }
+  puts "Closing: [dict size $split] nets split on extracted wires"
+}
+
 # Repair slew and capacitance
 # Nets that an edit creates have no wire in sign-off's parasitics, and repair
 # saw no load on them: three nonfinite nets of the top's ECO 2 crossed the die
 # unbuffered and reached 914 ps of slew at sign-off. After an edit every net
 # is estimated from placement for this repair, and sign-off's parasitics are
-# read again for hold repair.
+# read again for hold repair. Without an edit every wire is extracted, and
+# each net over a limit is split half way (split_violating_nets).
 set edited [expr {([info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne "")
   || ([info exists ::env(CLOSE_CLOCK_TCL)] && $::env(CLOSE_CLOCK_TCL) ne "")}]
 if {$edited} {
   estimate_parasitics -placement
-}
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-  repair_design -slew_margin $::env(CLOSE_SLEW_MARGIN) -verbose
-}
-if {$edited} {
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin $::env(CLOSE_SLEW_MARGIN) -verbose
+  }
   read_signoff_parasitics
+} else {
+  split_violating_nets
 }
 
 # Repair hold
