@@ -268,6 +268,9 @@ eco_lane() {
   collect
   fi
 
+  # Write the ECO top's views, which its sign-off holds equal to the release's
+  step smb_top_eco_views make views LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores"
+
   # Sign off the ECO top after its partitions, and simulate its netlists
   background smb_top_eco_signoff signoff_level smb_top_eco "$cores"
   background smb_top_eco_wires make close-compare LEVEL=smb_top REVISION=eco \
@@ -276,8 +279,7 @@ eco_lane() {
   background four_state_eco_netlist python3 tests/four_state/four_state.py --netlist "${eco_netlists[@]}"
   collect
 
-  # Write the ECO top's views and collect the revision's hand-off views
-  step smb_top_eco_views make views LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores"
+  # Collect the revision's hand-off views
   step eco_handoff make handoff REVISION=eco
 
   # Time the ECO revision flat and measure its clock
@@ -328,6 +330,9 @@ step smb_top_start_parasitics signoff run signoff/smb_top.toml --only parasitics
 step smb_top_close make close LEVEL=smb_top NUM_CORES="$cores" CLOSE_PARASITICS="$(pwd -P)/build/signoff/smb_top_start/parasitics"
 step smb_top_close_wires make close-compare LEVEL=smb_top
 
+# Write the top's views, which its sign-off holds equal to the release's
+step smb_top_views make views LEVEL=smb_top VIEW_STAGE=7_close NUM_CORES="$cores"
+
 # Check the top, and sign it off after the partitions, whose runs it reads
 background smb_top_signoff signoff_level smb_top "$cores"
 background smb_top_floorplan make floorplan-check LEVEL=smb_top CHECK_STAGE=7_close
@@ -338,8 +343,7 @@ background four_state_netlist python3 tests/four_state/four_state.py --netlist -
 background four_state_rejects make four-state-bad
 collect
 
-# Write the top's views and collect every level's hand-off views
-step smb_top_views make views LEVEL=smb_top VIEW_STAGE=7_close NUM_CORES="$cores"
+# Collect every level's hand-off views
 step handoff make handoff HANDOFF_LEVELS="smb_slice smb_stats"
 step handoff_top make handoff HANDOFF_LEVELS=smb_top VIEW_STAGE=7_close
 step handoff_rejects make handoff-bad
