@@ -248,8 +248,10 @@ step_done clock_repeaters
 # put a BUFx2 on the far side of a 31 fF nonfinite wire, which then reached
 # 328 ps of slew against 320, and no driver size brought the wire's far end
 # under the limit (327.9 ps with BUFx16f). Each such net is split instead by
-# a buffer half way from its driver to the mean of its loads, which halves
-# the wire that each stage drives.
+# a buffer half way along its routed wire from the driver to its farthest
+# load, which then drives the loads beyond that point. That wire ran around
+# a slice, 50 um east of a straight line: a buffer half way between the
+# pins would have stood on the slice and been legalised next to the load.
 proc violating_pins {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -272,6 +274,148 @@ proc pin_xy {iterm} {
   }
   return [list $x $y]
 }
+
+# The segments of a routed wire, {x1 y1 x2 y2} each, vias left out
+proc wire_segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set junctions {}
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      set id [$decoder getJunctionValue]
+      set last [expr {[dict exists $junctions $id] ? [dict get $junctions $id] : {}}]
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne {} && $last ne $point} {
+        lappend segments [concat $last $point]
+      }
+      set last $point
+      dict set junctions [$decoder getJunctionId] $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      if {$last ne {}} {
+        dict set junctions [$decoder getJunctionId] $last
+      }
+    }
+  }
+  return $segments
+}
+
+# The path along a wire's segments between two points, as a list of points
+# Segments are cut where another segment ends on them, and the ends given
+# join the nearest point of the wire.
+proc wire_path {segments from to} {
+  set points {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    dict set points "$x1 $y1" 1
+    dict set points "$x2 $y2" 1
+  }
+  set edges {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    set on {}
+    foreach point [dict keys $points] {
+      lassign $point x y
+      if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)
+          && ($x - $x1) * ($y2 - $y1) == ($y - $y1) * ($x2 - $x1)} {
+        lappend on [list [expr {abs($x - $x1) + abs($y - $y1)}] $point]
+      }
+    }
+    set on [lsort -real -index 0 $on]
+    for {set index 1} {$index < [llength $on]} {incr index} {
+      set a [lindex $on [expr {$index - 1}] 1]
+      set b [lindex $on $index 1]
+      set length [expr {[lindex $on $index 0] - [lindex $on [expr {$index - 1}] 0]}]
+      dict lappend edges $a [list $b $length]
+      dict lappend edges $b [list $a $length]
+    }
+  }
+  set ends {}
+  foreach end [list $from $to] {
+    set best {}
+    set best_distance {}
+    foreach point [dict keys $points] {
+      set distance [expr {abs([lindex $point 0] - [lindex $end 0]) + abs([lindex $point 1] - [lindex $end 1])}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $point
+        set best_distance $distance
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends source target
+  if {$source eq {}} {
+    return {}
+  }
+  # Shortest path from the driver's end
+  set distance [dict create $source 0]
+  set previous {}
+  set open [list $source]
+  while {[llength $open] > 0} {
+    set open [lsort -command [list apply {{distance a b} {
+      expr {[dict get $distance $a] < [dict get $distance $b] ? -1 : [dict get $distance $a] > [dict get $distance $b] ? 1 : 0}
+    }} $distance] $open]
+    set point [lindex $open 0]
+    set open [lrange $open 1 end]
+    if {$point eq $target} {
+      break
+    }
+    if {![dict exists $edges $point]} {
+      continue
+    }
+    foreach edge [dict get $edges $point] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $point] + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        dict set previous $next $point
+        lappend open $next
+      }
+    }
+  }
+  if {![dict exists $distance $target]} {
+    return {}
+  }
+  set path [list $target]
+  while {[lindex $path 0] ne $source} {
+    set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+  }
+  return $path
+}
+
+# The point at a given length along a path, and the length up to each point
+proc path_lengths {path} {
+  set lengths {0}
+  set total 0
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    lassign [lindex $path [expr {$index - 1}]] x1 y1
+    lassign [lindex $path $index] x2 y2
+    set total [expr {$total + abs($x2 - $x1) + abs($y2 - $y1)}]
+    lappend lengths $total
+  }
+  return $lengths
+}
+proc path_point {path lengths at} {
+  for {set index 1} {$index < [llength $path]} {incr index} {
+    if {[lindex $lengths $index] >= $at} {
+      lassign [lindex $path [expr {$index - 1}]] x1 y1
+      lassign [lindex $path $index] x2 y2
+      set span [expr {[lindex $lengths $index] - [lindex $lengths [expr {$index - 1}]]}]
+      set part [expr {$span == 0 ? 0.0 : ($at - [lindex $lengths [expr {$index - 1}]]) / double($span)}]
+      return [list [expr {$x1 + $part * ($x2 - $x1)}] [expr {$y1 + $part * ($y2 - $y1)}]]
+    }
+  }
+  return [lindex $path end]
+}
+
 proc split_violating_nets {} {
   global block dbu
   set split {}
@@ -289,37 +433,50 @@ proc split_violating_nets {} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      puts "Closing: [$net getName] has no driving instance pin and is not split"
+    if {$driver eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "Closing: [$net getName] has no driving instance pin or no wire and is not split"
       continue
     }
-    set master [[$driver getInst] getMaster]
-    if {[$master isBlock] || ![string match "BUF*" [$master getName]]} {
-      set master [[ord::get_db] findMaster $::env(CLOSE_REPEATER)]
-    }
-    set sum_x 0
-    set sum_y 0
-    set loads 0
+    set segments [wire_segments [$net getWire]]
+    set driver_xy [pin_xy $driver]
+
+    # Find the farthest load along the wire
+    set far {}
+    set far_length -1
+    set load_lengths {}
     foreach iterm [$net getITerms] {
-      if {$iterm ne $driver && [$iterm isInputSignal]} {
-        lassign [pin_xy $iterm] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr loads
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      set path [wire_path $segments $driver_xy [pin_xy $iterm]]
+      if {$path eq {}} {
+        error "Closing: no path along the wire of [$net getName] to [[$iterm getInst] getName]"
+      }
+      set length [lindex [path_lengths $path] end]
+      lappend load_lengths $iterm $length
+      if {$length > $far_length} {
+        set far $path
+        set far_length $length
       }
     }
-    if {$loads == 0} {
+    if {$far eq {}} {
       puts "Closing: [$net getName] has no instance loads and is not split"
       continue
     }
-    lassign [pin_xy $driver] driver_x driver_y
-    set x [expr {($driver_x + $sum_x / double($loads)) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / double($loads)) / 2.0 / $dbu}]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [$master getName] -net [$net getName] \
-      -location [list $x $y] -buffer_name close_repeater -net_name close_repeater_net]]
+    set half [expr {$far_length / 2.0}]
+    lassign [path_point $far [path_lengths $far] $half] x y
+    set beyond {}
+    foreach {iterm length} $load_lengths {
+      if {$length > $half} {
+        lappend beyond [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set master $::env(CLOSE_REPEATER)
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -net [$net getName] -load_pins $beyond \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name close_repeater -net_name close_repeater_net]]
     dict set split [$net getName] [$buffer getName]
-    puts [format "Closing: %s breaks a limit on extracted wires, split by %s (%s) at (%.2f, %.2f) for %d loads" \
-      [$net getName] [$buffer getName] [$master getName] $x $y $loads]
+    puts [format "Closing: %s breaks a limit on extracted wires; %s (%s) at (%.2f, %.2f), %.1f um along its %.1f um wire, drives %d of its loads" \
+      [$net getName] [$buffer getName] $master [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$half / $dbu}] [expr {$far_length / $dbu}] [llength $beyond]]
   }
   puts "Closing: [dict size $split] nets split on extracted wires"
 }
