@@ -389,7 +389,11 @@ because the top's closing stage and sign-off read the partitions' new views.
    markers as the round before goes on to the last round, whose passes run longer.
    After writing the database, the stage extracts it and times it. If that timing shows a
    hold, slew or capacitance violation, the stage runs once more on that extraction and
-   without edits (``make close-again``), and the second pass's changes join the list. The
+   without edits (``make close-again``), and the second pass's changes join the list. That
+   pass times the routed wires as extracted, so it does not run the repairer, which would
+   time its own new nets as bare pins; it splits each net over a slew or capacitance limit
+   with one ``CLOSE_REPEATER`` (``BUFx6f``) placed half way along the routed wire to the
+   farthest load, which then drives the loads beyond that point, and repairs hold. The
    GDS and, in an ECO, the scan chains are written next, and ``make close-check`` then
    fails if the last pass left a violation. Nets that an edit removes, such as the output of
    a clock delay stage that the top's clock balance takes out, are listed as removed.
