@@ -52,19 +52,19 @@ smb_stats_eco,synth_cells,39132
 smb_stats_eco,timed_endpoints,13356
 smb_stats_eco,wire_length_um,157461
 smb_top,bench_cycles_per_row,32
-smb_top,cell_area_um2,1588.81
+smb_top,cell_area_um2,1588.16
 smb_top,core_area_um2,98789.9
 smb_top,die_area_um2,100280
 smb_top,excepted_endpoints,96
 smb_top,exceptions,16
-smb_top,hold_slack_ns,0.014198
+smb_top,hold_slack_ns,0.012446
 smb_top,max_delays_ns,1.25
 smb_top,period_ns,1.25
-smb_top,power_mw,129.987
-smb_top,setup_slack_ns,0.164999
+smb_top,power_mw,129.982
+smb_top,setup_slack_ns,0.16365
 smb_top,synth_cells,5438
 smb_top,timed_endpoints,10469
-smb_top,wire_length_um,186019
+smb_top,wire_length_um,186006
 smb_top_eco,bench_cycles_per_row,32
 smb_top_eco,cell_area_um2,1597.59
 smb_top_eco,core_area_um2,98789.9
