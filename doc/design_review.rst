@@ -183,8 +183,10 @@ every run.
      - serious
      - A scripted stage on the routed database reads sign-off's parasitics, changes a bounded
        number of cells and routes only the nets it names. A result that its own extraction
-       times with a violation goes through the stage once more; on the ECO top that pass left
-       one slew miss of 328.0 ps against 320 ps, open.
+       times with a violation goes through the stage once more, on extracted wires, splitting
+       each net over a slew or capacitance limit half way along its route and repairing hold.
+       On the ECO top an earlier form of that pass left one slew miss of 328.0 ps against
+       320 ps; the ECO top has not been signed off with the new pass, open.
      - the stage's own list of changed nets against a comparison of the two databases
    * - I5
      - Flat timing in ``shift`` reported 9,999 unconstrained endpoints, while each level's own

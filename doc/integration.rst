@@ -438,26 +438,19 @@ acts on the core at the next ``clk`` edge.
 Not signed off
 ==============
 
-The base revision was built again by ``make signoff`` from a clean clone, with the scan chains
-stitched by clock leaf (run record "Full run with the chains stitched by clock leaf, both
-revisions"), and its top was closed again with the clock balance; the ECO revision was built
-on that base (run record "Top clock balanced on the extracted routed top, and the ECO revision
-on the new base"). Every base level and both ECO partitions sign off, also under ``signoff run
---release``, and the flat timing and flat clock checks pass in both revisions. These items
-are open:
+The base revision was built again by ``make signoff`` from a clean clone of b16c3ed (run record
+"Release 1.0 run: both revisions from a clean clone of b16c3ed"), with the same figures as the
+runs of record before it, and every base level reads SIGNOFF PASS, the partitions also under
+``signoff run --release`` on that run's databases. The ECO revision was built on the same base by the run record "Top clock balanced
+on the extracted routed top, and the ECO revision on the new base". These items are open:
 
-* The ECO top has one slew miss: ``wire5336/A``, a repeater on the new flag's wire across the
-  die, at 328.0 ps at SS against 320 ps (pending ``smb_top_eco:electrical``). The closing
-  stage's second pass repaired on wire load models, since the stage reads sign-off's
-  parasitics and repair has then no estimate of its own, and did not change that net's
-  driver. In a timing session on the stage's extraction, sizing that driver (``wire5337``) up
-  from ``BUFx6f`` to ``BUFx12f`` left the slew at 328.0 ps: it is the wire's own, and the net
-  needs a repeater at its middle, which has not been built.
+* The ECO top has not been signed off since the closing stage's second pass was changed
+  (b16c3ed). In the earlier run its sign-off read one slew miss, 328.0 ps at SS against 320 ps,
+  on the nonfinite flag's wire, where that pass's ``repair_design`` had put a ``BUFx2``. The pass
+  now splits such a net half way along its routed wire; a test of it on that database passed the
+  electrical check, and the ECO top is to be edited and signed off again from the base.
+* Release 1.0 is not cut: the run from the clean clone ended the base revision and closed both
+  ECO partitions, but its ECO lane had not reached the ECO top's sign-off when the working
+  session ended. The slice's closing stage (ECO 2) alone took 3 h 21 min at four threads.
 * The rebuilt slices' supply pins in the ECO top are connected as plain pins, not special ones
   (``eco/smb_top_masters.tcl``); the top's grid, IR and LVS checks pass on it.
-* Release views of both revisions are committed under ``release/``; every level but the ECO
-  top reads SIGNOFF PASS under ``signoff run --release``, and the ECO top cannot, with its
-  pending row.
-* Release 1.0 needs one ``make signoff`` of both revisions from a clean clone at a single
-  commit; the runs of record were made in one clone with the fixes of the run record pulled in
-  between steps.

@@ -230,3 +230,8 @@ nonfinite flag's wire. With the driver replaced by ``BUFx6f_ASAP7_75t_SL``, ``BU
 ``BUFx10`` and ``BUFx12f`` in turn, the slew stayed at 328.0 ps, which points to the wire's
 resistance, and only a repeater at the middle of the net, placed and routed by a further pass,
 can bring it under 320 ps. That pass has not been run.
+
+Correction: that reading was wrong. On the database of that run the long net was no longer
+driven by ``wire5337``, since the second pass had put a ``BUFx2`` on it, so sizing ``wire5337``
+could not change it. The run record "Release 1.0 run: both revisions from a clean clone of
+b16c3ed" (section "The slew miss, found again") gives the cause and the fix.

@@ -371,6 +371,36 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,597.6 (own cells)
+   * - release run, base revision
+     - clean clone of b16c3ed
+     - ``smb_slice``
+     - GDS, sign-off
+     - +42.8
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 3,208 (cells)
+   * - release run, base revision
+     - clean clone of b16c3ed
+     - ``smb_stats``
+     - GDS, sign-off
+     - +22.1
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 5,774 (cells)
+   * - release run, base revision
+     - clean clone of b16c3ed
+     - ``smb_top``
+     - ``7_close``, sign-off
+     - +163.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,588 (own cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -413,6 +443,9 @@ Records:
 * ``2026-12-26-clock-balance.rst``: the top's clock balanced on sign-off's parasitics in its
   closing stage, which passes the flat clock check, the base's release views, and the ECO
   revision on that base.
+* ``2026-12-26-release-run.rst``: ``make signoff`` of both revisions from a clean clone of
+  b16c3ed, meant to cut release 1.0, which rebuilt and signed off the base revision; the cause
+  of the ECO top's slew miss found again, and the closing stage's split of such a net.
 
 ``smb_slice_routed.png`` and ``smb_stats_routed.png`` are of the full run with the chains
 stitched by clock leaf (the partitions' ``6_final``), ``smb_top_routed.png`` is the top's

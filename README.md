@@ -10,20 +10,28 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 ![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-The base revision's partitions were built by `make signoff` from a clean clone of df1c364, with
-the scan chains stitched by clock leaf (`runs/2026-12-25-restitched-full-run.rst`); its top was
-closed again at 7904eb5 by the closing stage that now balances the top's own clock tree on
-sign-off's parasitics (`runs/2026-12-26-clock-balance.rst`). `smb_slice`, `smb_stats` and
-`smb_top` each read SIGNOFF PASS; both partitions pass their utilization limits after routing
-(45.6% against 46%, 49.7% against 50%); flat timing passes in every mode and at every corner,
-and the flat clock check passes at SS (53.9 ps of skew against 100 ps) and FF (48.4 ps). Each
-base level also reads SIGNOFF PASS under `signoff run --release`, with its committed release
-views (`release/base/`) equal to the built ones. The ECO revision was built on this base: both
-ECO partitions sign off, also under `--release`; the ECO top passes every check but one slew
-miss (328.0 ps against 320 ps at SS) on a repeater of the new flag's wire, which stays open
-(pending `smb_top_eco:electrical`); its flat timing and clock checks pass. Release 1.0 is not
-cut: it needs one `make signoff` of both revisions from a clean clone at a single commit, which
-has not been run with these fixes.
+The base revision was built again by `make signoff` from a clean clone of b16c3ed, the run
+meant to cut release 1.0 (`runs/2026-12-26-release-run.rst`): every step of the base passed,
+and its figures equal those of the earlier runs of record (df1c364's partitions, the top closed
+with the clock balance at 7904eb5). `smb_slice`, `smb_stats` and `smb_top` each read SIGNOFF
+PASS; `smb_slice` and `smb_stats` read it again under `signoff run --release` on that run's
+databases, with the committed release views (`release/base/`) equal to the rebuilt ones (the
+top's `--release` run was still in its DRC deck when this was written; an earlier one on the
+top closed at 7904eb5 passed). Both partitions pass their
+utilization limits after routing (45.6% against 46%, 49.7% against 50%); flat timing passes in
+every mode and at every corner, and the flat clock check passes at SS (53.9 ps of skew against
+100 ps) and FF (48.4 ps).
+
+The ECO revision was not finished by that run: its lane closed both ECO partitions, as in the
+earlier run, but had not reached the ECO top's sign-off at the end of the working session, so
+the ECO revision's figures are still those of the earlier run on the same base
+(`runs/2026-12-26-clock-balance.rst`). There both ECO partitions sign off, also
+under `--release`. The ECO top's one slew miss of that run (328.0 ps against 320 ps) came from a
+`BUFx2` that the closing stage's second pass had added on the new flag's wire; that pass now
+splits such a net with a buffer half way along its routed wire (b16c3ed), and a test of it on
+that database passed the electrical check, but the ECO top has not been signed off with it.
+**Release 1.0 is not cut**: it needs the ECO revision's lane of `make signoff` to finish from a
+clean clone at one commit.
 
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
@@ -40,7 +48,10 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 Base revision: partition figures from `make signoff` on a clean clone of df1c364
 (`runs/2026-12-25-restitched-full-run.rst`); top and flat figures from the top closed with the
 clock balance at 7904eb5 and signed off again (`runs/2026-12-26-clock-balance.rst`), unless the
-row names another run. ECO revision: figures from the same record, built on that base.
+row names another run. `make signoff` from a clean clone of b16c3ed built every base level again
+and read the same figures (`runs/2026-12-26-release-run.rst`). ECO revision: figures from the
+record of 7904eb5, built on that base; the ECO top has not been signed off since the closing
+stage's change of b16c3ed.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -60,8 +71,8 @@ row names another run. ECO revision: figures from the same record, built on that
 | scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, `make signoff` of df1c364, top at 7904eb5 |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, `make signoff` of df1c364, top at 7904eb5 |
 | ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
-| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 24 cells added, none moved; ECO 2: slice 13 added, none moved; top 62 added and 4 resized (one of them moved by one site in legalization); frozen check passed in both partitions | `runs/2026-12-26-clock-balance.rst` |
-| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +22.1 ps, hold +5.4 ps) and `smb_slice_eco` PASS (+42.8 ps, +5.3 ps), each also under `--release`; `smb_top_eco` SIGNOFF OPEN: setup +163.0 ps, hold +13.4 ps, routing, DRC, LVS and frozen pass, **one slew miss of 328.0 ps against 320 ps** at SS (pending `smb_top_eco:electrical`) | `runs/2026-12-26-clock-balance.rst` |
+| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 24 cells added, none moved; ECO 2: slice 13 added, none moved; top 62 added and 4 resized at 7904eb5 (one of them moved by one site in legalization, by a repair that the closing stage no longer runs); frozen check passed in both partitions | `runs/2026-12-26-clock-balance.rst` |
+| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +22.1 ps, hold +5.4 ps) and `smb_slice_eco` PASS (+42.8 ps, +5.3 ps), each also under `--release`; `smb_top_eco` at 7904eb5: setup +163.0 ps, hold +13.4 ps, routing, DRC, LVS and frozen pass, **one slew miss of 328.0 ps against 320 ps** at SS; **not signed off since b16c3ed**, whose closing stage splits that net on its routed wire (a test on the same database passed the electrical check) | `runs/2026-12-26-clock-balance.rst`, `runs/2026-12-26-release-run.rst` |
 | bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, `make signoff` of df1c364, top at 7904eb5 |
 
 ## Building and testing
