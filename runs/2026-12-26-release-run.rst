@@ -187,7 +187,12 @@ The ECO lane started when the base's partitions were routed (10:07). Its steps s
   last round's 10 passes, in 5,331 s, and left no marker on a changed net. The earlier record's
   closing stage ran the same edit at six threads.
 * The ECO top's closing stage started at 13:36 (after 94 s of extraction of the base top), and
-  the ECO partitions' sign-offs beside it.
+  the ECO partitions' sign-offs beside it, one after the other.
+* ``smb_slice_eco``: SIGNOFF PASS, 30 checks (``--record``), at 14:00: setup +42.8 ps at SS,
+  hold +5.3 ps at FF, DRC 0, ``frozen`` passed. Its row of ``runs/signoff.csv`` had been left from
+  the ECO on the third pass's base, renewed then only in its wire length (cell area 3,262.0 um2,
+  setup +45.6 ps); this run wrote the figures of the ECO on the current base (cell area 3,209.7
+  um2, setup +42.8 ps, hold +5.3 ps), as the earlier record's sign-off had read them.
 
 The ECO top's sign-off, which waits for both, and the ECO revision's flat checks could not be
 reached in the working session; so the ECO top has not been signed off at b16c3ed.

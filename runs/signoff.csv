@@ -13,15 +13,15 @@ smb_slice,synth_cells,18979
 smb_slice,timed_endpoints,11022
 smb_slice,wire_length_um,98813.5
 smb_slice_eco,bench_cycles_per_row,32
-smb_slice_eco,cell_area_um2,3261.98
+smb_slice_eco,cell_area_um2,3209.74
 smb_slice_eco,core_area_um2,13280.9
 smb_slice_eco,die_area_um2,13797.7
 smb_slice_eco,excepted_endpoints,0
 smb_slice_eco,exceptions,2
-smb_slice_eco,hold_slack_ns,0.005309
+smb_slice_eco,hold_slack_ns,0.005271
 smb_slice_eco,period_ns,1.25
-smb_slice_eco,power_mw,27.1759
-smb_slice_eco,setup_slack_ns,0.045595
+smb_slice_eco,power_mw,27.1807
+smb_slice_eco,setup_slack_ns,0.04278
 smb_slice_eco,synth_cells,18983
 smb_slice_eco,timed_endpoints,11028
 smb_slice_eco,wire_length_um,98932.7
