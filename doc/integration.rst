@@ -440,8 +440,8 @@ Not signed off
 
 The base revision was built again by ``make signoff`` from a clean clone of b16c3ed (run record
 "Release 1.0 run: both revisions from a clean clone of b16c3ed"), with the same figures as the
-runs of record before it, and every base level reads SIGNOFF PASS, the partitions also under
-``signoff run --release`` on that run's databases. The ECO revision was built on the same base by the run record "Top clock balanced
+runs of record before it, and every base level reads SIGNOFF PASS, also under ``signoff run
+--release`` on that run's databases. The ECO revision was built on the same base by the run record "Top clock balanced
 on the extracted routed top, and the ECO revision on the new base". These items are open:
 
 * The ECO top has not been signed off since the closing stage's second pass was changed

@@ -165,8 +165,8 @@ this run, in the same clone, while the run went on:
   rebuilt ones) and ``record`` (15 figures) among them; started at 10:48.
 * ``smb_stats``: SIGNOFF PASS, 31 checks, ``rebuilt`` and ``record`` among them; started at
   11:38.
-* ``smb_top``: started at 12:23; at 13:46 it had passed 27 checks, ``rebuilt``, ``lvs`` and
-  ``ir`` among them, and its DRC deck was still running.
+* ``smb_top``: SIGNOFF PASS, 31 checks, ``rebuilt`` and ``record`` among them; started at 12:23,
+  ended at 14:27 (its DRC deck ran 207 windows beside the run's other steps).
 
 ECO revision
 ------------
@@ -211,4 +211,6 @@ Open after this run
   (``eco/smb_top_masters.tcl``).
 
 Excerpts: ``runs/excerpts/release_run_steps.txt`` (step times and flat checks) and
-``runs/excerpts/release_run_signoff.txt`` (the sign-off verdicts of this run).
+``runs/excerpts/release_run_signoff.txt`` (the sign-off verdicts of this run). The CI command
+(``.ci/run``, empty ``HOME``) passed again, 18 checks, on a clean clone of 298beac, which adds
+this record's files to b16c3ed.

@@ -14,10 +14,8 @@ The base revision was built again by `make signoff` from a clean clone of b16c3e
 meant to cut release 1.0 (`runs/2026-12-26-release-run.rst`): every step of the base passed,
 and its figures equal those of the earlier runs of record (df1c364's partitions, the top closed
 with the clock balance at 7904eb5). `smb_slice`, `smb_stats` and `smb_top` each read SIGNOFF
-PASS; `smb_slice` and `smb_stats` read it again under `signoff run --release` on that run's
-databases, with the committed release views (`release/base/`) equal to the rebuilt ones (the
-top's `--release` run was still in its DRC deck when this was written; an earlier one on the
-top closed at 7904eb5 passed). Both partitions pass their
+PASS, and again under `signoff run --release` on that run's databases, with the committed
+release views (`release/base/`) equal to the rebuilt ones. Both partitions pass their
 utilization limits after routing (45.6% against 46%, 49.7% against 50%); flat timing passes in
 every mode and at every corner, and the flat clock check passes at SS (53.9 ps of skew against
 100 ps) and FF (48.4 ps).
