@@ -39,18 +39,18 @@ smb_stats,synth_cells,39029
 smb_stats,timed_endpoints,13356
 smb_stats,wire_length_um,158553
 smb_stats_eco,bench_cycles_per_row,32
-smb_stats_eco,cell_area_um2,5848.49
+smb_stats_eco,cell_area_um2,5776.1
 smb_stats_eco,core_area_um2,12677
 smb_stats_eco,die_area_um2,13181.2
 smb_stats_eco,excepted_endpoints,0
 smb_stats_eco,exceptions,2
-smb_stats_eco,hold_slack_ns,0.004856
+smb_stats_eco,hold_slack_ns,0.005364
 smb_stats_eco,period_ns,1.25
-smb_stats_eco,power_mw,16.6762
-smb_stats_eco,setup_slack_ns,0.033724
+smb_stats_eco,power_mw,16.7253
+smb_stats_eco,setup_slack_ns,0.022055
 smb_stats_eco,synth_cells,39132
 smb_stats_eco,timed_endpoints,13356
-smb_stats_eco,wire_length_um,157461
+smb_stats_eco,wire_length_um,158734
 smb_top,bench_cycles_per_row,32
 smb_top,cell_area_um2,1588.16
 smb_top,core_area_um2,98789.9
