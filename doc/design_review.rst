@@ -186,7 +186,9 @@ every run.
        times with a violation goes through the stage once more, on extracted wires, splitting
        each net over a slew or capacitance limit half way along its route and repairing hold.
        On the ECO top an earlier form of that pass left one slew miss of 328.0 ps against
-       320 ps; the ECO top has not been signed off with the new pass, open.
+       320 ps. In the release 1.0 run the second pass split that net 118.2 um along its 236.0 um
+       wire, and the ECO top signed off with no slew miss (run record "Release 1.0 run: both
+       revisions from a clean clone of b16c3ed"); closed.
      - the stage's own list of changed nets against a comparison of the two databases
    * - I5
      - Flat timing in ``shift`` reported 9,999 unconstrained endpoints, while each level's own
@@ -213,5 +215,6 @@ every run.
      - ``make signoff`` ran from a clean clone with an empty ``build/`` and built every level
        itself, each step's time recorded. Every level signed off; the partitions' utilization
        limits failed. The run from a clean clone of df1c364, with the chains stitched by clock
-       leaf, passed both utilization limits.
-     - ``make signoff`` from clean clones of 6e5758c and df1c364
+       leaf, passed both utilization limits. The release 1.0 run built and signed off both
+       revisions from a clean clone of b16c3ed, in three parts, with every step passed.
+     - ``make signoff`` from clean clones of 6e5758c, df1c364 and b16c3ed

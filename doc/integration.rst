@@ -435,22 +435,19 @@ flop of a chain. Shift runs at 100 MHz with both clocks at 10 ns, ``test_mode`` 
 ``scan_en`` = 1. With ``test_mode`` = 1 the core reset synchronizer is bypassed, so ``rst_n``
 acts on the core at the next ``clk`` edge.
 
-Not signed off
+Release status
 ==============
 
-The base revision was built again by ``make signoff`` from a clean clone of b16c3ed (run record
-"Release 1.0 run: both revisions from a clean clone of b16c3ed"), with the same figures as the
-runs of record before it, and every base level reads SIGNOFF PASS, also under ``signoff run
---release`` on that run's databases. The ECO revision was built on the same base by the run record "Top clock balanced
-on the extracted routed top, and the ECO revision on the new base". These items are open:
+Release 1.0 is commit 2b1c177 (run record "Release 1.0 run: both revisions from a clean clone
+of b16c3ed"). ``make signoff`` built both revisions from a clean clone of b16c3ed, whose flow
+and RTL 2b1c177 keeps, and every level of both revisions reads SIGNOFF PASS, also under
+``signoff run --release`` on that run's databases, with no pending row. The views in
+``release/base/`` and ``release/eco/`` equal the ones that run built. These items are open:
 
-* The ECO top has not been signed off since the closing stage's second pass was changed
-  (b16c3ed). In the earlier run its sign-off read one slew miss, 328.0 ps at SS against 320 ps,
-  on the nonfinite flag's wire, where that pass's ``repair_design`` had put a ``BUFx2``. The pass
-  now splits such a net half way along its routed wire; a test of it on that database passed the
-  electrical check, and the ECO top is to be edited and signed off again from the base.
-* Release 1.0 is not cut: the run from the clean clone ended the base revision and closed both
-  ECO partitions, but its ECO lane had not reached the ECO top's sign-off when the working
-  session ended. The slice's closing stage (ECO 2) alone took 3 h 21 min at four threads.
+* One ``make signoff`` of both revisions takes about 7 h 45 min from a clean clone, most of it
+  the slice's ECO closing stage (3 h 21 min at four threads; the first router pass over its
+  48 x 21 um region took 35 processor-minutes, against 96 for the first pass over the whole
+  slice in its build, for a cause not yet found). The
+  release run went in three parts, resumed with ``REVISIONS=eco`` and ``ECO_FROM``.
 * The rebuilt slices' supply pins in the ECO top are connected as plain pins, not special ones
   (``eco/smb_top_masters.tcl``); the top's grid, IR and LVS checks pass on it.

@@ -1,13 +1,22 @@
 Release 1.0 run: both revisions from a clean clone of b16c3ed
 =============================================================
 
-This record covers the run meant to cut release 1.0: ``make signoff`` of both revisions from a
+This record covers the run that cut release 1.0: ``make signoff`` of both revisions from a
 clean clone of b16c3ed, with an empty ``build/``, so that every level of both revisions is built,
-edited and signed off by one command at one commit. It also records what the closing stage's
-new split of a net over a slew limit (f04b05a, b16c3ed) was tested on before the run, and
-corrects the cause of the ECO top's slew miss given in the run record "Top clock balanced on the
-extracted routed top, and the ECO revision on the new base" (section "The slew miss"). Figures
-are read from the run's step files, logs and sign-off reports.
+edited and signed off by one command. The run went in three parts in the same clone and build
+folder: the first built and signed off the base and edited both ECO partitions, and was ended
+at the close of a working session while the ECO top was being edited; the second resumed the
+ECO revision from the ECO partitions' sign-off and was stopped once the ECO top's sign-off had
+failed its ``rebuilt`` check; the third, after the ECO top's release views were renewed (2b1c177),
+resumed from the ECO top's written database and ended with every step passed. 2b1c177 holds
+the flow, RTL and scripts of b16c3ed; it differs from it only in ``release/eco/smb_top_*.lib``,
+``runs/`` and the documents. Release 1.0 is 2b1c177.
+
+The record also gives what the closing stage's new split of a net over a slew limit (f04b05a,
+b16c3ed) was tested on before the run, and corrects the cause of the ECO top's slew miss given
+in the run record "Top clock balanced on the extracted routed top, and the ECO revision on the
+new base" (section "The slew miss"). Figures are read from the run's step files, logs and
+sign-off reports.
 
 The slew miss, found again
 --------------------------
@@ -54,10 +63,12 @@ Set-up
 * ``signoff run --release`` was run on this run's databases in the same clone, each with its own
   ``--out``, beside the run.
 
-Steps (``build/signoff_run``, from the step files)
----------------------------------------------------
+Steps of the first part (``build/signoff_run``, from the step files)
+---------------------------------------------------------------------
 
-Read at 13:41 UTC, while the ECO lane went on; a step without a time file had not ended::
+Read at 13:41 UTC, while the ECO lane went on; a step without a time file had not ended then.
+The ECO top's closing stage was still running at 14:30, when the part was ended, so it has no
+time file, and the ECO partitions' sign-offs have none either::
 
    step                         start    end       seconds  result
    slice_build                  08:11:32 09:44:51     5599  passed
@@ -168,8 +179,8 @@ this run, in the same clone, while the run went on:
 * ``smb_top``: SIGNOFF PASS, 31 checks, ``rebuilt`` and ``record`` among them; started at 12:23,
   ended at 14:27 (its DRC deck ran 207 windows beside the run's other steps).
 
-ECO revision
-------------
+ECO revision, first part
+------------------------
 
 The ECO lane started when the base's partitions were routed (10:07). Its steps so far:
 
@@ -194,23 +205,137 @@ The ECO lane started when the base's partitions were routed (10:07). Its steps s
   setup +45.6 ps); this run wrote the figures of the ECO on the current base (cell area 3,209.7
   um2, setup +42.8 ps, hold +5.3 ps), as the earlier record's sign-off had read them.
 
-The ECO top's sign-off, which waits for both, and the ECO revision's flat checks could not be
-reached in the working session; so the ECO top has not been signed off at b16c3ed.
+When the first part was ended at 14:30 the ECO top's closing stage was in its second region
+round and the statistics unit's ECO sign-off was running; neither result was kept.
+
+Second part: the ECO revision from its partitions' sign-off (b16c3ed)
+----------------------------------------------------------------------
+
+``RECORD=1 REVISIONS=eco ECO_FROM=signoff SIGNOFF_OUT=build/signoff_run_eco NUM_CORES=7
+ECO_CORES=8 make signoff`` in the same clone at b16c3ed, started at 14:46 UTC on the databases
+of the first part. With the base finished, the ECO top took eight threads in place of four::
+
+   step                         start    end       seconds  result
+   eco_partition_signoffs       14:46:11 15:43:23     3432  passed
+   smb_slice_eco_wires          14:46:11 14:46:17        6  passed
+   smb_slice_eco_scan_shift     14:46:11 14:46:52       41  passed
+   smb_stats_eco_wires          14:46:11 14:46:21       10  passed
+   smb_stats_eco_scan_shift     14:46:11 14:47:44       93  passed
+   smb_top_eco_start_parasitics 14:46:11 14:47:09       58  passed
+   smb_top_eco                  14:47:09 15:48:50     3701  passed
+   smb_top_eco_views            15:48:50 15:50:51      121  passed
+   smb_top_eco_signoff          -        -               -  no time file
+   smb_top_eco_wires            15:50:51 15:50:57        6  passed
+   smb_top_eco_scan_shift       15:50:51 15:57:13      382  passed
+   four_state_eco_netlist       15:50:51 15:51:58       67  passed
+
+* ``smb_slice_eco``: SIGNOFF PASS, 30 checks, the figures of the first part's sign-off (setup
+  +42.8 ps, hold +5.3 ps, cell area 3,209.7 um2); ``smb_stats_eco``: SIGNOFF PASS, 30 checks,
+  setup +22.1 ps at SS, hold +5.4 ps at FF, cell area 5,776.1 um2, wire length 158,734 um. The
+  statistics unit's ECO row of ``runs/signoff.csv`` had been left from the ECO on an earlier
+  base (setup +33.7 ps, cell area 5,848.5 um2); this run wrote its current figures.
+* The ECO top's closing stage (3,701 s at eight threads). First pass: 60 changed instances, 91
+  nets to route in three regions, the third over most of the die (697 x 372 gcells, 1,253 s,
+  then a second round of 1,588 s after 13 markers on changed nets in the first); 100 nets
+  routed again, no marker left on a changed net, hold +15.48 ps, setup +160.29 ps, and one slew
+  violation on its own extraction, ``wire5336/A`` at 347.6 ps against 320 ps, as in the earlier
+  record. Second pass, on that extraction: ``net5329`` was split by ``close_repeater5347``
+  (``BUFx6f_ASAP7_75t_L``) at (261.98, 187.95) um, 118.2 um along its 236.0 um routed wire; two
+  nets routed again in one region round (171 s), no marker on a changed net; after it 0 slew and
+  0 capacitance violations, hold +15.37 ps, setup +160.03 ps. The wire comparison named all 101
+  differing nets.
+* The ECO top's sign-off was stopped at 16:36, in its DRC, once its ``rebuilt`` check had
+  failed: the committed ``release/eco/smb_top_fast.lib`` and ``smb_top_typical.lib`` had been
+  copied from the ECO top of the earlier second pass, and ``scan_in[14]``'s hold constraint
+  read -65.40 ps against -66.13 ps at FF and -73.68 ps against -74.44 ps at TT, 1.1% apart
+  against 1%; the LEF and the slow view passed. Every check that had ended besides it passed,
+  LVS among them. ``make release-views REVISION=eco`` then copied the views of this part:
+  the partitions' views were byte for byte the committed ones, and the top's three Liberty
+  views were committed again (2b1c177), with the statistics unit's renewed row of
+  ``runs/signoff.csv``. The clone was moved to 2b1c177.
+
+The ECO top's views in ``release/eco/`` had been copied when its closing stage still had the
+earlier second pass (475a6d2), and no sign-off had read them against a top that b16c3ed's
+stage built until this part.
+
+Third part: the ECO top's sign-off and the revision's checks (2b1c177)
+-----------------------------------------------------------------------
+
+``RECORD=1 REVISIONS=eco ECO_FROM=top_written SIGNOFF_OUT=build/signoff_run_eco2 NUM_CORES=7
+ECO_CORES=8 make signoff`` in the same clone at 2b1c177, started at 16:37 UTC on the ECO top
+that the second part had closed::
+
+   step                         start    end       seconds  result
+   smb_top_eco_written          16:37:45 16:38:42       57  passed
+   smb_top_eco_views            16:38:42 16:38:42        0  passed
+   smb_top_eco_signoff          16:38:42 17:47:13     4111  passed
+   smb_top_eco_wires            16:38:42 16:38:48        6  passed
+   smb_top_eco_scan_shift       16:38:42 16:45:27      405  passed
+   four_state_eco_netlist       16:38:42 16:39:41       59  passed
+   eco_handoff                  17:47:13 17:47:14        1  passed
+   eco_flat_timing              17:47:14 17:53:03      349  passed
+   eco_flat_clock               17:53:03 17:56:13      190  passed
+
+   signoff: eco: 9 passed, 0 failed
+
+* ``smb_top_eco_written`` merged the GDS again from the closed database, traced the chains and
+  passed the stage's own check. ``smb_top_eco_views`` had nothing to do: the views of the
+  second part were newer than the database, which had not changed.
+* ``smb_top_eco``: **SIGNOFF PASS**, 31 checks (``--record``): setup +162.9 ps at SS, hold +13.4 ps
+  at FF, electrical 13 of 13 (no slew miss), ``rebuilt`` 4 of 4, ``frozen`` 7 of 7 (61 cells
+  added, none removed, resized or moved; 101 nets routed again), DRC 0 (258 rules, 207 of the
+  die's 1,035 windows), LVS clean, IR drop 1.20%, port-register skew 21.8 ps at SS. Its row of
+  ``runs/signoff.csv`` was written again (cell area 1,597.5 um2, setup +162.9 ps, wire length
+  187,847 um).
+* ECO revision flat timing: PASS in ``func`` and ``shift`` at SS, TT and FF; ``func`` setup
+  +22.1 ps at SS, hold +5.3 ps at FF; ``shift`` setup +569.3 ps at SS. Flat clock: PASS, 396.0
+  to 449.9 ps at SS (53.9 ps of skew) and 262.6 to 311.1 ps at FF (48.5 ps).
+* The ECO top's wire comparison (101 nets, every one named), scan shift run and four-state run
+  of the ECO netlists passed, and ``make handoff REVISION=eco`` collected the three levels.
+
+Release runs of the ECO revision
+--------------------------------
+
+``signoff run LEVEL.toml --release -j N --out build/signoff/LEVEL_release`` in the same clone:
+
+* ``smb_slice_eco``: SIGNOFF PASS, 31 checks, ``rebuilt`` and ``record`` among them; started at
+  16:08 at b16c3ed with the ``runs/signoff.csv`` that 2b1c177 commits.
+* ``smb_stats_eco``: SIGNOFF PASS, 31 checks, ``rebuilt`` and ``record`` among them; the same.
+* ``smb_top_eco``: SIGNOFF PASS, 32 checks, ``rebuilt`` (4 of 4), ``record`` (16 figures, against
+  the rows that the third part wrote) and DRC (0, 5,274 s at ``-j 5``) among them; started at
+  16:39 at 2b1c177, beside the third part's own sign-off of the same database.
+
+The max-select loop on the release run's statistics units (``make loop-report LEVEL=smb_stats``
+in the same clone, sign-off's parasitics at SS): loop slack +401.7 ps before ECO 1 and +395.2 ps
+after it, worst path into the loop registers +259.6 and +253.5 ps; ECO 1's 20 logic gates stand
+0.4 to 5.7 um from the loop's cells, its four hold buffers 14 to 53 um. Excerpt:
+``runs/excerpts/release_loop_report.txt``.
+
+Step times of the whole run
+---------------------------
+
+From a clean clone to the last step, the run's steps took 5 h 25 min for the base (08:11 to
+13:36, partitions side by side), and the ECO revision's lane 3 h 21 min for the slice's
+closing stage in the first part, 1 h 2 min for the ECO top's closing stage in the second, and
+1 h 18 min for the ECO top's sign-off, hand-off and flat checks in the third. The ECO partitions'
+sign-offs ran twice (the first part's were ended with it), and so did the ECO top's closing
+stage (the first part's at four threads was ended in its second region round).
 
 Open after this run
 -------------------
 
-* Release 1.0 is not cut. The ECO revision's lane of ``make signoff`` from a clean clone is
-  still to be run to its end. From this run's step times it needs five to six hours after the
-  base's partitions are routed: 3 h 21 min for the slice's closing stage, then the ECO
-  partitions' sign-offs one after the other (the base's took 4,238 s) and the ECO top's closing
-  stage and sign-off (the base top's took 1,711 s and 4,794 s).
-* The ECO top's sign-off at b16c3ed, with the closing stage's split of the net over the slew
-  limit; tested only on the earlier database (above).
+* One ``make signoff`` from a clean clone does not end within a working session at this pace,
+  so release 1.0 was run in three parts, as above. From the step times, one uninterrupted run
+  would take about 7 h 45 min: the slice's ECO closing stage ends 5 h 23 min after the start,
+  and the ECO top's closing stage, sign-off and flat checks take about 2 h 20 min after it. The slice's ECO closing stage is most of the ECO lane: each router pass over its
+  48 x 21 um region takes 8 to 10 minutes at four threads; the first took 35 processor-minutes
+  (``7_close.log``), against 96 for the first pass over the whole slice in its build
+  (``5_2_route.log``, seven threads), though the region is under a tenth of the slice's area. The cause
+  has not been found.
 * The rebuilt slices' supply pins in the ECO top are plain pins, not special ones
-  (``eco/smb_top_masters.tcl``).
+  (``eco/smb_top_masters.tcl``); the ECO top's grid, IR and LVS checks pass on it.
 
-Excerpts: ``runs/excerpts/release_run_steps.txt`` (step times and flat checks) and
-``runs/excerpts/release_run_signoff.txt`` (the sign-off verdicts of this run). The CI command
-(``.ci/run``, empty ``HOME``) passed again, 18 checks, on a clean clone of 298beac, which adds
-this record's files to b16c3ed.
+Excerpts: ``runs/excerpts/release_run_steps.txt`` (first part: step times and flat checks),
+``runs/excerpts/release_run_eco_steps.txt`` (second and third parts: step times, closing stage,
+sign-off summaries and flat checks), ``runs/excerpts/release_run_signoff.txt`` (the sign-off
+verdicts) and ``runs/excerpts/release_loop_report.txt``.

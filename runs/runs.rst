@@ -401,6 +401,36 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,588 (own cells)
+   * - release run, ECO revision
+     - clean clone of b16c3ed
+     - ``smb_slice_eco``
+     - ``7_close``, sign-off
+     - +42.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 3,210 (cells)
+   * - release run, ECO revision
+     - clean clone of b16c3ed
+     - ``smb_stats_eco``
+     - ``7_close``, sign-off
+     - +22.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 5,776 (cells)
+   * - release run, ECO revision
+     - clean clone of b16c3ed, sign-off at 2b1c177
+     - ``smb_top_eco``
+     - ``7_close``, sign-off
+     - +162.9
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 1,598 (own cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -443,9 +473,10 @@ Records:
 * ``2026-12-26-clock-balance.rst``: the top's clock balanced on sign-off's parasitics in its
   closing stage, which passes the flat clock check, the base's release views, and the ECO
   revision on that base.
-* ``2026-12-26-release-run.rst``: ``make signoff`` of both revisions from a clean clone of
-  b16c3ed, meant to cut release 1.0, which rebuilt and signed off the base revision; the cause
-  of the ECO top's slew miss found again, and the closing stage's split of such a net.
+* ``2026-12-26-release-run.rst``: release 1.0, ``make signoff`` of both revisions from a clean
+  clone of b16c3ed in three parts, the last at 2b1c177 with the ECO top's release views
+  renewed: every level of both revisions signed off, also under ``--release``; the cause of the
+  ECO top's slew miss found again, and the closing stage's split of such a net.
 
 ``smb_slice_routed.png`` and ``smb_stats_routed.png`` are of the full run with the chains
 stitched by clock leaf (the partitions' ``6_final``), ``smb_top_routed.png`` is the top's

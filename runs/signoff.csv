@@ -66,7 +66,7 @@ smb_top,synth_cells,5438
 smb_top,timed_endpoints,10469
 smb_top,wire_length_um,186006
 smb_top_eco,bench_cycles_per_row,32
-smb_top_eco,cell_area_um2,1597.59
+smb_top_eco,cell_area_um2,1597.53
 smb_top_eco,core_area_um2,98789.9
 smb_top_eco,die_area_um2,100280
 smb_top_eco,excepted_endpoints,120
@@ -74,8 +74,8 @@ smb_top_eco,exceptions,20
 smb_top_eco,hold_slack_ns,0.013415
 smb_top_eco,max_delays_ns,1.25
 smb_top_eco,period_ns,1.25
-smb_top_eco,power_mw,129.997
-smb_top_eco,setup_slack_ns,0.162957
+smb_top_eco,power_mw,130.001
+smb_top_eco,setup_slack_ns,0.162869
 smb_top_eco,synth_cells,5473
 smb_top_eco,timed_endpoints,10505
-smb_top_eco,wire_length_um,187864
+smb_top_eco,wire_length_um,187847

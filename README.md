@@ -10,32 +10,30 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 ![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-The base revision was built again by `make signoff` from a clean clone of b16c3ed, the run
-meant to cut release 1.0 (`runs/2026-12-26-release-run.rst`): every step of the base passed,
-and its figures equal those of the earlier runs of record (df1c364's partitions, the top closed
-with the clock balance at 7904eb5). `smb_slice`, `smb_stats` and `smb_top` each read SIGNOFF
-PASS, and again under `signoff run --release` on that run's databases, with the committed
-release views (`release/base/`) equal to the rebuilt ones. Both partitions pass their
-utilization limits after routing (45.6% against 46%, 49.7% against 50%); flat timing passes in
-every mode and at every corner, and the flat clock check passes at SS (53.9 ps of skew against
-100 ps) and FF (48.4 ps).
+**Release 1.0 is commit 2b1c177.** `make signoff` built and signed off both revisions from a
+clean clone of b16c3ed, in three parts in one clone and build folder, the last at 2b1c177,
+which differs from b16c3ed only in the ECO top's committed release views and in records
+(`runs/2026-12-26-release-run.rst`). Every step of the run passed; the steps cut off when a
+part was ended ran again in the next, and the ECO top's sign-off, stopped once it had failed
+its check of the committed views (views copied from an earlier ECO top), passed at 2b1c177:
 
-The ECO revision was not finished by that run: its lane closed both ECO partitions, as in the
-earlier run, but had not reached the ECO top's sign-off at the end of the working session, so
-the ECO revision's figures are still those of the earlier run on the same base
-(`runs/2026-12-26-clock-balance.rst`). There both ECO partitions sign off, also
-under `--release`. The ECO top's one slew miss of that run (328.0 ps against 320 ps) came from a
-`BUFx2` that the closing stage's second pass had added on the new flag's wire; that pass now
-splits such a net with a buffer half way along its routed wire (b16c3ed), and a test of it on
-that database passed the electrical check, but the ECO top has not been signed off with it.
-**Release 1.0 is not cut**: it needs the ECO revision's lane of `make signoff` to finish from a
-clean clone at one commit.
+* Closed. Both revisions read SIGNOFF PASS at `smb_slice`, `smb_stats` and `smb_top`, and
+  again under `signoff run --release`, with the committed release views (`release/base/`,
+  `release/eco/`) equal to the rebuilt ones. No pending row is left. Flat timing passes in
+  `func` and `shift` at SS, TT and FF in both revisions, and the flat clock check passes at SS
+  (53.9 ps of skew against 100 ps) and FF (48.4 ps base, 48.5 ps ECO). Both partitions pass
+  their utilization limits after routing (45.6% against 46%, 49.7% against 50%). The two ECOs
+  are scripts on the routed base, proved equivalent to the changed RTL, within the limits of
+  300 cells per partition with nothing moved.
+* Open. One `make signoff` from a clean clone takes about 7 h 45 min, most of it the slice's
+  ECO closing stage (3 h 21 min at four threads), so the release run went in parts. The ECO
+  top's rebuilt slices have plain, not special, supply pins in its database. Figures that rest
+  on the typical-only SRAM views are estimates.
 
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
 block takes a beat every other cycle and merges a row in 32 cycles, the rate that the
 requirements accept for one lane; `LANES` = 2 is supported by the RTL and merges a row in 16.
-Figures that rest on the typical-only SRAM views are estimates.
 
 The RTL is frozen at commit 4fbf285 (the RTL of every layout since). A later RTL change needs
 a reason from a report, a review or a failing test. The outlines that the routed cell areas give
@@ -43,35 +41,44 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 
 ## Targets and measured results
 
-Base revision: partition figures from `make signoff` on a clean clone of df1c364
-(`runs/2026-12-25-restitched-full-run.rst`); top and flat figures from the top closed with the
-clock balance at 7904eb5 and signed off again (`runs/2026-12-26-clock-balance.rst`), unless the
-row names another run. `make signoff` from a clean clone of b16c3ed built every base level again
-and read the same figures (`runs/2026-12-26-release-run.rst`). ECO revision: figures from the
-record of 7904eb5, built on that base; the ECO top has not been signed off since the closing
-stage's change of b16c3ed.
+Every figure is from the release 1.0 run (`runs/2026-12-26-release-run.rst`: `make signoff`
+from a clean clone of b16c3ed, the ECO top's sign-off and the ECO revision's flat checks at
+2b1c177), unless the row names another run. The base's figures equal those of the earlier runs
+of record (partitions of df1c364, top closed with the clock balance at 7904eb5).
+
+Base revision:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +42.8 ps slice, +22.1 ps statistics unit, +163.7 ps top's own paths, +22.1 ps flat; hold WNS +3.0 ps slice, +1.0 ps statistics unit, +12.4 ps top (at FF), +1.0 ps flat | sign-off and flat timing, partitions of df1c364, top closed at 7904eb5 |
-| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off, `make signoff` of df1c364, top at 7904eb5 |
-| scan shift | 10 ns | shift-mode setup met at every level (flat +591.0 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run, `make signoff` of df1c364, top at 7904eb5 |
-| throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | sign-off bench, `make signoff` of df1c364, top at 7904eb5 |
-| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off | sign-off, `make signoff` of df1c364, top at 7904eb5 |
-| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 396.0 to 449.9 ps at SS (skew 53.9 ps); 262.6 to 311.0 ps at FF (skew 48.4 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off, top closed at 7904eb5 |
-| top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,280 um2), channel 11.88 um, corridors 11.88 and 12.15 um | floorplan, third full pass |
-| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals, `make signoff` of df1c364, top at 7904eb5 |
-| utilization (final) | slice 46%, statistics unit 50% | 45.6% and 49.7% after routing | floorplan check, `make signoff` of df1c364, top at 7904eb5 |
-| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check, `make signoff` of df1c364, top at 7904eb5 |
-| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check, `make signoff` of df1c364, top at 7904eb5 |
-| static IR drop | 1.5% per level (3% shared) | 0.41% slice, 0.91% statistics unit, 1.20% top | sign-off, `make signoff` of df1c364, top at 7904eb5 |
-| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off, `make signoff` of df1c364, top at 7904eb5 |
-| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run, `make signoff` of df1c364, top at 7904eb5 |
-| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis, `make signoff` of df1c364, top at 7904eb5 |
-| ECO 1 margin | setup margin on the max-select path | routed at SS: loop +417.3 ps before and +404.7 ps after ECO 1, worst path into the loop registers +268.9 and +258.8 ps | `make loop-report LEVEL=smb_stats`, d87839d |
-| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 24 cells added, none moved; ECO 2: slice 13 added, none moved; top 62 added and 4 resized at 7904eb5 (one of them moved by one site in legalization, by a repair that the closing stage no longer runs); frozen check passed in both partitions | `runs/2026-12-26-clock-balance.rst` |
-| ECO revision sign-off | SIGNOFF PASS at every level | `smb_stats_eco` PASS (setup +22.1 ps, hold +5.4 ps) and `smb_slice_eco` PASS (+42.8 ps, +5.3 ps), each also under `--release`; `smb_top_eco` at 7904eb5: setup +163.0 ps, hold +13.4 ps, routing, DRC, LVS and frozen pass, **one slew miss of 328.0 ps against 320 ps** at SS; **not signed off since b16c3ed**, whose closing stage splits that net on its routed wire (a test on the same database passed the electrical check) | `runs/2026-12-26-clock-balance.rst`, `runs/2026-12-26-release-run.rst` |
-| bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off, `make signoff` of df1c364, top at 7904eb5 |
+| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +42.8 ps slice, +22.1 ps statistics unit, +163.7 ps top's own paths, +22.1 ps flat; hold WNS +3.0 ps slice, +1.0 ps statistics unit, +12.4 ps top (at FF), +1.0 ps flat | sign-off and flat timing |
+| fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off |
+| scan shift | 10 ns | shift-mode setup met at every level (flat +591.0 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run |
+| throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | sign-off bench |
+| port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off | sign-off |
+| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 396.0 to 449.9 ps at SS (skew 53.9 ps); 262.6 to 311.0 ps at FF (skew 48.4 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off |
+| top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,280 um2), channels 5.67 to 11.88 um | floorplan check |
+| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals |
+| utilization (final) | slice 46%, statistics unit 50% | 45.6% and 49.7% after routing | floorplan check |
+| routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check |
+| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check |
+| static IR drop | 1.5% per level (3% shared) | 0.41% slice, 0.91% statistics unit, 1.20% top | sign-off |
+| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off |
+| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run |
+| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis |
+| bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off |
+| release | SIGNOFF PASS under `--release` | PASS at every level, 31 checks each, `rebuilt` and `record` among them | `signoff run --release` on the run's databases |
+
+ECO revision (ECO 1 in `smb_stats`, ECO 2 in `smb_slice` and `smb_top`):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | `smb_slice_eco` PASS (setup +42.8 ps, hold +5.3 ps), `smb_stats_eco` PASS (+22.1 ps, +5.4 ps), `smb_top_eco` PASS (+162.9 ps, +13.4 ps; no slew miss), DRC 0, LVS clean and IR drop 0.41%, 0.91% and 1.20% | sign-off, second and third parts |
+| release | SIGNOFF PASS under `--release` | `smb_slice_eco` and `smb_stats_eco` PASS, 31 checks each; `smb_top_eco` PASS, 32 checks | `signoff run --release` on the run's databases |
+| flat timing and clock | as the base | timing PASS in `func` and `shift` at SS, TT and FF (`func` setup +22.1 ps at SS, hold +5.3 ps at FF); clock 396.0 to 449.9 ps at SS (skew 53.9 ps), 262.6 to 311.1 ps at FF (48.5 ps) | flat checks, third part |
+| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 24 cells added; ECO 2: slice 13, top 61 added; none removed, resized or moved; the frozen check passes at every level | sign-off's database comparison |
+| ECO 1 margin | setup margin on the max-select path | routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1, worst path into the loop registers +259.6 and +253.5 ps; the 20 logic gates 0.4 to 5.7 um from the loop's cells | `make loop-report LEVEL=smb_stats` on the release run's databases |
+| equivalence | the layout equals the changed RTL | equiv check passes at every level of the revision | sign-off |
+| scan and four-state | chains flushed on the ECO netlists | scan shift and four-state runs pass on the ECO netlists | scan shift and four-state runs |
 
 ## Building and testing
 
