@@ -331,10 +331,11 @@ Open after this run
   48 x 21 um region takes 8 to 10 minutes at four threads; the first took 35 processor-minutes
   (``7_close.log``), against 96 for the first pass over the whole slice in its build
   (``5_2_route.log``, seven threads), though the region is under a tenth of the slice's area. Each round
-  reads 106 to 109 spacing markers of the clock nets' non-default rule in the region, which
-  stand in the base's route as well, and the router's passes work on them with the changed
-  nets (175 violations after the first pass of round 0); whether that is what takes the time
-  was not measured.
+  reads 106 to 109 spacing markers of the clock nets' non-default rule in the region, which the
+  base's own route did not report (the closing stage puts them down to wires written back
+  without their tapers), and the router's passes work on them with the changed nets (175
+  violations after the first pass of round 0); whether that is what takes the time was not
+  measured.
 * The rebuilt slices' supply pins in the ECO top are plain pins, not special ones
   (``eco/smb_top_masters.tcl``); the ECO top's grid, IR and LVS checks pass on it.
 
