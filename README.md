@@ -64,7 +64,7 @@ Base revision:
 | static IR drop | 1.5% per level (3% shared) | 0.41% slice, 0.91% statistics unit, 1.20% top | sign-off |
 | DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off |
 | scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run |
-| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis |
+| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis; LANES = 2 from `runs/2026-12-24-trial-netlist.rst` |
 | bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off |
 | release | SIGNOFF PASS under `--release` | PASS at every level, 31 checks each, `rebuilt` and `record` among them | `signoff run --release` on the run's databases |
 
