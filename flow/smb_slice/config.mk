@@ -3,6 +3,13 @@
 export DESIGN_NAME = smb_slice
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# Synthesis
+# The arithmetic modules are flattened into their units, and every other
+# module boundary is kept (flow/lib/synth_keep_units.tcl).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/lib/synth_keep_units.tcl
+export SMB_FLATTEN_MODULES = smb_fp_* smb_bf16_round*
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib

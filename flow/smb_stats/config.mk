@@ -4,6 +4,12 @@ export DESIGN_NAME = smb_stats
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Synthesis
+# The arithmetic modules are flattened into their units, and every other
+# module boundary is kept (flow/lib/synth_keep_units.tcl).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/lib/synth_keep_units.tcl
+export SMB_FLATTEN_MODULES = smb_fp_* smb_bf16_round*
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+
 # The exp and reciprocal seed tables are constant ROMs of up to 18,944 bits,
 # which synthesis maps to logic, so the inferred-memory guard is raised.
 export SYNTH_MEMORY_MAX_BITS = 20000
