@@ -205,9 +205,9 @@ every run.
      - minor
      - The bench checks the output latency exactly; the statistics unit has a bench of its own
        that holds ``stat_idle`` low while a merge or reciprocal runs. The output store never
-       holds more than 18 of its 23 words, because the 24 credits keep 5 words in the gather
-       and one at the head, so 5 words of each slice's store are never used (a sizing
-       finding; the RTL is frozen).
+       held more than 18 of its 23 words, because the 24 credits keep 5 words in the gather
+       and one at the head. From release 1.1 the store holds 18 words, with an assertion on
+       its count, and every store fills to exactly 18.
      - ``smb_tb`` latency check, ``smb_stats_tb`` (``stats_idle``), ``make store-peak``
    * - I7
      - The ``make signoff`` rehearsal found both partitions already built in its clone.

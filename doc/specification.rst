@@ -548,9 +548,9 @@ edge that samples a field is the bank write, where the bank takes the row for it
 Output gather
 -------------
 
-Each slice's output buffer holds 24 words (``OUT_DEPTH``), a head register that drives
-``out_data`` and ``out_valid`` and a store of 23 words behind it. An empty buffer loads the
-head directly, so ``out_valid`` rises at S+14 (H+16) with one lane and at S+13 (H+15) with
+Each slice's output buffer has a head register that drives ``out_data`` and ``out_valid``
+and a store of 18 words behind it (``OUT_STORE_DEPTH``). An empty buffer loads the head
+directly, so ``out_valid`` rises at S+14 (H+16) with one lane and at S+13 (H+15) with
 two. The gather at the east pins pops all four slices together and passes the words to the
 output register, through a ring of 4 words when the register is full (see `Output credits and
 gather`_). It captures a word at the edge after ``out_valid`` rises and loads its output
@@ -729,10 +729,11 @@ Output credits and gather
 -------------------------
 
 Output uses credits, and nothing in the pipeline is ever frozen. The issue control starts with
-24 output credits, one for each word of a slice output buffer. A beat of a last block takes
-one credit at H+1. Beats of other blocks need no credit. The credit returns when its word is
-taken on ``dout``, and it counts again two edges after that handshake. A last-block beat is
-never taken without a credit, so no slice output buffer can overflow.
+24 output credits (``OUT_DEPTH``). A beat of a last block takes one credit at H+1. Beats of
+other blocks need no credit. The credit returns when its word is taken on ``dout``, and it
+counts again two edges after that handshake. A credit therefore covers its word wherever the
+word is: in the slice pipeline, in a slice output buffer, in the gather, or on the two edges
+back to the issue control.
 
 The credit loop runs from H through the slice (the word reaches the output buffer at H+16
 with one lane and at H+15 with two), the gather and the ``dout`` handshake, back to the issue
@@ -740,16 +741,59 @@ control. With ``dout_ready`` held high the credits never run out, so last blocks
 the full beat rate. In sustained traffic of last blocks alone with two lanes, the lowest credit
 count seen was 5.
 
-The gather at the east pins holds the output register and a ring of 4 words. It grants a pop
-only while the ring and the output register can take every word already granted, so
-``dout_ready`` reaches only the output register. Each slice is popped while its own
-``out_valid`` is high and the grant is present, and the popped words are captured at the east
-edge. ``dout_tag`` carries the row of the last block, taken from a queue of last-block rows in
-issue order, and a beat counter. Every last block gives exactly 16 words, in beat order.
+The gather at the east pins holds the output register and a ring of 4 words. Its occupancy
+counts the output register, the ring, the capture register and the two grant stages, so a word
+on its way from a slice is counted from its grant until it is captured. A grant is registered
+only while the occupancy is 4 or less, and the grant reaches the slices one edge later. The
+gather therefore never holds more than 5 words, and ``dout_ready`` reaches only the output
+register. Each slice is popped while its own ``out_valid`` is high and the grant is present,
+and the popped words are captured at the east edge. ``dout_tag`` carries the row of the last
+block, taken from a queue of last-block rows in issue order, and a beat counter. Every last
+block gives exactly 16 words, in beat order.
 
 ``dout_valid`` comes from the output register and never waits for ``dout_ready``, and
 ``dout_ready`` never stops blocks that are not last. A sink that holds ``dout_ready`` low
 stops only the last blocks, at ``din``, once the credits are used up.
+
+Output store size
+-----------------
+
+The store of each slice output buffer holds 18 words (``OUT_STORE_DEPTH``), 6 fewer than the
+credits, because the gather and the head register hold the other 6 whenever the store is
+full. The worst case is a sink that holds ``dout_ready`` low while last blocks keep coming.
+The gather stops granting once its output register and ring are full, the head register holds
+the next word, and the issue control spends the remaining credits on beats whose words all
+come to rest in the store.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Place of a credited word, ``dout_ready`` held low
+     - Words
+   * - Gather output register (``dout_valid``)
+     - 1
+   * - Gather ring
+     - 4
+   * - Output buffer head register (``out_valid``)
+     - 1
+   * - Output buffer store
+     - 18
+   * - Output credits
+     - 24
+
+A store grows only in a cycle in which its slice pushes a word and the gather does not pop
+one, and the gather stops popping only after its occupancy has reached 5. While it is not
+popping, the 5 words in its registers or granted to it and the word in the head register are
+all out of the store, so the store holds at most 24 - 6 = 18 words. A word that leaves on
+``dout`` meanwhile cannot bring a new word into the store first. After a handshake at edge e,
+the occupancy falls at e, the gather grants at e+1 and takes the next word out of the store at
+e+3. The returned credit counts at e+2, so the earliest beat that it admits is taken at e+3 and
+its word reaches the output buffer at e+18 with two lanes, or at e+19 with one.
+
+The output buffer asserts that no word is pushed into a full store and that the store count
+never exceeds 18, in every testbench run. ``make store-peak`` requires every slice's store to
+reach exactly 18 words in the ``backpressure`` run.
 
 Accept enable and idle
 ----------------------

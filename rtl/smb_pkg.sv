@@ -13,8 +13,13 @@ package smb_pkg;
   localparam int SLOT_BITS = 2;
   localparam int PART_CHAINS = 4;
 
-  // Output buffer depth, in words, of every slice
+  // Output credits, in words, of every slice
   localparam int OUT_DEPTH = 24;
+
+  // Output store depth behind the head register
+  // The gather's output register and ring hold 5 of the 24 credited words, so
+  // the store never holds more than 18.
+  localparam int OUT_STORE_DEPTH = 18;
 
   // Arithmetic unit latencies, in register stages
   localparam int MUL_LATENCY = 3;

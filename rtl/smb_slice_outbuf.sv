@@ -25,8 +25,7 @@ module smb_slice_outbuf
     end
   end
 
-  // The head register holds one word, so the store holds the rest of OUT_DEPTH
-  localparam int STORE_DEPTH = OUT_DEPTH - 1;
+  localparam int STORE_DEPTH = OUT_STORE_DEPTH;
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
@@ -134,6 +133,7 @@ module smb_slice_outbuf
   always_ff @(posedge clk) begin
     if (checks_enabled && !core_reset) begin
       assert (!(store_push && !head_from_store && store_count == COUNT_BITS'(STORE_DEPTH))) else $error("output buffer overflow");
+      assert (store_count <= COUNT_BITS'(STORE_DEPTH)) else $error("output store count %0d over %0d words", store_count, STORE_DEPTH);
       assert (!(out_pop && !out_valid)) else $error("out_pop while the output buffer is empty");
     end
   end

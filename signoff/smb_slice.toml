@@ -126,6 +126,10 @@ patch = "tests/cases/gather_short_ring.patch"
 command = "make store-peak"
 says = "STORE PEAK FAIL"
 
+[[fault]]
+patch = "tests/cases/output_store_short.patch"
+fails = "bench"
+
 # Release views: the committed abstract and timing views equal the ones that the flow writes again
 [[rebuilt]]
 committed = "release/base/smb_slice.lef"

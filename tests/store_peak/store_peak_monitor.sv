@@ -1,7 +1,7 @@
 // Output store peak monitor
 
 module smb_store_peak_monitor #(
-  parameter int DEPTH = 23
+  parameter int DEPTH
 ) (
   input logic       clk,
   input logic       core_reset,
