@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -444,6 +444,10 @@ eco-edit:
 timing:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/report_timing.tcl CHECK_ODB=$(RESULTS)/3_place.odb RUN_LOG_NAME_STEM=timing
 
+# Count a level's cells, tie cells, taps and spares with their area
+cell-report:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/cell_report.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=cell_report_$(CHECK_STAGE)
+
 # Draw a level for the documents
 PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
@@ -462,12 +466,60 @@ budget-report:
 	    RUN_LOG_NAME_STEM=budget_report
 
 PICTURE_STAGE ?= 3_place
+PICTURE ?= $(WORK)/$(LEVEL)_$(PICTURE_STAGE).png
+# Instances to draw highlighted, as a glob pattern (spare_* for the spares)
+PICTURE_HIGHLIGHT ?=
 
 picture:
 	$(ORFS) $(PICTURE_STAGE).odb.def
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ADDITIONAL_LEFS="$(PICTURE_LEFS)" \
-	PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).odb.def PICTURE=$(WORK)/$(LEVEL)_$(PICTURE_STAGE).png \
+	PICTURE_DEF=$(RESULTS)/$(PICTURE_STAGE).odb.def PICTURE=$(PICTURE) PICTURE_HIGHLIGHT="$(PICTURE_HIGHLIGHT)" \
 	klayout -zz -r $(ROOT)/flow/lib/layout_picture.py
+
+# Tabulate a level's spares by site, kind, threshold voltage and clock
+SPARE_TABLE ?= $(WORK)/reports/asap7/$(LEVEL)/base/spares_$(CHECK_STAGE).txt
+
+spare-report:
+	mkdir -p $(dir $(SPARE_TABLE))
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/spare_report.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb \
+	    SPARE_TABLE=$(abspath $(SPARE_TABLE)) RUN_LOG_NAME_STEM=spare_report
+
+# Show that the table rejects a database with a spare missing at an ECO site and a dont_touch spare
+spare-report-bad:
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/spares_damaged.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb \
+	    BAD_ODB=$(RESULTS)/spares_damaged.odb RUN_LOG_NAME_STEM=spares_damaged
+	if $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/spare_report.tcl CHECK_ODB=$(RESULTS)/spares_damaged.odb \
+	    SPARE_TABLE=$(WORK)/spares_damaged.txt RUN_LOG_NAME_STEM=spare_report_bad; then false; fi
+	grep -q "^FAIL: 1 spares with dont_touch" $(WORK)/logs/asap7/$(LEVEL)/base/spare_report_bad.log
+	grep -q "^FAIL: site .* holds .* needs" $(WORK)/logs/asap7/$(LEVEL)/base/spare_report_bad.log
+
+# Map a level's ECO scripts onto the placed spares of a database
+# Every cell of the edit must take a free spare of its function and threshold
+# voltage within reach, and no cell may be added, moved or resized. At the
+# statistics unit the max-select branch is timed before and after.
+SPARE_MAP_ODB ?= $(RESULTS)/3_place.odb
+SPARE_MAP_OUT = $(WORK)/reports/asap7/$(LEVEL)/base/spare_map
+SPARE_MAP_REACH ?= 20
+SPARE_MAP_REFERENCE ?=
+ifeq ($(LEVEL),smb_stats)
+SPARE_MAP_TIMING = SPARE_MAP_LOOP="$(LOOP_REGISTERS)" SPARE_MAP_ENDS="u_scale/operand_smaller*"
+endif
+SPARE_MAP_RUN = $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/spare_map.tcl ECO_TCL="$(ECO_MASTERS) $(ECO_EDITS)" \
+	SPARE_MAP_REACH=$(SPARE_MAP_REACH) SPARE_MAP_REFERENCE=$(SPARE_MAP_REFERENCE) $(SPARE_MAP_TIMING)
+
+spare-map:
+	test -f $(SPARE_MAP_ODB)
+	$(SPARE_MAP_RUN) SPARE_MAP_ODB=$(abspath $(SPARE_MAP_ODB)) SPARE_MAP_OUT=$(SPARE_MAP_OUT) RUN_LOG_NAME_STEM=spare_map
+
+# Show that the mapping stops when the ECO 1 site has no AND5 spare left
+spare-map-bad:
+	test "$(LEVEL)" = smb_stats
+	mkdir -p $(SPARE_MAP_OUT)/no_and5
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/tests/cases/spare_map_no_and5.tcl SPARE_MAP_ODB=$(abspath $(SPARE_MAP_ODB)) \
+	    BAD_ODB=$(SPARE_MAP_OUT)/no_and5.odb RUN_LOG_NAME_STEM=spare_map_no_and5
+	if $(SPARE_MAP_RUN) SPARE_MAP_ODB=$(SPARE_MAP_OUT)/no_and5.odb SPARE_MAP_OUT=$(SPARE_MAP_OUT)/no_and5 \
+	    RUN_LOG_NAME_STEM=spare_map_bad; then false; fi
+	grep -qE "^FAIL: masked_row_larger_ones_0_gate: no free AND5 LVT spare (left|within)" $(SPARE_MAP_OUT)/no_and5/spare_map.txt
 
 # Run the slice through global placement and stop on a constraint or supply fault
 ci-place:

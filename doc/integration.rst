@@ -423,6 +423,119 @@ A further ECO is a new edit script ``eco/LEVEL_ecoN.tcl`` and, where the RTL cha
 in ``eco/``. The closing stage runs every edit script of the level in name order, always on
 a fresh copy of the base's database.
 
+Spare cells
+===========
+
+From release 1.1 every level carries spare cells, so that a later fix can be made in metal
+alone. The spares stand in clusters of about a dozen cells. Grid clusters lie on a grid of
+about 20 um over the standard-cell rows of the level, and clusters are added where a register
+would otherwise be more than 15 um from one. ECO site clusters lie beside the logic that the
+release 1.0 ECOs changed, and hold the kinds and threshold voltages of that ECO's own netlist
+there, at least twice its count of each kind and of flops on each clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Site
+     - Placed beside
+     - Contents
+   * - all
+     - grid
+     - the grid points
+     - INVx2 (2), NAND2x1 (2), NOR2x1 (2), AOI21x1, OAI21x1, XOR2x2, BUFx2, SDFHx1 (2), all LVT
+   * - ``smb_stats``
+     - ``eco1_max_select``
+     - the loop registers ``u_inflight/g_slot*.max*``
+     - AND5x1 (2), AND4x1 (6), OR5x1 (16), OR3x1 (4), LVT
+   * - ``smb_stats``
+     - ``eco1_operand``
+     - ``u_scale/operand_smaller*``
+     - AND4x1 (2), OR5x1 (4), NOR2x1 (2), NAND2x1 (2), AND2x2 (2), LVT
+   * - ``smb_slice``
+     - ``eco2_exponent``
+     - the exponent pins of ``out_data``
+     - AND4x1 (8), AO22x1 (2), BUFx2 (2), RVT
+   * - ``smb_slice``
+     - ``eco2_nonfinite``
+     - the ``nonfinite`` pin slot
+     - NAND3x1, NOR2x1, INVx2 (2 each) and BUFx2 (6) in RVT, SDFHx1 (2, LVT, clk)
+   * - ``smb_top``
+     - ``eco2_clear_core``
+     - ``u_clear_core``
+     - SDFHx1 (10, clk), AO31x2 (8), AOI21x1 (8), INVx1 (10), AND4x1 (2), NOR2x1 (2) in LVT, BUFx2 (2, RVT)
+   * - ``smb_top``
+     - ``eco2_clear_fabric``
+     - ``u_clear_fabric`` and ``u_ahb_regs/u_status_sync``
+     - SDFHx1 (8, hclk), NAND2x1 (6), INVx1, AND2x2, OA21x2 (4 each), BUFx2, NOR2x1, OA31x2
+       (2 each) in LVT, BUFx2 (4, RVT)
+   * - ``smb_top``
+     - ``eco2_write_decode``
+     - the ``hwdata[0]`` and ``hwdata[1]`` pins, over the error register's write decode
+     - AND4x1 (2), OR2x2 (2), LVT
+
+``runs/excerpts/spares_LEVEL.txt`` lists each level's spares by site, kind, threshold voltage
+and clock, with the count that each ECO used at release 1.0. ``make spare-report LEVEL=...``
+writes it again from the placed database and fails on a site that holds less than twice that
+count.
+
+Every instance and every net of a spare begins with ``spare_``. Each cluster has one TIEHI
+and one TIELO cell (``spare_SITE_N_tiehi``, ``spare_SITE_N_tielo``, on the nets
+``spare_SITE_N_high`` and ``spare_SITE_N_low``), which drive every input of the cluster.
+Inputs of inverting kinds (INV, NAND, NOR, AOI, OAI) are tied high and those of the other
+kinds low, so every output rests low. All inputs of a spare flop, its clock pin among them,
+are tied low, so it stays off the clock tree and the scan chains. Outputs are open.
+
+The flow creates the spares after global placement (``flow/lib/spare_cells.tcl``), detailed
+placement legalizes them with the logic, and they are then fixed, so that the clock tree,
+repair and routing leave them where they stand. They carry no ``dont_touch``, because a
+``dont_touch`` flop stops the tree builder. The scripts that select scan flops or registers
+(stitching, the ECO procedures, the floorplan check, the scan shift simulation and the flat
+clock check) leave ``spare_*`` out.
+
+Using a spare gate
+------------------
+
+To use a spare gate, cut the tie net's wire at each input pin that the fix needs, and route
+the pin to its new net. Route the output, which is open, to its loads. Inputs that the fix
+does not need stay on the tie net. The tie connection is removed only at the pins that are
+taken. The TIEHI and TIELO cells stay in place even when no load is left on them, because
+removing a cell changes the base layers.
+
+Joining a spare flop to a clock leaf and a scan chain
+-----------------------------------------------------
+
+A spare flop joins the design by metal alone, in four steps:
+
+#. Clock. Cut ``CLK`` from the cluster's ``spare_SITE_N_low`` net at the pin. Route it to
+   the nearest leaf net of the right clock (``clknet_leaf_*`` of ``clk_regs`` in a partition,
+   the ``clk`` or ``hclk`` leaves in the top), chosen from the free-running tree unless the
+   new register belongs behind a clock gate. The leaf buffer and the rest of its net stay as
+   they are.
+#. Scan enable. Cut ``SE`` from the tie net and route it to the ``scan_en`` net of the
+   neighbouring flop on that leaf.
+#. Scan chain. Pick a link between two flops A and B of one chain on the same leaf, where the
+   net on A's ``QN`` drives B's ``SI``. Cut that net at B's ``SI``, cut the spare's ``SI``
+   from the tie net, and join A's ``QN`` net to the spare's ``SI``. Route the spare's ``QN``
+   to B's ``SI``. The chain grows by one flop and, since ``SDFHx1`` has only an inverting
+   output, its polarity changes. ``make eco-chains`` traces the edited chains, and the scan
+   shift simulation reads their new lengths from its report.
+#. Data. Cut ``D`` from the tie net and route it to the fix's logic.
+
+The same joins are what ``eco_flop`` in ``flow/lib/eco_procs.tcl`` does for a new flop, so a
+metal-only ECO script can take the spare in place of a new cell.
+
+A joined spare adds its clock pin to the leaf, 0.46 fF at the slow corner and 0.54 fF at the
+fast corner, and a short wire. The partitions' leaves are driven by BUFx12f in SLVT, and the
+two leaves measured below carry 8 and 20 flops with 12 to 17 fF in all. At that load the
+buffer's delay at the slow corner rises by about 0.4 ps per fF, so the leaf's arrival moves by
+about 0.3 ps, and the other leaves do not move. On the
+statistics unit after its clock tree, with wires estimated from the placement, three spare
+flops joined in turn to their nearest leaves moved those leaves' mean arrival at the slow
+corner by 0.18 to 0.35 ps, and each joined flop's own arrival lay within 0.5 ps of its leaf's
+mean. Against the partition's skew budget of 40 ps this is negligible. Setup and hold of the
+paths to and from the joined flop must still be timed after the fix, as for any new register.
+
 Scan
 ====
 

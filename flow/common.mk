@@ -38,7 +38,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/lib/global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/lib/detail_place.tcl
 export SCAN_CHAINS ?= clk {0 1 2 3}
 
 # Clock tree

@@ -121,6 +121,12 @@ patch = "tests/cases/stat_idle_early.patch"
 command = "make stats-bench"
 says = "STATS BENCH FAIL"
 
+# Sign of the scale
+[[allow]]
+what = "constant_output"
+names = ["scale_value[31]"]
+reason = "s = exp(d) with d <= 0, or 1.0 on a first block, is never negative, so its sign bit is 0; with the exp unit synthesized inside its unit the register is tied low"
+
 # Release views: the committed abstract and timing views equal the ones that the flow writes again
 [[rebuilt]]
 committed = "release/base/smb_stats.lef"

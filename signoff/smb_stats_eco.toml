@@ -115,6 +115,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL ties the chain outputs low"
 
+# Sign of the scale
+[[allow]]
+what = "constant_output"
+names = ["scale_value[31]"]
+reason = "s = exp(d) with d <= 0, or 1.0 on a first block, is never negative, so its sign bit is 0; with the exp unit synthesized inside its unit the register is tied low"
+
 # Release views: the committed abstract and timing views equal the ones that the flow writes again
 [[rebuilt]]
 committed = "release/eco/smb_stats.lef"

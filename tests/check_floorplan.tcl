@@ -281,12 +281,19 @@ foreach number [dict get $target chains] {
   incr chained $length
 }
 set flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr flops
   }
 }
 verdict [expr {$flops == $chained}] "$chained of $flops scan flops on chains"
+puts "info: $spare_flops spare scan flops off the chains"
 
 if {$failures > 0} {
   puts "Floorplan check of $design: $failures failed"

@@ -16,7 +16,13 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 
 # Collect the clock pins of registers and SRAMs
-set register_pins [all_registers -clock_pins]
+# Spare flops (spare_* at any level) have their clock pins tied and are left out.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {(^|/)spare_[^/]*/[^/]+$} [get_full_name $pin]]} {
+    lappend register_pins $pin
+  }
+}
 set sram_pins [get_pins -of_objects $srams -filter "is_clock"]
 set clock_pins [dict create]
 foreach pin [concat $register_pins $sram_pins] {

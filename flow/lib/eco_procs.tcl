@@ -21,6 +21,13 @@ proc eco_inst {name} {
 # The instance takes the signal's name with _gate, since Verilog keeps cells
 # and nets in one name space.
 proc eco_gate {master signal inputs {output ""}} {
+  # Take a placed spare in spare mode, and add a cell only where none fits
+  if {[info exists ::eco_spares]} {
+    set spare [eco_spare_gate $master $signal $inputs $output]
+    if {$spare ne ""} {
+      return $spare
+    }
+  }
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
   if {$cell eq "NULL"} {
@@ -78,6 +85,10 @@ proc eco_place {inst} {
 
 # Set a new cell's location, inside the core
 proc eco_locate {inst x y} {
+  # Leave a taken spare where it stands
+  if {[info exists ::eco_spares] && [string match spare_* [$inst getName]]} {
+    return
+  }
   set core [[ord::get_db_block] getCoreArea]
   set master [$inst getMaster]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -187,6 +198,11 @@ proc eco_free_clock {net port} {
   return 0
 }
 
+# Tell whether an instance is a scan flop of the logic, not a spare
+proc eco_scan_flop {inst} {
+  return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+}
+
 # Find the nearest scan flop on a free-running clock leaf that is not a chain end
 # Its scan output feeds exactly one scan input, after which a new flop can join.
 # Flops in the exclude list, such as registers whose outputs must keep their
@@ -196,7 +212,7 @@ proc eco_scan_neighbour {x y port {exclude {}}} {
   set best_distance -1
   set free_leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch $::eco_added $inst] >= 0
+    if {![eco_scan_flop $inst] || [lsearch $::eco_added $inst] >= 0
         || [lsearch $exclude $inst] >= 0} {
       continue
     }
@@ -214,7 +230,7 @@ proc eco_scan_neighbour {x y port {exclude {}}} {
     }
     set scan_loads 0
     foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      if {[[$iterm getMTerm] getName] eq "SI" && [eco_scan_flop [$iterm getInst]]} {
         incr scan_loads
       }
     }
@@ -233,6 +249,12 @@ proc eco_scan_neighbour {x y port {exclude {}}} {
 # Add a scan flop on a neighbour's clock leaf and scan enable, and link it into the chain after it
 # The chain runs from QN to SI, so it inverts at every flop as the stitched chains do.
 proc eco_flop {master name data neighbour} {
+  if {[info exists ::eco_spares]} {
+    set spare [eco_spare_flop $master $name $data $neighbour]
+    if {$spare ne ""} {
+      return $spare
+    }
+  }
   set block [ord::get_db_block]
   set flop [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ \\[ ] \\]} $name]]
   foreach pin {CLK SE} {
@@ -245,7 +267,7 @@ proc eco_flop {master name data neighbour} {
 
   set link [[$neighbour findITerm QN] getNet]
   foreach iterm [$link getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "SI" && [eco_scan_flop [$iterm getInst]]} {
       $iterm disconnect
       $iterm connect $output
       break

@@ -23,7 +23,7 @@ proc ::free_running_leaf {net} {
 set leaves {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match SDFH* [$master getName]]} {
+  if {![string match SDFH* [$master getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]

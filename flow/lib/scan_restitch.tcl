@@ -22,6 +22,9 @@ foreach line [split [read $handle] "\n"] {
     if {$flop eq "NULL"} {
       error "Scan: $name of chain $number is not in the database"
     }
+    if {[string match spare_* $name]} {
+      error "Scan: spare $name is listed on chain $number"
+    }
     lappend members($number) $flop
   }
 }

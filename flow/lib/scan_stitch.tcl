@@ -44,9 +44,10 @@ set band 2.7
 set chains_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
 # Sort the scan flops into clock domains
+# Spare flops have their clock tied and stay off the chains.
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set port [scan_clock_port [[$inst findITerm CLK] getNet]]

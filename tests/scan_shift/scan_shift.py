@@ -74,10 +74,19 @@ def module_ports(text):
 
 
 def flop_counts(text):
-    """Return the number of scan flops and of other flops and latches in a netlist module."""
-    scan = len(re.findall(r"^\s*SDF\w+\s", text, re.M))
-    other = len(re.findall(r"^\s*(?:DFF|DHL|DLL)\w+\s", text, re.M))
+    """Return the number of scan flops and of other flops and latches in a netlist module.
+
+    Spare flops (instances named spare_*) have their clock tied and are on no chain, so
+    they are counted by spare_flop_count alone.
+    """
+    scan = len(re.findall(r"^\s*SDF\w+\s+(?!\\?spare_)\S", text, re.M))
+    other = len(re.findall(r"^\s*(?:DFF|DHL|DLL)\w+\s+(?!\\?spare_)\S", text, re.M))
     return scan, other
+
+
+def spare_flop_count(text):
+    """Return the number of spare flops in a netlist module."""
+    return len(re.findall(r"^\s*(?:SDF|DFF)\w+\s+\\?spare_", text, re.M))
 
 
 def run_streamed(command, work):
@@ -219,7 +228,8 @@ def main():
         problems.append(f"chains {extra} have no scan port")
     flops, others = flop_counts(text)
     stitched = sum(length for clock, length in own.values())
-    print(f"scan shift: {flops} scan flops in {level}, {stitched} on its own chains, {others} other flops")
+    print(f"scan shift: {flops} scan flops in {level}, {stitched} on its own chains, {others} other flops, "
+          f"{spare_flop_count(text)} spare flops")
     if flops != stitched:
         problems.append(f"{flops} scan flops in {level} but {stitched} on its chains")
     if others:
