@@ -3,9 +3,18 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-cores=${NUM_CORES:-7}
-# The ECO revision's edits run beside the base's top on fewer threads
-eco_cores=${ECO_CORES:-4}
+# Threads of each step
+# Steps that can run at the same time add up to at most 15 threads, the
+# critical chain (statistics unit, top build and close, ECO top) taking most.
+slice_cores=${SLICE_CORES:-6}
+stats_cores=${STATS_CORES:-8}
+top_cores=${TOP_CORES:-7}
+top_close_cores=${TOP_CLOSE_CORES:-9}
+top_signoff_jobs=${TOP_SIGNOFF_JOBS:-5}
+partition_signoff_jobs=${PARTITION_SIGNOFF_JOBS:-3}
+eco_cores=${ECO_CORES:-2}
+eco_top_cores=${ECO_TOP_CORES:-6}
+eco_top_signoff_jobs=${ECO_TOP_SIGNOFF_JOBS:-7}
 dry=${DRY:-0}
 
 # Pick the revisions to build and sign off
@@ -32,7 +41,7 @@ fi
 # run's step files, whose smb_top_close_wires step the ECO top waits for
 base_steps=${AWAIT_BASE:-}
 mkdir -p "$out"
-rm -f "$out"/*.time "$out/steps.txt" "$out/steps.list"
+rm -f "$out"/*.time "$out/steps.txt" "$out/steps.list" "$out/load.txt"
 
 # Print a tool command in a dry run, else run it
 # Functions of this script still run in a dry run, so that their own tool
@@ -91,7 +100,9 @@ step() {
   echo "=== $name: $*"
   listed "$name"
   timed "$name" "$@"
-  record "$name" $?
+  local status=$?
+  record "$name" $status
+  return $status
 }
 
 # Start a step in the background, and count it when the batch is collected
@@ -121,13 +132,36 @@ collect() {
   pids=()
 }
 
-# Write the table of every step's start, end and duration
+# Sample the host's load once a minute while the run goes on
+# Each line: time, one-minute load average, and the tool processes that other
+# sessions run (the other runs on the host).
+sample_load() {
+  local session load others
+  session=$(ps -o sess= -p $$ | tr -d ' ')
+  while :; do
+    read -r load _ </proc/loadavg
+    others=$(ps -eo sess=,comm= | awk -v session="$session" \
+      '$1 != session && $2 ~ /^(openroad|yosys|klayout|vvp|verilator|bench|sta|magic|netgen|python)/' | wc -l)
+    echo "$(date +%s) $load $others" >>"$out/load.txt"
+    sleep 60
+  done
+}
+
+# Give a step's mean and highest load, and the most tool processes of other runs, from the samples
+step_load() {
+  awk -v start="$1" -v end="$2" '$1 >= start && $1 <= end {
+      sum += $2; count++; if ($2 > high) high = $2; if ($3 > others) others = $3 }
+    END { if (count == 0) printf "%-11s %6s", "-", "-"; else printf "%5.1f/%-5.1f %6d", sum / count, high, others }' \
+    "$out/load.txt" 2>/dev/null
+}
+
+# Write the table of every step's start, end, duration and host load
 summary() {
   local name start end code result
-  printf "%-28s %-8s %-8s %8s  %s\n" step start end seconds result
+  printf "%-28s %-8s %-8s %8s  %-11s %6s  %s\n" step start end seconds load others result
   while read -r name; do
     if ! read -r start end code <"$out/$name.time" 2>/dev/null; then
-      printf "%-28s %-8s %-8s %8s  %s\n" "$name" - - - "no time file"
+      printf "%-28s %-8s %-8s %8s  %-11s %6s  %s\n" "$name" - - - - - "no time file"
       continue
     fi
     result=passed
@@ -136,8 +170,8 @@ summary() {
     elif [ "$code" -ne 0 ]; then
       result="FAILED (exit $code)"
     fi
-    printf "%-28s %-8s %-8s %8d  %s\n" "$name" "$(date -u -d @"$start" +%H:%M:%S)" \
-      "$(date -u -d @"$end" +%H:%M:%S)" $((end - start)) "$result"
+    printf "%-28s %-8s %-8s %8d  %s  %s\n" "$name" "$(date -u -d @"$start" +%H:%M:%S)" \
+      "$(date -u -d @"$end" +%H:%M:%S)" $((end - start)) "$(step_load "$start" "$end")" "$result"
   done <"$out/steps.list"
 }
 
@@ -157,7 +191,7 @@ await() {
 
 # Build a partition to GDS and write its views
 partition() {
-  launch make finish LEVEL="$1" NUM_CORES="$cores" && launch make views LEVEL="$1" NUM_CORES="$cores"
+  launch make finish LEVEL="$1" NUM_CORES="$2" && launch make views LEVEL="$1" NUM_CORES="$2"
 }
 
 # Sign off one level
@@ -181,11 +215,51 @@ partition_signoffs() {
   local suffix=$1 level status=0
   for level in smb_slice smb_stats; do
     if [ "$dry" = 1 ]; then
-      signoff_level "$level$suffix" 3 || status=1
+      signoff_level "$level$suffix" "$partition_signoff_jobs" || status=1
     else
-      signoff_level "$level$suffix" 3 >"$out/$level${suffix}_signoff.log" 2>&1 || status=1
+      signoff_level "$level$suffix" "$partition_signoff_jobs" >"$out/$level${suffix}_signoff.log" 2>&1 || status=1
     fi
   done
+  return $status
+}
+
+# Single-threaded checks, one after the other, so that each batch holds one
+# thread for them
+partition_checks() {
+  local level status=0
+  for level in smb_slice smb_stats; do
+    step "${level}_floorplan" make floorplan-check LEVEL=$level CHECK_STAGE=6_final || status=1
+    step "${level}_scan_shift" python3 tests/scan_shift/scan_shift.py $level || status=1
+  done
+  step four_state_rtl python3 tests/four_state/four_state.py || status=1
+  return $status
+}
+top_checks() {
+  local status=0 top_results=build/smb_top/results/asap7/smb_top/base
+  step smb_top_floorplan make floorplan-check LEVEL=smb_top CHECK_STAGE=7_close || status=1
+  step slvt_check_rejects make floorplan-check-bad LEVEL=smb_slice CHECK_STAGE=6_final || status=1
+  step smb_top_scan_shift python3 tests/scan_shift/scan_shift.py smb_top --netlist "$top_results/7_close.v" || status=1
+  step scan_shift_rejects make scan-shift-bad || status=1
+  step four_state_netlist python3 tests/four_state/four_state.py --netlist --top-netlist "$top_results/7_close.v" || status=1
+  step four_state_rejects make four-state-bad || status=1
+  return $status
+}
+eco_netlists=(--build build/eco --stage 7_close)
+eco_partition_checks() {
+  local level status=0
+  for level in smb_slice smb_stats; do
+    step "${level}_eco_wires" make close-compare LEVEL=$level REVISION=eco \
+      CLOSE_INPUT=build/eco/$level/results/asap7/$level/base/eco_start.odb || status=1
+    step "${level}_eco_scan_shift" python3 tests/scan_shift/scan_shift.py $level "${eco_netlists[@]}" || status=1
+  done
+  return $status
+}
+eco_top_checks() {
+  local status=0
+  step smb_top_eco_wires make close-compare LEVEL=smb_top REVISION=eco \
+    CLOSE_INPUT=build/eco/smb_top/results/asap7/smb_top/base/eco_start.odb || status=1
+  step smb_top_eco_scan_shift python3 tests/scan_shift/scan_shift.py smb_top "${eco_netlists[@]}" || status=1
+  step four_state_eco_netlist python3 tests/four_state/four_state.py --netlist "${eco_netlists[@]}" || status=1
   return $status
 }
 
@@ -198,7 +272,7 @@ eco_partition() {
     launch make views LEVEL="$1" REVISION=eco NUM_CORES="$eco_cores"
 }
 eco_top_again() {
-  launch make close-again LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores" &&
+  launch make close-again LEVEL=smb_top REVISION=eco NUM_CORES="$eco_top_cores" &&
     eco_top_written
 }
 eco_top_written() {
@@ -226,7 +300,7 @@ eco_lane() {
     # since the base's own sign-off may run at the same time
     for level in smb_slice smb_stats; do
       background "${level}_eco_start_parasitics" signoff run "signoff/$level.toml" --only parasitics \
-        --out "build/signoff/${level}_eco_start" -j 2
+        --out "build/signoff/${level}_eco_start" -j "$eco_cores"
     done
     collect
 
@@ -238,7 +312,6 @@ eco_lane() {
 
   # ECO_FROM=top_again starts at the second pass of the top's closing stage,
   # on an ECO top that an earlier run here edited, and goes on to its sign-off
-  local eco_netlists=(--build build/eco --stage 7_close)
   # ECO_FROM=top_written starts where the second pass has written the
   # database: the GDS, the chains and the pass's own check
   if [ "${ECO_FROM:-source}" = top_again ]; then
@@ -249,11 +322,7 @@ eco_lane() {
 
   # Sign off and check the ECO partitions, and meanwhile edit the top
   background eco_partition_signoffs partition_signoffs _eco
-  for level in smb_slice smb_stats; do
-    background "${level}_eco_wires" make close-compare LEVEL=$level REVISION=eco \
-      CLOSE_INPUT=build/eco/$level/results/asap7/$level/base/eco_start.odb
-    background "${level}_eco_scan_shift" python3 tests/scan_shift/scan_shift.py $level "${eco_netlists[@]}"
-  done
+  background eco_partition_checks eco_partition_checks
 
   # The top's ECO starts from the base's closed top
   if wanted base; then
@@ -262,21 +331,18 @@ eco_lane() {
     await smb_top_close_wires "$base_steps" || echo "... the base's smb_top_close_wires failed; the ECO top goes on and shows what follows"
   fi
   step smb_top_eco_start_parasitics signoff run signoff/smb_top.toml --only parasitics \
-    --out build/signoff/smb_top_eco_start -j "$eco_cores"
-  step smb_top_eco make eco LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores" \
+    --out build/signoff/smb_top_eco_start -j "$eco_top_cores"
+  step smb_top_eco make eco LEVEL=smb_top REVISION=eco NUM_CORES="$eco_top_cores" \
     ECO_PARASITICS="$(pwd -P)/build/signoff/smb_top_eco_start/parasitics"
   collect
   fi
 
   # Write the ECO top's views, which its sign-off holds equal to the release's
-  step smb_top_eco_views make views LEVEL=smb_top REVISION=eco NUM_CORES="$eco_cores"
+  step smb_top_eco_views make views LEVEL=smb_top REVISION=eco NUM_CORES="$eco_top_cores"
 
   # Sign off the ECO top after its partitions, and simulate its netlists
-  background smb_top_eco_signoff signoff_level smb_top_eco "$cores"
-  background smb_top_eco_wires make close-compare LEVEL=smb_top REVISION=eco \
-    CLOSE_INPUT=build/eco/smb_top/results/asap7/smb_top/base/eco_start.odb
-  background smb_top_eco_scan_shift python3 tests/scan_shift/scan_shift.py smb_top "${eco_netlists[@]}"
-  background four_state_eco_netlist python3 tests/four_state/four_state.py --netlist "${eco_netlists[@]}"
+  background smb_top_eco_signoff signoff_level smb_top_eco "$eco_top_signoff_jobs"
+  background eco_top_checks eco_top_checks
   collect
 
   # Collect the revision's hand-off views
@@ -289,6 +355,14 @@ eco_lane() {
   step eco_flat_clock bash tests/run_flat_sta.sh clock "${eco_flat[@]}"
 }
 
+# Record the host's load beside the step times
+sampler_pid=
+if [ "$dry" != 1 ]; then
+  echo "=== host: $(nproc) cores; $(uptime)"
+  sample_load &
+  sampler_pid=$!
+fi
+
 eco_pid=
 if wanted base; then
 
@@ -298,8 +372,8 @@ base_from=${BASE_FROM:-build}
 if [ "$base_from" != close ]; then
 
 # Build the partitions side by side
-background slice_build partition smb_slice
-background stats_build partition smb_stats
+background slice_build partition smb_slice "$slice_cores"
+background stats_build partition smb_stats "$stats_cores"
 collect
 fi
 
@@ -313,34 +387,25 @@ fi
 
 if [ "$base_from" != close ]; then
 # Build the top on the partitions' views, and check the partitions meanwhile
-background top_build make finish LEVEL=smb_top NUM_CORES="$cores"
-for level in smb_slice smb_stats; do
-  background "${level}_floorplan" make floorplan-check LEVEL=$level CHECK_STAGE=6_final
-  background "${level}_scan_shift" python3 tests/scan_shift/scan_shift.py $level
-done
+background top_build make finish LEVEL=smb_top NUM_CORES="$top_cores"
+background partition_checks partition_checks
 background partition_signoffs partition_signoffs ""
-background four_state_rtl python3 tests/four_state/four_state.py
 collect
 fi
 
 # Close the top: extract its routed database as sign-off does, then repair and route by ECO
 top_results=build/smb_top/results/asap7/smb_top/base
 step smb_top_start_parasitics signoff run signoff/smb_top.toml --only parasitics -D stage=6_final \
-  --out build/signoff/smb_top_start -j "$cores"
-step smb_top_close make close LEVEL=smb_top NUM_CORES="$cores" CLOSE_PARASITICS="$(pwd -P)/build/signoff/smb_top_start/parasitics"
+  --out build/signoff/smb_top_start -j "$top_close_cores"
+step smb_top_close make close LEVEL=smb_top NUM_CORES="$top_close_cores" CLOSE_PARASITICS="$(pwd -P)/build/signoff/smb_top_start/parasitics"
 step smb_top_close_wires make close-compare LEVEL=smb_top
 
 # Write the top's views, which its sign-off holds equal to the release's
-step smb_top_views make views LEVEL=smb_top VIEW_STAGE=7_close NUM_CORES="$cores"
+step smb_top_views make views LEVEL=smb_top VIEW_STAGE=7_close NUM_CORES="$top_close_cores"
 
 # Check the top, and sign it off after the partitions, whose runs it reads
-background smb_top_signoff signoff_level smb_top "$cores"
-background smb_top_floorplan make floorplan-check LEVEL=smb_top CHECK_STAGE=7_close
-background slvt_check_rejects make floorplan-check-bad LEVEL=smb_slice CHECK_STAGE=6_final
-background smb_top_scan_shift python3 tests/scan_shift/scan_shift.py smb_top --netlist "$top_results/7_close.v"
-background scan_shift_rejects make scan-shift-bad
-background four_state_netlist python3 tests/four_state/four_state.py --netlist --top-netlist "$top_results/7_close.v"
-background four_state_rejects make four-state-bad
+background smb_top_signoff signoff_level smb_top "$top_signoff_jobs"
+background top_checks top_checks
 collect
 
 # Collect every level's hand-off views
@@ -384,6 +449,9 @@ while read -r name; do
 done <"$out/steps.list"
 
 # Print and keep the step times
+if [ -n "$sampler_pid" ]; then
+  kill "$sampler_pid"
+fi
 echo
 summary | tee "$out/steps.txt"
 echo

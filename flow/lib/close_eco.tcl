@@ -785,19 +785,16 @@ proc read_markers {file window} {
 }
 
 # Tell a marker of a non-default rule's spacing alone
-# The base's route ends with no violation, yet each region route of this
-# stage reads 90 to 120 spacing markers between clock nets, which carry the
-# tree's double-spacing rule, and the supply rails or signal wires beside
-# them near cell pins (the router writes those wires back without the tapers
-# that let them narrow at a pin). Counted as changes, they pulled the frozen
-# clock nets into the route again, round after round: the slice's ECO 2
-# stopped on 4 of them, whose database then passed sign-off's DRC, routing
-# and LVS checks. A spacing marker that involves a net with a non-default
-# rule, and whose box is at least the layer's own minimum spacing in both
-# directions, so that the shapes are at least that far apart, is counted
-# apart and left to sign-off's DRC deck. Any other marker counts as before,
-# and so does a spacing marker narrower than the layer's minimum.
+# The router reads the wire of a net with the tree's double-spacing rule
+# without the tapers that let it narrow at a cell pin, and marks it against
+# the rails and wires beside it there, though the base's route ended with no
+# violation. A spacing marker that involves a net with a non-default rule,
+# and whose box is at least the layer's own minimum spacing in both
+# directions, is counted apart and left to sign-off's DRC deck. Any other
+# marker counts as a violation, and so does a spacing marker narrower than
+# the layer's minimum.
 proc ndr_spacing_only {rule nets insts layer_name gap} {
+  global lifted_rules
   if {$rule ne "Metal Spacing" || [llength $insts] > 0} {
     return 0
   }
@@ -808,7 +805,7 @@ proc ndr_spacing_only {rule nets insts layer_name gap} {
   }
   foreach name $nets {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    if {$net ne "NULL" && ([$net getNonDefaultRule] ne "NULL" || [dict exists $lifted_rules $name])} {
       return 1
     }
   }
@@ -824,22 +821,51 @@ proc ndr_spacing_only {rule nets insts layer_name gap} {
 # shape.
 
 # Keep a copy of every untouched wire
-# The router writes the wires of nets with a non-default rule back without
-# their TAPER flags, though their shapes stay as they were. After the route
-# an untouched net whose wire is element for element the same gets its copy
-# back, the opcodes of a net with a non-default rule aside. A net that the
-# router took up and routed again keeps the new wire and is listed, since
-# its copy would short the changed nets routed in its place (an LVS short
-# in the statistics unit's ECO 1 when only the element count was compared).
-proc same_wire {wire copy with_opcodes} {
-  if {[$wire count] != [$copy count]} {
+# After the route an untouched net whose wire holds the same entries gets its
+# copy back. A net that the router took up and routed again keeps the new
+# wire and is listed, since its copy would short the changed nets routed in
+# its place (an LVS short in the statistics unit's ECO 1 when only the
+# element count was compared). Every entry is read up to the wire's length:
+# count gives fewer (33 of the 88 entries of the slice's delaynet_3_clk).
+# The router writes a net with a non-default rule back without its rule
+# entries and with every point at the default width. Where the rule's widths
+# are the layers' own, neither carries a shape, so such a wire is compared
+# without them, and its junctions by the position of the entry they name.
+proc wire_entries {wire relaxed} {
+  set entries {}
+  set position {}
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    set opcode [$wire getOpcode $index]
+    set code [expr {$opcode & 0x1f}]
+    if {$relaxed && $code == 3} {
+      continue
+    }
+    dict set position $index [llength $entries]
+    set data [$wire getData $index]
+    if {$code in {1 2}} {
+      set data [expr {[dict exists $position $data] ? [dict get $position $data] : "entry $data"}]
+    }
+    if {$relaxed && $code in {4 5}} {
+      set opcode [expr {$opcode & ~0x40}]
+    }
+    lappend entries [list $opcode $data]
+  }
+  return $entries
+}
+proc same_wire {wire copy relaxed} {
+  if {!$relaxed && [$wire length] != [$copy length]} {
     return 0
   }
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    if {[$wire getData $index] != [$copy getData $index]} {
-      return 0
+  return [expr {[wire_entries $wire $relaxed] eq [wire_entries $copy $relaxed]}]
+}
+proc rule_keeps_widths {rule} {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
     }
-    if {$with_opcodes && [$wire getOpcode $index] != [$copy getOpcode $index]} {
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
       return 0
     }
   }
@@ -892,6 +918,24 @@ set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 set region_index 0
 set access_retries 0
+
+# Lift the non-default rules of the untouched nets for the route
+# Read with their rules, the frozen clock nets gave each region route 80 to
+# 250 of those spacing markers. The router's set-up of every worker over the
+# tree then took most of each pass, and each later pass went back to every
+# worker that held a marker, so that a pass over a 48 x 21 um region of the
+# slice took 8 to 10 minutes. An untouched net keeps its wire, and its rule
+# is given back after the route. A net that joins the route gets its rule
+# back first.
+set lifted_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $reroute [$net getName]]} {
+    dict set lifted_rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "Closing: non-default rules of [dict size $lifted_rules] untouched nets lifted for the route"
 
 # Name the pin of the router's last DRT-1231 from this stage's log
 # The error that reaches Tcl holds only the message's number.
@@ -1001,6 +1045,10 @@ foreach region $regions {
       }
       incr access_retries
       set name [$net getName]
+      if {[dict exists $lifted_rules $name]} {
+        $net setNonDefaultRule [dict get $lifted_rules $name]
+        dict unset lifted_rules $name
+      }
       puts "Closing: pin $pin has no access point; $name is routed again (retry $access_retries)"
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -1061,7 +1109,7 @@ foreach region $regions {
       foreach name $nets {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
-            ([$net getNonDefaultRule] eq "NULL" || [dict exists $reroute $name])} {
+            (([$net getNonDefaultRule] eq "NULL" && ![dict exists $lifted_rules $name]) || [dict exists $reroute $name])} {
           dict set neighbours $name $net
         }
       }
@@ -1128,13 +1176,20 @@ dict for {name guides} $kept_guides {
     odb::dbGuide_create $net {*}$guide
   }
 }
+# Give the untouched nets their rules back
+dict for {name rule} $lifted_rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
 # Put the untouched wires back
 set restored 0
 dict for {name copy} $wire_copies {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {![dict exists $reroute $name]} {
-    if {$wire eq "NULL" || ![same_wire $wire $copy [expr {[$net getNonDefaultRule] eq "NULL"}]]} {
+    set rule [$net getNonDefaultRule]
+    set relaxed [expr {$rule ne "NULL" && [rule_keeps_widths $rule]}]
+    if {$wire eq "NULL" || ![same_wire $wire $copy $relaxed]} {
       dict set reroute $name router
       puts "Closing: the router changed the wire of $name"
     } else {
