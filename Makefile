@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report congestion-map spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -447,6 +447,15 @@ timing:
 # Count a level's cells, tie cells, taps and spares with their area
 cell-report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/cell_report.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=cell_report_$(CHECK_STAGE)
+
+# Route a level globally again and draw its congestion map
+CONGESTION_STAGE ?= 4_cts
+CONGESTION_OUT ?= $(WORK)/reports/asap7/$(LEVEL)/base/congestion
+
+congestion-map:
+	mkdir -p $(CONGESTION_OUT)
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/congestion_map.tcl CONGESTION_ODB=$(RESULTS)/$(CONGESTION_STAGE).odb \
+	    CONGESTION_OUT=$(abspath $(CONGESTION_OUT)) RUN_LOG_NAME_STEM=congestion_map
 
 # Draw a level for the documents
 PICTURE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \

@@ -7,7 +7,9 @@ reviewers had only the requirements and the plan, and worked concrete cases thro
 finding below was shown with a failing case, and the plan was fixed. Rows R1 to R13 come from
 that review. Rows S1 to S4 are cases from a second reading of the plan that also held. Rows
 I1 to I7 come from a reading of the implementation at commit cadc107 (its scripts, reports and
-documents, with no flow run), after the second full pass.
+documents, with no flow run), after the second full pass. Rows F1 to F5 come from a review of
+the release 1.1 plan (area recovery, spare cells and a release run in one session) against the
+released implementation.
 
 The runs named in the last column are the top-level testbench's runs (``+test=NAME``). The
 assertions on the 14-cycle beat bound, the 15-cycle scale bound and bank clashes are active in
@@ -218,3 +220,48 @@ every run.
        leaf, passed both utilization limits. The release 1.0 run built and signed off both
        revisions from a clean clone of b16c3ed, in three parts, with every step passed.
      - ``make signoff`` from clean clones of 6e5758c, df1c364 and b16c3ed
+   * - F1
+     - Grid clusters of two-input gates cannot take the 1.0 ECOs: ECO 1 used AND5, AND4, OR5 and
+       OR3 in LVT, so rebuilt from two-input spares it needs 65 to 70 cells and a branch twice
+       as deep into the scale operand, and the top's ECO 2 put four flops on ``hclk``. A cell's
+       threshold voltage cannot change in a metal-only fix.
+     - serious
+     - Each ECO site holds the kinds and threshold voltages of its 1.0 netlist, at least twice
+       its count, and spare flops are counted per clock.
+     - ``make spare-report`` (site counts), ``make spare-map`` on the trial placements
+       (``runs/2026-12-27-spare-mapping.rst``): ECO 1 and the slice's ECO 2 map wholly, ECO 1's
+       branch meets setup at SS by +30.4 ps on placement parasitics; the top's ECO 2 left 7 of
+       38 cells beyond reach, and the top gained a write-decode site (not yet mapped again)
+   * - F2
+     - Views renewed before the last flow change fail ``rebuilt`` in the release run, and a
+       second full run does not fit the session.
+     - serious
+     - Every flow change first, then one recorded full run, then the views and
+       ``runs/signoff.csv``, then the release run at that commit under ``--release``.
+     - open: the first full run on the 1.1 flow (``runs/2026-12-27-full-run.rst``)
+   * - F3
+     - Fixing the slice's ECO route alone cannot bring ``make signoff`` within the session: the
+       chain through the statistics unit, the top and the ECO top took about 6 h 09 min at 1.0
+       without the slice's ECO, and at times more than 15 threads ran.
+     - serious
+     - The closing stage lifts the clock nets' non-default rules for its region routes (all
+       three closing stages), and every step's threads are pinned so that steps that can
+       overlap stay within 15.
+     - ``runs/2026-12-27-closing-stage-runtime.rst`` (slice ECO 26 min against 3 h 15 min);
+       the full run's step table
+   * - F4
+     - The statistics unit has no room for spares: at 49.7% of 12,677 um2 about 38 um2 is left,
+       and a grid of clusters needs 55 to 60 um2.
+     - serious
+     - The arithmetic modules are synthesized inside their units, which removes the 6,436 tie
+       cells and lets constants propagate; hold buffers, the hold margin and the tree stay.
+     - ``make cell-report``: 46,138 cells and 5,623.8 um2 at 1.0's placement, 31,074 and
+       3,970.5 um2 with 440 spares on the trial placement (35.0% utilization)
+   * - F5
+     - A spare flop breaks every script that takes a scan flop for a chained, clocked flop: the
+       ECO scripts' nearest-flop search, the stitcher and the floorplan check.
+     - serious
+     - Every query that selects scan flops by name leaves ``spare_*`` out, and spares carry no
+       ``dont_touch``.
+     - ``make eco-edit`` of both 1.0 ECOs on spared placements, the floorplan check and scan
+       shift run on them (``runs/2026-12-27-spare-mapping.rst``)

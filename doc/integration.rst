@@ -555,12 +555,47 @@ Release 1.0 is commit 2b1c177 (run record "Release 1.0 run: both revisions from 
 of b16c3ed"). ``make signoff`` built both revisions from a clean clone of b16c3ed, whose flow
 and RTL 2b1c177 keeps, and every level of both revisions reads SIGNOFF PASS, also under
 ``signoff run --release`` on that run's databases, with no pending row. The views in
-``release/base/`` and ``release/eco/`` equal the ones that run built. These items are open:
+``release/base/`` and ``release/eco/`` are that release's. These items were open at 1.0:
 
-* One ``make signoff`` of both revisions takes about 7 h 45 min from a clean clone, most of it
-  the slice's ECO closing stage (3 h 21 min at four threads; the first router pass over its
-  48 x 21 um region took 35 processor-minutes, against 96 for the first pass over the whole
-  slice in its build, for a cause not yet found). The
-  release run went in three parts, resumed with ``REVISIONS=eco`` and ``ECO_FROM``.
+* The 7 h 45 min that the 1.0 run record gives for one ``make signoff`` of both revisions is an
+  estimate from the step times of a run in three parts, on a host that ran other builds at the
+  same time. Most of it was the slice's ECO closing stage (3 h 21 min at four threads). The
+  cause, the clock nets' non-default rule in the region routes, is fixed in 1.1 (run record
+  "Closing stage runtime").
 * The rebuilt slices' supply pins in the ECO top are connected as plain pins, not special ones
   (``eco/smb_top_masters.tcl``); the top's grid, IR and LVS checks pass on it.
+
+Release 1.1 is in work and not cut. It rebuilds both revisions on a base with flat arithmetic
+synthesis, an 18-word output store and spare cells, so its views differ from 1.0's, and each
+configuration's ``rebuilt`` check stands in ``signoff/pending`` until the views of its first
+full run are copied in with ``make release-views``. The release run then follows at that commit.
+
+Threads of make signoff
+-----------------------
+
+Each step runs on a fixed number of threads, so that steps that can run at the same time use at
+most the 15 cores of the build host, and the critical chain (statistics unit, top build and
+close, ECO top) gets most of them. The variables set other counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps running together
+     - Threads
+   * - Slice build (``SLICE_CORES``), statistics unit build (``STATS_CORES``)
+     - 6 + 8 = 14
+   * - Top build (``TOP_CORES``), partition sign-offs (``-j`` 3), partition checks in turn,
+       ECO partitions (``ECO_CORES`` each) or their extraction
+     - 7 + 3 + 1 + 2 x 2 = 15
+   * - Top close, extraction and views (``TOP_CLOSE_CORES``), ECO partitions or their sign-offs
+       (``-j`` 3) and checks
+     - 9 + 4 + 1 = 14
+   * - Top sign-off (``TOP_SIGNOFF_JOBS``), top checks in turn, ECO top close
+       (``ECO_TOP_CORES``), ECO partition sign-offs
+     - 5 + 1 + 6 + 3 = 15
+   * - Top sign-off, ECO top sign-off (``ECO_TOP_SIGNOFF_JOBS``), flat checks, ECO top checks
+     - 5 + 7 + 1 + 1 = 14
+
+The sign-off command's ``-j`` gives the cores that it uses, and its DRC deck runs in windows of one thread each. ``build/signoff_run/load.txt``
+samples the host's load and the other sessions' tool processes once a minute, and
+``steps.txt`` gives each step's mean and highest load beside its time.

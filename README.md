@@ -10,33 +10,57 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 ![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-**Release 1.0 is commit 2b1c177.** `make signoff` built and signed off both revisions from a
-clean clone of b16c3ed, in three parts in one clone and build folder, the last at 2b1c177,
-which differs from b16c3ed only in the ECO top's committed release views and in records
-(`runs/2026-12-26-release-run.rst`). Every step of the run passed; the steps cut off when a
-part was ended ran again in the next, and the ECO top's sign-off, stopped once it had failed
-its check of the committed views (views copied from an earlier ECO top), passed at 2b1c177:
+**Release 1.0 is commit 2b1c177, and it is the current release.** Release 1.1 is in work on
+`main` and is not cut yet; its status is below. To rebuild release 1.0, check out 2b1c177 in a
+clean clone, make `build/` a link to a scratch disk and run `make signoff` there (its thread
+counts were `NUM_CORES` = 7 and `ECO_CORES` = 4). `make signoff` built and signed off both
+revisions of 1.0 from a clean clone of b16c3ed, in three parts in one clone and build folder,
+the last at 2b1c177, which differs from b16c3ed only in the ECO top's committed release views
+and in records (`runs/2026-12-26-release-run.rst`):
 
-* Closed. Both revisions read SIGNOFF PASS at `smb_slice`, `smb_stats` and `smb_top`, and
-  again under `signoff run --release`, with the committed release views (`release/base/`,
-  `release/eco/`) equal to the rebuilt ones. No pending row is left. Flat timing passes in
-  `func` and `shift` at SS, TT and FF in both revisions, and the flat clock check passes at SS
-  (53.9 ps of skew against 100 ps) and FF (48.4 ps base, 48.5 ps ECO). Both partitions pass
-  their utilization limits after routing (45.6% against 46%, 49.7% against 50%). The two ECOs
-  are scripts on the routed base, proved equivalent to the changed RTL, within the limits of
-  300 cells per partition with nothing moved.
-* Open. One `make signoff` from a clean clone takes about 7 h 45 min, most of it the slice's
-  ECO closing stage (3 h 21 min at four threads), so the release run went in parts. The ECO
-  top's rebuilt slices have plain, not special, supply pins in its database. Figures that rest
-  on the typical-only SRAM views are estimates.
+* Closed at 1.0. Both revisions read SIGNOFF PASS at `smb_slice`, `smb_stats` and `smb_top`,
+  and again under `signoff run --release`, with the committed release views (`release/base/`,
+  `release/eco/`) equal to the rebuilt ones. Flat timing passes in `func` and `shift` at SS, TT
+  and FF in both revisions, and the flat clock check passes at SS (53.9 ps of skew against
+  100 ps) and FF (48.4 ps base, 48.5 ps ECO). Both partitions pass their utilization limits
+  after routing (45.6% against 46%, 49.7% against 50%). The two ECOs are scripts on the routed
+  base, proved equivalent to the changed RTL, within the limits of 300 cells per partition with
+  nothing moved.
+* Open at 1.0. The record's 7 h 45 min for one `make signoff` is an estimate from the step times
+  of that three-part run, on a host that ran other builds at the same time; it is not the
+  flow's own time on an idle host. Most of it was the slice's ECO closing stage (3 h 21 min at
+  four threads). The ECO top's rebuilt slices have plain, not special, supply pins in its
+  database. Figures that rest on the typical-only SRAM views are estimates.
+
+Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
+
+* The arithmetic modules are synthesized inside their units, and each slice's output store
+  holds 18 words with the 24 credits unchanged. At placement the statistics unit went from
+  46,138 cells (6,436 tie cells, 5,623.8 um2) to 31,074 with 440 spares (3,970.5 um2), and the
+  slice from 22,895 to 16,769 with 410 spares (2,289.5 um2); setup WNS at placement rose from
+  +13.1 to +93.0 ps and from +43.4 to +89.1 ps (`runs/2026-12-27-spare-cells.rst`,
+  `runs/2026-12-27-output-store.rst`).
+* Every level carries spare cells in clusters on a 20 um grid and at the 1.0 ECO sites
+  (integration notes, Spare cells). Both 1.0 ECO 1 and the slice's ECO 2 map wholly onto the
+  placed spares of a trial database; the top's ECO 2 left 7 of 38 cells beyond 20 um, and the
+  top gained a site for them that is not yet mapped again (`runs/2026-12-27-spare-mapping.rst`).
+* The closing stage lifts the untouched clock nets' non-default rules for its region routes:
+  the slice's ECO closed in 26 min at four threads, against 3 h 15 min in the 1.0 log
+  (`runs/2026-12-27-closing-stage-runtime.rst`). `make signoff` pins every step's threads
+  within the 15 cores and records the host's load beside each step.
+* Open: the first full run on the 1.1 flow (`runs/2026-12-27-full-run.rst`), then the 1.1
+  release views and the release run at their commit, in that order (design review F2). Until
+  then the committed release views are 1.0's, each level's `rebuilt` check is a pending row,
+  and the target tables below give release 1.0's figures.
 
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
 block takes a beat every other cycle and merges a row in 32 cycles, the rate that the
 requirements accept for one lane; `LANES` = 2 is supported by the RTL and merges a row in 16.
 
-The RTL is frozen at commit 4fbf285 (the RTL of every layout since). A later RTL change needs
-a reason from a report, a review or a failing test. The outlines that the routed cell areas give
+The RTL was frozen at commit 4fbf285 for release 1.0. Release 1.1 changes it once, for the
+output store of 18 words (design review I6). A later RTL change needs a reason from a report, a
+review or a failing test. The outlines that the routed cell areas give
 at the planned utilization are in the specification (Floorplan, Outlines at RTL freeze).
 
 ## Targets and measured results
@@ -108,6 +132,10 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make handoff` | every level's GDS, LEF, Liberty and SPEF per corner, netlist and SDC by mode under `build/handoff/` (`REVISION=eco`: `build/eco/handoff/`), from the final databases, views and sign-off runs |
 | `make handoff-bad` | shows that the collection refuses SPEF from a sign-off run on another database |
 | `make release-views` | copies every level's LEF and Liberty views into `release/REVISION/`, to be committed with a release |
+| `make cell-report LEVEL=... CHECK_STAGE=3_place` | cells, tie cells, taps and spares of a database, with their area |
+| `make spare-report LEVEL=... CHECK_STAGE=3_place` | the level's spares by site, kind, threshold voltage and clock, held to twice the 1.0 ECOs' use (`make spare-report-bad` shows it failing) |
+| `make spare-map LEVEL=...` | the level's 1.0 ECO scripts mapped onto the placed spares, metal only; fails on a cell without a spare within reach (`make spare-map-bad LEVEL=smb_stats`) |
+| `make congestion-map LEVEL=... CONGESTION_STAGE=4_cts` | the level routed globally again, with its congestion report and heat map |
 | `make floorplan-check LEVEL=... CHECK_STAGE=6_final` | floorplan, pin, layer, SLVT, utilization and scan targets |
 | `make synth LEVEL=smb_stats REVISION=eco` | the ECO revision's netlist, synthesized from a copy of the RTL with `eco/*.patch` applied, under `build/eco/` |
 | `make eco LEVEL=smb_slice REVISION=eco` | the ECO revision's layout: the base's routed database with the level's edit scripts `eco/LEVEL_eco*.tcl` |
@@ -116,7 +144,7 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make loop-report-bad LEVEL=smb_stats` | shows that the loop report stops on renamed loop registers and on a SPEF of another database |
 | `make eco-bench-bad` | the ECO revision's protocol and repeat runs against planted faults in `tests/cases/`, each of which must fail |
 | `signoff run signoff/smb_slice_eco.toml` | sign-off of the ECO revision at one level (also `smb_stats_eco`, `smb_top_eco`) |
-| `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks; the ECO revision is edited, signed off and checked the same way in a lane of its own, which starts once the base's partitions are routed and runs beside the base's top on `ECO_CORES` threads (4; the base takes `NUM_CORES`, 7), its top starting from the base's closed top; each step's start, end and duration go to `build/signoff_run/steps.txt`; `REVISIONS=base` stops after the base revision and `REVISIONS=eco` runs only the ECO revision's steps on a base built there before (or still being built by a run whose step folder `AWAIT_BASE` names; `SIGNOFF_OUT` sets this run's folder, and `ECO_FROM=signoff` starts at the ECO partitions' sign-off, on partitions edited before, `ECO_FROM=top_again` at the second pass of the ECO top's closing stage and `ECO_FROM=top_written` after that pass has written its database; `BASE_FROM=close` starts the base at the top's closing stage, on levels built before), `RECORD=1` writes the figures to `runs/signoff.csv`, `DRY=1` prints the steps' commands without running them |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks; the ECO revision is edited, signed off and checked the same way in a lane of its own, which starts once the base's partitions are routed and runs beside the base's top, its top starting from the base's closed top; each step's threads are pinned so that steps that can run together stay within 15 (`STATS_CORES` 8, `SLICE_CORES` 6, `TOP_CORES` 7, `TOP_CLOSE_CORES` 9, `ECO_CORES` 2 for each ECO partition, `ECO_TOP_CORES` 6, sign-off `-j` 3 for partitions, `TOP_SIGNOFF_JOBS` 5, `ECO_TOP_SIGNOFF_JOBS` 7), and the host's load is sampled each minute into `build/signoff_run/load.txt` and shown beside each step; each step's start, end and duration go to `build/signoff_run/steps.txt`; `REVISIONS=base` stops after the base revision and `REVISIONS=eco` runs only the ECO revision's steps on a base built there before (or still being built by a run whose step folder `AWAIT_BASE` names; `SIGNOFF_OUT` sets this run's folder, and `ECO_FROM=signoff` starts at the ECO partitions' sign-off, on partitions edited before, `ECO_FROM=top_again` at the second pass of the ECO top's closing stage and `ECO_FROM=top_written` after that pass has written its database; `BASE_FROM=close` starts the base at the top's closing stage, on levels built before), `RECORD=1` writes the figures to `runs/signoff.csv`, `DRY=1` prints the steps' commands without running them |
 | `make flat-sta` | flat timing in every mode and corner, and flat clock insertion and skew from the `clk` port |
 | `make close LEVEL=...` | closing ECO on the routed database: edit scripts in `ECO_TCL`, clock slew and hold repair, at most `CLOSE_MAX_CHANGES` (300) changed instances, only the changed nets routed again; writes `7_close.odb`, `.sdc`, `.v`, `.gds` and the list `close_changes.txt` |
 | `make close-compare LEVEL=...` | the wires of every net in `6_final.odb` and `7_close.odb`, with the nets that differ held to the list |
