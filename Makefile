@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report congestion-map spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak store-walk stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report congestion-map spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -344,6 +344,10 @@ four-state-bad:
 # Measure every slice's output store peak while the credits hold the last blocks
 store-peak:
 	python3 tests/store_peak/store_peak.py
+
+# Walk every output store entry through the oldest place of a full store
+store-walk:
+	python3 tests/store_walk/store_walk.py --work $(SMB_BUILD)/store_walk
 
 # Run the statistics unit's own bench outside sign-off
 stats-bench:

@@ -23,6 +23,37 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# Every output store entry in turn as the oldest word of a full store
+[[extra_bench]]
+top = "smb_store_walk_tb"
+files = [
+  "rtl/smb_sync.sv",
+  "rtl/smb_regfile_64x64.sv",
+  "rtl/smb_fp_exp.sv",
+  "rtl/smb_fp_exp_table.sv",
+  "rtl/smb_fp_recip.sv",
+  "rtl/smb_fp_recip_table.sv",
+  "rtl/smb_stats.sv",
+  "rtl/smb_stats_inflight.sv",
+  "rtl/smb_stats_queue.sv",
+  "rtl/smb_stats_scale.sv",
+  "rtl/smb_stats_sum.sv",
+  "rtl/smb_ahb_regs.sv",
+  "rtl/smb_broadcast.sv",
+  "rtl/smb_clear_core.sv",
+  "rtl/smb_clear_fabric.sv",
+  "rtl/smb_core_status.sv",
+  "rtl/smb_gather.sv",
+  "rtl/smb_issue.sv",
+  "rtl/smb_reset_sync.sv",
+  "rtl/smb_stage.sv",
+  "rtl/smb_top.sv",
+  "tb/smb_tb_stat_source.sv",
+  "tb/smb_tb_beat_source.sv",
+  "tests/store_walk/store_walk_tb.sv",
+]
+plusargs = ["+test=store_walk"]
+
 # Slice output buffer, returning as out_pop through the gather
 [[timing.port]]
 name = ["out_valid"]
@@ -129,6 +160,11 @@ says = "STORE PEAK FAIL"
 [[fault]]
 patch = "tests/cases/output_store_short.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/output_store_entry_write.patch"
+command = "make store-walk"
+says = "STORE WALK FAIL"
 
 # Release views: the committed abstract and timing views equal the ones that the flow writes again
 [[rebuilt]]
