@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak store-walk stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report congestion-map spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak store-walk stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report path-excerpts congestion-map spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -451,6 +451,11 @@ timing:
 # Count a level's cells, tie cells, taps and spares with their area
 cell-report:
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/cell_report.tcl CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb RUN_LOG_NAME_STEM=cell_report_$(CHECK_STAGE)
+
+# Write each level's and the flat design's worst setup path at SS and hold path at FF in func
+path-excerpts:
+	python3 flow/lib/path_excerpts.py $(foreach level,$(HANDOFF_LEVELS),--level $(level)$(SIGNOFF_SUFFIX)=$(SIGNOFF_RUNS)/$(level)$(SIGNOFF_SUFFIX)) \
+	    --flat $(SMB_BUILD)/flat_sta/timing --flat-name flat$(SIGNOFF_SUFFIX) --out $(ROOT)/runs/excerpts
 
 # Route a level globally again and draw its congestion map
 CONGESTION_STAGE ?= 4_cts
