@@ -1,6 +1,5 @@
 # Congestion map at global route
 
-source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(CONGESTION_ODB)
 source $::env(FASTROUTE_TCL)
 
@@ -17,7 +16,8 @@ gui::show {
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  gui::set_heatmap RoutingCongestion ShowLegend 1
+  gui::set_heatmap Routing ShowLegend 1
+  gui::set_heatmap Routing rebuild
   save_image -width 1200 $::congestion_png
 } false
 puts "Congestion: map written to $::congestion_png"
