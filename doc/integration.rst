@@ -381,11 +381,14 @@ because the top's closing stage and sign-off read the partitions' new views.
    scan enable multicycles that the constraints find by pattern. The router's markers after
    each region route are sorted: a marker on a changed net or a new or moved cell routes its
    signal nets again in the next round, and the stage fails if any is left after the last
-   round. A spacing marker between a clock net that carries the tree's non-default rule and
-   a neighbour, whose box is at least the layer's minimum spacing both ways, is counted apart
-   and left to sign-off's DRC deck: the base's route ends with none, but every region route
-   of the stage reads 90 to 120 of them near cell pins on untouched clock nets. A clock net
-   is routed again only if the edit or the repair changed it. A round that leaves the same
+   round. The non-default rules of the nets that the stage does not route are lifted for the
+   region routes and given back after them: read with their rules, the untouched clock nets
+   gave each region route 80 to 250 spacing markers near cell pins, and the router's set-up of
+   every worker over the tree took most of each pass. The rule's widths equal the layers' own,
+   so no shape changes. A spacing marker that still involves a net with a non-default rule,
+   and whose box is at least the layer's minimum spacing both ways, is counted apart and left
+   to sign-off's DRC deck. A clock net is routed again only if the edit or the repair changed
+   it. A round that leaves the same
    markers as the round before goes on to the last round, whose passes run longer.
    After writing the database, the stage extracts it and times it. If that timing shows a
    hold, slew or capacitance violation, the stage runs once more on that extraction and
