@@ -431,6 +431,46 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,598 (own cells)
+   * - 1.1 trial placement, flat arithmetic and spares
+     - working tree over 0bda026
+     - ``smb_stats``
+     - placement
+     - +93.0
+     - 0
+     - -20.1
+     - not run
+     - not run
+     - 3,971 (cells)
+   * - 1.1 trial placement, flat arithmetic, 18-word store and spares
+     - working tree over 0bda026
+     - ``smb_slice``
+     - placement
+     - +89.1
+     - 0
+     - -1.5
+     - not run
+     - not run
+     - 2,290 (cells)
+   * - closing stage, rules lifted (slice's 1.0 ECO)
+     - 3fec289 on the 1.0 databases
+     - ``smb_slice_eco``
+     - ``7_close``, own extraction
+     - +42.8
+     - 0
+     - +5.3
+     - not run
+     - 0 router markers
+     - not read
+   * - closing stage, rules lifted (statistics unit's 1.0 ECO)
+     - 3fec289 on the 1.0 databases
+     - ``smb_stats_eco``
+     - ``7_close``, own extraction
+     - +22.1
+     - 0
+     - +5.4
+     - not run
+     - 0 router markers
+     - not read
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -477,6 +517,17 @@ Records:
   clone of b16c3ed in three parts, the last at 2b1c177 with the ECO top's release views
   renewed: every level of both revisions signed off, also under ``--release``; the cause of the
   ECO top's slew miss found again, and the closing stage's split of such a net.
+
+* ``2026-12-27-output-store.rst``: the output store of 18 words, its credit arithmetic, the
+  store peak of 18 of 18 and the function checks at every level.
+* ``2026-12-27-store-survivors.rst``: the store walk bench that catches the slice's store
+  survivor, and why no legal input reaches the other survivors.
+* ``2026-12-27-spare-cells.rst``: flat arithmetic synthesis and the spare-cell stage on trial
+  placements, cells, tie cells, area and placement timing against 1.0.
+* ``2026-12-27-spare-mapping.rst``: both 1.0 ECOs mapped onto the placed spares, and ECO 1's
+  branch timed at SS.
+* ``2026-12-27-closing-stage-runtime.rst``: the cause of the closing stage's slow region routes
+  and its fix, with the slice's and statistics unit's ECO closes before and after.
 
 ``smb_slice_routed.png`` and ``smb_stats_routed.png`` are of the full run with the chains
 stitched by clock leaf (the partitions' ``6_final``), ``smb_top_routed.png`` is the top's
