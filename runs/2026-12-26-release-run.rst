@@ -335,7 +335,9 @@ Open after this run
   base's own route did not report (the closing stage puts them down to wires written back
   without their tapers), and the router's passes work on them with the changed nets (175
   violations after the first pass of round 0); whether that is what takes the time was not
-  measured.
+  measured here. It was measured later (run record Closing stage runtime): the rule made the
+  router's set-up of each worker take most of every pass, and the stage now lifts it for the
+  route.
 * The rebuilt slices' supply pins in the ECO top are plain pins, not special ones
   (``eco/smb_top_masters.tcl``); the ECO top's grid, IR and LVS checks pass on it.
 
