@@ -292,14 +292,26 @@ stopped with a non-zero exit and::
 
    FAIL: masked_row_larger_ones_0_gate: no free AND5 LVT spare left, 0 free before the edit
 
+On the full run's placements
+----------------------------
+
+``make spare-map`` was run again (two threads) on the placed partitions of the full run from a
+clean clone of 3fec289, whose spare stage is the committed one. ECO 1 took 20 of 20 gates on
+spares of the same master, 1.9 to 9.6 um from their nets, and the slice's ECO 2 took its 8 gates
+and its flop, with the same timing as on the trial: the branch into
+``u_scale/operand_smaller[31]`` at +30.4 ps, the loop registers at +318.8 ps and +190.1 ps
+(``runs/excerpts/spare_map_smb_*_full_run.txt``).
+
 Open items
 ----------
 
 * The max-select compare of the 1.1 netlist. ECO 1 fits on the spares, but its branch keeps
-  only +30.4 ps on placement estimates.
-* The top's spares. The write decode needs a cluster of its own (AND4 and OR2 in LVT, and the
-  OA21 of ``pending_next_1``, which mapped 19.4 um from its nets), and the AOI21 and INV of
-  ``eco2_clear_core`` stand beyond reach of a branch that taps ``core_reset`` 87 um away.
+  only +30.4 ps on placement estimates. The synthesis of the select and its compare was not
+  changed in this release.
+* The top's spares. The write decode has a cluster of its own since 1dede30 (AND4 and OR2 in
+  LVT), not yet mapped again; the AOI21 and INV of ``eco2_clear_core`` stand beyond reach of a
+  branch that taps ``core_reset`` 87 um away, which a metal-only ECO 2 would tap nearer the
+  site.
 
 Not run
 -------
