@@ -1,0 +1,152 @@
+First full run on the 1.1 flow
+==============================
+
+``make signoff`` with ``RECORD=1`` was started from a clean clone of 3fec289 at 00:17 UTC, with
+an empty ``build/`` linked to a scratch folder and the default thread counts. 3fec289 holds every
+1.1 change to the RTL, synthesis, spare cells, closing stage and thread counts; later commits
+add report targets, the store walk bench and records, and change no layout. The host was not
+idle: until about 01:50 other builds and experiments of this release ran beside it (the closing
+stage's runs at four threads, trial placements, CI at lowered priority), so the partitions'
+build times below are longer than on an idle host. ``build/signoff_run/load.txt`` sampled the
+load once a minute.
+
+The run had not ended when this record was written; the steps below are those that had ended.
+
+Steps
+-----
+
+Load is the one-minute load average over the step, mean and highest, and "others" the most tool
+processes of other sessions seen in one sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Seconds
+     - Load, mean / highest
+     - Others
+     - Result
+   * - ``slice_build``
+     - 6
+     - 5,827
+     - 14.4 / 19.9
+     - 8
+     - passed
+   * - ``stats_build``
+     - 8
+     - 7,383
+     - 12.2 / 19.9
+     - 8
+     - passed
+   * - ``partition_checks`` (floorplan check and scan shift of both, four-state RTL)
+     - 1
+     - 196
+     - 6.9 / 9.9
+     - 0
+     - passed
+   * - ``smb_slice_eco_start_parasitics``, ``smb_stats_eco_start_parasitics``
+     - 2 each
+     - 215, 339
+     - 6.9 / 9.9
+     - 0
+     - passed
+   * - ``smb_slice_eco`` (closing stage, chains, views)
+     - 2
+     - 3,031
+     - 11.2 / 15.1
+     - 1
+     - passed
+   * - ``smb_stats_eco``
+     - 2
+     - 2,934
+     - 11.2 / 15.1
+     - 1
+     - passed
+   * - ``eco_partition_checks`` (wire comparison and scan shift of both)
+     - 1
+     - 161
+     - 13.6 / 15.1
+     - 0
+     - passed
+
+Partitions
+----------
+
+Both partitions read SIGNOFF OPEN, with 29 checks passed and only ``rebuilt`` open: the committed
+release views are 1.0's, as ``signoff/pending`` states, and differ from the views of the new
+netlists. Every other check passed, DRC and LVS among them. ``RECORD=1`` wrote the run's figures
+to the clone's ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``smb_slice`` 1.0
+     - ``smb_slice`` 1.1
+     - ``smb_stats`` 1.0
+     - ``smb_stats`` 1.1
+   * - Setup WNS (SS)
+     - +42.8 ps
+     - +62.6 ps
+     - +22.1 ps
+     - +67.1 ps
+   * - Hold WNS (FF)
+     - +3.0 ps
+     - +4.1 ps
+     - +1.0 ps
+     - +2.1 ps
+   * - Cell area (sign-off)
+     - 3,208.2 um2
+     - 2,460.5 um2
+     - 5,773.7 um2
+     - 4,122.1 um2
+   * - Utilization after routing (limit)
+     - 45.6% (46%)
+     - 40.0%
+     - 49.7% (50%)
+     - 36.7%
+   * - Static IR drop (limit 1.5%)
+     - 0.41%
+     - 0.36%
+     - 0.91%
+     - 0.91%
+   * - Synthesized cells
+     - 18,979
+     - 15,085
+     - 39,029
+     - 29,620
+   * - Clock skew, latency at SS
+     - not read
+     - 24.7 ps, 169.5 ps
+     - not read
+     - 42.4 ps, 200.3 ps
+
+``make cell-report`` on the routed databases: the slice holds 18,886 cells (2,500.1 um2, no tie
+cell, 410 spares of 50.5 um2) against 25,271 (3,247.8 um2, 2,720 tie cells) at 1.0, and the
+statistics unit 32,627 (4,180.9 um2, 132 tie cells, 440 spares of 53.6 um2) against 47,563
+(5,832.5 um2, 6,436 tie cells). Every spare kept its place and its ties through the clock tree
+and routing (``make spare-report`` on ``6_final``, ``runs/excerpts/spares_LEVEL.txt``). One
+register of each partition lies 15.1 um from a cluster centre.
+
+ECO partitions
+--------------
+
+The closing stage edited both routed partitions with the 1.0 ECO scripts, unchanged, at two
+threads each. Every region route ended without a marker, and each stage timed its result on its
+own extraction:
+
+.. code-block:: text
+
+   smb_slice: Closing: after hold 6.19 ps on 0 endpoints, setup 62.57 ps, 0 slew and 0 capacitance violations
+   smb_stats: Closing: after hold 6.82 ps on 0 endpoints, setup 27.29 ps, 0 slew and 0 capacitance violations
+
+The 1.0 run took 12,055 s for the slice's ECO at four threads on a loaded host, and the 1.0
+check on an idle host 3,833 s; this run took 3,031 s at two threads on a loaded one. The wire
+comparison (``make close-compare``) and the scan shift run passed on both.
+
+Not run or not ended
+--------------------
+
+The top's build, its closing stage and sign-off, the ECO revision's sign-offs and its top, the
+hand-off collection and the flat checks had not ended when this record was written.
