@@ -471,6 +471,26 @@ macros, the partitions' outlines at the top).
      - not run
      - 0 router markers
      - not read
+   * - first full run on the 1.1 flow
+     - clean clone of 3fec289
+     - ``smb_slice``
+     - ``6_final``, sign-off (OPEN: ``rebuilt``)
+     - +62.6
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 2,461 (cells)
+   * - first full run on the 1.1 flow
+     - clean clone of 3fec289
+     - ``smb_stats``
+     - ``6_final``, sign-off (OPEN: ``rebuilt``)
+     - +67.1
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 4,122 (cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -528,6 +548,8 @@ Records:
   branch timed at SS.
 * ``2026-12-27-closing-stage-runtime.rst``: the cause of the closing stage's slow region routes
   and its fix, with the slice's and statistics unit's ECO closes before and after.
+* ``2026-12-27-full-run.rst``: the first ``make signoff`` on the 1.1 flow, from a clean clone of
+  3fec289, with each step's time and the host's load.
 
 ``smb_slice_routed.png`` and ``smb_stats_routed.png`` are of the full run with the chains
 stitched by clock leaf (the partitions' ``6_final``), ``smb_top_routed.png`` is the top's

@@ -48,10 +48,18 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   the slice's ECO closed in 26 min at four threads, against 3 h 15 min in the 1.0 log
   (`runs/2026-12-27-closing-stage-runtime.rst`). `make signoff` pins every step's threads
   within the 15 cores and records the host's load beside each step.
-* Open: the first full run on the 1.1 flow (`runs/2026-12-27-full-run.rst`), then the 1.1
-  release views and the release run at their commit, in that order (design review F2). Until
-  then the committed release views are 1.0's, each level's `rebuilt` check is a pending row,
-  and the target tables below give release 1.0's figures.
+* The first full run on the 1.1 flow (`make signoff` from a clean clone of 3fec289,
+  `runs/2026-12-27-full-run.rst`) built and signed off both partitions: each reads SIGNOFF OPEN
+  with 29 checks passed and only `rebuilt` open, since the committed views are 1.0's. Setup WNS
+  at SS is +62.6 ps in the slice and +67.1 ps in the statistics unit (+42.8 and +22.1 ps at
+  1.0), hold WNS at FF +4.1 and +2.1 ps (+3.0 and +1.0), routed utilization 40.0% and 36.7%. Both
+  1.0 ECO scripts closed on the new partitions at two threads in 3,031 s and 2,934 s.
+* Open: the rest of that run (the top, the ECO revision's sign-offs and top, hand-off and flat
+  checks), then the 1.1 release views and the release run at their commit, in that order
+  (design review F2). Until then the committed release views are 1.0's, each level's `rebuilt`
+  check is a pending row, and the target tables below give release 1.0's figures. ECO 1's
+  branch keeps +30.4 ps at SS on placement parasitics in the 1.1 netlist (+151.9 ps at 1.0),
+  which a metal-only ECO 1 on the spares would need restored.
 
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
