@@ -231,7 +231,8 @@ every run.
      - ``make spare-report`` (site counts), ``make spare-map`` on the trial placements
        (``runs/2026-12-27-spare-mapping.rst``): ECO 1 and the slice's ECO 2 map wholly, ECO 1's
        branch meets setup at SS by +30.4 ps on placement parasitics; the top's ECO 2 left 7 of
-       38 cells beyond reach, and the top gained a write-decode site (not yet mapped again)
+       38 cells beyond reach on the trial, and 2 (at 21.0 and 21.5 um against 20) on the full
+       run's top with its write-decode site, a listed miss
    * - F2
      - Views renewed before the last flow change fail ``rebuilt`` in the release run, and a
        second full run does not fit the session.

@@ -302,16 +302,26 @@ and its flop, with the same timing as on the trial: the branch into
 ``u_scale/operand_smaller[31]`` at +30.4 ps, the loop registers at +318.8 ps and +190.1 ps
 (``runs/excerpts/spare_map_smb_*_full_run.txt``).
 
+On that run's placed top, which has the write-decode site, 36 of the 38 cells of the top's ECO 2
+mapped, and the run failed on two, each just beyond the reach of 20 um:
+
+.. code-block:: text
+
+   FAIL: hwdata_1_buffered_gate: no free BUF LVT spare within 20.0 um of (34.14, 223.72), nearest spare_grid_122_9 at 21.0 um
+   FAIL: u_clear_fabric/pending_next_1_gate: no free OA21 LVT spare within 20.0 um of (50.67, 221.40), nearest spare_eco2_clear_fabric_1_8 at 21.5 um
+
+The write-decode site holds no BUFx2 and no OA21. These two stay listed misses of the 1.1 base,
+which that run fixed; adding them to the site is a flow change, and goes with the next base.
+
 Open items
 ----------
 
 * The max-select compare of the 1.1 netlist. ECO 1 fits on the spares, but its branch keeps
   only +30.4 ps on placement estimates. The synthesis of the select and its compare was not
   changed in this release.
-* The top's spares. The write decode has a cluster of its own since 1dede30 (AND4 and OR2 in
-  LVT), not yet mapped again; the AOI21 and INV of ``eco2_clear_core`` stand beyond reach of a
-  branch that taps ``core_reset`` 87 um away, which a metal-only ECO 2 would tap nearer the
-  site.
+* The top's spares. On the full run's placed top, the buffer of ``hwdata[1]`` and the OA21 of
+  ``pending_next_1`` found their nearest spares at 21.0 and 21.5 um, beyond the 20 um reach.
+  The AOI21 and INV misses of the trial did not recur there.
 
 Not run
 -------

@@ -41,9 +41,10 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   +13.1 to +93.0 ps and from +43.4 to +89.1 ps (`runs/2026-12-27-spare-cells.rst`,
   `runs/2026-12-27-output-store.rst`).
 * Every level carries spare cells in clusters on a 20 um grid and at the 1.0 ECO sites
-  (integration notes, Spare cells). Both 1.0 ECO 1 and the slice's ECO 2 map wholly onto the
-  placed spares of a trial database; the top's ECO 2 left 7 of 38 cells beyond 20 um, and the
-  top gained a site for them that is not yet mapped again (`runs/2026-12-27-spare-mapping.rst`).
+  (integration notes, Spare cells). ECO 1 and the slice's ECO 2 of 1.0 map wholly onto the
+  placed spares; the top's ECO 2 maps 36 of its 38 cells, and its `hwdata[1]` buffer and one
+  OA21 find their nearest spares at 21.0 and 21.5 um, beyond the 20 um reach, a listed miss
+  (`runs/2026-12-27-spare-mapping.rst`).
 * The closing stage lifts the untouched clock nets' non-default rules for its region routes:
   the slice's ECO closed in 26 min at four threads, against 3 h 15 min in the 1.0 log
   (`runs/2026-12-27-closing-stage-runtime.rst`). `make signoff` pins every step's threads
