@@ -69,6 +69,18 @@ processes of other sessions seen in one sample.
      - 13.6 / 15.1
      - 0
      - passed
+   * - ``top_build``
+     - 7
+     - 5,165
+     - 10.3 / 16.0
+     - 1
+     - passed
+   * - ``partition_signoffs`` (both partitions, one after the other)
+     - 3
+     - 4,370
+     - 11.3 / 16.0
+     - 1
+     - passed
 
 Partitions
 ----------
@@ -148,5 +160,8 @@ comparison (``make close-compare``) and the scan shift run passed on both.
 Not run or not ended
 --------------------
 
-The top's build, its closing stage and sign-off, the ECO revision's sign-offs and its top, the
-hand-off collection and the flat checks had not ended when this record was written.
+The top's closing stage and sign-off, the ECO revision's sign-offs and its top, the hand-off
+collection and the flat checks had not ended when this record was written. By then the run had
+taken 3 h 30 min, against the work order's 5 h 30 min for the whole; the partitions' builds ran
+on a host loaded by other work, and the top's build (5,165 s) shared the host with the ECO lane
+and the partitions' sign-offs, as the schedule intends.
