@@ -81,6 +81,30 @@ processes of other sessions seen in one sample.
      - 11.3 / 16.0
      - 1
      - passed
+   * - ``smb_top_start_parasitics``
+     - 9
+     - 68
+     - 5.9 / 7.3
+     - 1
+     - passed
+   * - ``smb_top_close`` (closing stage with the clock balance)
+     - 9
+     - 1,189
+     - 10.0 / 11.8
+     - 0
+     - passed
+   * - ``smb_top_close_wires``, ``smb_top_views``
+     - 1, 9
+     - 6, 133
+     - 6.0 / 7.2
+     - 0
+     - passed
+   * - ``smb_top_eco_start_parasitics``
+     - 6
+     - 62
+     - 4.8 / 4.8
+     - 0
+     - passed
 
 Partitions
 ----------
@@ -157,11 +181,27 @@ The 1.0 run took 12,055 s for the slice's ECO at four threads on a loaded host, 
 check on an idle host 3,833 s; this run took 3,031 s at two threads on a loaded one. The wire
 comparison (``make close-compare``) and the scan shift run passed on both.
 
+The ECO slice reads SIGNOFF OPEN with 29 checks passed and only ``rebuilt`` open: setup +62.6 ps,
+hold +6.0 ps, 13 cells added and none moved, removed or resized, 40 nets routed again, DRC 0,
+``frozen`` passed. The ECO statistics unit's sign-off had not ended.
+
+Top
+---
+
+The top was built on the partitions' new views and closed by the closing stage with the clock
+balance at nine threads in 1,189 s. It timed its result on its own extraction::
+
+   Closing: after hold 12.12 ps on 0 endpoints, setup 124.50 ps, 0 slew and 0 capacitance violations
+
+Its region routes took 12 to 153 s each after 82 to 112 s of pin access, against 58 to 242 s
+after about 100 s in the 1.0 run's close (1,711 s in all on a loaded host). The wire comparison
+passed, and the top's views were written.
+
 Not run or not ended
 --------------------
 
-The top's closing stage and sign-off, the ECO revision's sign-offs and its top, the hand-off
-collection and the flat checks had not ended when this record was written. By then the run had
-taken 3 h 30 min, against the work order's 5 h 30 min for the whole; the partitions' builds ran
+The top's sign-off and checks, the ECO statistics unit's sign-off, the ECO top, the hand-off
+collection and the flat checks had not ended when this record was written (04:20 UTC). By then the run had
+taken 4 h 03 min, against the work order's 5 h 30 min for the whole; the partitions' builds ran
 on a host loaded by other work, and the top's build (5,165 s) shared the host with the ECO lane
 and the partitions' sign-offs, as the schedule intends.
