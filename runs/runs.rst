@@ -491,6 +491,16 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 4,122 (cells)
+   * - first full run on the 1.1 flow, ECO revision
+     - clean clone of 3fec289
+     - ``smb_slice_eco``
+     - ``7_close``, sign-off (OPEN: ``rebuilt``)
+     - +62.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - not read
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed

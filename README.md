@@ -54,9 +54,11 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   with 29 checks passed and only `rebuilt` open, since the committed views are 1.0's. Setup WNS
   at SS is +62.6 ps in the slice and +67.1 ps in the statistics unit (+42.8 and +22.1 ps at
   1.0), hold WNS at FF +4.1 and +2.1 ps (+3.0 and +1.0), routed utilization 40.0% and 36.7%. Both
-  1.0 ECO scripts closed on the new partitions at two threads in 3,031 s and 2,934 s.
-* Open: the rest of that run (the top, the ECO revision's sign-offs and top, hand-off and flat
-  checks), then the 1.1 release views and the release run at their commit, in that order
+  1.0 ECO scripts closed on the new partitions at two threads in 3,031 s and 2,934 s, and the ECO
+  slice reads SIGNOFF OPEN with only `rebuilt` open (13 cells added, none moved). The top closed
+  in 1,189 s (hold +12.1 ps, setup +124.5 ps on its own extraction).
+* Open: the rest of that run (the top's sign-off, the ECO statistics unit's sign-off, the ECO
+  top, hand-off and flat checks), then the 1.1 release views and the release run at their commit, in that order
   (design review F2). Until then the committed release views are 1.0's, each level's `rebuilt`
   check is a pending row, and the target tables below give release 1.0's figures. ECO 1's
   branch keeps +30.4 ps at SS on placement parasitics in the 1.1 netlist (+151.9 ps at 1.0),
