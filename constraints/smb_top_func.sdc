@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # Hold the test controls at their functional values
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
+# Hold the scale's sign bit at its tie
+# The statistics unit ties scale_value[31] low, because the scale is never
+# negative, so its timing view has no arc to that pin.
+set_case_analysis 0 [get_pins {u_stats/scale_value[31]}]
+
 # Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -197,6 +197,25 @@ Its region routes took 12 to 153 s each after 82 to 112 s of pin access, against
 after about 100 s in the 1.0 run's close (1,711 s in all on a loaded host). The wire comparison
 passed, and the top's views were written.
 
+The top's sign-off failed two checks on one signal:
+
+.. code-block:: text
+
+   FAIL  crossings    5 of 6 items passed, 566 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_stats.scale_value[31] (asynchronous) to u_broadcast.near_value[31] (clk).
+   FAIL  constrained  17 of 19 items passed, 910 s
+           fail endpoints/func: 1 endpoints are unconstrained: u_broadcast/near_value[31]$_DFF_P_/D
+           fail endpoints/shift: 1 endpoints are unconstrained: u_broadcast/near_value[31]$_DFF_P_/D
+
+The cause is the flat synthesis of the statistics unit. The scale is never negative, so with the
+exp unit inside its unit synthesis ties ``scale_value[31]`` low and removes its register
+(structure lists it under ``[[allow]]`` at that level). The partition's timing view then has no
+arc to that pin, and at the top the broadcast register that takes it has an unclocked input,
+which sign-off reads as an asynchronous crossing and an unconstrained endpoint. At 1.0 the exp
+unit's kept boundary hid the constant, and the pin was a register output. The trial placements
+ran the partitions' structure and equivalence checks only, and no top check, so they did not
+show it.
+
 Not run or not ended
 --------------------
 
