@@ -216,6 +216,12 @@ unit's kept boundary hid the constant, and the pin was a register output. The tr
 ran the partitions' structure and equivalence checks only, and no top check, so they did not
 show it.
 
+The top's constraints now hold ``u_stats/scale_value[31]`` at 0 by case analysis in both modes
+(e6a54dd). ``signoff run signoff/smb_top.toml --only crossings,constrained,sdc,exceptions`` on this
+run's top database with those constraints passed all four (6, 19, 21 and 3 items). The change is
+to the top's constraints, which its flow reads too, so the top and the ECO top must be built
+again with it; the partitions are not affected.
+
 Not run or not ended
 --------------------
 

@@ -57,8 +57,11 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   1.0 ECO scripts closed on the new partitions at two threads in 3,031 s and 2,934 s, and the ECO
   slice reads SIGNOFF OPEN with only `rebuilt` open (13 cells added, none moved). The top closed
   in 1,189 s (hold +12.1 ps, setup +124.5 ps on its own extraction).
-* Open: the rest of that run (the top's sign-off, the ECO statistics unit's sign-off, the ECO
-  top, hand-off and flat checks), then the 1.1 release views and the release run at their commit, in that order
+* The top's sign-off in that run failed `crossings` and `constrained` on one pin: the flattened
+  statistics unit ties the scale's sign bit `scale_value[31]` low, so its timing view has no arc
+  there. The top's constraints now hold that pin at 0 by case analysis (e6a54dd), which passes
+  those checks on the run's top; the top must be built again with it.
+* Open: a full run with that change (the partitions are unaffected), then the 1.1 release views and the release run at their commit, in that order
   (design review F2). Until then the committed release views are 1.0's, each level's `rebuilt`
   check is a pending row, and the target tables below give release 1.0's figures. ECO 1's
   branch keeps +30.4 ps at SS on placement parasitics in the 1.1 netlist (+151.9 ps at 1.0),
