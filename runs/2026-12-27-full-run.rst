@@ -222,11 +222,38 @@ run's top database with those constraints passed all four (6, 19, 21 and 3 items
 to the top's constraints, which its flow reads too, so the top and the ECO top must be built
 again with it; the partitions are not affected.
 
+The top's sign-off passed ``slack`` (30 items) and ``lvs`` (7 items) besides the two failures
+above; its DRC had not ended at 05:36 UTC.
+
+ECO top
+-------
+
+The ECO top's closing stage started at 04:18 UTC at six threads. Its edits and repair took under
+a minute, and the changed nets fell into three regions. Two were small (2 nets in 19.0 x 15.4 um,
+30 nets in 9.7 x 49.6 um, each routed in a few minutes), but the third held 87 nets over
+395.0 x 214.4 um, nearly the whole die, because the new ``nonfinite`` nets run from the four
+slices to the error-clear block. Each router pass over it took about 21 to 24 minutes:
+
+.. code-block:: text
+
+   Closing: region 2 holds 87 nets in 395.0 x 214.4 um
+   Closing: step route_2_0                    1260 s
+   Closing: region 2 round 0, 10 markers on changed nets, 0 on untouched nets only, 0 of non-default spacing only, 2 to recheck
+   Closing: step route_2_1                    1429 s
+   Closing: region 2 round 1, 1 markers on changed nets, 0 on untouched nets only, 0 of non-default spacing only, 0 to recheck
+
+No marker of the non-default rule appeared, so the time here is the region's size, not the cause
+fixed in the closing stage. At 05:36 UTC its third round was running. This stage is on the
+critical chain of ``make signoff``; splitting such a region along the nets' routes is the next
+step for the runtime target.
+
 Not run or not ended
 --------------------
 
-The top's sign-off and checks, the ECO statistics unit's sign-off, the ECO top, the hand-off
-collection and the flat checks had not ended when this record was written (04:20 UTC). By then the run had
+The top's sign-off (its DRC), the ECO top, the hand-off collection and the flat checks had not
+ended when this record was written (05:36 UTC). The top's own checks (floorplan, scan shift,
+four-state netlist run and their bad-input twins) passed. The ECO statistics unit reads SIGNOFF
+OPEN with only ``rebuilt`` open. By then the run had
 taken 4 h 03 min, against the work order's 5 h 30 min for the whole; the partitions' builds ran
 on a host loaded by other work, and the top's build (5,165 s) shared the host with the ECO lane
 and the partitions' sign-offs, as the schedule intends.
