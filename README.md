@@ -61,6 +61,9 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   statistics unit ties the scale's sign bit `scale_value[31]` low, so its timing view has no arc
   there. The top's constraints now hold that pin at 0 by case analysis (e6a54dd), which passes
   those checks on the run's top; the top must be built again with it.
+* The ECO top's closing stage routes the 87 new `nonfinite` nets as one region over nearly the
+  whole die, about 21 to 24 minutes a router pass, and is the longest step left on the critical
+  chain of `make signoff`.
 * Open: a full run with that change (the partitions are unaffected), then the 1.1 release views and the release run at their commit, in that order
   (design review F2). Until then the committed release views are 1.0's, each level's `rebuilt`
   check is a pending row, and the target tables below give release 1.0's figures. ECO 1's
