@@ -105,6 +105,24 @@ processes of other sessions seen in one sample.
      - 4.8 / 4.8
      - 0
      - passed
+   * - ``eco_partition_signoffs`` (both ECO partitions, one after the other)
+     - 3
+     - 3,887
+     - 9.8 / 16.0
+     - 1
+     - passed
+   * - ``smb_top_signoff``
+     - 5
+     - 5,750
+     - 11.9 / 17.1
+     - 8
+     - FAILED (crossings, constrained)
+   * - ``top_checks``
+     - 1
+     - 486
+     - 11.8 / 14.0
+     - 0
+     - passed
 
 Partitions
 ----------
@@ -222,8 +240,13 @@ run's top database with those constraints passed all four (6, 19, 21 and 3 items
 to the top's constraints, which its flow reads too, so the top and the ECO top must be built
 again with it; the partitions are not affected.
 
-The top's sign-off passed ``slack`` (30 items) and ``lvs`` (7 items) besides the two failures
-above; its DRC had not ended at 05:36 UTC.
+The top's sign-off (5,750 s at ``-j`` 5, most of it DRC) read SIGNOFF FAIL with 26 checks passed,
+failed ``crossings`` and ``constrained`` as above, and ``rebuilt`` and ``levels`` open (the
+partitions read OPEN). DRC found 0 violations and LVS passed. Its own paths: setup WNS +121.6 ps
+at SS (+163.7 ps at 1.0), hold WNS +11.4 ps at FF (+12.4 ps), static IR drop 1.19% (1.20%). The
+worst paths are in ``runs/excerpts/worst_paths_LEVEL.txt`` for all three levels. The top's own
+checks (floorplan, scan shift, four-state netlist run and their bad-input twins) passed, and the
+hand-off collection passed.
 
 ECO top
 -------
@@ -250,10 +273,8 @@ step for the runtime target.
 Not run or not ended
 --------------------
 
-The top's sign-off (its DRC), the ECO top, the hand-off collection and the flat checks had not
-ended when this record was written (05:36 UTC). The top's own checks (floorplan, scan shift,
-four-state netlist run and their bad-input twins) passed. The ECO statistics unit reads SIGNOFF
-OPEN with only ``rebuilt`` open. By then the run had
+The ECO top and the flat checks had not ended when this record was written (05:50 UTC). The ECO
+statistics unit reads SIGNOFF OPEN with only ``rebuilt`` open. By then the run had
 taken 4 h 03 min, against the work order's 5 h 30 min for the whole; the partitions' builds ran
 on a host loaded by other work, and the top's build (5,165 s) shared the host with the ECO lane
 and the partitions' sign-offs, as the schedule intends.

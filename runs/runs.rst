@@ -501,6 +501,16 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - not read
+   * - first full run on the 1.1 flow
+     - clean clone of 3fec289
+     - ``smb_top``
+     - ``7_close``, sign-off (FAIL: ``crossings``, ``constrained``)
+     - +121.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 1,814 (own cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed

@@ -57,7 +57,8 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   1.0 ECO scripts closed on the new partitions at two threads in 3,031 s and 2,934 s, and the ECO
   slice reads SIGNOFF OPEN with only `rebuilt` open (13 cells added, none moved). The top closed
   in 1,189 s (hold +12.1 ps, setup +124.5 ps on its own extraction).
-* The top's sign-off in that run failed `crossings` and `constrained` on one pin: the flattened
+* The top's sign-off in that run (setup +121.6 ps and hold +11.4 ps against +163.7 and +12.4 at
+  1.0, DRC 0, LVS clean) failed `crossings` and `constrained` on one pin: the flattened
   statistics unit ties the scale's sign bit `scale_value[31]` low, so its timing view has no arc
   there. The top's constraints now hold that pin at 0 by case analysis (e6a54dd), which passes
   those checks on the run's top; the top must be built again with it.
