@@ -273,8 +273,31 @@ step for the runtime target.
 Not run or not ended
 --------------------
 
-The ECO top and the flat checks had not ended when this record was written (05:50 UTC). The ECO
-statistics unit reads SIGNOFF OPEN with only ``rebuilt`` open. By then the run had
+The ECO top had not ended when this record was written (06:05 UTC), nor the flat checks'
+bad-input runs. The ECO statistics unit reads SIGNOFF OPEN with only ``rebuilt`` open.
+
+Flat checks
+-----------
+
+The flat clock check passed: 382.4 to 438.7 ps from the ``clk`` port at SS over 14,818 clock
+pins (skew 56.2 ps against 100 ps; 1.0: 396.0 to 449.9 ps, 53.9 ps), and 254.2 to 309.1 ps at FF
+(54.9 ps; 1.0: 48.4 ps), with the spare flops' tied clock pins left out.
+
+The flat timing check failed in every session on its own ``check_setup``, though every slack was
+positive::
+
+   Warning: There are 544 unclocked register/latch pins.
+   FAIL: check_setup reports missing constraints
+   RESULT func SS setup worst 62.6 ps, TNS 0.0 ps, 0 violating endpoints
+   RESULT func FF hold worst 4.9 ps, TNS 0.0 ps, 0 violating endpoints
+
+The 544 pins are the tied clock pins of the spare flops of every partition copy and the top.
+The spare-cell stage had left them out of the flat clock check but not of this one. The check now
+lists the unclocked pins on their own, allows only ``spare_*/CLK`` among them, and fails on any
+other. Run again on this run's databases (``tests/run_flat_sta.sh timing`` of a later commit,
+its own output folder), it passed in all six sessions: ``func`` setup +62.6 ps at SS (1.0: +22.1
+ps) and hold +4.9 ps at FF (1.0: +1.0 ps), ``shift`` setup +774.9 ps at SS. The filter has not
+yet been shown to fail on an unclocked register that is not a spare. By then the run had
 taken 4 h 03 min, against the work order's 5 h 30 min for the whole; the partitions' builds ran
 on a host loaded by other work, and the top's build (5,165 s) shared the host with the ECO lane
 and the partitions' sign-offs, as the schedule intends.

@@ -40,10 +40,33 @@ if {![llength $gated]} {
 }
 
 # Check for unconstrained endpoints
-set setup_log [capture check_setup -verbose]
+set setup_log [capture check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+  -unconstrained_endpoints -loops -generated_clocks]
 puts -nonewline $setup_log
 if {[string trim $setup_log] ne ""} {
   fail "check_setup reports missing constraints"
+}
+
+# Check for unclocked registers
+# Spare flops (spare_* at any level) have their clock pins tied low until a fix
+# uses them, so only their clock pins may be listed.
+set spare_pins 0
+set unclocked {}
+foreach line [split [capture check_setup -verbose -no_clock] "\n"] {
+  set text [string trim $line]
+  if {$text eq "" || [regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $text]} {
+    continue
+  }
+  if {[regexp {(^|/)spare_[^/]*/CLK$} $text]} {
+    incr spare_pins
+    continue
+  }
+  lappend unclocked $line
+}
+puts "Flat timing: $spare_pins tied spare flop clock pins left out of the unclocked check"
+if {[llength $unclocked]} {
+  puts [join $unclocked "\n"]
+  fail "check_setup reports [llength $unclocked] unclocked pins besides the spares"
 }
 
 # Report slack, TNS and violating endpoints

@@ -62,6 +62,9 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   statistics unit ties the scale's sign bit `scale_value[31]` low, so its timing view has no arc
   there. The top's constraints now hold that pin at 0 by case analysis (e6a54dd), which passes
   those checks on the run's top; the top must be built again with it.
+* Flat checks on that run: the flat clock check passes (382.4 to 438.7 ps at SS, skew 56.2 ps).
+  Flat timing first failed on the spare flops' 544 tied clock pins; the check now allows only
+  those, and passes on that run's databases (`func` setup +62.6 ps at SS, hold +4.9 ps at FF).
 * The ECO top's closing stage routes the 87 new `nonfinite` nets as one region over nearly the
   whole die, about 21 to 24 minutes a router pass, and is the longest step left on the critical
   chain of `make signoff`.
