@@ -266,15 +266,17 @@ slices to the error-clear block. Each router pass over it took about 21 to 24 mi
    Closing: region 2 round 1, 1 markers on changed nets, 0 on untouched nets only, 0 of non-default spacing only, 0 to recheck
 
 No marker of the non-default rule appeared, so the time here is the region's size, not the cause
-fixed in the closing stage. At 05:36 UTC its third round was running. This stage is on the
+fixed in the closing stage. Its fourth round was running when the run was stopped. This stage is on the
 critical chain of ``make signoff``; splitting such a region along the nets' routes is the next
 step for the runtime target.
 
 Not run or not ended
 --------------------
 
-The ECO top had not ended when this record was written (06:05 UTC), nor the flat checks'
-bad-input runs. The ECO statistics unit reads SIGNOFF OPEN with only ``rebuilt`` open.
+The run was stopped at 06:01 UTC, 5 h 44 min after its start, in the ECO top's closing stage
+(region 2, its fourth round, after 1 h 43 min in the stage), and with it the flat checks'
+bad-input runs. The ECO top's close, views, sign-off and checks, its hand-off and the ECO
+revision's flat checks were not run to the end. The ECO statistics unit reads SIGNOFF OPEN with only ``rebuilt`` open.
 
 Flat checks
 -----------
