@@ -300,6 +300,6 @@ other. Run again on this run's databases (``tests/run_flat_sta.sh timing`` of a 
 its own output folder), it passed in all six sessions: ``func`` setup +62.6 ps at SS (1.0: +22.1
 ps) and hold +4.9 ps at FF (1.0: +1.0 ps), ``shift`` setup +774.9 ps at SS. The filter has not
 yet been shown to fail on an unclocked register that is not a spare. By then the run had
-taken 4 h 03 min, against the work order's 5 h 30 min for the whole; the partitions' builds ran
+taken 4 h 03 min, against the 5 h 30 min that a release run of both revisions must fit; the partitions' builds ran
 on a host loaded by other work, and the top's build (5,165 s) shared the host with the ECO lane
 and the partitions' sign-offs, as the schedule intends.
