@@ -975,6 +975,21 @@ proc guide_box {net box} {
   }
   return $box
 }
+# The extent of a net's guides and cells, joined to a box that may be empty
+proc net_extent {net box} {
+  set shapes {}
+  foreach guide [$net getGuides] {
+    lappend shapes [$guide getBox]
+  }
+  foreach iterm [$net getITerms] {
+    lappend shapes [[$iterm getInst] getBBox]
+  }
+  foreach shape $shapes {
+    set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    set box [expr {$box eq {} ? $corners : [widen $box $corners]}]
+  }
+  return $box
+}
 foreach region $regions {
   lassign $region box names
 
@@ -994,28 +1009,30 @@ foreach region $regions {
   }
 
   set last_markers {}
+  set route_box $box
+  set route_count [llength $names]
   for {set round 0} {$round <= $rounds} {incr round} {
 
-    # Shrink the grid to the region
-    lassign [grid_span $grid_x [lindex $box 0] [lindex $box 2]] first_x last_x
-    lassign [grid_span $grid_y [lindex $box 1] [lindex $box 3]] first_y last_y
+    # Shrink the grid to the region, or to the nets of a later round
+    lassign [grid_span $grid_x [lindex $route_box 0] [lindex $route_box 2]] first_x last_x
+    lassign [grid_span $grid_y [lindex $route_box 1] [lindex $route_box 3]] first_y last_y
     set window [list [lindex $grid_x $first_x] [lindex $grid_y $first_y] [lindex $grid_x $last_x] [lindex $grid_y $last_y]]
 
     # Keep the die's own edge where the region reaches it
     # A port pin that the window cuts has no access point, and the router
     # then stops (DRT-1231 on the slice's core_reset and scan_in pins).
     foreach side {0 1} {
-      if {[lindex $box $side] <= [lindex $die_box $side]} {
+      if {[lindex $route_box $side] <= [lindex $die_box $side]} {
         lset window $side [lindex $die_box $side]
       }
     }
     foreach side {2 3} {
-      if {[lindex $box $side] >= [lindex $die_box $side]} {
+      if {[lindex $route_box $side] >= [lindex $die_box $side]} {
         lset window $side [lindex $die_box $side]
       }
     }
-    puts [format "Closing: region %d round %d, %d nets, %.2f %.2f %.2f %.2f um, %d x %d gcells" \
-      $region_index $round [llength $names] {*}[lmap value $window {expr {$value / double($dbu)}}] \
+    puts [format "Closing: region %d round %d, %d nets, %d without a wire, %.2f %.2f %.2f %.2f um, %d x %d gcells" \
+      $region_index $round [llength $names] $route_count {*}[lmap value $window {expr {$value / double($dbu)}}] \
       [expr {$last_x - $first_x}] [expr {$last_y - $first_y}]]
     $block setDieArea [odb::new_Rect {*}$window]
     $grid resetGrid
@@ -1063,6 +1080,9 @@ foreach region $regions {
       lappend names $name
       lassign [guide_box $net $box] x0 y0 x1 y1
       set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+      lassign [net_extent $net {}] x0 y0 x1 y1
+      set route_box [widen $route_box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]]
+      incr route_count
       incr round -1
       continue
     }
@@ -1105,13 +1125,29 @@ foreach region $regions {
       }
       incr eco_count
       lappend markers_on_changes [list $rule [lsort $nets] [lsort $insts] $layer $gap]
-      # A clock net of the frozen tree is routed again only if it changed
+      # A clock net of the frozen tree is routed again only if it changed, or
+      # if it alone meets a changed cell. The router takes a net with a wire
+      # as fixed and cannot move a cell: in the top's ECO 2 the M2 wire of the
+      # untouched clknet_0_hclk shorted a new register, and the same marker
+      # came back in three rounds of 24 minutes each.
+      set chosen {}
+      set frozen {}
       foreach name $nets {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
-            (([$net getNonDefaultRule] eq "NULL" && ![dict exists $lifted_rules $name]) || [dict exists $reroute $name])} {
-          dict set neighbours $name $net
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
         }
+        if {([$net getNonDefaultRule] eq "NULL" && ![dict exists $lifted_rules $name]) || [dict exists $reroute $name]} {
+          dict set chosen $name $net
+        } else {
+          dict set frozen $name $net
+        }
+      }
+      if {[dict size $chosen] == 0} {
+        set chosen $frozen
+      }
+      dict for {name net} $chosen {
+        dict set neighbours $name $net
       }
     }
     puts "Closing: region $region_index round $round, $eco_count markers on changed nets, $old_count on untouched nets only, $ndr_count of non-default spacing only, $recheck_count to recheck"
@@ -1132,12 +1168,27 @@ foreach region $regions {
 
     # Route every signal net of those markers again
     # The router takes a net with a wire as fixed, so changed nets lose their
-    # new wires too.
+    # new wires too. Only these nets are without a wire in the next round, so
+    # its window shrinks to their extent with the region's margin: on the
+    # top's ECO 2 each later round had routed one or two nets over the whole
+    # 395 x 214 um region in 24 minutes.
+    set route_box {}
     dict for {name net} $neighbours {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      if {[dict exists $lifted_rules $name]} {
+        $net setNonDefaultRule [dict get $lifted_rules $name]
+        dict unset lifted_rules $name
+      }
+      if {[dict exists $other_guides $name]} {
+        foreach guide [dict get $other_guides $name] {
+          odb::dbGuide_create $net {*}$guide
+        }
+        dict unset other_guides $name
+      }
       if {[dict exists $reroute $name]} {
+        set route_box [net_extent $net $route_box]
         continue
       }
       if {[dict exists $kept_guides $name]} {
@@ -1150,8 +1201,29 @@ foreach region $regions {
       lappend names $name
       lassign [guide_box $net $box] x0 y0 x1 y1
       set box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+      set route_box [net_extent $net $route_box]
       puts "Closing: $name shares a marker with a changed net and is routed again"
     }
+    set route_count [dict size $neighbours]
+    lassign $route_box x0 y0 x1 y1
+
+    # Keep the guides of the region's routed nets off in the next round
+    # Their guides would reach out of its window.
+    foreach name $names {
+      if {[dict exists $neighbours $name] || [dict exists $other_guides $name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      set guides {}
+      foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+      }
+      if {$guides ne {}} {
+        dict set other_guides $name $guides
+        $net clearGuides
+      }
+    }
+    set route_box [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
   }
   incr eco_markers $eco_count
   incr old_markers $old_count
