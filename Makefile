@@ -390,10 +390,12 @@ flat-sta:
 	bash tests/run_flat_sta.sh clock
 
 # Show that both flat checks reject a top without parasitics or without a tree,
+# that the timing check rejects an unclocked register outside the spares,
 # and that the timing check rejects the stock clock gate arcs in shift mode
 flat-sta-bad:
 	bash tests/run_flat_sta.sh bad-timing
 	bash tests/run_flat_sta.sh bad-clock
+	bash tests/run_flat_sta.sh bad-unclocked
 	bash tests/run_flat_sta.sh gate-case
 	bash tests/run_flat_sta.sh bad-gate
 

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 usage() {
-  echo "usage: tests/run_flat_sta.sh timing|clock|bad-timing|bad-clock|bad-gate|gate-case [--top DIR] [--slice DIR]"
+  echo "usage: tests/run_flat_sta.sh timing|clock|bad-timing|bad-clock|bad-unclocked|bad-gate|gate-case [--top DIR] [--slice DIR]"
   echo "       [--stats DIR] [--out DIR] [--jobs N] [--place-db ODB]"
   exit 2
 }
@@ -185,6 +185,21 @@ case $check in
     fi
     echo "Flat: the clock check rejects a top without its clock tree, as it should"
     ;;
+  # Show that a register outside the spares with its clock pin tied fails the timing check
+  bad-unclocked)
+    python3 tests/cases/flat_unclocked_register.py "$top" "$out/bad_unclocked_top"
+    run_sessions tests/flat_timing.tcl "$out/bad_unclocked" "$out/bad_unclocked_top" libs func_SS
+    if verdict "$out/bad_unclocked" TIMING func_SS; then
+      echo "FAIL: the timing check passed a top with an unclocked register"
+      exit 1
+    fi
+    if ! grep -q "^FAIL: check_setup reports 1 unclocked pins besides the spares" "$out/bad_unclocked/func_SS.log"; then
+      echo "FAIL: the timing check failed, but not on the one unclocked register"
+      exit 1
+    fi
+    echo "Flat: the timing check rejects a top with one unclocked register outside the spares, as it should"
+    ;;
+
   # Show that the stock clock gate arcs leave gated registers untimed in shift mode
   bad-gate)
     run_sessions tests/flat_timing.tcl "$out/bad_gate" "$top" stock_libs shift_SS
