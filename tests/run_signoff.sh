@@ -201,6 +201,11 @@ record_flag=()
 if [ "${RECORD:-0}" = 1 ]; then
   record_flag=(--record)
 fi
+# With RELEASE=1 every level is judged under the release bars, where an open
+# item fails.
+if [ "${RELEASE:-0}" = 1 ]; then
+  record_flag+=(--release)
+fi
 signoff_level() {
   launch signoff run "signoff/$1.toml" -j "$2" "${record_flag[@]}"
   local status=$?

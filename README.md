@@ -165,7 +165,7 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `make loop-report-bad LEVEL=smb_stats` | shows that the loop report stops on renamed loop registers and on a SPEF of another database |
 | `make eco-bench-bad` | the ECO revision's protocol and repeat runs against planted faults in `tests/cases/`, each of which must fail |
 | `signoff run signoff/smb_slice_eco.toml` | sign-off of the ECO revision at one level (also `smb_stats_eco`, `smb_top_eco`) |
-| `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks; the ECO revision is edited, signed off and checked the same way in a lane of its own, which starts once the base's partitions are routed and runs beside the base's top, its top starting from the base's closed top; each step's threads are pinned so that steps that can run together stay within 15 (`STATS_CORES` 8, `SLICE_CORES` 6, `TOP_CORES` 7, `TOP_CLOSE_CORES` 9, `ECO_CORES` 2 for each ECO partition, `ECO_TOP_CORES` 6, sign-off `-j` 3 for partitions, `TOP_SIGNOFF_JOBS` 5, `ECO_TOP_SIGNOFF_JOBS` 7), and the host's load is sampled each minute into `build/signoff_run/load.txt` and shown beside each step; each step's start, end and duration go to `build/signoff_run/steps.txt`; `REVISIONS=base` stops after the base revision and `REVISIONS=eco` runs only the ECO revision's steps on a base built there before (or still being built by a run whose step folder `AWAIT_BASE` names; `SIGNOFF_OUT` sets this run's folder, and `ECO_FROM=signoff` starts at the ECO partitions' sign-off, on partitions edited before, `ECO_FROM=top_again` at the second pass of the ECO top's closing stage and `ECO_FROM=top_written` after that pass has written its database; `BASE_FROM=close` starts the base at the top's closing stage, on levels built before), `RECORD=1` writes the figures to `runs/signoff.csv`, `DRY=1` prints the steps' commands without running them |
+| `make signoff` | every level rebuilt to GDS, then `signoff run` at each level and the project's own checks; the ECO revision is edited, signed off and checked the same way in a lane of its own, which starts once the base's partitions are routed and runs beside the base's top, its top starting from the base's closed top; each step's threads are pinned so that steps that can run together stay within 15 (`STATS_CORES` 8, `SLICE_CORES` 6, `TOP_CORES` 7, `TOP_CLOSE_CORES` 9, `ECO_CORES` 2 for each ECO partition, `ECO_TOP_CORES` 6, sign-off `-j` 3 for partitions, `TOP_SIGNOFF_JOBS` 5, `ECO_TOP_SIGNOFF_JOBS` 7), and the host's load is sampled each minute into `build/signoff_run/load.txt` and shown beside each step; each step's start, end and duration go to `build/signoff_run/steps.txt`; `REVISIONS=base` stops after the base revision and `REVISIONS=eco` runs only the ECO revision's steps on a base built there before (or still being built by a run whose step folder `AWAIT_BASE` names; `SIGNOFF_OUT` sets this run's folder, and `ECO_FROM=signoff` starts at the ECO partitions' sign-off, on partitions edited before, `ECO_FROM=top_again` at the second pass of the ECO top's closing stage and `ECO_FROM=top_written` after that pass has written its database; `BASE_FROM=close` starts the base at the top's closing stage, on levels built before), `RECORD=1` writes the figures to `runs/signoff.csv`, `RELEASE=1` judges every level under `signoff run --release` (an open item then fails), `DRY=1` prints the steps' commands without running them |
 | `make flat-sta` | flat timing in every mode and corner, and flat clock insertion and skew from the `clk` port |
 | `make close LEVEL=...` | closing ECO on the routed database: edit scripts in `ECO_TCL`, clock slew and hold repair, at most `CLOSE_MAX_CHANGES` (300) changed instances, only the changed nets routed again; writes `7_close.odb`, `.sdc`, `.v`, `.gds` and the list `close_changes.txt` |
 | `make close-compare LEVEL=...` | the wires of every net in `6_final.odb` and `7_close.odb`, with the nets that differ held to the list |
