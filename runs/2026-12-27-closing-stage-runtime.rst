@@ -255,3 +255,56 @@ The ECO top's close and the base top's close were not run with the change. Neith
 ``make eco`` with its scan chain trace, nor the close stage's second pass (``close-again``, not
 needed on either partition) was run. The before run of the slice was stopped in round 1, so its
 total is not known. The 1.0 figures above are that release's own logs, on a loaded host as well.
+
+The ECO top's later rounds
+--------------------------
+
+In the first full run on the 1.1 flow (``runs/2026-12-27-full-run.rst``, clean clone of 3fec289)
+the ECO top's close grouped its 119 changed nets into three regions. Region 2 held 87 nets in
+a box of 395.0 x 214.4 um (694 x 372 gcells), since three nets of ECO 2 cross the die. Its
+round 0 route took 1,260 s at 6 threads and left 10 markers on changed nets; the next three
+rounds routed four to eight nets again, each over the same whole box, in 1,429 s, 1,496 s and
+longer, and rounds 1 and 2 both ended on one marker (``close_route_drc_2_1.rpt`` and ``_2_2``)::
+
+   violation type: Short
+       srcs: net:clknet_0_hclk inst:u_clear_core/nonfinite_seen\[3\]$_SDFF_PP0_
+       bbox = (67.7830, 216.4500) - (67.8650, 216.4680) on Layer M2
+
+The M2 wire of the untouched clock root net runs over a register that ECO 2 adds. The stage
+routed a frozen clock net again only if it had changed, and the router keeps a net with a wire
+as fixed and cannot move a cell, so no round could remove this marker. The run was stopped in
+round 3.
+
+Two changes were made to the closing stage in c04d162:
+
+* A marker that names a changed cell and only untouched clock nets (whose rules the stage had
+  lifted) routes those clock nets again, with their non-default rule given back. They are then
+  listed as changed nets, as every net that the stage routes again is.
+* A round after the first routes only the nets of its markers, since every other net keeps its
+  wire. Its window shrinks from the region's box to those nets' guides and cells with the
+  region's margin, and the region's other nets give up their guides for that round.
+
+Both were run on that run's ECO top start (``eco_start.odb`` and the start parasitics, inputs
+of 3fec289; ``/var/cache/smb-try-close``) at 4 threads, beside the second full run's partition
+builds (load 15 to 17 on 15 cores). Region 2's round 0 was as before (2,467 s at 4 threads, 10
+markers on changed nets, 2 rechecks). Round 1 routed 8 nets, ``clknet_0_hclk`` among them, in a
+window of 90 x 25 gcells (28.50 to 79.80 um by 208.62 to 223.92 um) in 134 s, and left no
+marker::
+
+   Closing: region 2 round 1, 91 nets, 8 without a wire, 28.50 208.62 79.80 223.92 um, 90 x 25 gcells
+   Closing: region 2 round 1, 0 markers on changed nets, 0 on untouched nets only, 0 of non-default spacing only, 0 to recheck
+   Closing: 0 routing violations, 0 listed nets without a wire
+   Closing: after hold 15.12 ps on 0 endpoints, setup 119.61 ps, 0 slew and 0 capacitance violations
+
+Region 1's second round likewise took a window of 10 x 10 gcells and 11 s (31 s over its whole
+box in the earlier run). The stage took 4,118 s in all, 1,226 s of it in five pin-access passes
+(204 to 311 s each). ``tests/compare_wires.py`` on its input and output passed::
+
+   compare: 10598 nets before, 10676 after
+   compare: 78 added, 0 removed, 46 changed
+   compare: 124 nets named, 124 of them differ, 0 named nets are unchanged
+   PASS: every one of the 124 differing nets is named
+
+``clknet_0_hclk`` is listed there as a neighbour. Not run on this output: the close stage's
+GDS merge and check, its sign-off and the flat checks; the second full run
+(``runs/2026-12-27-second-full-run.rst``) closes the ECO top with the change on the 1.1 top.
