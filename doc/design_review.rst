@@ -231,15 +231,18 @@ every run.
      - ``make spare-report`` (site counts), ``make spare-map`` on the trial placements
        (``runs/2026-12-27-spare-mapping.rst``): ECO 1 and the slice's ECO 2 map wholly, ECO 1's
        branch meets setup at SS by +30.4 ps on placement parasitics; the top's ECO 2 left 7 of
-       38 cells beyond reach on the trial, and 2 (at 21.0 and 21.5 um against 20) on the full
-       run's top with its write-decode site, a listed miss
+       38 cells beyond reach on the trial, and 2 (at 21.0 and 21.5 um against 20) on the first full
+       run's top; with a BUFx2 and an OA21 more at the write-decode site all 38 map on the
+       second full run's top (``runs/2026-12-27-second-full-run.rst``)
    * - F2
      - Views renewed before the last flow change fail ``rebuilt`` in the release run, and a
        second full run does not fit the session.
      - serious
      - Every flow change first, then one recorded full run, then the views and
        ``runs/signoff.csv``, then the release run at that commit under ``--release``.
-     - open: the first full run on the 1.1 flow (``runs/2026-12-27-full-run.rst``)
+     - open: the second full run on the 1.1 flow (``runs/2026-12-27-second-full-run.rst``,
+       clean clone of c04d162, 50 of 50 steps passed) gave the views and ``runs/signoff.csv``
+       committed in 01cec89; the release run at that commit has not been made
    * - F3
      - Fixing the slice's ECO route alone cannot bring ``make signoff`` within the session: the
        chain through the statistics unit, the top and the ECO top took about 6 h 09 min at 1.0
@@ -248,8 +251,9 @@ every run.
      - The closing stage lifts the clock nets' non-default rules for its region routes (all
        three closing stages), and every step's threads are pinned so that steps that can
        overlap stay within 15.
-     - ``runs/2026-12-27-closing-stage-runtime.rst`` (slice ECO 26 min against 3 h 15 min);
-       the full run's step table
+     - ``runs/2026-12-27-closing-stage-runtime.rst`` (slice ECO 26 min against 3 h 15 min;
+       the ECO top's later rounds over their own nets' extent); the second full run's step
+       table: one invocation of both revisions in 5 h 09 min, the ECO top's close 2,319 s
    * - F4
      - The statistics unit has no room for spares: at 49.7% of 12,677 um2 about 38 um2 is left,
        and a grid of clusters needs 55 to 60 um2.

@@ -569,9 +569,13 @@ and RTL 2b1c177 keeps, and every level of both revisions reads SIGNOFF PASS, als
   (``eco/smb_top_masters.tcl``); the top's grid, IR and LVS checks pass on it.
 
 Release 1.1 is in work and not cut. It rebuilds both revisions on a base with flat arithmetic
-synthesis, an 18-word output store and spare cells, so its views differ from 1.0's, and each
-configuration's ``rebuilt`` check stands in ``signoff/pending`` until the views of its first
-full run are copied in with ``make release-views``. The release run then follows at that commit.
+synthesis, an 18-word output store and spare cells, so its views differ from 1.0's. The views of
+the second full run on the 1.1 flow (run record "Second full run on the 1.1 flow", from a clean
+clone of c04d162, 50 of 50 steps passed in 5 h 09 min) are in ``release/base/`` and
+``release/eco/`` since 01cec89, with that run's ``runs/signoff.csv``, and no ``rebuilt`` row is
+pending. The release run follows at that commit: ``make signoff RELEASE=1`` from a clean clone
+with an empty ``build/``, which judges every level under ``signoff run --release`` and compares
+every figure with ``runs/signoff.csv``.
 
 Threads of make signoff
 -----------------------

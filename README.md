@@ -42,9 +42,11 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   `runs/2026-12-27-output-store.rst`).
 * Every level carries spare cells in clusters on a 20 um grid and at the 1.0 ECO sites
   (integration notes, Spare cells). ECO 1 and the slice's ECO 2 of 1.0 map wholly onto the
-  placed spares; the top's ECO 2 maps 36 of its 38 cells, and its `hwdata[1]` buffer and one
-  OA21 find their nearest spares at 21.0 and 21.5 um, beyond the 20 um reach, a listed miss
-  (`runs/2026-12-27-spare-mapping.rst`).
+  placed spares (`runs/2026-12-27-spare-mapping.rst`). The top's ECO 2 mapped 36 of its 38
+  cells on the first full run's top (its `hwdata[1]` buffer and one OA21 at 21.0 and 21.5 um,
+  beyond the 20 um reach); with a BUFx2 and an OA21 more at the write-decode site it maps all 38
+  on the second full run's top, those two at 1.39 and 18.06 um
+  (`runs/2026-12-27-second-full-run.rst`).
 * The closing stage lifts the untouched clock nets' non-default rules for its region routes:
   the slice's ECO closed in 26 min at four threads, against 3 h 15 min in the 1.0 log
   (`runs/2026-12-27-closing-stage-runtime.rst`). `make signoff` pins every step's threads
@@ -57,22 +59,30 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   1.0 ECO scripts closed on the new partitions at two threads in 3,031 s and 2,934 s, and the ECO
   slice reads SIGNOFF OPEN with only `rebuilt` open (13 cells added, none moved). The top closed
   in 1,189 s (hold +12.1 ps, setup +124.5 ps on its own extraction).
-* The top's sign-off in that run (setup +121.6 ps and hold +11.4 ps against +163.7 and +12.4 at
-  1.0, DRC 0, LVS clean) failed `crossings` and `constrained` on one pin: the flattened
+* The top's sign-off in that run failed `crossings` and `constrained` on one pin: the flattened
   statistics unit ties the scale's sign bit `scale_value[31]` low, so its timing view has no arc
-  there. The top's constraints now hold that pin at 0 by case analysis (e6a54dd), which passes
-  those checks on the run's top; the top must be built again with it.
-* Flat checks on that run: the flat clock check passes (382.4 to 438.7 ps at SS, skew 56.2 ps).
-  Flat timing first failed on the spare flops' 544 tied clock pins; the check now allows only
-  those, and passes on that run's databases (`func` setup +62.6 ps at SS, hold +4.9 ps at FF).
-* The ECO top's closing stage routes the 87 new `nonfinite` nets as one region over nearly the
-  whole die, about 21 to 24 minutes a router pass, and is the longest step left on the critical
-  chain of `make signoff`.
-* Open: a full run with that change (the partitions are unaffected), then the 1.1 release views and the release run at their commit, in that order
-  (design review F2). Until then the committed release views are 1.0's, each level's `rebuilt`
-  check is a pending row, and the target tables below give release 1.0's figures. ECO 1's
-  branch keeps +30.4 ps at SS on placement parasitics in the 1.1 netlist (+151.9 ps at 1.0),
-  which a metal-only ECO 1 on the spares would need restored.
+  there. The top's constraints hold that pin at 0 by case analysis (e6a54dd). That run's ECO top
+  close was stopped in its fourth round over a 395 x 214 um region, on a short between the
+  untouched clock root `clknet_0_hclk` and a new register that no round could remove. The
+  closing stage now routes such a clock net again, and routes each later round only over its own
+  nets' extent (c04d162, `runs/2026-12-27-closing-stage-runtime.rst`).
+* The second full run (`make signoff RECORD=1` from a clean clone of c04d162,
+  `runs/2026-12-27-second-full-run.rst`) passed 50 of 50 steps in one invocation in 5 h 09 min,
+  on a host that was idle except for a 4-thread closing-stage trial in its first 68 minutes.
+  Every level of both revisions read SIGNOFF OPEN with only `rebuilt` (and at the tops `levels`)
+  open, since the committed views were still 1.0's: setup / hold WNS +62.6 / +4.1 ps (slice),
+  +67.1 / +2.1 ps (statistics unit), +129.7 / +14.9 ps (top), +62.6 / +6.0, +27.3 / +5.4 and
+  +128.1 / +14.8 ps in the ECO revision; DRC and LVS passed at every level. The ECO top closed in
+  2,319 s, with 57 cells added and none moved. Flat timing passed in `func` and `shift` at SS, TT
+  and FF in both revisions, and the flat clock check passed (47.7 ps of skew at SS).
+* That run's views of both revisions and its `runs/signoff.csv` are committed in 01cec89, and
+  no `rebuilt` row is pending. `make signoff RELEASE=1` judges every level under
+  `signoff run --release` inside the one invocation.
+* Open: the release run, `make signoff RELEASE=1` from a clean clone of 01cec89 (design review
+  F2); until it passes, release 1.0 stays current and the target tables below give release 1.0's
+  figures. The statistics unit's ECO revision keeps +27.3 ps of setup at SS, on ECO 1's branch
+  into the scale operand (+67.1 ps in the base); on placement parasitics that branch had
+  +30.4 ps (+151.9 ps at 1.0), which a metal-only ECO 1 on the spares would need restored.
 
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
