@@ -161,9 +161,9 @@ register case, which 9691632 adds after c04d162.
 Not run in this record
 ----------------------
 
-``signoff run --release`` was run afterwards on this run's databases with 01cec89's views (see
-below when it ended); the release run itself, ``make signoff RELEASE=1`` from a clean clone of
-01cec89, was not run. ``make spare-report`` and the partitions' ``make spare-map`` were not run on this run's
+The release run itself, ``make signoff RELEASE=1`` from a clean clone of 01cec89, was not run.
+``signoff run --release`` was not run on the two tops: their ``levels`` check reads the
+partitions' reports in the run's own folders, which say OPEN. ``make spare-report`` and the partitions' ``make spare-map`` were not run on this run's
 placements (the partitions' inputs are the first full run's); the top's map follows.
 
 Spare map of the top
@@ -177,3 +177,17 @@ OA21 at 18.06 um (21.5 um), within the 20 um reach
 (``runs/excerpts/spare_map_smb_top_second_full_run.txt``)::
 
    38 ECO cells on spares and 0 without one, no other cell added, moved or resized unless listed below
+
+The partitions under the release bars
+-------------------------------------
+
+After 01cec89 the run's clone was brought to that commit (its views, ``runs/signoff.csv`` and
+pending list; no flow file differs from c04d162) and ``signoff run LEVEL.toml --release -j 3
+--out build/signoff/LEVEL_release`` was run on the run's databases for the four partitions, side
+by side. Each read SIGNOFF PASS with 31 checks passed, ``rebuilt`` (4 of 4 items) and ``record``
+(every figure equal to ``runs/signoff.csv``) among them::
+
+   SIGNOFF PASS smb_slice: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS smb_stats: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS smb_slice_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS smb_stats_eco: 31 passed; not applicable: antenna, levels, faults

@@ -76,8 +76,10 @@ Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
   2,319 s, with 57 cells added and none moved. Flat timing passed in `func` and `shift` at SS, TT
   and FF in both revisions, and the flat clock check passed (47.7 ps of skew at SS).
 * That run's views of both revisions and its `runs/signoff.csv` are committed in 01cec89, and
-  no `rebuilt` row is pending. `make signoff RELEASE=1` judges every level under
-  `signoff run --release` inside the one invocation.
+  no `rebuilt` row is pending. On that run's databases the four partitions then read SIGNOFF
+  PASS under `signoff run --release` with those views, 31 checks each, every figure equal to
+  `runs/signoff.csv`. `make signoff RELEASE=1` judges every level under `signoff run --release`
+  inside the one invocation.
 * Open: the release run, `make signoff RELEASE=1` from a clean clone of 01cec89 (design review
   F2); until it passes, release 1.0 stays current and the target tables below give release 1.0's
   figures. The statistics unit's ECO revision keeps +27.3 ps of setup at SS, on ECO 1's branch
