@@ -240,9 +240,12 @@ every run.
      - serious
      - Every flow change first, then one recorded full run, then the views and
        ``runs/signoff.csv``, then the release run at that commit under ``--release``.
-     - open: the second full run on the 1.1 flow (``runs/2026-12-27-second-full-run.rst``,
-       clean clone of c04d162, 50 of 50 steps passed) gave the views and ``runs/signoff.csv``
-       committed in 01cec89; the release run at that commit has not been made
+     - closed: the second full run on the 1.1 flow (run record "Second full run on the 1.1
+       flow", clean clone of c04d162, 50 of 50 steps passed) gave the views and
+       ``runs/signoff.csv`` committed in 01cec89; the release run, ``make signoff RELEASE=1``
+       from a clean clone of 18fec83 (run record "Release 1.1 run"), passed 50 of 50 steps in
+       4 h 32 min with every level of both revisions at SIGNOFF PASS under ``--release``,
+       ``rebuilt`` and ``record`` among the checks
    * - F3
      - Fixing the slice's ECO route alone cannot bring ``make signoff`` within the session: the
        chain through the statistics unit, the top and the ECO top took about 6 h 09 min at 1.0

@@ -558,7 +558,7 @@ Release 1.0 is commit 2b1c177 (run record "Release 1.0 run: both revisions from 
 of b16c3ed"). ``make signoff`` built both revisions from a clean clone of b16c3ed, whose flow
 and RTL 2b1c177 keeps, and every level of both revisions reads SIGNOFF PASS, also under
 ``signoff run --release`` on that run's databases, with no pending row. The views in
-``release/base/`` and ``release/eco/`` are that release's. These items were open at 1.0:
+``release/base/`` and ``release/eco/`` at 2b1c177 are that release's. These items were open at 1.0:
 
 * The 7 h 45 min that the 1.0 run record gives for one ``make signoff`` of both revisions is an
   estimate from the step times of a run in three parts, on a host that ran other builds at the
@@ -568,14 +568,21 @@ and RTL 2b1c177 keeps, and every level of both revisions reads SIGNOFF PASS, als
 * The rebuilt slices' supply pins in the ECO top are connected as plain pins, not special ones
   (``eco/smb_top_masters.tcl``); the top's grid, IR and LVS checks pass on it.
 
-Release 1.1 is in work and not cut. It rebuilds both revisions on a base with flat arithmetic
-synthesis, an 18-word output store and spare cells, so its views differ from 1.0's. The views of
-the second full run on the 1.1 flow (run record "Second full run on the 1.1 flow", from a clean
-clone of c04d162, 50 of 50 steps passed in 5 h 09 min) are in ``release/base/`` and
-``release/eco/`` since 01cec89, with that run's ``runs/signoff.csv``, and no ``rebuilt`` row is
-pending. The release run follows at that commit: ``make signoff RELEASE=1`` from a clean clone
-with an empty ``build/``, which judges every level under ``signoff run --release`` and compares
-every figure with ``runs/signoff.csv``.
+Release 1.1 is commit 18fec83 (run record "Release 1.1 run"). It rebuilds both revisions on a
+base with flat arithmetic synthesis, an 18-word output store and spare cells. Its views, in
+``release/base/`` and ``release/eco/`` since 01cec89, and ``runs/signoff.csv`` are those of the
+second full run on the 1.1 flow (run record "Second full run on the 1.1 flow", clean clone of
+c04d162). ``make signoff RELEASE=1`` from a clean clone of 18fec83 with an empty ``build/``
+passed 50 of 50 steps in one invocation in 4 h 32 min, and every level of both revisions read
+SIGNOFF PASS under ``signoff run --release``, with the rebuilt views equal to the committed ones,
+every figure equal to ``runs/signoff.csv`` and no pending row. These items are open at 1.1:
+
+* The statistics unit's ECO revision keeps +27.3 ps of setup at SS on ECO 1's branch into the
+  scale operand (+67.1 ps in the base). A metal-only ECO 1 on the spares had +30.4 ps on
+  placement parasitics.
+* ``make spare-report`` and the partitions' ``make spare-map`` were last run on the first full
+  run's placements; the partitions' inputs have not changed since.
+* The rebuilt slices' supply pins in the ECO top are connected as plain pins, as at 1.0.
 
 Threads of make signoff
 -----------------------

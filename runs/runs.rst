@@ -571,6 +571,66 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,823 (own cells)
+   * - release 1.1 run
+     - clean clone of 18fec83
+     - ``smb_slice``
+     - ``6_final``, sign-off under ``--release`` (PASS)
+     - +62.6
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 2,461 (cells)
+   * - release 1.1 run
+     - clean clone of 18fec83
+     - ``smb_stats``
+     - ``6_final``, sign-off under ``--release`` (PASS)
+     - +67.1
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 4,122 (cells)
+   * - release 1.1 run
+     - clean clone of 18fec83
+     - ``smb_top``
+     - ``7_close``, sign-off under ``--release`` (PASS)
+     - +129.7
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 1,814 (own cells)
+   * - release 1.1 run, ECO revision
+     - clean clone of 18fec83
+     - ``smb_slice_eco``
+     - ``7_close``, sign-off under ``--release`` (PASS)
+     - +62.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 2,462 (cells)
+   * - release 1.1 run, ECO revision
+     - clean clone of 18fec83
+     - ``smb_stats_eco``
+     - ``7_close``, sign-off under ``--release`` (PASS)
+     - +27.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 4,124 (cells)
+   * - release 1.1 run, ECO revision
+     - clean clone of 18fec83
+     - ``smb_top_eco``
+     - ``7_close``, sign-off under ``--release`` (PASS)
+     - +128.1
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 1,823 (own cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -633,6 +693,10 @@ Records:
 * ``2026-12-27-second-full-run.rst``: the second ``make signoff`` on the 1.1 flow, from a clean
   clone of c04d162: 50 of 50 steps passed in 5 h 09 min, each level's sign-off and the flat
   checks of both revisions; its views and ``runs/signoff.csv`` are committed in 01cec89.
+* ``2026-12-27-release-run-1.1.rst``: release 1.1, ``make signoff RELEASE=1`` from a clean clone
+  of 18fec83: 50 of 50 steps passed in 4 h 32 min, every level of both revisions at SIGNOFF PASS
+  under ``--release``, every figure equal to ``runs/signoff.csv``; the flat checks of both
+  revisions.
 
 ``smb_slice_routed.png`` and ``smb_stats_routed.png`` are of the full run with the chains
 stitched by clock leaf (the partitions' ``6_final``), ``smb_top_routed.png`` is the top's

@@ -10,81 +10,53 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 ![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-**Release 1.0 is commit 2b1c177, and it is the current release.** Release 1.1 is in work on
-`main` and is not cut yet; its status is below. To rebuild release 1.0, check out 2b1c177 in a
-clean clone, make `build/` a link to a scratch disk and run `make signoff` there (its thread
-counts were `NUM_CORES` = 7 and `ECO_CORES` = 4). `make signoff` built and signed off both
-revisions of 1.0 from a clean clone of b16c3ed, in three parts in one clone and build folder,
-the last at 2b1c177, which differs from b16c3ed only in the ECO top's committed release views
-and in records (`runs/2026-12-26-release-run.rst`):
+**Release 1.1 is commit 18fec83, and it is the current release.** `make signoff RELEASE=1` from
+a clean clone of 18fec83, with an empty `build/` and the default thread counts, passed 50 of 50
+steps of both revisions in one invocation in 4 h 32 min on an idle host, and every level of both
+revisions read SIGNOFF PASS under `signoff run --release`: the rebuilt views equal to the
+committed ones in `release/base/` and `release/eco/`, every figure equal to `runs/signoff.csv`,
+and no pending row (run record "Release 1.1 run"). To rebuild release 1.1, check out
+18fec83 in a clean clone, make `build/` a link to a scratch disk and run
+`make signoff RELEASE=1` there. Later commits on `main` change only records unless they say
+otherwise.
 
-* Closed at 1.0. Both revisions read SIGNOFF PASS at `smb_slice`, `smb_stats` and `smb_top`,
-  and again under `signoff run --release`, with the committed release views (`release/base/`,
-  `release/eco/`) equal to the rebuilt ones. Flat timing passes in `func` and `shift` at SS, TT
-  and FF in both revisions, and the flat clock check passes at SS (53.9 ps of skew against
-  100 ps) and FF (48.4 ps base, 48.5 ps ECO). Both partitions pass their utilization limits
-  after routing (45.6% against 46%, 49.7% against 50%). The two ECOs are scripts on the routed
-  base, proved equivalent to the changed RTL, within the limits of 300 cells per partition with
-  nothing moved.
-* Open at 1.0. The record's 7 h 45 min for one `make signoff` is an estimate from the step times
-  of that three-part run, on a host that ran other builds at the same time; it is not the
-  flow's own time on an idle host. Most of it was the slice's ECO closing stage (3 h 21 min at
-  four threads). The ECO top's rebuilt slices have plain, not special, supply pins in its
-  database. Figures that rest on the typical-only SRAM views are estimates.
+Release 1.0 is commit 2b1c177. To rebuild it, check out 2b1c177 in a clean clone, make `build/`
+a link to a scratch disk and run `make signoff` there (its thread counts were `NUM_CORES` = 7
+and `ECO_CORES` = 4); its record is the run record "Release 1.0 run: both revisions from a clean clone of b16c3ed", from a clean clone of
+b16c3ed in three parts, the last at 2b1c177.
 
-Release 1.1 on `main` (area recovery and spare cells; design review F1 to F5):
+Changes from 1.0 to 1.1 (area recovery and spare cells; design review F1 to F5):
 
 * The arithmetic modules are synthesized inside their units, and each slice's output store
   holds 18 words with the 24 credits unchanged. At placement the statistics unit went from
   46,138 cells (6,436 tie cells, 5,623.8 um2) to 31,074 with 440 spares (3,970.5 um2), and the
   slice from 22,895 to 16,769 with 410 spares (2,289.5 um2); setup WNS at placement rose from
-  +13.1 to +93.0 ps and from +43.4 to +89.1 ps (`runs/2026-12-27-spare-cells.rst`,
-  `runs/2026-12-27-output-store.rst`).
+  +13.1 to +93.0 ps and from +43.4 to +89.1 ps (run record "Spare cells and flat arithmetic on trial placements",
+  run record "Output store of 18 words").
 * Every level carries spare cells in clusters on a 20 um grid and at the 1.0 ECO sites
   (integration notes, Spare cells). ECO 1 and the slice's ECO 2 of 1.0 map wholly onto the
-  placed spares (`runs/2026-12-27-spare-mapping.rst`). The top's ECO 2 mapped 36 of its 38
-  cells on the first full run's top (its `hwdata[1]` buffer and one OA21 at 21.0 and 21.5 um,
-  beyond the 20 um reach); with a BUFx2 and an OA21 more at the write-decode site it maps all 38
-  on the second full run's top, those two at 1.39 and 18.06 um
-  (`runs/2026-12-27-second-full-run.rst`).
-* The closing stage lifts the untouched clock nets' non-default rules for its region routes:
-  the slice's ECO closed in 26 min at four threads, against 3 h 15 min in the 1.0 log
-  (`runs/2026-12-27-closing-stage-runtime.rst`). `make signoff` pins every step's threads
-  within the 15 cores and records the host's load beside each step.
-* The first full run on the 1.1 flow (`make signoff` from a clean clone of 3fec289,
-  `runs/2026-12-27-full-run.rst`) built and signed off both partitions: each reads SIGNOFF OPEN
-  with 29 checks passed and only `rebuilt` open, since the committed views are 1.0's. Setup WNS
-  at SS is +62.6 ps in the slice and +67.1 ps in the statistics unit (+42.8 and +22.1 ps at
-  1.0), hold WNS at FF +4.1 and +2.1 ps (+3.0 and +1.0), routed utilization 40.0% and 36.7%. Both
-  1.0 ECO scripts closed on the new partitions at two threads in 3,031 s and 2,934 s, and the ECO
-  slice reads SIGNOFF OPEN with only `rebuilt` open (13 cells added, none moved). The top closed
-  in 1,189 s (hold +12.1 ps, setup +124.5 ps on its own extraction).
-* The top's sign-off in that run failed `crossings` and `constrained` on one pin: the flattened
-  statistics unit ties the scale's sign bit `scale_value[31]` low, so its timing view has no arc
-  there. The top's constraints hold that pin at 0 by case analysis (e6a54dd). That run's ECO top
-  close was stopped in its fourth round over a 395 x 214 um region, on a short between the
-  untouched clock root `clknet_0_hclk` and a new register that no round could remove. The
-  closing stage now routes such a clock net again, and routes each later round only over its own
-  nets' extent (c04d162, `runs/2026-12-27-closing-stage-runtime.rst`).
-* The second full run (`make signoff RECORD=1` from a clean clone of c04d162,
-  `runs/2026-12-27-second-full-run.rst`) passed 50 of 50 steps in one invocation in 5 h 09 min,
-  on a host that was idle except for a 4-thread closing-stage trial in its first 68 minutes.
-  Every level of both revisions read SIGNOFF OPEN with only `rebuilt` (and at the tops `levels`)
-  open, since the committed views were still 1.0's: setup / hold WNS +62.6 / +4.1 ps (slice),
-  +67.1 / +2.1 ps (statistics unit), +129.7 / +14.9 ps (top), +62.6 / +6.0, +27.3 / +5.4 and
-  +128.1 / +14.8 ps in the ECO revision; DRC and LVS passed at every level. The ECO top closed in
-  2,319 s, with 57 cells added and none moved. Flat timing passed in `func` and `shift` at SS, TT
-  and FF in both revisions, and the flat clock check passed (47.7 ps of skew at SS).
-* That run's views of both revisions and its `runs/signoff.csv` are committed in 01cec89, and
-  no `rebuilt` row is pending. On that run's databases the four partitions then read SIGNOFF
-  PASS under `signoff run --release` with those views, 31 checks each, every figure equal to
-  `runs/signoff.csv`. `make signoff RELEASE=1` judges every level under `signoff run --release`
-  inside the one invocation.
-* Open: the release run, `make signoff RELEASE=1` from a clean clone of 01cec89 (design review
-  F2); until it passes, release 1.0 stays current and the target tables below give release 1.0's
-  figures. The statistics unit's ECO revision keeps +27.3 ps of setup at SS, on ECO 1's branch
-  into the scale operand (+67.1 ps in the base); on placement parasitics that branch had
+  placed spares (run record "Release 1.0 ECOs mapped onto the spares of the 1.1 trial placement"), and the top's ECO 2 maps all 38 of its
+  cells on the second full run's top, the farthest at 18.06 um against the 20 um reach
+  (run record "Second full run on the 1.1 flow").
+* The closing stage lifts the untouched clock nets' non-default rules for its region routes,
+  routes a clock net that shorts a changed cell again with its rule, and routes each later round
+  only over its own nets' extent: the slice's ECO closed in 26 min at four threads, against
+  3 h 15 min in the 1.0 log (run record "Closing stage runtime: the clock tree's non-default rule in the region routes"). `make signoff` pins
+  every step's threads within the 15 cores and records the host's load beside each step.
+* The top's constraints hold the statistics unit's constant `scale_value[31]` at 0 by case
+  analysis, and flat timing rejects a non-spare register without a clock.
+* Figures of the release run against 1.0, setup at SS / hold at FF: slice +62.6 / +4.1 ps
+  (+42.8 / +3.0), statistics unit +67.1 / +2.1 ps (+22.1 / +1.0), top +129.7 / +14.9 ps
+  (+163.7 / +12.4); ECO revision +62.6 / +6.0, +27.3 / +5.4 and +128.1 / +14.8 ps (+42.8 / +5.3,
+  +22.1 / +5.4, +162.9 / +13.4). Routed utilization 40.0% and 36.7% (45.6% and 49.7% at 1.0).
+  The ECOs added 13, 21 and 57 cells, none moved.
+* Open at 1.1: the statistics unit's ECO revision keeps +27.3 ps of setup at SS, on ECO 1's
+  branch into the scale operand (+67.1 ps in the base); on placement parasitics that branch had
   +30.4 ps (+151.9 ps at 1.0), which a metal-only ECO 1 on the spares would need restored.
+  `make spare-report` and the partitions' `make spare-map` were last run on the first full run's
+  placements; the partitions' inputs have not changed since. Figures that rest on the typical-only SRAM
+  views are estimates. The ECO top's rebuilt slices have plain, not special, supply pins in its
+  database (as at 1.0).
 
 Each slice has one FP32 lane (`LANES` = 1
 in `rtl/smb_pkg.sv`), the lane count that brings the slice nearest its planned size, so the
@@ -98,42 +70,44 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 
 ## Targets and measured results
 
-Every figure is from the release 1.0 run (`runs/2026-12-26-release-run.rst`: `make signoff`
-from a clean clone of b16c3ed, the ECO top's sign-off and the ECO revision's flat checks at
-2b1c177), unless the row names another run. The base's figures equal those of the earlier runs
-of record (partitions of df1c364, top closed with the clock balance at 7904eb5).
+Every figure is from the release 1.1 run (run record "Release 1.1 run":
+`make signoff RELEASE=1` from a clean clone of 18fec83), unless the row names another run. Its
+sign-off and flat figures equal those of the second full run on the 1.1 flow
+(run record "Second full run on the 1.1 flow"), which made the committed views and
+`runs/signoff.csv`. Release 1.0's figures are in its run record.
 
 Base revision:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +42.8 ps slice, +22.1 ps statistics unit, +163.7 ps top's own paths, +22.1 ps flat; hold WNS +3.0 ps slice, +1.0 ps statistics unit, +12.4 ps top (at FF), +1.0 ps flat | sign-off and flat timing |
+| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +62.6 ps slice, +67.1 ps statistics unit, +129.7 ps top's own paths, +62.6 ps flat; hold WNS +4.1 ps slice, +2.1 ps statistics unit, +14.9 ps top (at FF), +4.9 ps flat | sign-off and flat timing |
 | fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off |
-| scan shift | 10 ns | shift-mode setup met at every level (flat +591.0 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run |
+| scan shift | 10 ns | shift-mode setup met at every level (flat +773.3 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run |
 | throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | sign-off bench |
 | port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off | sign-off |
-| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 396.0 to 449.9 ps at SS (skew 53.9 ps); 262.6 to 311.0 ps at FF (skew 48.4 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off |
+| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 394.7 to 442.4 ps at SS (skew 47.7 ps); 261.9 to 311.6 ps at FF (skew 49.7 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off |
 | top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,280 um2), channels 5.67 to 11.88 um | floorplan check |
-| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280.3 um2 | sign-off goals |
-| utilization (final) | slice 46%, statistics unit 50% | 45.6% and 49.7% after routing | floorplan check |
+| die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280 um2 | sign-off goals |
+| utilization (final) | slice 46%, statistics unit 50% | 40.0% and 36.7% after routing | floorplan check |
 | routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check |
-| SLVT share | at most 25% at each level | 1.6% slice, 1.3% statistics unit, 6.4% top | floorplan check |
-| static IR drop | 1.5% per level (3% shared) | 0.41% slice, 0.91% statistics unit, 1.20% top | sign-off |
-| DRC, LVS | clean | 0 DRC and LVS clean at every level | sign-off |
-| scan chains | full scan, at most about 1,000 flops a chain | slice 645, statistics unit 806, top 516 (clk) and 93 (hclk); every chain of every level traced and flushed (the top on its closed netlist) | scan shift run |
-| cells | slice 22,000, statistics unit 22,000, top 10,000 | 18,979 (LANES = 1; 31,796 with 2), 39,029, 5,438 top's own logic | synthesis; LANES = 2 from `runs/2026-12-24-trial-netlist.rst` |
+| SLVT share | at most 25% at each level | 2.0% slice, 1.8% statistics unit, 5.2% top | floorplan check |
+| static IR drop | 1.5% per level (3% shared) | 0.36% slice, 0.91% statistics unit, 1.19% top (VDD; VSS lower) | sign-off |
+| DRC, LVS | clean | DRC and LVS pass at every level | sign-off |
+| scan chains | full scan, at most about 1,000 flops a chain | slice 601, statistics unit 781, top 516 (clk) and 93 (hclk), spare scan flops off the chains; every chain of every level traced and flushed (the top on its closed netlist) | floorplan check and scan shift run |
+| cells | slice 22,000, statistics unit 22,000, top 10,000 | 15,085, 29,620, 5,438 top's own logic (sign-off's synthesized cell count, spares included) | sign-off |
+| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its ECO's use by kind and clock; both 1.0 ECOs map onto the placed spares | `make spare-report` on the first full run (`runs/excerpts/spares_*.txt`); `make spare-map` on the first full run's partitions and the second full run's top |
 | bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off |
-| release | SIGNOFF PASS under `--release` | PASS at every level, 31 checks each, `rebuilt` and `record` among them | `signoff run --release` on the run's databases |
+| release | SIGNOFF PASS under `--release` | PASS at every level (31 checks each), `rebuilt` and `record` among them | the release run |
 
 ECO revision (ECO 1 in `smb_stats`, ECO 2 in `smb_slice` and `smb_top`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | `smb_slice_eco` PASS (setup +42.8 ps, hold +5.3 ps), `smb_stats_eco` PASS (+22.1 ps, +5.4 ps), `smb_top_eco` PASS (+162.9 ps, +13.4 ps; no slew miss), DRC 0, LVS clean and IR drop 0.41%, 0.91% and 1.20% | sign-off, second and third parts |
-| release | SIGNOFF PASS under `--release` | `smb_slice_eco` and `smb_stats_eco` PASS, 31 checks each; `smb_top_eco` PASS, 32 checks | `signoff run --release` on the run's databases |
-| flat timing and clock | as the base | timing PASS in `func` and `shift` at SS, TT and FF (`func` setup +22.1 ps at SS, hold +5.3 ps at FF); clock 396.0 to 449.9 ps at SS (skew 53.9 ps), 262.6 to 311.1 ps at FF (48.5 ps) | flat checks, third part |
-| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 24 cells added; ECO 2: slice 13, top 61 added; none removed, resized or moved; the frozen check passes at every level | sign-off's database comparison |
-| ECO 1 margin | setup margin on the max-select path | routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1, worst path into the loop registers +259.6 and +253.5 ps; the 20 logic gates 0.4 to 5.7 um from the loop's cells | `make loop-report LEVEL=smb_stats` on the release run's databases |
+| sign-off | SIGNOFF PASS at every level | `smb_slice_eco` PASS (setup +62.6 ps, hold +6.0 ps), `smb_stats_eco` PASS (+27.3 ps, +5.4 ps), `smb_top_eco` PASS (+128.1 ps, +14.8 ps), DRC and LVS pass, IR drop 0.36%, 0.91% and 1.19% | the release run |
+| release | SIGNOFF PASS under `--release` | `smb_slice_eco` and `smb_stats_eco` PASS, 31 checks each; `smb_top_eco` PASS, 32 checks | the release run |
+| flat timing and clock | as the base | timing PASS in `func` and `shift` at SS, TT and FF (`func` setup +27.3 ps at SS, hold +7.0 ps at FF); clock 394.7 to 442.4 ps at SS (skew 47.7 ps), 261.9 to 311.6 ps at FF (49.7 ps) | the release run |
+| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added; ECO 2: slice 13, top 57 added; none removed, resized or moved; the frozen check passes at every level | sign-off's database comparison |
+| ECO 1 margin | setup margin on the max-select path | release 1.0, routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1; at 1.1 the revision's worst setup path is ECO 1's branch `u_scale/compare_select[0]` to `u_scale/operand_smaller[31]` at +27.3 ps; `make loop-report` was not run at 1.1 | release 1.0 run; worst-path excerpt of the second full run |
 | equivalence | the layout equals the changed RTL | equiv check passes at every level of the revision | sign-off |
 | scan and four-state | chains flushed on the ECO netlists | scan shift and four-state runs pass on the ECO netlists | scan shift and four-state runs |
 
