@@ -580,8 +580,6 @@ every figure equal to ``runs/signoff.csv`` and no pending row. These items are o
 * The statistics unit's ECO revision keeps +27.3 ps of setup at SS on ECO 1's branch into the
   scale operand (+67.1 ps in the base). A metal-only ECO 1 on the spares had +30.4 ps on
   placement parasitics.
-* ``make spare-report`` and the partitions' ``make spare-map`` were last run on the first full
-  run's placements; the partitions' inputs have not changed since.
 * The rebuilt slices' supply pins in the ECO top are connected as plain pins, as at 1.0.
 
 Threads of make signoff

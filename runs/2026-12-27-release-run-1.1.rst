@@ -199,10 +199,26 @@ committed views and ``runs/signoff.csv``: the flow repeats with the thread count
 committed views were not written again; ``rebuilt`` compared this run's views with them and
 passed at every level.
 
+Spare cells on this run's placements
+------------------------------------
+
+After the run, ``make spare-report LEVEL=... CHECK_STAGE=3_place`` and ``make spare-map
+LEVEL=...`` (the top's with ``ECO_SLICE_LEF`` naming this run's ECO slice view) were run on its
+placed levels at one thread each, while CI ran on the host. All six passed:
+
+* The spare tables hold every site at twice its 1.0 ECO's use by kind and clock: 410 spares in
+  30 clusters in the slice, 440 in 32 in the statistics unit, 1,824 in 131 at the top, the
+  farthest register 15.1, 15.1 and 15.4 um from a cluster centre (one, one and two beyond
+  15 um). The partitions' tables equal the committed ones of the first full run (``6_final``)
+  but for the utilization line of the other stage; the top's table adds the write-decode site's
+  BUFx2 and OA21 rows of c04d162 (``runs/excerpts/spares_smb_top_release_1.1.txt``).
+* Every 1.0 ECO cell took a spare of its master: 9 in the slice, 20 in the statistics unit and 38
+  at the top, 0 without one. The partitions' maps equal the first full run's line for line, and
+  the top's the second full run's.
+
 Not run in this record
 ----------------------
 
-``make spare-report`` and ``make spare-map`` were not run on this run's placements; the top's
-map was run on the second full run's placement (38 of 38 ECO 2 cells on spares), and the
-partitions' on the first full run's. The worst-path excerpts in ``runs/excerpts/worst_paths_*``
-are of the second full run, whose sign-off figures this run repeats.
+The worst-path excerpts in ``runs/excerpts/worst_paths_*`` are of the second full run, whose
+sign-off and flat figures this run repeats; they were not written again. ``make loop-report``
+was not run at 1.1.

@@ -53,8 +53,7 @@ Changes from 1.0 to 1.1 (area recovery and spare cells; design review F1 to F5):
 * Open at 1.1: the statistics unit's ECO revision keeps +27.3 ps of setup at SS, on ECO 1's
   branch into the scale operand (+67.1 ps in the base); on placement parasitics that branch had
   +30.4 ps (+151.9 ps at 1.0), which a metal-only ECO 1 on the spares would need restored.
-  `make spare-report` and the partitions' `make spare-map` were last run on the first full run's
-  placements; the partitions' inputs have not changed since. Figures that rest on the typical-only SRAM
+  Figures that rest on the typical-only SRAM
   views are estimates. The ECO top's rebuilt slices have plain, not special, supply pins in its
   database (as at 1.0).
 
@@ -95,7 +94,7 @@ Base revision:
 | DRC, LVS | clean | DRC and LVS pass at every level | sign-off |
 | scan chains | full scan, at most about 1,000 flops a chain | slice 601, statistics unit 781, top 516 (clk) and 93 (hclk), spare scan flops off the chains; every chain of every level traced and flushed (the top on its closed netlist) | floorplan check and scan shift run |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 15,085, 29,620, 5,438 top's own logic (sign-off's synthesized cell count, spares included) | sign-off |
-| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its ECO's use by kind and clock; both 1.0 ECOs map onto the placed spares | `make spare-report` on the first full run (`runs/excerpts/spares_*.txt`); `make spare-map` on the first full run's partitions and the second full run's top |
+| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its ECO's use by kind and clock; both 1.0 ECOs map onto the placed spares | `make spare-report` and `make spare-map` on the release run's placements (9, 20 and 38 ECO cells on spares) |
 | bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off |
 | release | SIGNOFF PASS under `--release` | PASS at every level (31 checks each), `rebuilt` and `record` among them | the release run |
 
