@@ -18,6 +18,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# Derate their setup and hold checks by 10% too
+# The early factor scales hold checks and the late one setup checks, so both lie above 1.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+
 # Drive the inputs from the top's buffers
 # The abstract's timing views are written with timing_view set, because
 # write_timing_model would add the driver to every arc of the clock port.

@@ -203,7 +203,8 @@ Handshakes
 
 A transfer on ``stat``, ``din`` or ``dout`` happens at a rising ``clk`` edge at which valid
 and ready are both high. ``stat_ready`` and ``din_ready`` come from registers and do not depend
-on the valid inputs. Once ``dout_valid`` is high, it stays high and ``dout_data`` and
+on the valid inputs of the same cycle. A sender may lower ``stat_valid`` or ``din_valid``
+before the transfer, and an entry or beat withdrawn so is not taken. Once ``dout_valid`` is high, it stays high and ``dout_data`` and
 ``dout_tag`` stay stable until the beat is taken. ``dout_valid`` never waits for
 ``dout_ready``, so a sink may raise ready only after it has seen valid.
 
@@ -253,16 +254,17 @@ Flow control
 ============
 
 ``stat_ready`` is high when ``CTRL.ACCEPT_EN`` is 1, the core is out of reset, and the
-staging queue at the west pins has room for an entry taken at the current edge and for one
-taken at the next edge. The staging queue holds 4 entries and empties into the statistics
+staging queue at the west pins has room for one more entry, counting an entry taken at the
+current edge. While no entry is taken, ``stat_ready`` does not fall until the queue is full. The staging queue holds 4 entries and empties into the statistics
 queue of 64 entries at up to one entry per cycle, so fewer than two staging entries are free
 only once the statistics queue is full. An entry that is offered while ``stat_ready`` is low
 stays with the sender.
 
 ``din_ready`` is high only when the record of the block that the next beat belongs to is in
-the slices and, for a last block, also its reciprocal and a free output credit. If you leave
-``din_valid`` low while the following block is not ready, ``din_ready`` can fall for one cycle
-before the last beat of the current block is taken. ``din_ready`` depends on ``dout_ready``
+the slices and, for a last block, also its reciprocal and a free output credit. Once high,
+``din_ready`` stays high until a beat is taken, also at a block's last beat while ``din_valid``
+is low and the following block is not ready. A beat offered in any single cycle while
+``din_ready`` is high is taken at once. ``din_ready`` depends on ``dout_ready``
 only through the output credits, so blocks that are not last never wait for the sink.
 
 The beat rate depends on ``LANES``, the number of FP32 lanes in each slice, which is a

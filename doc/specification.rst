@@ -669,8 +669,8 @@ at h+3 at the earliest. The maxima and sums of the statistics queue are held in 
 ``fakeregfile_64x64`` and the other 8 bits in flops.
 
 ``stat_ready`` comes from a register. It is high when the accept enable is 1, the core is out
-of reset, and the staging queue has room for an entry taken at the current edge and for one
-taken at the next edge. While the statistics unit takes one entry a cycle, ``stat_ready``
+of reset, and the staging queue has room for one more entry, counting an entry taken at the
+current edge. While no entry is taken, ``stat_ready`` does not fall until the queue is full. While the statistics unit takes one entry a cycle, ``stat_ready``
 stays high, so you can send one entry every cycle.
 
 An entry leaves the statistics queue only while a slot credit is free. There are 4 credits
@@ -691,10 +691,10 @@ reciprocal at E+3, at the same edge as the slices.
 ``din_ready`` comes from a register. It is high only when the record of the block that the
 next beat belongs to is in the slices and, for a last block, also its reciprocal and a free
 output credit. The earliest ``din_ready`` after a record arrives is E+4. Because a beat taken
-at an edge is counted only at the next edge, the rule is applied to the next two positions
-whenever ``din_ready`` is already high. If the source leaves ``din_valid`` low while the
-following block is not ready, ``din_ready`` can therefore fall for one cycle before the last
-beat of the current block is taken.
+at an edge is counted only at the next edge, the rule is applied to the position after that
+beat when a beat is taken, and to the next position otherwise. Once high, ``din_ready`` therefore
+stays high until a beat is taken, also at a block's last beat while ``din_valid`` is low and
+the following block is not ready.
 
 With one lane ``din_ready`` is also low in the cycle after every accepted beat, because the
 lane takes element 1 of that beat in the next cycle. So a beat is taken at most every other
@@ -866,8 +866,11 @@ next block of every row must be a first block. The AHB block keeps answering dur
 ``STATUS.CORE_RESET`` reads 1 and ``STATUS.IDLE`` reads 0.
 
 The rows-out count clears after the core has been in reset for 16 cycles. By then the fabric
-holds its copy, because it holds the copy while its synchronized ``CORE_RESET`` is high, and
-so it never samples the several bits that change when the count clears. After the reset,
+holds its copy, because it holds the copy from the second ``hclk`` edge at which its
+synchronized ``CORE_RESET`` is high, and so it never samples the several bits that change when
+the count clears. The count's Gray copy can change up to one ``clk`` period before the core's
+reset rises, for a row whose last beat left in the cycle before ``rst_n`` fell. The extra
+``hclk`` edge lets the held copy take that row. After the reset,
 ``ROWS`` reads 0. An error clear that is pending or crossing during the reset completes after
 it, because the core acts only on a rising request and its detector resets to 0.
 

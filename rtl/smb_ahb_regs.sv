@@ -40,6 +40,7 @@ module smb_ahb_regs #(
 
   logic             idle;
   logic             in_reset;
+  logic             reset_seen;
   logic [FLAGS-1:0] flags;
   logic [15:0]      gray;
   logic [15:0]      rows_binary;
@@ -81,10 +82,16 @@ module smb_ahb_regs #(
   // Hold the row count while the core is in reset, because several bits change at once when the core clears its count
   // A fabric reset alone keeps tracking the count, so that the first read after it shows the count reached.
   // With both resets active the copy returns to 0, the value that the core count takes in its reset.
+  // The hold starts one hclk edge after CORE_RESET rises, since the count's Gray copy can change up to one clk
+  // period before the core's reset does and the copy must take a row that left before rst_n fell.
+  always_ff @(posedge hclk) begin
+    reset_seen <= in_reset;
+  end
+
   always_ff @(posedge hclk) begin
     if (!hresetn && in_reset) begin
       rows <= 16'd0;
-    end else if (!hresetn || !in_reset) begin
+    end else if (!hresetn || !in_reset || !reset_seen) begin
       rows <= rows_binary;
     end
   end

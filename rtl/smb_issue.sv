@@ -152,7 +152,7 @@ module smb_issue
     if (reset_request || core_reset) begin
       din_ready <= 1'b0;
     end else begin
-      din_ready <= next_ready && (!din_ready || after_ready) && !rate_hold;
+      din_ready <= (din_valid && din_ready) ? (after_ready && !rate_hold) : next_ready;
     end
   end
 

@@ -100,7 +100,7 @@ module smb_stage (
   end
 
   // Keep room for an entry taken at this edge, since the port is registered before the queue
-  assign room = 4'(count_next) + 4'(stat_ready) < 4'(DEPTH);
+  assign room = 4'(count_next) + 4'(stat_valid & stat_ready) < 4'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset_request || core_reset) begin

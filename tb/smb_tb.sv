@@ -230,6 +230,7 @@ module smb_tb;
   realtime reset_fall_time;
   realtime reset_rise_time;
   int      core_resets;
+  int      rows_at_fall;
 
   always @(posedge clk) begin
     core_cycle++;
@@ -380,6 +381,34 @@ module smb_tb;
       wrong_time = $realtime;
     end
     wrong_seen = wrong_accepted;
+  end
+
+  // Offer a block's last beat only in every other cycle while no later entry has been taken, and
+  // withdraw it in between. Each time the phase changes, and the beat must be taken within 16 cycles.
+  logic periodic_last_beat;
+  int   periodic_phase;
+  int   periodic_wait;
+
+  always @(posedge clk) begin
+    if (periodic_last_beat) begin
+      if (rst_n && beat_accepted % BEATS == BEATS - 1 && stat_accepted * BEATS == beat_accepted + 1) begin
+        if (periodic_wait == 0) begin
+          periodic_phase = 1 - periodic_phase;
+        end
+        periodic_wait++;
+        if (periodic_wait == 16) begin
+          fail($sformatf("beat %0d, the last of its block, offered in every other cycle was not taken in 16 cycles",
+                         beat_accepted));
+          periodic_last_beat = 1'b0;
+        end
+        #(period_ns * 0.75);
+        source_hold = periodic_last_beat && (periodic_wait + periodic_phase) % 2 == 0;
+      end else if (periodic_wait > 0) begin
+        periodic_wait = 0;
+        #(period_ns * 0.75);
+        source_hold = 1'b0;
+      end
+    end
   end
 
   // Progress watchdog
@@ -873,11 +902,17 @@ module smb_tb;
   task automatic core_reset(input int edges, input logic offer_in_reset);
     @(posedge clk);
     #(period_ns * (0.2 + 0.006 * ($urandom % 100)));
+    core_reset_now(edges, offer_in_reset);
+  endtask
+
+  // Reset the core from this moment on
+  task automatic core_reset_now(input int edges, input logic offer_in_reset);
     rst_n = 1'b0;
     reset_fall_time = $realtime;
     core_resets++;
     nonfinite_entry.delete();
     nonfinite_zero(CROSSING_NS, 1'b0);
+    rows_at_fall = rows_in_epoch[rows_epoch];
     rows_epoch++;
     rows_in_epoch[rows_epoch] = 0;
     source_hold = 1'b1;
@@ -1703,6 +1738,31 @@ module smb_tb;
       end
     join
     $display("%0t: both resets together", $realtime);
+
+    // Reset the core at phases across the cycle after the dout handshake of a row's last beat.
+    // While CORE_RESET reads 1, ROWS must count every row whose last beat left before rst_n fell.
+    set_polling(1'b0);
+    for (int trial = 0; trial < 12; trial++) begin
+      int seen;
+      seen = last_beats_seen;
+      do begin
+        @(posedge clk);
+        #(period_ns * 0.02);
+      end while (last_beats_seen == seen);
+      #(period_ns * (0.03 + 0.075 * trial));
+      fork
+        core_reset_now(MIN_CORE_RESET, 1'b0);
+        begin
+          poll(STATUS_ADDRESS, 32'h2, 32'h2, 10, "CORE_RESET not seen in a core reset");
+          ahb_read(ROWS_ADDRESS, value);
+          if (int'(value[15:0]) < rows_at_fall) begin
+            fail($sformatf("ROWS reads %0d in a core reset, but %0d rows had left before rst_n fell",
+                           value[15:0], rows_at_fall));
+          end
+        end
+      join
+    end
+    $display("%0t: core resets across the cycle after a row's last beat done", $realtime);
   endtask
 
   // Main sequence
@@ -1795,6 +1855,10 @@ module smb_tb;
 
     source_restarts = 0;
     source_hold = 1'b1;
+    periodic_last_beat = 1'b0;
+    periodic_phase = 0;
+    periodic_wait = 0;
+    rows_at_fall = 0;
     stat_idle_chance <= 8'd0;
     beat_idle_chance <= 8'd0;
     idle_go <= 1'b0;
@@ -1839,6 +1903,7 @@ module smb_tb;
     end
 
     // Run the sequence
+    periodic_last_beat = test_name == "cold";
     if (test_name == "workload") begin
       run_workload();
     end else if (test_name == "random") begin

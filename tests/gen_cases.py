@@ -1038,6 +1038,11 @@ def reset_min(case):
         row = 50 + index % 4
         case.block(row, last=(index >= 4), beat_flags=pause_first if index == 0 else 0)
 
+    # One segment for each phase of a core reset in the cycle after a row's last beat
+    for phase in range(12):
+        case.new_segment()
+        case.block(4 + phase, first=True, last=True)
+
     # A final segment that must run to the end
     case.new_segment()
     for index in range(8):

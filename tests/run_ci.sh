@@ -100,11 +100,24 @@ function_lane() {
   echo "$passed $failed ${failures[*]}" >"$out/lane_function.counts"
 }
 
-# Run the three lanes side by side and add up their counts
+# Sources, bench and mutants of the ECO revision, on the patched copy of the RTL and bench
+eco_lane() {
+  passed=0
+  failed=0
+  failures=()
+  step eco_source make "$(pwd -P)/build/eco/source/patched" REVISION=eco
+  signoff_step top_eco_function signoff/smb_top_eco.toml --only lock,design,bench,coverage,mutants
+  signoff_step stats_eco_function signoff/smb_stats_eco.toml --only lock,design,bench,coverage,mutants
+  signoff_step slice_eco_function signoff/smb_slice_eco.toml --only lock,design,bench,coverage,mutants
+  echo "$passed $failed ${failures[*]}" >"$out/lane_eco.counts"
+}
+
+# Run the four lanes side by side and add up their counts
 rm -f "$out"/lane_*.counts
 lane slice slice_lane
 lane synth synth_lane
 lane function function_lane
+lane eco eco_lane
 for index in "${!pids[@]}"; do
   wait "${pids[$index]}"
   name=${names[$index]}

@@ -114,8 +114,8 @@ ECO revision (ECO 1 in `smb_stats`, ECO 2 in `smb_slice` and `smb_top`):
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the model and
 arithmetic unit checks, the four-state reset run of the top's RTL, the output store peak, the
-statistics unit's own bench, the sign-off command's source, bench, coverage and mutant checks at every level, the slice through global placement with its constraint and supply checks, the
-floorplan and scan check, and `signoff run --early` on every level, in three lanes side by side
+statistics unit's own bench, the sign-off command's source, bench, coverage and mutant checks at every level of both revisions (the ECO revision on the RTL and bench patched by `eco/*.patch`), the slice through global placement with its constraint and supply checks, the
+floorplan and scan check, and `signoff run --early` on every level, in four lanes side by side
 (about 16 minutes on an idle build machine, 21 on a loaded one). It needs the tools installed on the build machine:
 
 | tool | used for |
