@@ -39,7 +39,7 @@ ORFS_RUN = mkdir -p $(WORK) && cd $(WORK) && $(MAKE) --no-print-directory -f $(F
 	SMB_SOURCE=$(SMB_SOURCE) SMB_PARTITION_STAGE=$(PARTITION_STAGE) NUM_CORES=$(NUM_CORES)
 ORFS = $(ORFS_RUN) DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak store-walk stats-bench eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report path-excerpts congestion-map spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
+.PHONY: synth floorplan place cts grt route finish gds close-again close-check close-gds views handoff handoff-bad release-views eco eco-chains close close-compare close-compare-bad eco-edit floorplan-check floorplan-check-bad scan-shift-bad four-state-bad store-peak store-walk stats-bench stage-ready stage-ready-bad eco-scale eco-scale-bad eco-bench-bad loop-report loop-report-bad flat-sta flat-sta-bad timing cell-report path-excerpts congestion-map spare-report spare-report-bad spare-map spare-map-bad clock-report budget-report picture ci ci-place signoff clean
 
 # Patch a copy of the RTL and bench for the ECO revision
 ifeq ($(REVISION),base)
@@ -352,6 +352,26 @@ store-walk:
 # Run the statistics unit's own bench outside sign-off
 stats-bench:
 	python3 tests/stats_bench/stats_bench.py
+
+# Hold the staging queue's stat_ready to its room rule under sparse and withdrawn offers
+STAGE_READY_WORK ?= $(SMB_BUILD)/stage_ready
+
+stage-ready:
+	python3 tests/stage_ready/stage_ready.py --work $(STAGE_READY_WORK)/good
+
+# Show that the bench rejects the former room rule, which could miss single-cycle offers one
+# short of full for ever, and a rule that leaves out the entry taken at the edge
+stage-ready-bad:
+	mkdir -p $(STAGE_READY_WORK)
+	if python3 tests/stage_ready/stage_ready.py --patch tests/cases/stage_ready_old_room.patch \
+	    --work $(STAGE_READY_WORK)/old_room > $(STAGE_READY_WORK)/old_room.log; then false; fi
+	grep -q "^BENCH ERROR cycle .*: entry .* offered with 3 of 4 held finds stat_ready low" $(STAGE_READY_WORK)/old_room.log
+	grep -q "^BENCH ERROR cycle .*: stat_ready low with 3 of 4 held and no offer" $(STAGE_READY_WORK)/old_room.log
+	grep -q "^BENCH ERROR cycle .*: run even_fill_pop_fourth: entry 4 never taken" $(STAGE_READY_WORK)/old_room.log
+	if python3 tests/stage_ready/stage_ready.py --patch tests/cases/stage_ready_taken_ignored.patch \
+	    --work $(STAGE_READY_WORK)/taken_ignored > $(STAGE_READY_WORK)/taken_ignored.log; then false; fi
+	grep -q "^BENCH ERROR cycle .*: stat_ready high with the queue full" $(STAGE_READY_WORK)/taken_ignored.log
+	grep -q "^BENCH ERROR cycle .*: queue overflow, 5 entries held" $(STAGE_READY_WORK)/taken_ignored.log
 
 # Hold the ECO 1 scale unit to the model, and show that the check rejects a patch that tests one maximum
 eco-scale:

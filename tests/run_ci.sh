@@ -64,6 +64,10 @@ step eco_scale_rejects make eco-scale-bad
 step four_state python3 tests/four_state/four_state.py
 step four_state_rejects make four-state-bad
 
+# Statistics port's ready under sparse and withdrawn offers, and its bad-input twin
+step stage_ready make stage-ready
+step stage_ready_rejects make stage-ready-bad
+
 # Slice through global placement, with its constraint and supply checks
 slice_lane() {
   passed=0
