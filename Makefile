@@ -243,11 +243,44 @@ endif
 
 views: $(VIEWS)/$(LEVEL).lef
 
-$(VIEWS)/$(LEVEL).lef: $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/lib/write_views.tcl
+# A view whose clock tree path minimum lies above its maximum takes the
+# abstract with it, so that the next make writes both again.
+$(VIEWS)/$(LEVEL).lef: $(RESULTS)/$(VIEW_STAGE).odb $(ROOT)/flow/lib/write_views.tcl $(ROOT)/flow/lib/view_liberty.tcl $(ROOT)/flow/lib/view_tree_check.tcl
 	mkdir -p $(VIEWS)
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=fast VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_fast
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=slow VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_slow
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/lib/write_views.tcl VIEW_STAGE=$(VIEW_STAGE) VIEW_CORNER=typical VIEWS=$(VIEWS) RUN_LOG_NAME_STEM=views_typical
+	tclsh $(ROOT)/flow/lib/view_tree_check.tcl $(addprefix $(VIEWS)/$(LEVEL),_fast.lib _slow.lib _typical.lib) || { rm -f $@; false; }
+
+.PHONY: view-tree-bad view-clock-check view-clock-check-bad
+
+# Show that the view step rejects the release 1.1 top view, whose clk
+# minimum lies above its maximum at the fast corner
+VIEW_CASES = tests/cases/view_clock_1.1
+
+view-tree-bad:
+	mkdir -p $(SMB_BUILD)/view_checks
+	if tclsh flow/lib/view_tree_check.tcl $(VIEW_CASES)/smb_top_fast.lib > $(SMB_BUILD)/view_checks/tree_bad.log; then false; fi
+	grep -q "^FAIL: smb_top_fast.lib clk positive_unate rise minimum clock tree path 246.3 ps is above the maximum 161.2 ps" \
+	    $(SMB_BUILD)/view_checks/tree_bad.log
+
+# Hold the top's clock tree paths to the flat clock check of the same revision
+FLAT_CLOCK ?= $(SMB_BUILD)/flat_sta/clock
+TOP_VIEWS ?= $(SMB_BUILD)/smb_top/views
+
+view-clock-check:
+	tclsh tests/view_clock_check.tcl --flat $(FLAT_CLOCK) --slow $(TOP_VIEWS)/smb_top_slow.lib --fast $(TOP_VIEWS)/smb_top_fast.lib
+
+# Show that the comparison rejects the release 1.1 top views against that
+# release's flat figures, and a missing flat session
+view-clock-check-bad:
+	mkdir -p $(SMB_BUILD)/view_checks
+	if tclsh tests/view_clock_check.tcl --flat $(VIEW_CASES) --slow $(VIEW_CASES)/smb_top_slow.lib \
+	    --fast $(VIEW_CASES)/smb_top_fast.lib > $(SMB_BUILD)/view_checks/clock_bad.log; then false; fi
+	grep -q "^FAIL: FF clk max clock tree path 161.2 ps in smb_top_fast.lib is -150.4 ps" $(SMB_BUILD)/view_checks/clock_bad.log
+	if tclsh tests/view_clock_check.tcl --flat $(SMB_BUILD)/view_checks/no_flat_run --slow $(VIEW_CASES)/smb_top_slow.lib \
+	    --fast $(VIEW_CASES)/smb_top_fast.lib > $(SMB_BUILD)/view_checks/clock_missing.log; then false; fi
+	grep -q "^FAIL: cannot read the flat clock session" $(SMB_BUILD)/view_checks/clock_missing.log
 
 # Collect the hand-off views of every level
 # GDS and netlist are the final database's, LEF and Liberty come from views,

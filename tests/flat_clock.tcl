@@ -95,6 +95,18 @@ foreach clock {clk hclk} {
     }
   }
 
+  # Print the range that the top's timing views give
+  # The views count from the port without its driver and take the minimum
+  # from early arrivals, so the early minimum and the arrival at the port's
+  # first cells go with it.
+  set port_loads [get_pins -quiet -of_objects [get_nets -quiet $clock] -filter "direction == input"]
+  if {[llength $port_loads]} {
+    set port_early [tcl::mathfunc::min {*}[lmap pin $port_loads {get_property $pin arrival_min_rise}]]
+    set port_late [tcl::mathfunc::min {*}[lmap pin $port_loads {get_property $pin arrival_max_rise}]]
+    set early [tcl::mathfunc::min {*}[lmap {name time} $entries {get_property [dict get $clock_pins $name] arrival_min_rise}]]
+    puts [format "VIEW %s %s min %.1f max %.1f port %.1f %.1f" $corner $clock $early $latest $port_early $port_late]
+  }
+
   # Hold clk to the insertion and skew limits
   # hclk runs only in the top and has no limit of its own, so it is reported.
   if {$clock eq "clk" && $latest > 600.0} {

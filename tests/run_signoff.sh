@@ -358,6 +358,7 @@ eco_lane() {
     --stats build/signoff/smb_stats_eco --out build/eco/flat_sta)
   step eco_flat_timing bash tests/run_flat_sta.sh timing "${eco_flat[@]}"
   step eco_flat_clock bash tests/run_flat_sta.sh clock "${eco_flat[@]}"
+  step eco_view_clock make view-clock-check REVISION=eco
 }
 
 # Record the host's load beside the step times
@@ -418,9 +419,11 @@ step handoff make handoff HANDOFF_LEVELS="smb_slice smb_stats"
 step handoff_top make handoff HANDOFF_LEVELS=smb_top VIEW_STAGE=7_close
 step handoff_rejects make handoff-bad
 
-# Time the hierarchy flat and measure the clock from the clk port
+# Time the hierarchy flat, measure the clock from the clk port, and hold the top's views to it
 step flat_timing bash tests/run_flat_sta.sh timing
 step flat_clock bash tests/run_flat_sta.sh clock
+step view_clock make view-clock-check
+step view_rejects make view-tree-bad view-clock-check-bad
 step flat_rejects make flat-sta-bad
 
 fi
