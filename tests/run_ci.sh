@@ -68,6 +68,9 @@ step four_state_rejects make four-state-bad
 step stage_ready make stage-ready
 step stage_ready_rejects make stage-ready-bad
 
+# View checks on the release 1.1 top views, which both must reject
+step view_rejects make view-tree-bad view-clock-check-bad
+
 # Slice through global placement, with its constraint and supply checks
 slice_lane() {
   passed=0
