@@ -21,36 +21,36 @@ setup and FF for hold, with the flow constraints (``scan_en`` free, eight-cycle 
      - Utilization
    * - ``smb_slice``
      - placed
-     - +8.20 ps
-     - 0
-     - -2.93 ps
+     - +8.20 ps (estimate)
+     - 0 (estimate)
+     - -2.93 ps (estimate)
      - n/a
      - n/a
      - 36,686
      - 41.2%
    * - ``smb_slice``
      - global route
-     - +12.43 ps
-     - 0
-     - +10.01 ps
+     - +12.43 ps (estimate)
+     - 0 (estimate)
+     - +10.01 ps (estimate)
      - 0
      - not run
      - 41,476 (after the tree)
      - 43.9% (after the tree)
    * - ``smb_stats``
      - placed
-     - +22.48 ps
-     - 0
-     - -18.35 ps
+     - +22.48 ps (estimate)
+     - 0 (estimate)
+     - -18.35 ps (estimate)
      - n/a
      - n/a
      - 44,108
      - 42.4%
    * - ``smb_stats``
      - global route, detailed route failed
-     - +2.06 ps
-     - 0
-     - +10.05 ps
+     - +2.06 ps (estimate)
+     - 0 (estimate)
+     - +10.05 ps (estimate)
      - 0
      - not reached
      - 47,116 (after the tree)
@@ -112,23 +112,23 @@ on M5):
    * - ``smb_slice``
      - slow
      - 254.7 to 300.2 ps
-     - 302.9 to 334.7 ps
-     - 79.9 ps
+     - 302.9 to 334.7 ps (estimate)
+     - 79.9 ps (estimate)
    * - ``smb_slice``
      - fast
      - 153.3 to 190.5 ps
-     - 192.7 to 225.5 ps
-     - 72.2 ps
+     - 192.7 to 225.5 ps (estimate)
+     - 72.2 ps (estimate)
    * - ``smb_stats``
      - slow
      - 271.6 to 312.8 ps
-     - 318.3 and 335.9 ps
-     - 64.3 ps
+     - 318.3 and 335.9 ps (estimate)
+     - 64.3 ps (estimate)
    * - ``smb_stats``
      - fast
      - 160.8 to 193.4 ps
-     - 200.1 and 215.8 ps
-     - 55.0 ps
+     - 200.1 and 215.8 ps (estimate)
+     - 55.0 ps (estimate)
 
 The tree builder used BUFx24 alone. It built one tree to the clock gates (36 in the slice, 85 in
 the statistics unit), which reach them at 116 to 135 ps, and three or four more levels below each

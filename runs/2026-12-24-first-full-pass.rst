@@ -20,29 +20,29 @@ with ``signoff run`` in both modes. Figures below are sign-off's unless a line s
      - Time to GDS
    * - ``smb_slice``
      - PASS
-     - +40.9 ps (SS)
-     - +5.4 ps (FF)
+     - +40.9 ps (estimate) (SS)
+     - +5.4 ps (estimate) (FF)
      - 45.5%
      - 1.6%
-     - 0.31%
+     - 0.31% (estimate)
      - 0
      - 74 min
    * - ``smb_stats``
      - FAIL, every miss pending
-     - +29.8 ps (SS)
+     - +29.8 ps (estimate) (SS)
      - -9.9 ps (SS)
      - 44.5%
      - 1.3%
-     - 0.95%
+     - 0.95% (estimate)
      - 0
      - 111 min
    * - ``smb_top``
      - FAIL, every miss pending
-     - +154.6 ps (SS)
+     - +154.6 ps (estimate) (SS)
      - -15.7 ps (FF)
      - 72.8% (partitions as blocks)
      - 5.0%
-     - 1.06% (rebuilt)
+     - 1.06% (estimate) (rebuilt)
      - 0
      - 71 min
 
@@ -58,9 +58,9 @@ The slice passed every check at its first routed run:
    PASS  drc          3 of 3 items passed, 977 s
    SIGNOFF PASS smb_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The tightest items are the hold check into the banks' write data (+5.4 ps at FF, against the
+The tightest items are the hold check into the banks' write data (+5.4 ps (estimate) at FF, against the
 flow's 10 ps margin) and the clock pin slew at TT (59.1 ps against 60). Hold repair after the tree
-added 3,104 buffers, most of them on SRAM inputs, whose hold requirement is about 50 ps at every
+added 3,104 buffers, most of them on SRAM inputs, whose hold requirement is about 50 ps (estimate) at every
 corner. Detailed routing converged from 4,184 violations after the first pass to none in 49
 minutes.
 
@@ -108,8 +108,8 @@ The trees were built from BUFx12f in SLVT. Sign-off's figures, at SS:
      - 72.0 ps
 
 The tree builder's own report after the tree, which includes the SRAM clock pins, reads wider
-(slice 93 to 237 ps, statistics unit 113 to 284 ps, both corners loaded). The SRAM pins hang on the
-nearest free-running leaf, 11 to 31 um from it, and reach their pins 40 to 50 ps after the
+(slice 93 to 237 ps (estimate), statistics unit 113 to 284 ps (estimate), both corners loaded). The SRAM pins hang on the
+nearest free-running leaf, 11 to 31 um from it, and reach their pins 40 to 50 ps (estimate) after the
 registers around them. The tree builder balances the gated branches by four delay buffers at the
 root of the free-running tree (about 60 ps). The flat check from the top's ``clk`` port
 gives the figures that count against the 600 ps and 100 ps budgets.
@@ -168,7 +168,7 @@ The top's first sign-off run took 75 minutes, 70 of them in the DRC deck:
    PASS  drc          3 of 3 items passed, 4220 s
    SIGNOFF FAIL smb_top (not signed off): 21 passed; failed: structure, crossings, grid, ir, slack, electrical, levels, record; open: goals
 
-Setup on the top's own paths has 154.6 ps to spare at SS. The dominant class of miss is the
+Setup on the top's own paths has 154.6 ps (estimate) to spare at SS. The dominant class of miss is the
 configuration and the grid rather than timing: the crossings and the structure items were
 unlisted cases that the specification gives (they are now listed, and the crossings check
 passes with them), and the top's grid had no supply pins, so neither the grid check nor IR
@@ -181,8 +181,8 @@ limit of 62.5 ps.
 The top was then rebuilt with the flow of commit e1d966b, whose only change is the M7 pins, and
 signed off again with the listed crossings and register bits. Its timing, electrical and clock
 figures equal the first run's within 0.1 ps. The grid, crossings and structure checks pass, and
-the static drop is 0.99% on VDD and 1.06% on VSS, against 1.5% for the level. Added to the
-partitions' own drop (0.31% and 0.95%), that stays within the 3% shared by the levels. DRC is
+the static drop is 0.99% (estimate) on VDD and 1.06% (estimate) on VSS, against 1.5% for the level. Added to the
+partitions' own drop (0.31% (estimate) and 0.95% (estimate)), that stays within the 3% shared by the levels. DRC is
 clean again and LVS passes. The run ended as below, where the grid, ir and record failures are
 only the pending rows for the mended items, since removed, so the list now leaves it open on
 hold, slew, levels and the throughput goal:
@@ -203,7 +203,7 @@ Own checks
    * - Check
      - Result
    * - flat timing, func and shift at SS and FF
-     - setup +29.8 ps (func SS); hold -15.7 ps at FF in both modes, 20 endpoints in func, from
+     - setup +29.8 ps (estimate) (func SS); hold -15.7 ps at FF in both modes, 20 endpoints in func, from
        ``u_gather/capture_data`` to ``u_issue`` scan inputs; shift mode also fails ``check_setup``
        (below)
    * - flat clock insertion and skew
@@ -216,7 +216,7 @@ Own checks
    * - SLVT, utilization, pins, layers, channels, chains
      - pass at every level (SLVT 1.6%, 1.3% and 5.0%)
 
-On the rebuilt top the same checks gave the same figures (flat setup +29.8 ps and hold
+On the rebuilt top the same checks gave the same figures (flat setup +29.8 ps (estimate) and hold
 -15.7 ps, flat clock 424.3 to 624.5 ps at SS), the scan shift passed all 25 chains (656 s), the
 four-state run passed on the final netlists, and the floorplan check passed. Each check's bad
 input was run through make and failed as it should (``floorplan-check-bad``, ``scan-shift-bad``,

@@ -66,21 +66,21 @@ commit 7479767:
    * - ``smb_slice``
      - 43.1%
      - 645, 645, 645, 644
-     - +55.16
-     - 0
-     - -2.10
+     - +55.16 (estimate)
+     - 0 (estimate)
+     - -2.10 (estimate)
    * - ``smb_stats``
      - 42.4%
      - 806, 806, 806, 803
-     - +14.65
-     - 0
-     - -18.67
+     - +14.65 (estimate)
+     - 0 (estimate)
+     - -18.67 (estimate)
    * - ``smb_top``
      - 72.4% (partitions in)
      - 516, 516, 516, 514 (``clk``), 93 (``hclk``)
-     - +238.85
-     - 0
-     - +1.48
+     - +238.85 (estimate)
+     - 0 (estimate)
+     - +1.48 (estimate)
 
 The floorplan check passed at all three levels (``runs/excerpts``). The two-lane trial, on the
 RTL snapshot of 06:10:
@@ -103,7 +103,7 @@ RTL snapshot of 06:10:
      - 41.2%
      - +8.20
      - 0
-     - -2.93
+     - -2.93 (estimate)
    * - ``smb_stats``
      - 97.2 x 153.36
      - 44,108
@@ -111,7 +111,7 @@ RTL snapshot of 06:10:
      - 42.4%
      - +22.48
      - 0
-     - -18.35
+     - -18.35 (estimate)
    * - ``smb_top``
      - 508.68 x 254.34
      - 6,437
@@ -119,7 +119,7 @@ RTL snapshot of 06:10:
      - 73% (partitions in)
      - +232.84
      - 0
-     - +1.50
+     - +1.50 (estimate)
 
 .. code-block:: text
 

@@ -83,13 +83,13 @@ Results
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
    * - Setup WNS, SS
-     - +43.9 ps
-     - +28.5 ps
-     - +146.3 ps
+     - +43.9 ps (estimate)
+     - +28.5 ps (estimate)
+     - +146.3 ps (estimate)
    * - Hold WNS, FF
-     - +2.2 ps
-     - +3.1 ps
-     - +12.4 ps
+     - +2.2 ps (estimate)
+     - +3.1 ps (estimate)
+     - +12.4 ps (estimate)
    * - Utilization after routing
      - **46.09%** (limit 46%)
      - **50.26%** (limit 50%)
@@ -99,16 +99,16 @@ Results
      - 22.3 ps
      - 28.0 ps
    * - Static IR drop
-     - 0.41%
-     - 0.91%
-     - 1.20%
+     - 0.41% (estimate)
+     - 0.91% (estimate)
+     - 1.20% (estimate)
    * - DRC, LVS
      - 0, clean
      - 0, clean
      - 0, clean
 
 The top's closing stage added 10 minutes, and its wire comparison passed. Flat timing met setup
-by 28.5 ps at SS and hold by 2.9 ps at FF in ``func`` and ``shift``. The flat clock check read
+by 28.5 ps (estimate) at SS and hold by 2.9 ps (estimate) at FF in ``func`` and ``shift``. The flat clock check read
 370.1 to 467.5 ps at SS (97.4 ps) and 258.0 to 319.5 ps at FF (61.5 ps), against 600 ps and
 100 ps. The SS window is wider than the third pass's 85.3 ps. Its earliest registers are the
 top's own (370.1 ps) and its latest are in the slices (415.1 to 467.5 ps), with the statistics

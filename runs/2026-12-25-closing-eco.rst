@@ -42,10 +42,10 @@ Results
      - After (``7_close.odb``)
    * - Hold WNS at FF, sign-off
      - -4.4 ps, 28 endpoints
-     - +5.0 ps, 0 endpoints
+     - +5.0 ps (estimate), 0 endpoints
    * - Hold WNS, in the session (SPEF read back)
      - -4.40 ps, 28 endpoints
-     - +4.96 ps, 0 endpoints
+     - +4.96 ps (estimate), 0 endpoints
    * - Clock-pin slew at TT, sign-off
      - 186.8 ps, 10 pins over 60 ps
      - 52.0 ps, 0 pins over
@@ -53,8 +53,8 @@ Results
      - 190.2 ps, 10 pins over 60 ps
      - 0 pins over 60 ps
    * - Setup WNS at SS, sign-off
-     - +164.8 ps
-     - +165.3 ps
+     - +164.8 ps (estimate)
+     - +165.3 ps (estimate)
    * - Port-register skew at SS, sign-off
      - 94.8 ps
      - 94.3 ps

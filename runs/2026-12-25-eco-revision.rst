@@ -23,8 +23,8 @@ Each fault was fixed on main before the level's next attempt.
      - Cause
      - Fix
    * - slice, ECO 2
-     - repair found 42 hold misses (up to -21.2 ps at an SRAM address pin) and added 54
-       buffers; before the edit the worst hold was +1.95 ps
+     - repair found 42 hold misses (up to -21.2 ps (estimate) at an SRAM address pin) and added 54
+       buffers; before the edit the worst hold was +1.95 ps (estimate)
      - creating the new port dropped the parasitics of every net, so repair timed the slice on
        pin loads alone
      - sign-off's parasitics are read again after the edit scripts (7dc51ad); only the new flag
@@ -86,16 +86,16 @@ Results
      - 4, 4
      - 3, 0
    * - Hold and setup in the session, after
-     - +7.40 ps, +33.72 ps
-     - +5.31 ps, +45.60 ps
-     - +13.67 ps, +118.75 ps
+     - +7.40 ps (estimate), +33.72 ps (estimate)
+     - +5.31 ps (estimate), +45.60 ps (estimate)
+     - +13.67 ps (estimate), +118.75 ps (estimate)
    * - Sign-off
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
      - electrical, routing and LVS failed, the run was still going at the time of writing
    * - Setup and hold WNS, sign-off
-     - +33.7 ps, +4.9 ps
-     - +45.6 ps, +5.3 ps
+     - +33.7 ps (estimate), +4.9 ps (estimate)
+     - +45.6 ps (estimate), +5.3 ps (estimate)
      - not read
    * - Utilization, clock slew
      - 50.29%, 22.8 ps

@@ -83,15 +83,15 @@ A shift-mode path into a gated register, at SS:
      - Hold WNS (ps), before and after
    * - func SS
      - 0 and 0
-     - +32.7 and +32.7
-     - +15.1 and +15.1
+     - +32.7 (estimate) and +32.7 (estimate)
+     - +15.1 (estimate) and +15.1 (estimate)
    * - func TT
      - not run, 0
-     - not run, +277.5
-     - not run, +7.9
+     - not run, +277.5 (estimate)
+     - not run, +7.9 (estimate)
    * - func FF
      - 0 and 0
-     - +346.5 and +346.5
+     - +346.5 (estimate) and +346.5 (estimate)
      - -4.4 and -4.4 (28 endpoints)
    * - shift SS
      - 9,999 and 0

@@ -36,21 +36,21 @@ slice's run compared within 2% of the old record, and its figures were then rene
      - DRC
    * - ``smb_slice``
      - 148.554 x 92.88 um (13,797.7 um2)
-     - +45.6 ps
-     - +1.0 ps
+     - +45.6 ps (estimate)
+     - +1.0 ps (estimate)
      - 54.3 ps
      - 46.0%
      - 1.6%
-     - 0.38%
+     - 0.38% (estimate)
      - 0
    * - ``smb_stats``
      - 91.422 x 144.18 um (13,181.2 um2)
-     - +33.8 ps
-     - +4.2 ps
+     - +33.8 ps (estimate)
+     - +4.2 ps (estimate)
      - 22.8 ps
      - 50.3%
      - 1.3%
-     - 0.91%
+     - 0.91% (estimate)
      - 0
 
 Both partitions routed without overflow at global route and with no router violations. The
@@ -60,7 +60,7 @@ planned 50%), so that row stays in ``signoff/pending``. Scan shift passes on bot
 netlists.
 
 Both partitions repaired hold to a 10 ps margin at global route (45 hold buffers in the slice,
-62 in the statistics unit). Sign-off, on extracted parasitics, reads +1.0 ps and +4.2 ps at FF,
+62 in the statistics unit). Sign-off, on extracted parasitics, reads +1.0 ps (estimate) and +4.2 ps (estimate) at FF,
 so 6 to 9 ps of that margin is spent between the global-route estimate and the routed
 extraction.
 
@@ -123,7 +123,7 @@ same placement the tree builder's tree was built for comparison.
 
 The tree builder's top was routed (76 minutes from placement on eight threads, no overflow,
 no router violations) and timed by sign-off's parasitics, slack and clock checks only: setup
-+104.3 ps, hold -10.9 ps at FF on one endpoint (``din_data[124]`` to ``u_issue/port_data[124]``),
++104.3 ps (estimate), hold -10.9 ps at FF on one endpoint (``din_data[124]`` to ``u_issue/port_data[124]``),
 and no clock slew or port-register skew miss.
 
 The top with the placement-region taps (flow of 3794334, seven threads) took 64 minutes from
@@ -144,14 +144,14 @@ Closing the top
 ---------------
 
 The closing stage (``make close LEVEL=smb_top``) read that run's SS and FF parasitics. With a
-hold margin of 5 ps it added 35 hold buffers and reached +5.1 ps on the estimate, but once the
+hold margin of 5 ps it added 35 hold buffers and reached +5.1 ps (estimate) on the estimate, but once the
 70 changed nets were routed one endpoint read -1.8 ps::
 
    u_issue/beat_data[93]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  318.12  316.33   -1.79 (VIOLATED)
 
 With the top's margin raised to 15 ps (2699201) the stage added 61 hold buffers, routed the 203
 listed nets in two regions (one marker on a changed net sent ``u_issue/_0238_`` back to the
-router), and ended at +5.4 ps in the session. ``make close-compare`` found exactly the listed
+router), and ended at +5.4 ps (estimate) in the session. ``make close-compare`` found exactly the listed
 nets changed::
 
    compare: 61 added, 0 removed, 142 changed
@@ -164,7 +164,7 @@ the router left it element for element the same, so these nets keep the router's
 listed.
 
 Sign-off of the closed top (``7_close.odb``, commit dabdeb8) passed 29 checks, with setup
-+121.0 ps at SS, hold +4.0 ps at FF, clock slew, port-register skew, LVS, IR drop and DRC (the
++121.0 ps (estimate) at SS, hold +4.0 ps (estimate) at FF, clock slew, port-register skew, LVS, IR drop and DRC (the
 deck took 62 minutes), and failed only ``record``::
 
    FAIL  record       13 of 16 items passed, 0 s
@@ -197,8 +197,8 @@ the partitions' runs of record. Both pass:
    FLAT CLOCK PASS
 
 The flat window is 85.3 ps at SS and 62.9 ps at FF, against 135.6 and 120.5 ps in the second
-pass, and insertion is at most 449.9 ps. The partitions' own hold at FF (+1.0 ps in the slice
-alone) reads no worse in flat timing, whose worst hold endpoint anywhere is +5.4 ps.
+pass, and insertion is at most 449.9 ps. The partitions' own hold at FF (+1.0 ps (estimate) in the slice
+alone) reads no worse in flat timing, whose worst hold endpoint anywhere is +5.4 ps (estimate).
 
 Not done in this pass
 ---------------------
@@ -225,13 +225,13 @@ the third attempt routed clean::
 
 Sign-off of ``smb_stats_eco`` passed 29 checks, equivalence with the patched RTL and the
 ``[frozen]`` check among them (21 cells added, none moved or resized, 233 nets routed again,
-setup +33.7 ps, hold +4.9 ps), and failed ``record`` only because ``runs/signoff.csv`` had no row
+setup +33.7 ps (estimate), hold +4.9 ps (estimate)), and failed ``record`` only because ``runs/signoff.csv`` had no row
 for it; the row was then recorded. The traced chain report of the edited database equals the
 base's, since ECO 1 adds no flop. The max-select loop's routed slack before and after was not
 read in this pass.
 
 The slice's ECO 2 did not finish. Besides its 9 cells the closing stage repaired hold to its
-5 ps margin on a base at +1.0 ps, which added 129 hold buffers, so 284 nets were routed again
+5 ps margin on a base at +1.0 ps (estimate), which added 129 hold buffers, so 284 nets were routed again
 over most of the slice. Two rounds left 21 and 22 markers on changed nets, and the third stopped
 with DRT-1231 on ``g_lane[0].u_lane/u_normalize_mul/product[31]$_SDFF_PP0_/D``. The top's ECO 2
 needs the slice's, and did not start.

@@ -34,7 +34,7 @@ in its own OpenROAD session on two threads. Each session read the flow's ASAP7 S
 with the regfile view, sign-off's SS parasitics of that database and
 ``constraints/smb_stats_func.sdc``, with propagated clocks. Sign-off's layout export had read
 a database with the same checksum as each database timed here. In a separate session with the
-same reads, the whole base unit gave a setup WNS of +33.80 ps, equal to sign-off's +33.8 ps.
+same reads, the whole base unit gave a setup WNS of +33.80 ps (estimate), equal to sign-off's +33.8 ps (estimate).
 
 Results
 -------

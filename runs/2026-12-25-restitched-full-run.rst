@@ -78,8 +78,8 @@ utilization limits after routing, which closes the floorplan check's open item:
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 29 checks
    * - Setup WNS (SS), hold WNS (FF)
-     - +42.8 ps, +3.0 ps
-     - +22.1 ps, +1.0 ps
+     - +42.8 ps (estimate), +3.0 ps (estimate)
+     - +22.1 ps (estimate), +1.0 ps (estimate)
    * - Cell area, routed wire length
      - 3,208.2 um2, 98,813 um
      - 5,773.7 um2, 158,550 um
@@ -104,7 +104,7 @@ The top's sign-off failed one check, slack, at FF in both modes::
    fail hold/func/FF: -0.001567 ns (at least 0), din_data[166] to u_issue/port_data[166]$_DFF_P_/D;
         3 of 5019 endpoints miss, by 0.003548 ns in all
 
-Setup was +165.0 ps and every other check passed. The closing stage had reported hold +15.02 ps
+Setup was +165.0 ps (estimate) and every other check passed. The closing stage had reported hold +15.02 ps (estimate)
 after its repair, and its worst paths at FF did not include these endpoints.
 
 Cause: the constraints count each port budget from the register whose clock arrival is nearest
@@ -125,8 +125,8 @@ an input delay that has a reference pin; an edit script's run reads them again, 
 Flat clock: skew at SS
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Flat timing passed in ``func`` and ``shift`` at SS, TT and FF (setup +22.1 ps at SS, hold +1.0
-ps at FF in ``func``). The flat clock check failed at SS::
+Flat timing passed in ``func`` and ``shift`` at SS, TT and FF (setup +22.1 ps (estimate) at SS, hold +1.0
+ps (estimate) at FF in ``func``). The flat clock check failed at SS::
 
    RESULT SS    clk   all        15619    372.8    474.3    424.0    101.4
    RESULT SS    clk   top         2062    372.8    474.3    419.7    101.4
@@ -179,11 +179,11 @@ routed top. The closing stage read the level's own constraints on sign-off's par
 No marker was left on a changed net; 50 spacing markers of the clock's non-default rule were
 counted apart.
 
-* ``smb_top``: SIGNOFF PASS, 29 checks; setup +165.0 ps at SS, hold +14.2 ps at FF, IR drop
-  1.20% (VDD), DRC 0, LVS clean; SLVT 6.5% (floorplan check); scan shift passed on its 25
+* ``smb_top``: SIGNOFF PASS, 29 checks; setup +165.0 ps (estimate) at SS, hold +14.2 ps (estimate) at FF, IR drop
+  1.20% (estimate) (VDD), DRC 0, LVS clean; SLVT 6.5% (floorplan check); scan shift passed on its 25
   chains; four-state run of the closed netlist passed.
-* Flat timing: PASS in ``func`` and ``shift`` at SS, TT and FF; ``func`` setup +22.1 ps at SS,
-  hold +1.0 ps at FF; ``shift`` setup +591.0 ps at SS.
+* Flat timing: PASS in ``func`` and ``shift`` at SS, TT and FF; ``func`` setup +22.1 ps (estimate) at SS,
+  hold +1.0 ps (estimate) at FF; ``shift`` setup +591.0 ps at SS.
 * Flat clock: FAIL at SS, 372.8 to 474.3 ps, skew 101.5 ps (limit 100 ps); PASS at FF, 261.1 to
   321.2 ps, skew 60.0 ps. The top's clock nets were not changed by the closing stage, so the
   miss is the first pass's.
@@ -194,9 +194,9 @@ Open after this run
 * The flat clock skew at SS (pending row ``flat_clock``): the top's leaves need balancing on the
   extracted routed top, then a top rebuilt from its tree.
 * The ECO revision on this base: at 945ae82 the statistics unit's ECO 1 closed with no marker
-  on a changed net (24 changed instances, hold +5.36 ps in the stage) and its views were written;
+  on a changed net (24 changed instances, hold +5.36 ps (estimate) in the stage) and its views were written;
   the slice's ECO 2 still listed the net4252 marker after rounds 0 to 2, and its last round was
   in its 9th of 10 passes when the run was stopped at the end of the working session. The top's
   ECO 2 and every ECO sign-off are still to run.
-* The statistics unit's hold at FF is +1.0 ps at its own sign-off and in flat timing; it passes,
+* The statistics unit's hold at FF is +1.0 ps (estimate) at its own sign-off and in flat timing; it passes,
   with little margin.

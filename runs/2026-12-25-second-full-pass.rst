@@ -56,34 +56,34 @@ of these three runs (``--record``).
      - DRC
    * - ``smb_slice``
      - PASS
-     - +37.3 ps
-     - +2.9 ps
+     - +37.3 ps (estimate)
+     - +2.9 ps (estimate)
      - 40.5 ps
      - 45.3%
      - 1.6%
-     - 0.40%
+     - 0.40% (estimate)
      - 0
    * - ``smb_stats``
      - PASS
-     - +32.7 ps
-     - +1.6 ps
+     - +32.7 ps (estimate)
+     - +1.6 ps (estimate)
      - 23.3 ps
      - 44.4%
      - 1.3%
-     - 1.00%
+     - 1.00% (estimate)
      - 0
    * - ``smb_top``
      - OPEN
-     - +164.8 ps
+     - +164.8 ps (estimate)
      - -4.4 ps
      - 186.8 ps
      - 72.9% (partitions as blocks)
      - 7.0%
-     - 1.06%
+     - 1.06% (estimate)
      - 0
 
 The statistics unit's four misses of the first pass are gone: its ``scan_in`` ports have buffers,
-its worst hold is +1.6 ps at FF, no pin is over the slew limit, and its clock slew fell from 72.0
+its worst hold is +1.6 ps (estimate) at FF, no pin is over the slew limit, and its clock slew fell from 72.0
 to 23.3 ps at TT. The slice's clock slew fell from 59.1 to 40.5 ps. In the rehearsal the
 statistics unit's run read ``SIGNOFF FAIL`` only because its pending rows had nothing left
 under them:
@@ -162,7 +162,7 @@ Own checks
    * - Check
      - Result
    * - flat timing
-     - func SS setup +32.7 ps, func FF hold -4.4 ps (28 endpoints, the top's own); shift hold
+     - func SS setup +32.7 ps (estimate), func FF hold -4.4 ps (28 endpoints, the top's own); shift hold
        +30.2 ps at SS and +7.8 ps at FF; shift mode still fails ``check_setup`` (9,999
        unconstrained endpoints, as in the first pass)
    * - flat clock

@@ -4,7 +4,7 @@ Slice utilization: scan chains stitched by clock leaf
 The slice must fit its frozen outline (148.554 x 92.88 um, core 13,280.9 um2) at a utilization
 of at most 46%, counted by ``tests/check_floorplan.tcl`` as cells and macros over the core. A
 clean build of the flow of 6e5758c on six threads signs off with setup +43.9 ps at SS and hold
-+2.2 ps at FF, but its floorplan check fails::
++2.2 ps (estimate) at FF, but its floorplan check fails::
 
    FAIL: utilization 0.461 of 13280.9 um2, limit 0.46
 
@@ -143,13 +143,13 @@ constraints, derates included, which reads the same setup slack as sign-off.
      - 129,779 um, 0
      - 131,892 um, 0
    * - Setup WNS at SS, flow after global route
-     - +6.5 ps
-     - +5.6 ps
+     - +6.5 ps (estimate)
+     - +5.6 ps (estimate)
    * - Setup WNS at SS, sign-off
      - +43.9 ps
      - +42.8 ps
    * - Hold WNS at FF, sign-off
-     - +2.2 ps
+     - +2.2 ps (estimate)
      - +3.0 ps
    * - Register clock arrival at SS, sign-off mean
      - 175.5 ps
@@ -182,7 +182,7 @@ The setup margin at SS fell by 1.1 ps on the same path as before (``product[30]`
 ``small_1[0]`` in lane 0), which the change does not touch. The worst hold endpoint at FF is now
 a scan input that still changes leaf (``g_serial.rounded_low[13]`` to
 ``u_outbuf/g_entry[18].entry_data[15]``, SI) at +3.0 ps, where the clean build's was an SRAM
-input at +2.2 ps. The clock-pin slew at TT rose by 4.7 ps on the same tree, to 52.4 ps against
+input at +2.2 ps (estimate). The clock-pin slew at TT rose by 4.7 ps on the same tree, to 52.4 ps against
 the limit of 60 ps.
 
 Sign-off (``signoff run signoff/smb_slice.toml -j 2``, without ``--record``) passed every check

@@ -160,7 +160,7 @@ port.
      - +33.8 ps
      - +22.1 ps
    * - Hold WNS at FF, sign-off
-     - +4.2 ps
+     - +4.2 ps (estimate)
      - +1.0 ps
    * - Register clock arrival at SS, sign-off (mean)
      - 205.8 ps
@@ -175,8 +175,8 @@ port.
      - 22.8 ps, not recorded
      - 28.2 ps, 18.8 ps
    * - Cell area (sign-off), IR drop, DRC
-     - 5,846.3 um2, 0.91%, 0
-     - 5,773.7 um2, 0.91%, 0
+     - 5,846.3 um2, 0.91% (estimate), 0
+     - 5,773.7 um2, 0.91% (estimate), 0
    * - Detailed routing time
      - 79 minutes on six threads
      - 93 minutes on four threads
@@ -194,7 +194,7 @@ The setup margin fell by 11.7 ps on a path that the change does not touch
 global route already read 5.1 ps lower. The hold margin fell to +1.0 ps at FF on one scan link
 that still changes leaf (``u_scale/entry_max[24]`` to ``u_queue/g_side[24].fields[1]``, SI). It
 was repaired to the 10 ps margin on the global-route estimate and lost 9 ps to the routed
-extraction. The next endpoint reads +3.0 ps (``stat_data[40]`` to a register file input)::
+extraction. The next endpoint reads +3.0 ps (estimate) (``stat_data[40]`` to a register file input)::
 
    slack  min  hold  0  0.000966  u_queue/g_side[24].fields[1]$_DFF_P_/SI  u_scale/entry_max[24]$_SDFF_PP0_/QN
    slack  min  hold  0  0.002998  u_queue/u_words/u_regfile/wdata_in[40]  stat_data[40]
@@ -216,7 +216,7 @@ restitched chains on the final netlist::
 What failed or was not checked
 ------------------------------
 
-* Hold at FF now reads +1.0 ps alone, against +4.2 ps in the third pass, so less of the 4 to
+* Hold at FF now reads +1.0 ps alone, against +4.2 ps (estimate) in the third pass, so less of the 4 to
   6 ps that flat timing loses inside a partition is left. Flat timing and the flat clock check
   (``make flat-sta``) were not run, because the partition's views were not written again and
   the top was not rebuilt on this unit.

@@ -82,7 +82,7 @@ The target (417.2 ps) lies 7.5 ps before the flat mean of the partitions' regist
 The difference was not traced pin by pin; the views are written with an ideal clock port, so
 their insertion may read shorter than behind the top's trunk buffers. The stage then changed 27 instances (the
 six stages taken out, the two put in and 19 hold buffers), routed 46 nets again in six regions, left no marker on a
-changed net, and ended with hold +14.87 ps and setup +161.65 ps on sign-off's parasitics.
+changed net, and ended with hold +14.87 ps (estimate) and setup +161.65 ps (estimate) on sign-off's parasitics.
 
 ``smb_top_close_wires`` failed: the wire comparison named the six output nets of the stages taken
 out as differences that the stage's list did not name. Fix (75bba6e): the closing stage lists
@@ -92,12 +92,12 @@ passed (134 differing nets, every one named). The two closes wrote identical ``7
 ``7_close.v`` (``cmp``), so the sign-off and flat checks of this run hold for the database of
 record.
 
-* ``smb_top``: SIGNOFF PASS, 30 checks; setup +163.7 ps at SS, hold +12.4 ps at FF, IR drop
-  1.20%, DRC 0, LVS clean, the top's own clock skew 47.3 ps and port-register skew 27.7 ps;
+* ``smb_top``: SIGNOFF PASS, 30 checks; setup +163.7 ps (estimate) at SS, hold +12.4 ps (estimate) at FF, IR drop
+  1.20% (estimate), DRC 0, LVS clean, the top's own clock skew 47.3 ps and port-register skew 27.7 ps;
   SLVT 6.4% (floorplan check); scan shift passed on its 25 chains; four-state run of the closed
   netlist passed.
-* Flat timing: PASS in ``func`` and ``shift`` at SS, TT and FF; ``func`` setup +22.1 ps at SS,
-  hold +1.0 ps at FF, as in the earlier run.
+* Flat timing: PASS in ``func`` and ``shift`` at SS, TT and FF; ``func`` setup +22.1 ps (estimate) at SS,
+  hold +1.0 ps (estimate) at FF, as in the earlier run.
 * Flat clock: PASS. At SS 396.0 to 449.9 ps, skew 53.9 ps, the top's own registers 396.0 to
   440.0 ps; at FF 262.6 to 311.0 ps, skew 48.4 ps (before: 101.5 ps and 60.0 ps).
 
@@ -132,15 +132,15 @@ routed ``6_final``), the ECO top from the base top closed with the clock balance
 * Statistics unit, ECO 1: closing stage at 945ae82 (run of the earlier record), 24 instances
   added, none moved, 262 nets listed (24 new, 68 whose pins changed, 3 neighbours of a marker,
   167 whose wires the router changed, mostly clock nets of the frozen tree); no marker on a
-  changed net, hold +5.36 ps in the stage. ``make close-compare``: every one of the 262 differing
+  changed net, hold +5.36 ps (estimate) in the stage. ``make close-compare``: every one of the 262 differing
   nets named.
 * Slice, ECO 2: closing stage at d7a7d77, six threads, 13 instances added (9 of the edit, 4 hold
   buffers), none moved, 118 nets listed (78 whose wires the router changed). The net4252 marker
   (3 nm of M3 spacing to VDD) came back in rounds 1 and 2 and was gone after the last round's 10
-  passes: no marker on a changed net, hold +5.27 ps. ``make close-compare``: 118 nets, all named.
+  passes: no marker on a changed net, hold +5.27 ps (estimate). ``make close-compare``: 118 nets, all named.
 * Top, ECO 2: closing stage at 7904eb5 from the base top closed with the clock balance, six
   threads, 60 instances added and 100 nets routed again; no marker on a changed net, hold
-  +15.48 ps, and one slew miss on its own extraction (``wire5336/A``, 347.6 ps at SS against
+  +15.48 ps (estimate), and one slew miss on its own extraction (``wire5336/A``, 347.6 ps at SS against
   320 ps), on a repeater net of the nonfinite flag's wire across the die. Repair had run on
   placement estimates.
 
@@ -148,10 +148,10 @@ routed ``6_final``), the ECO top from the base top closed with the clock balance
 NUM_CORES=8 ECO_CORES=6 make signoff`` (7904eb5, started 01:32) signed off the ECO partitions and
 edited the top:
 
-* ``smb_stats_eco``: SIGNOFF PASS, 30 checks; setup +22.1 ps, hold +5.4 ps, frozen passed.
+* ``smb_stats_eco``: SIGNOFF PASS, 30 checks; setup +22.1 ps (estimate), hold +5.4 ps (estimate), frozen passed.
 * ``smb_slice_eco``: SIGNOFF FAIL on ``record`` alone: its routed wire length, 98,933 um, was
   more than 2% from the figure recorded on the third pass's base (96,381 um). Every other check
-  passed (setup +42.8 ps, hold +5.3 ps, frozen passed). The figure was renewed with ``signoff run
+  passed (setup +42.8 ps (estimate), hold +5.3 ps (estimate), frozen passed). The figure was renewed with ``signoff run
   signoff/smb_slice_eco.toml --only routing --record`` on the same database (3692980).
 * ``smb_top_eco_wires`` failed: the comparison named 181 nets whose wires were unchanged, since
   the ECO rebuilds the slice instances on their new view and the DEF then lists the same
@@ -195,7 +195,7 @@ make signoff`` at e965844 (the pending row of the slew miss, 676e86f, in the clo
 
 * ``smb_top_eco_written`` wrote the GDS and the chains and then failed, as it should, on the slew
   miss that the second pass left.
-* ``smb_top_eco``: SIGNOFF FAIL, 28 checks passed; setup +163.0 ps at SS, hold +13.4 ps at FF,
+* ``smb_top_eco``: SIGNOFF FAIL, 28 checks passed; setup +163.0 ps (estimate) at SS, hold +13.4 ps (estimate) at FF,
   routing, DRC (0) and LVS pass, clocks and equivalence pass. Open: electrical, the slew miss
   (``wire5336/A`` 328.0 ps at SS in ``func`` and ``shift``, under the pending row). Failed:
   ``frozen``, one moved cell, ``u_issue/_0999_``, which the second pass resized and the legalizer
@@ -210,7 +210,7 @@ make signoff`` at e965844 (the pending row of the slew miss, 676e86f, in the clo
   again (they had become older than the database that the identical second close wrote; the new
   views are byte for byte the committed release views).
 * The ECO revision's flat checks pass: timing in ``func`` and ``shift`` at SS, TT and FF (``func``
-  setup +22.1 ps at SS, hold +5.3 ps at FF), clock 396.0 to 449.9 ps at SS (53.9 ps of skew) and
+  setup +22.1 ps (estimate) at SS, hold +5.3 ps (estimate) at FF), clock 396.0 to 449.9 ps at SS (53.9 ps of skew) and
   262.6 to 311.1 ps at FF (48.5 ps).
 * The ECO top's release views were copied (475a6d2); ``signoff run --only rebuilt`` passed on them.
 * ``signoff run signoff/smb_top_eco.toml --record -j 10`` at a282006, with the moved cell under

@@ -46,7 +46,7 @@ Fixes:
 Test of the fix, before the run: a third pass (``ECO_FROM=top_again``) on the old ECO top's
 final database, at b16c3ed, split the 220.0 um net with one ``BUFx6f`` at (262.23, 174.71) um,
 legalised at (265.19, 174.69) um; the pass then read 0 slew and 0 capacitance violations, hold
-+15.37 ps and setup +160.12 ps, with one instance added, two nets routed again and no routing
++15.37 ps (estimate) and setup +160.12 ps (estimate), with one instance added, two nets routed again and no routing
 marker. The sign-off of that test database passed ``electrical`` (13 of 13) and ``rebuilt``, and
 failed ``frozen`` on ``u_issue/_0999_`` alone, the cell that the old second pass had moved; its
 DRC result was not read before the machine of that session was stopped. That database was a
@@ -122,9 +122,9 @@ Both partitions and the top were built again from the clean clone, and every fig
 their sign-off recorded equals the earlier runs of record: the partitions' rows of
 ``runs/signoff.csv`` were written again unchanged, and the top's closing stage read the same
 clock balance (6 delay stages taken out, 2 put in), 27 changed instances, 46 nets routed again,
-hold -0.76 ps before and +14.87 ps after, setup +161.65 ps, as at 7904eb5. The top's row of
-``runs/signoff.csv`` had been left from the top closed at 945ae82 (setup +165.0 ps, hold
-+14.2 ps); this run wrote the clock-balanced top's figures in its place.
+hold -0.76 ps (estimate) before and +14.87 ps (estimate) after, setup +161.65 ps (estimate), as at 7904eb5. The top's row of
+``runs/signoff.csv`` had been left from the top closed at 945ae82 (setup +165.0 ps (estimate), hold
++14.2 ps (estimate)); this run wrote the clock-balanced top's figures in its place.
 
 .. list-table::
    :header-rows: 1
@@ -138,17 +138,17 @@ hold -0.76 ps before and +14.87 ps after, setup +161.65 ps, as at 7904eb5. The t
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 30 checks
    * - Setup WNS (SS), hold WNS (FF)
-     - +42.8 ps, +3.0 ps
-     - +22.1 ps, +1.0 ps
-     - +163.7 ps, +12.4 ps
+     - +42.8 ps (estimate), +3.0 ps (estimate)
+     - +22.1 ps (estimate), +1.0 ps (estimate)
+     - +163.7 ps (estimate), +12.4 ps (estimate)
    * - Cell area, routed wire length
      - 3,208.2 um2, 98,813 um
      - 5,773.7 um2, 158,553 um
      - 1,588.2 um2 (own cells), 186,006 um
    * - Static IR drop, DRC
-     - 0.41%, 0
-     - 0.91%, 0
-     - 1.20%, 0
+     - 0.41% (estimate), 0
+     - 0.91% (estimate), 0
+     - 1.20% (estimate), 0
    * - Build time
      - 5,599 s
      - 6,961 s
@@ -160,7 +160,7 @@ the same kind. The CI run shared the machine for the first 26 minutes; the cause
 was not measured.
 
 Flat checks on this run's levels: flat timing PASS in ``func`` and ``shift`` at SS, TT and FF
-(``func`` setup +22.1 ps at SS, hold +1.0 ps at FF; ``shift`` setup +591.0 ps at SS); flat clock
+(``func`` setup +22.1 ps (estimate) at SS, hold +1.0 ps (estimate) at FF; ``shift`` setup +591.0 ps at SS); flat clock
 PASS, 396.0 to 449.9 ps at SS (53.9 ps of skew) and 262.6 to 311.0 ps at FF (48.4 ps), as in the
 run record of 7904eb5. The base's hand-off collection and its reject test passed, and so did the
 scan shift runs of all three levels, the four-state runs of the RTL and of the closed netlist,
@@ -186,11 +186,11 @@ The ECO lane started when the base's partitions were routed (10:07). Its steps s
 
 * ``eco_source`` and the extraction of both base partitions for the ECO passed.
 * ``smb_stats_eco`` (ECO 1) passed in 6,436 s: 24 changed instances, 92 nets routed again, no
-  marker left on a changed net, hold +5.36 ps and setup +22.05 ps after the stage, as in the
+  marker left on a changed net, hold +5.36 ps (estimate) and setup +22.05 ps (estimate) after the stage, as in the
   earlier record. Of that time, the region routes took 4,389 s and their pin access 1,087 s (two
   rounds, at four threads).
 * ``smb_slice_eco`` (ECO 2) passed in 12,055 s (10:13 to 13:34): 13 changed instances, no
-  marker left on a changed net, hold +5.27 ps and setup +42.78 ps after the stage, as in the
+  marker left on a changed net, hold +5.27 ps (estimate) and setup +42.78 ps (estimate) after the stage, as in the
   earlier record. It routed one region four times: rounds 0 to 2, 38 to 40 nets in a region of
   48 x 19 to 55 x 23 um, took 1,627 to 1,660 s of routing and 273 to 345 s of pin access each at
   four threads, and each iteration of the router took 8 to 10 minutes over that region; the
@@ -199,11 +199,11 @@ The ECO lane started when the base's partitions were routed (10:07). Its steps s
   closing stage ran the same edit at six threads.
 * The ECO top's closing stage started at 13:36 (after 94 s of extraction of the base top), and
   the ECO partitions' sign-offs beside it, one after the other.
-* ``smb_slice_eco``: SIGNOFF PASS, 30 checks (``--record``), at 14:00: setup +42.8 ps at SS,
-  hold +5.3 ps at FF, DRC 0, ``frozen`` passed. Its row of ``runs/signoff.csv`` had been left from
+* ``smb_slice_eco``: SIGNOFF PASS, 30 checks (``--record``), at 14:00: setup +42.8 ps (estimate) at SS,
+  hold +5.3 ps (estimate) at FF, DRC 0, ``frozen`` passed. Its row of ``runs/signoff.csv`` had been left from
   the ECO on the third pass's base, renewed then only in its wire length (cell area 3,262.0 um2,
-  setup +45.6 ps); this run wrote the figures of the ECO on the current base (cell area 3,209.7
-  um2, setup +42.8 ps, hold +5.3 ps), as the earlier record's sign-off had read them.
+  setup +45.6 ps (estimate)); this run wrote the figures of the ECO on the current base (cell area 3,209.7
+  um2, setup +42.8 ps (estimate), hold +5.3 ps (estimate)), as the earlier record's sign-off had read them.
 
 When the first part was ended at 14:30 the ECO top's closing stage was in its second region
 round and the statistics unit's ECO sign-off was running; neither result was kept.
@@ -230,19 +230,19 @@ of the first part. With the base finished, the ECO top took eight threads in pla
    four_state_eco_netlist       15:50:51 15:51:58       67  passed
 
 * ``smb_slice_eco``: SIGNOFF PASS, 30 checks, the figures of the first part's sign-off (setup
-  +42.8 ps, hold +5.3 ps, cell area 3,209.7 um2); ``smb_stats_eco``: SIGNOFF PASS, 30 checks,
-  setup +22.1 ps at SS, hold +5.4 ps at FF, cell area 5,776.1 um2, wire length 158,734 um. The
+  +42.8 ps (estimate), hold +5.3 ps (estimate), cell area 3,209.7 um2); ``smb_stats_eco``: SIGNOFF PASS, 30 checks,
+  setup +22.1 ps (estimate) at SS, hold +5.4 ps (estimate) at FF, cell area 5,776.1 um2, wire length 158,734 um. The
   statistics unit's ECO row of ``runs/signoff.csv`` had been left from the ECO on an earlier
-  base (setup +33.7 ps, cell area 5,848.5 um2); this run wrote its current figures.
+  base (setup +33.7 ps (estimate), cell area 5,848.5 um2); this run wrote its current figures.
 * The ECO top's closing stage (3,701 s at eight threads). First pass: 60 changed instances, 91
   nets to route in three regions, the third over most of the die (697 x 372 gcells, 1,253 s,
   then a second round of 1,588 s after 13 markers on changed nets in the first); 100 nets
-  routed again, no marker left on a changed net, hold +15.48 ps, setup +160.29 ps, and one slew
+  routed again, no marker left on a changed net, hold +15.48 ps (estimate), setup +160.29 ps (estimate), and one slew
   violation on its own extraction, ``wire5336/A`` at 347.6 ps against 320 ps, as in the earlier
   record. Second pass, on that extraction: ``net5329`` was split by ``close_repeater5347``
   (``BUFx6f_ASAP7_75t_L``) at (261.98, 187.95) um, 118.2 um along its 236.0 um routed wire; two
   nets routed again in one region round (171 s), no marker on a changed net; after it 0 slew and
-  0 capacitance violations, hold +15.37 ps, setup +160.03 ps. The wire comparison named all 101
+  0 capacitance violations, hold +15.37 ps (estimate), setup +160.03 ps (estimate). The wire comparison named all 101
   differing nets.
 * The ECO top's sign-off was stopped at 16:36, in its DRC, once its ``rebuilt`` check had
   failed: the committed ``release/eco/smb_top_fast.lib`` and ``smb_top_typical.lib`` had been
@@ -281,14 +281,14 @@ that the second part had closed::
 * ``smb_top_eco_written`` merged the GDS again from the closed database, traced the chains and
   passed the stage's own check. ``smb_top_eco_views`` had nothing to do: the views of the
   second part were newer than the database, which had not changed.
-* ``smb_top_eco``: **SIGNOFF PASS**, 31 checks (``--record``): setup +162.9 ps at SS, hold +13.4 ps
+* ``smb_top_eco``: **SIGNOFF PASS**, 31 checks (``--record``): setup +162.9 ps (estimate) at SS, hold +13.4 ps (estimate)
   at FF, electrical 13 of 13 (no slew miss), ``rebuilt`` 4 of 4, ``frozen`` 7 of 7 (61 cells
   added, none removed, resized or moved; 101 nets routed again), DRC 0 (258 rules, 207 of the
-  die's 1,035 windows), LVS clean, IR drop 1.20%, port-register skew 21.8 ps at SS. Its row of
-  ``runs/signoff.csv`` was written again (cell area 1,597.5 um2, setup +162.9 ps, wire length
+  die's 1,035 windows), LVS clean, IR drop 1.20% (estimate), port-register skew 21.8 ps at SS. Its row of
+  ``runs/signoff.csv`` was written again (cell area 1,597.5 um2, setup +162.9 ps (estimate), wire length
   187,847 um).
 * ECO revision flat timing: PASS in ``func`` and ``shift`` at SS, TT and FF; ``func`` setup
-  +22.1 ps at SS, hold +5.3 ps at FF; ``shift`` setup +569.3 ps at SS. Flat clock: PASS, 396.0
+  +22.1 ps (estimate) at SS, hold +5.3 ps (estimate) at FF; ``shift`` setup +569.3 ps at SS. Flat clock: PASS, 396.0
   to 449.9 ps at SS (53.9 ps of skew) and 262.6 to 311.1 ps at FF (48.5 ps).
 * The ECO top's wire comparison (101 nets, every one named), scan shift run and four-state run
   of the ECO netlists passed, and ``make handoff REVISION=eco`` collected the three levels.

@@ -179,7 +179,7 @@ result times as at 1.0 on the stage's own extraction::
 The stage totals are the sums of its step times (the release run's 6,436 s for the statistics
 unit's target include its synthesis and chain trace). The statistics unit's result with both
 changes timed as at 1.0 on the stage's own extraction
-(hold +5.36 ps, setup +22.05 ps, no slew or capacitance violation). Its host load average was 15
+(hold +5.36 ps (estimate), setup +22.05 ps (estimate), no slew or capacitance violation). Its host load average was 15
 to 17 during the region routes.
 
 Pin access over the whole design is now the larger part of each round (253 to 412 s of the
@@ -218,7 +218,7 @@ equal, the 109 changed nets still differ, and the 81 clock wires with the rule c
 The slice's ECO was then closed once more with both changes (``build/close/final``). The stage
 restored 24,118 untouched wires and listed 41 nets: the 38 changed nets, the two under the new
 register and the clock leaf with the new patch. It timed as before on its own extraction (hold
-+5.28 ps, setup +42.78 ps, no slew or capacitance violation), and ``make close-compare``
++5.28 ps (estimate), setup +42.78 ps (estimate), no slew or capacitance violation), and ``make close-compare``
 passed::
 
    compare: 24146 nets before, 24159 after

@@ -141,14 +141,14 @@ to the clone's ``runs/signoff.csv``.
      - ``smb_stats`` 1.0
      - ``smb_stats`` 1.1
    * - Setup WNS (SS)
-     - +42.8 ps
+     - +42.8 ps (estimate)
      - +62.6 ps
-     - +22.1 ps
+     - +22.1 ps (estimate)
      - +67.1 ps
    * - Hold WNS (FF)
-     - +3.0 ps
-     - +4.1 ps
-     - +1.0 ps
+     - +3.0 ps (estimate)
+     - +4.1 ps (estimate)
+     - +1.0 ps (estimate)
      - +2.1 ps
    * - Cell area (sign-off)
      - 3,208.2 um2
@@ -161,10 +161,10 @@ to the clone's ``runs/signoff.csv``.
      - 49.7% (50%)
      - 36.7%
    * - Static IR drop (limit 1.5%)
-     - 0.41%
-     - 0.36%
-     - 0.91%
-     - 0.91%
+     - 0.41% (estimate)
+     - 0.36% (estimate)
+     - 0.91% (estimate)
+     - 0.91% (estimate)
    * - Synthesized cells
      - 18,979
      - 15,085
@@ -242,8 +242,8 @@ again with it; the partitions are not affected.
 
 The top's sign-off (5,750 s at ``-j`` 5, most of it DRC) read SIGNOFF FAIL with 26 checks passed,
 failed ``crossings`` and ``constrained`` as above, and ``rebuilt`` and ``levels`` open (the
-partitions read OPEN). DRC found 0 violations and LVS passed. Its own paths: setup WNS +121.6 ps
-at SS (+163.7 ps at 1.0), hold WNS +11.4 ps at FF (+12.4 ps), static IR drop 1.19% (1.20%). The
+partitions read OPEN). DRC found 0 violations and LVS passed. Its own paths: setup WNS +121.6 ps (estimate)
+at SS (+163.7 ps (estimate) at 1.0), hold WNS +11.4 ps (estimate) at FF (+12.4 ps (estimate)), static IR drop 1.19% (estimate) (1.20% (estimate)). The
 worst paths are in ``runs/excerpts/worst_paths_LEVEL.txt`` for all three levels. The top's own
 checks (floorplan, scan shift, four-state netlist run and their bad-input twins) passed, and the
 hand-off collection passed.
@@ -298,7 +298,7 @@ The spare-cell stage had left them out of the flat clock check but not of this o
 lists the unclocked pins on their own, allows only ``spare_*/CLK`` among them, and fails on any
 other. Run again on this run's databases (``tests/run_flat_sta.sh timing`` of a later commit,
 its own output folder), it passed in all six sessions: ``func`` setup +62.6 ps at SS (1.0: +22.1
-ps) and hold +4.9 ps at FF (1.0: +1.0 ps), ``shift`` setup +774.9 ps at SS. The filter has not
+ps (estimate)) and hold +4.9 ps (estimate) at FF (1.0: +1.0 ps (estimate)), ``shift`` setup +774.9 ps at SS. The filter has not
 yet been shown to fail on an unclocked register that is not a spare. By then the run had
 taken 4 h 03 min, against the 5 h 30 min that a release run of both revisions must fit; the partitions' builds ran
 on a host loaded by other work, and the top's build (5,165 s) shared the host with the ECO lane

@@ -114,39 +114,39 @@ items at the partitions and 16 of 16 at the tops):
      - ECO figures (``frozen``)
    * - ``smb_slice``
      - +62.6 ps
-     - +4.1 ps
+     - +4.1 ps (estimate)
      - 2,460.5 um2
-     - 0.36% / 0.33%
+     - 0.36% (estimate) / 0.33% (estimate)
      -
    * - ``smb_stats``
      - +67.1 ps
      - +2.1 ps
      - 4,122.1 um2
-     - 0.91% / 0.86%
+     - 0.91% (estimate) / 0.86% (estimate)
      -
    * - ``smb_top``
      - +129.7 ps
      - +14.9 ps
      - 1,814 um2 (own cells)
-     - 1.19% / 1.17%
+     - 1.19% (estimate) / 1.17% (estimate)
      -
    * - ``smb_slice_eco``
      - +62.6 ps
      - +6.0 ps
      - 2,462.0 um2
-     - 0.36% / 0.33%
+     - 0.36% (estimate) / 0.33% (estimate)
      - 13 cells added, none removed, resized or moved, 40 nets routed again
    * - ``smb_stats_eco``
      - +27.3 ps
-     - +5.4 ps
+     - +5.4 ps (estimate)
      - 4,124.3 um2
-     - 0.91% / 0.86%
+     - 0.91% (estimate) / 0.86% (estimate)
      - 21 cells added, none removed, resized or moved, 86 nets routed again
    * - ``smb_top_eco``
      - +128.1 ps
      - +14.8 ps
      - 1,823 um2 (own cells)
-     - 1.19% / 1.17%
+     - 1.19% (estimate) / 1.17% (estimate)
      - 57 cells added, none removed, resized or moved, 94 nets routed again
 
 DRC (3 of 3 items) and LVS (7 of 7) passed at every level. The tops' ``levels`` check (2 of 2)
@@ -175,13 +175,13 @@ endpoints in every mode and corner:
      - ``shift`` setup SS
      - ``shift`` hold FF
    * - base
-     - +62.6 / +241.8 / +311.7 ps
-     - +21.0 / +13.2 / +4.9 ps
+     - +62.6 / +241.8 (estimate) / +311.7 ps (estimate)
+     - +21.0 (estimate) / +13.2 (estimate) / +4.9 ps (estimate)
      - +773.3 ps
      - +4.9 ps
    * - ECO
-     - +27.3 / +241.0 / +310.5 ps
-     - +21.0 / +13.2 / +7.0 ps
+     - +27.3 / +241.0 (estimate) / +310.5 ps (estimate)
+     - +21.0 (estimate) / +13.2 (estimate) / +7.0 ps (estimate)
      - +749.5 ps
      - +7.0 ps
 

@@ -104,7 +104,7 @@ tops ``levels``, which reads the partitions' OPEN verdicts): the committed views
    * - ``smb_slice``
      - 29
      - +62.6 ps
-     - +4.1 ps
+     - +4.1 ps (estimate)
      - 2,460.5 um2
      -
    * - ``smb_stats``
@@ -128,7 +128,7 @@ tops ``levels``, which reads the partitions' OPEN verdicts): the committed views
    * - ``smb_stats_eco``
      - 29
      - +27.3 ps
-     - +5.4 ps
+     - +5.4 ps (estimate)
      - 4,124.3 um2
      - 21 cells added, none moved, 86 nets routed again
    * - ``smb_top_eco``
@@ -152,7 +152,7 @@ Flat checks
 -----------
 
 Flat timing passed in ``func`` and ``shift`` at SS, TT and FF in both revisions. ``func``: setup
-+62.6 ps at SS and hold +4.9 ps at FF in the base, +27.3 ps and +7.0 ps in the ECO revision.
++62.6 ps at SS and hold +4.9 ps (estimate) at FF in the base, +27.3 ps and +7.0 ps (estimate) in the ECO revision.
 The flat clock check passed in both: ``clk`` over 14,818 register pins (14,827 in the ECO
 revision) from 394.7 to 442.4 ps at SS, 47.7 ps of skew, and 49.7 ps at FF (56.2 ps at SS in the
 first run). ``make flat-sta-bad`` (``flat_rejects``) passed; it did not yet hold the unclocked

@@ -79,15 +79,15 @@ both corners for hold):
      - 1.0 hold WNS
      - 1.1 hold WNS
    * - ``smb_stats``
-     - +13.1 ps
-     - +93.0 ps
-     - -20.2 ps
-     - -20.1 ps
+     - +13.1 ps (estimate)
+     - +93.0 ps (estimate)
+     - -20.2 ps (estimate)
+     - -20.1 ps (estimate)
    * - ``smb_slice``
-     - +43.4 ps
-     - +89.1 ps
-     - -1.8 ps
-     - -1.5 ps
+     - +43.4 ps (estimate)
+     - +89.1 ps (estimate)
+     - -1.8 ps (estimate)
+     - -1.5 ps (estimate)
 
 Hold is repaired only after the clock tree, so the placement figures show the same few input
 paths as at 1.0.

@@ -255,8 +255,8 @@ operand registers than the 1.0 placement, and 152 ps less on the loop itself.
      - +38.1
      - +30.4
    * - Whole unit
-     - +13.1
-     - +93.0
+     - +13.1 (estimate)
+     - +93.0 (estimate)
      - +38.1
      - +30.4
 

@@ -1,6 +1,9 @@
 Runs
 ====
 
+A figure marked "(estimate)" rests on the SRAMs' Liberty views, which exist at the typical corner
+only and are derated by 10% (specification, section Clocks).
+
 One row for each run that decided something. Timing is at SS for setup and at FF for hold, with
 5% derates (10% on the SRAMs), 35 ps setup uncertainty and scan flops in. Placement runs use ideal
 clocks and have no hold repair. Overflow and DRC counts start with global and detailed routing,
@@ -46,7 +49,7 @@ macros, the partitions' outlines at the top).
      - placement
      - +8.20
      - 0
-     - -2.93
+     - -2.93 (estimate)
      - not run
      - not run
      - 7,680
@@ -56,7 +59,7 @@ macros, the partitions' outlines at the top).
      - placement
      - +22.48
      - 0
-     - -18.35
+     - -18.35 (estimate)
      - not run
      - not run
      - 6,096
@@ -66,7 +69,7 @@ macros, the partitions' outlines at the top).
      - placement
      - +232.84
      - 0
-     - +1.50
+     - +1.50 (estimate)
      - not run
      - not run
      - 93,262
@@ -74,9 +77,9 @@ macros, the partitions' outlines at the top).
      - commit 7479767
      - ``smb_slice``
      - placement
-     - +55.16
-     - 0
-     - -2.10
+     - +55.16 (estimate)
+     - 0 (estimate)
+     - -2.10 (estimate)
      - not run
      - not run
      - 5,821
@@ -84,9 +87,9 @@ macros, the partitions' outlines at the top).
      - commit 7479767
      - ``smb_stats``
      - placement
-     - +14.65
-     - 0
-     - -18.67
+     - +14.65 (estimate)
+     - 0 (estimate)
+     - -18.67 (estimate)
      - not run
      - not run
      - 6,096
@@ -94,9 +97,9 @@ macros, the partitions' outlines at the top).
      - commit 7479767
      - ``smb_top``
      - placement
-     - +238.85
-     - 0
-     - +1.48
+     - +238.85 (estimate)
+     - 0 (estimate)
+     - +1.48 (estimate)
      - not run
      - not run
      - 72,348
@@ -104,9 +107,9 @@ macros, the partitions' outlines at the top).
      - flow of 27d8b9c
      - ``smb_slice``
      - GDS, sign-off
-     - +40.9
-     - 0
-     - +5.4
+     - +40.9 (estimate)
+     - 0 (estimate)
+     - +5.4 (estimate)
      - 0
      - 0
      - 6,108
@@ -114,8 +117,8 @@ macros, the partitions' outlines at the top).
      - flow of 27d8b9c
      - ``smb_stats``
      - GDS, sign-off
-     - +29.8
-     - 0
+     - +29.8 (estimate)
+     - 0 (estimate)
      - -9.9
      - 0
      - 0
@@ -124,8 +127,8 @@ macros, the partitions' outlines at the top).
      - flow of fbc9792
      - ``smb_top``
      - GDS, sign-off
-     - +154.6
-     - 0
+     - +154.6 (estimate)
+     - 0 (estimate)
      - -15.7
      - 0
      - 0
@@ -134,9 +137,9 @@ macros, the partitions' outlines at the top).
      - flow of 365c942
      - ``smb_slice``
      - GDS, sign-off
-     - +37.3
-     - 0
-     - +2.9
+     - +37.3 (estimate)
+     - 0 (estimate)
+     - +2.9 (estimate)
      - 0
      - 0
      - 6,076
@@ -144,9 +147,9 @@ macros, the partitions' outlines at the top).
      - flow of 365c942
      - ``smb_stats``
      - GDS, sign-off
-     - +32.7
-     - 0
-     - +1.6
+     - +32.7 (estimate)
+     - 0 (estimate)
+     - +1.6 (estimate)
      - 0
      - 0
      - 6,313
@@ -154,8 +157,8 @@ macros, the partitions' outlines at the top).
      - flow of 365c942
      - ``smb_top``
      - GDS, sign-off
-     - +164.8
-     - 0
+     - +164.8 (estimate)
+     - 0 (estimate)
      - -4.4
      - 0
      - 0
@@ -164,9 +167,9 @@ macros, the partitions' outlines at the top).
      - flow of 365c942, closing stage
      - ``smb_top``
      - ``7_close``, timing and clock sign-off
-     - +165.3
-     - 0
-     - +5.0
+     - +165.3 (estimate)
+     - 0 (estimate)
+     - +5.0 (estimate)
      - not read
      - not run
      - not read
@@ -174,9 +177,9 @@ macros, the partitions' outlines at the top).
      - flow of 8dd5f49, frozen outline
      - ``smb_slice``
      - GDS, sign-off
-     - +45.6
-     - 0
-     - +1.0
+     - +45.6 (estimate)
+     - 0 (estimate)
+     - +1.0 (estimate)
      - 0
      - 0
      - 6,069
@@ -184,9 +187,9 @@ macros, the partitions' outlines at the top).
      - flow of 8dd5f49, frozen outline
      - ``smb_stats``
      - GDS, sign-off
-     - +33.8
-     - 0
-     - +4.2
+     - +33.8 (estimate)
+     - 0 (estimate)
+     - +4.2 (estimate)
      - 0
      - 0
      - 6,314
@@ -204,9 +207,9 @@ macros, the partitions' outlines at the top).
      - 3794334, closing stage of 2699201
      - ``smb_top``
      - ``7_close``, sign-off
-     - +121.0
-     - 0
-     - +4.0
+     - +121.0 (estimate)
+     - 0 (estimate)
+     - +4.0 (estimate)
      - 0
      - 0
      - 1,584 (own cells)
@@ -224,9 +227,9 @@ macros, the partitions' outlines at the top).
      - 6e5758c
      - ``smb_slice``
      - GDS, sign-off
-     - +43.9
-     - 0
-     - +2.2
+     - +43.9 (estimate)
+     - 0 (estimate)
+     - +2.2 (estimate)
      - 0
      - 0
      - 6,082
@@ -234,9 +237,9 @@ macros, the partitions' outlines at the top).
      - 6e5758c
      - ``smb_stats``
      - GDS, sign-off
-     - +28.5
-     - 0
-     - +3.1
+     - +28.5 (estimate)
+     - 0 (estimate)
+     - +3.1 (estimate)
      - 0
      - 0
      - 6,313
@@ -244,9 +247,9 @@ macros, the partitions' outlines at the top).
      - 6e5758c
      - ``smb_top``
      - ``7_close``, sign-off
-     - +146.3
-     - 0
-     - +12.4
+     - +146.3 (estimate)
+     - 0 (estimate)
+     - +12.4 (estimate)
      - 0
      - 0
      - 1,581 (own cells)
@@ -254,9 +257,9 @@ macros, the partitions' outlines at the top).
      - closing stage of 675543c
      - ``smb_stats_eco``
      - ``7_close``, sign-off
-     - +33.7
-     - 0
-     - +4.9
+     - +33.7 (estimate)
+     - 0 (estimate)
+     - +4.9 (estimate)
      - 0
      - 0
      - 6,317
@@ -264,9 +267,9 @@ macros, the partitions' outlines at the top).
      - closing stage of ff48927
      - ``smb_slice_eco``
      - ``7_close``, sign-off
-     - +45.6
-     - 0
-     - +5.3
+     - +45.6 (estimate)
+     - 0 (estimate)
+     - +5.3 (estimate)
      - 0
      - 0
      - 6,071
@@ -295,9 +298,9 @@ macros, the partitions' outlines at the top).
      - clean clone of df1c364
      - ``smb_slice``
      - GDS, sign-off
-     - +42.8
-     - 0
-     - +3.0
+     - +42.8 (estimate)
+     - 0 (estimate)
+     - +3.0 (estimate)
      - 0
      - 0
      - 3,208 (cells)
@@ -305,9 +308,9 @@ macros, the partitions' outlines at the top).
      - clean clone of df1c364
      - ``smb_stats``
      - GDS, sign-off
-     - +22.1
-     - 0
-     - +1.0
+     - +22.1 (estimate)
+     - 0 (estimate)
+     - +1.0 (estimate)
      - 0
      - 0
      - 5,774 (cells)
@@ -315,8 +318,8 @@ macros, the partitions' outlines at the top).
      - df1c364, closing stage of 3f04314
      - ``smb_top``
      - ``7_close``, sign-off failed (hold at FF)
-     - +165.0
-     - 0
+     - +165.0 (estimate)
+     - 0 (estimate)
      - -1.6
      - 0
      - 0
@@ -325,9 +328,9 @@ macros, the partitions' outlines at the top).
      - df1c364, closing stage of 945ae82
      - ``smb_top``
      - ``7_close``, sign-off
-     - +165.0
-     - 0
-     - +14.2
+     - +165.0 (estimate)
+     - 0 (estimate)
+     - +14.2 (estimate)
      - 0
      - 0
      - 1,589 (own cells)
@@ -335,9 +338,9 @@ macros, the partitions' outlines at the top).
      - df1c364, closing stage of 7904eb5
      - ``smb_top``
      - ``7_close``, sign-off
-     - +163.7
-     - 0
-     - +12.4
+     - +163.7 (estimate)
+     - 0 (estimate)
+     - +12.4 (estimate)
      - 0
      - 0
      - 1,588 (own cells)
@@ -345,9 +348,9 @@ macros, the partitions' outlines at the top).
      - ECO 1, closing stage of 945ae82
      - ``smb_stats_eco``
      - ``7_close``, sign-off
-     - +22.1
-     - 0
-     - +5.4
+     - +22.1 (estimate)
+     - 0 (estimate)
+     - +5.4 (estimate)
      - 0
      - 0
      - 6,244
@@ -355,9 +358,9 @@ macros, the partitions' outlines at the top).
      - ECO 2, closing stage of d7a7d77
      - ``smb_slice_eco``
      - ``7_close``, sign-off
-     - +42.8
-     - 0
-     - +5.3
+     - +42.8 (estimate)
+     - 0 (estimate)
+     - +5.3 (estimate)
      - 0
      - 0
      - 6,019
@@ -365,9 +368,9 @@ macros, the partitions' outlines at the top).
      - ECO 2, closing stage of 7904eb5 and its second pass at 4036525
      - ``smb_top_eco``
      - ``7_close``, sign-off (open: one slew miss)
-     - +163.0
-     - 0
-     - +13.4
+     - +163.0 (estimate)
+     - 0 (estimate)
+     - +13.4 (estimate)
      - 0
      - 0
      - 1,597.6 (own cells)
@@ -375,9 +378,9 @@ macros, the partitions' outlines at the top).
      - clean clone of b16c3ed
      - ``smb_slice``
      - GDS, sign-off
-     - +42.8
-     - 0
-     - +3.0
+     - +42.8 (estimate)
+     - 0 (estimate)
+     - +3.0 (estimate)
      - 0
      - 0
      - 3,208 (cells)
@@ -385,9 +388,9 @@ macros, the partitions' outlines at the top).
      - clean clone of b16c3ed
      - ``smb_stats``
      - GDS, sign-off
-     - +22.1
-     - 0
-     - +1.0
+     - +22.1 (estimate)
+     - 0 (estimate)
+     - +1.0 (estimate)
      - 0
      - 0
      - 5,774 (cells)
@@ -395,9 +398,9 @@ macros, the partitions' outlines at the top).
      - clean clone of b16c3ed
      - ``smb_top``
      - ``7_close``, sign-off
-     - +163.7
-     - 0
-     - +12.4
+     - +163.7 (estimate)
+     - 0 (estimate)
+     - +12.4 (estimate)
      - 0
      - 0
      - 1,588 (own cells)
@@ -405,9 +408,9 @@ macros, the partitions' outlines at the top).
      - clean clone of b16c3ed
      - ``smb_slice_eco``
      - ``7_close``, sign-off
-     - +42.8
-     - 0
-     - +5.3
+     - +42.8 (estimate)
+     - 0 (estimate)
+     - +5.3 (estimate)
      - 0
      - 0
      - 3,210 (cells)
@@ -415,9 +418,9 @@ macros, the partitions' outlines at the top).
      - clean clone of b16c3ed
      - ``smb_stats_eco``
      - ``7_close``, sign-off
-     - +22.1
-     - 0
-     - +5.4
+     - +22.1 (estimate)
+     - 0 (estimate)
+     - +5.4 (estimate)
      - 0
      - 0
      - 5,776 (cells)
@@ -425,9 +428,9 @@ macros, the partitions' outlines at the top).
      - clean clone of b16c3ed, sign-off at 2b1c177
      - ``smb_top_eco``
      - ``7_close``, sign-off
-     - +162.9
-     - 0
-     - +13.4
+     - +162.9 (estimate)
+     - 0 (estimate)
+     - +13.4 (estimate)
      - 0
      - 0
      - 1,598 (own cells)
@@ -435,9 +438,9 @@ macros, the partitions' outlines at the top).
      - working tree over 0bda026
      - ``smb_stats``
      - placement
-     - +93.0
-     - 0
-     - -20.1
+     - +93.0 (estimate)
+     - 0 (estimate)
+     - -20.1 (estimate)
      - not run
      - not run
      - 3,971 (cells)
@@ -445,9 +448,9 @@ macros, the partitions' outlines at the top).
      - working tree over 0bda026
      - ``smb_slice``
      - placement
-     - +89.1
-     - 0
-     - -1.5
+     - +89.1 (estimate)
+     - 0 (estimate)
+     - -1.5 (estimate)
      - not run
      - not run
      - 2,290 (cells)
@@ -455,9 +458,9 @@ macros, the partitions' outlines at the top).
      - 3fec289 on the 1.0 databases
      - ``smb_slice_eco``
      - ``7_close``, own extraction
-     - +42.8
-     - 0
-     - +5.3
+     - +42.8 (estimate)
+     - 0 (estimate)
+     - +5.3 (estimate)
      - not run
      - 0 router markers
      - not read
@@ -465,9 +468,9 @@ macros, the partitions' outlines at the top).
      - 3fec289 on the 1.0 databases
      - ``smb_stats_eco``
      - ``7_close``, own extraction
-     - +22.1
-     - 0
-     - +5.4
+     - +22.1 (estimate)
+     - 0 (estimate)
+     - +5.4 (estimate)
      - not run
      - 0 router markers
      - not read
@@ -477,7 +480,7 @@ macros, the partitions' outlines at the top).
      - ``6_final``, sign-off (OPEN: ``rebuilt``)
      - +62.6
      - 0
-     - +4.1
+     - +4.1 (estimate)
      - 0
      - 0
      - 2,461 (cells)
@@ -505,9 +508,9 @@ macros, the partitions' outlines at the top).
      - clean clone of 3fec289
      - ``smb_top``
      - ``7_close``, sign-off (FAIL: ``crossings``, ``constrained``)
-     - +121.6
-     - 0
-     - +11.4
+     - +121.6 (estimate)
+     - 0 (estimate)
+     - +11.4 (estimate)
      - 0
      - 0
      - 1,814 (own cells)
@@ -517,7 +520,7 @@ macros, the partitions' outlines at the top).
      - ``6_final``, sign-off (OPEN: ``rebuilt``)
      - +62.6
      - 0
-     - +4.1
+     - +4.1 (estimate)
      - 0
      - 0
      - 2,461 (cells)
@@ -557,7 +560,7 @@ macros, the partitions' outlines at the top).
      - ``7_close``, sign-off (OPEN: ``rebuilt``)
      - +27.3
      - 0
-     - +5.4
+     - +5.4 (estimate)
      - 0
      - 0
      - 4,124 (cells)
@@ -577,7 +580,7 @@ macros, the partitions' outlines at the top).
      - ``6_final``, sign-off under ``--release`` (PASS)
      - +62.6
      - 0
-     - +4.1
+     - +4.1 (estimate)
      - 0
      - 0
      - 2,461 (cells)
@@ -617,7 +620,7 @@ macros, the partitions' outlines at the top).
      - ``7_close``, sign-off under ``--release`` (PASS)
      - +27.3
      - 0
-     - +5.4
+     - +5.4 (estimate)
      - 0
      - 0
      - 4,124 (cells)
