@@ -80,6 +80,16 @@ cell on the clock ports, since a driving cell would add its delay, about 25 ps, 
 They are timed on parasitics that are extracted, written to SPEF and read back, as sign-off
 reads them.
 
+The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of a clock pin give the earliest
+and latest clock arrival at the level's registers and SRAMs, from the pin, without derates and
+without spare flops. In the top's views they cover every register and SRAM of the hierarchy.
+Each partition pin's arrival counts with the partition's own tree from its view, because
+``write_timing_model`` drops that tree from the arc it writes. The tree is timed with the slew
+of the ``BUFx4_ASAP7_75t_R`` that the constraints put on every input, but that buffer's own
+delay is left to the cluster's spine. The view step fails when a minimum lies above its
+maximum, and ``make view-clock-check`` holds the top's slow and fast ``clk`` and ``hclk`` arcs
+within 10 ps of the range that the flat clock check measures from the same port.
+
 The top's timing views contain the partitions through their own Liberty views, so paths
 through a partition are timed by its model and not by its gates. For flat timing read every
 level's netlist, link ``smb_top``, and read each level's SPEF, the top's at the top and each

@@ -162,6 +162,8 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `python3 tests/gen_cases.py` | regenerates the bench vectors from the model |
 | `make store-peak` | every slice's output store peak in the backpressure run, held to the 18 words that the credits leave |
 | `make stats-bench` | the statistics unit's own bench (`tb/smb_stats_tb.sv`) on its RTL |
+| `make stage-ready` | the statistics port's staging queue alone, with entries offered in single cycles and withdrawn (`make stage-ready-bad` shows it failing on two wrong room rules) |
+| `make view-clock-check` | the top's slow and fast `clk` and `hclk` tree paths against the flat clock check of the same revision, within 10 ps (`make view-clock-check-bad` and `make view-tree-bad` show both view checks failing on the release 1.1 top views) |
 
 `build/` is best made a link to a scratch disk before the first run.
 
