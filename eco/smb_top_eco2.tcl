@@ -147,7 +147,7 @@ set clear_write_1 [eco_out $decode_1]
 
 # Show a pending write of bit 1 in the status register as well
 set pending_view [eco_gate OR2x2_ASAP7_75t_L u_ahb_regs/clear_write_any [list A $clear_write_0 B $clear_write_1]]
-eco_rewire u_ahb_regs/_367_ B $clear_write_0 [eco_out $pending_view]
+eco_rewire u_ahb_regs/_400_ A2 $clear_write_0 [eco_out $pending_view]
 eco_place $pending_view
 
 # Count pending bit 1 as pending
@@ -192,12 +192,22 @@ eco_place $stay_1
 eco_place $pending_1_gate
 
 # Read error bit 1 from the synchronizer
-# hrdata[1] takes NOR2(!read, !word_1), and word_1 gains flags[1] for the
-# error word: the gate's input becomes !word_1 && !(error word && flags[1]).
-set error_read [eco_gate OA31x2_ASAP7_75t_L u_ahb_regs/read_word_1 \
-  [list A1 [eco_pin_net u_ahb_regs/_359_ Y] A2 [eco_pin_net u_ahb_regs/_372_ Y] \
-        A3 [[$stage_2 findITerm QN] getNet] B1 [eco_pin_net u_ahb_regs/_370_ Y]]]
-eco_rewire u_ahb_regs/_371_ B [eco_pin_net u_ahb_regs/_370_ Y] [eco_out $error_read]
-eco_place $error_read
+# hrdata[1] takes read && (rows or status term). The error word's term is
+# formed as bit 0's is, AND4(haddr[2], haddr[3], !haddr[4], flag), and counts
+# only while _414_ (the upper address bits or no read) is low.
+set flag_1 [eco_gate INVx1_ASAP7_75t_L u_ahb_regs/flags_1 [list A [[$stage_2 findITerm QN] getNet]]]
+eco_place $flag_1
+set error_word_1 [eco_gate AND4x1_ASAP7_75t_L u_ahb_regs/error_word_1 \
+  [list A [eco_pin_net u_ahb_regs/_408_ A] B [eco_pin_net u_ahb_regs/_408_ B] C [eco_pin_net u_ahb_regs/_408_ C] \
+        D [eco_out $flag_1]]]
+eco_place $error_word_1
+set read_error [eco_gate INVx1_ASAP7_75t_L u_ahb_regs/read_error [list A [eco_pin_net u_ahb_regs/_414_ Y]]]
+eco_place $read_error
+set read_1_register {u_ahb_regs/hrdata[1]$_SDFF_PN0_}
+set read_1 [eco_pin_net $read_1_register D]
+set read_1_next [eco_gate AO21x1_ASAP7_75t_L u_ahb_regs/read_word_1 \
+  [list A1 [eco_out $error_word_1] A2 [eco_out $read_error] B $read_1]]
+eco_rewire $read_1_register D $read_1 [eco_out $read_1_next]
+eco_place $read_1_next
 
 eco_report "ECO 2"
