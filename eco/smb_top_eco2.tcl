@@ -195,19 +195,29 @@ eco_place $pending_1_gate
 # hrdata[1] takes read && (rows or status term). The error word's term is
 # formed as bit 0's is, AND4(haddr[2], haddr[3], !haddr[4], flag), and counts
 # only while _414_ (the upper address bits or no read) is low.
+# These gates stay ten rows below the core's top edge. Placed in the top row
+# beside the AHB pins, the AO21 took a short on M2 that four route rounds
+# left in place.
+proc eco_place_low {inst} {
+  eco_place $inst
+  set core [[ord::get_db_block] getCoreArea]
+  set row_height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] x y
+  eco_locate $inst $x [expr {min($y, [$core yMax] - 10 * $row_height)}]
+}
 set flag_1 [eco_gate INVx1_ASAP7_75t_L u_ahb_regs/flags_1 [list A [[$stage_2 findITerm QN] getNet]]]
-eco_place $flag_1
+eco_place_low $flag_1
 set error_word_1 [eco_gate AND4x1_ASAP7_75t_L u_ahb_regs/error_word_1 \
   [list A [eco_pin_net u_ahb_regs/_408_ A] B [eco_pin_net u_ahb_regs/_408_ B] C [eco_pin_net u_ahb_regs/_408_ C] \
         D [eco_out $flag_1]]]
-eco_place $error_word_1
+eco_place_low $error_word_1
 set read_error [eco_gate INVx1_ASAP7_75t_L u_ahb_regs/read_error [list A [eco_pin_net u_ahb_regs/_414_ Y]]]
-eco_place $read_error
+eco_place_low $read_error
 set read_1_register {u_ahb_regs/hrdata[1]$_SDFF_PN0_}
 set read_1 [eco_pin_net $read_1_register D]
 set read_1_next [eco_gate AO21x1_ASAP7_75t_L u_ahb_regs/read_word_1 \
   [list A1 [eco_out $error_word_1] A2 [eco_out $read_error] B $read_1]]
 eco_rewire $read_1_register D $read_1 [eco_out $read_1_next]
-eco_place $read_1_next
+eco_place_low $read_1_next
 
 eco_report "ECO 2"
