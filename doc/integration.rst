@@ -143,10 +143,9 @@ Partition clock latency
 -----------------------
 
 Each partition's Liberty view carries its clock insertion as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk``. The figures below are those of the partitions at
-the outlines at RTL freeze, built and given their views by the flow of commit 1c6f8b4 and
-signed off with PASS (figures recorded at commit 7e74c00). The last column is sign-off's
-``clock_arrival_clk_func_CORNER_ns`` of the same runs.
+``max_clock_tree_path`` arcs of ``clk`` (rise). The figures below are those of the committed
+views in ``release/base/``, from the full run on the 1.2 changes. The last column is sign-off's
+``clock_arrival_clk_func_CORNER_ns`` of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -159,36 +158,36 @@ signed off with PASS (figures recorded at commit 7e74c00). The last column is si
      - Sign-off arrival
    * - ``smb_slice``
      - SS
-     - 131.3 to 174.7 ps
-     - 153.0 ps
-     - 173.3 ps
+     - 135.0 to 175.0 ps
+     - 155.0 ps
+     - 169.5 ps
    * -
      - TT
-     - 100.3 to 138.0 ps
-     - 119.1 ps
-     - 132.0 ps
+     - 102.6 to 138.0 ps
+     - 120.3 ps
+     - 129.0 ps
    * -
      - FF
-     - 83.4 to 119.4 ps
-     - 101.4 ps
-     - 110.9 ps
+     - 85.0 to 119.2 ps
+     - 102.1 ps
+     - 108.2 ps
    * - ``smb_stats``
      - SS
-     - 149.4 to 199.7 ps
-     - 174.6 ps
-     - 205.8 ps
+     - 147.2 to 199.8 ps
+     - 173.5 ps
+     - 201.7 ps
    * -
      - TT
-     - 116.2 to 158.0 ps
-     - 137.1 ps
-     - 155.5 ps
+     - 114.6 to 158.0 ps
+     - 136.3 ps
+     - 153.0 ps
    * -
      - FF
-     - 98.4 to 137.2 ps
-     - 117.8 ps
-     - 129.9 ps
+     - 97.2 to 137.1 ps
+     - 117.2 ps
+     - 128.4 ps
 
-Sign-off read the skew at the registers as 30.6 ps in the slice and 35.2 ps in the statistics
+Sign-off read the skew at the registers as 24.0 ps in the slice and 37.5 ps in the statistics
 unit, against 40 ps for each.
 
 Partition pin arrival window
@@ -198,20 +197,21 @@ The top's trunk must bring the clock edge to each partition's ``clk`` pin within
 so that the partitions' registers and the top's own registers share one mean arrival T. A
 partition whose view has the mean insertion m (table above) must see its pin within 20 ps of
 T - m, and never later than 300 ps after the ``clk`` port. At SS that puts the statistics
-unit's pin 21.6 ps ahead of the slices' pins. The flow measures m from the slow views and
+unit's pin 18.5 ps ahead of the slices' pins. The flow measures m from the slow views and
 balances the tree at SS, and the flat clock check (``make flat-sta``) then holds every
 corner to 600 ps and 100 ps.
 
 After routing, the top's closing stage balances the top's own tree once more on sign-off's
-parasitics (specification, Clocks). On the base revision of record (run record "Top clock
-balanced on the extracted routed top, and the ECO revision on the new base") the flat clock
-check read, at SS, the slices' pins at 257.9 to 260.8 ps and the statistics unit's at 242.8 ps,
-the partitions' registers at 404.0 to 449.9 ps and the top's own at 396.0 to 440.0 ps: 53.9 ps
-of skew. At FF the pins were at 175.3 to 181.6 ps and all registers at 262.6 to 311.0 ps, 48.4
-ps of skew.
+parasitics (specification, Clocks). In the full run on the 1.2 changes the flat clock check
+read, at SS, the slices' pins at 258.8 to 260.7 ps and the statistics unit's at 236.7 ps, the
+partitions' registers at 394.0 to 438.7 ps and the top's own at 398.1 to 438.2 ps: 44.7 ps of
+skew. At FF the slices' pins were at 178.3 to 183.5 ps, the statistics unit's at 169.9 ps, and
+all registers at 257.1 to 308.0 ps, 50.9 ps of skew. These ranges count from the ``clk`` port
+behind the ``BUFx4_ASAP7_75t_R`` that the constraints put on it.
 
-The cluster balances its spine against the top's own view. Written from the top of the second
-full pass with the partitions' views of that pass, it carries these insertion ranges:
+The cluster balances its spine against the top's own view. The views in ``release/base/``,
+written from the closed top of the full run on the 1.2 changes, carry these ranges from the
+port (rise), without the port's driver:
 
 .. list-table::
    :header-rows: 1
@@ -222,13 +222,13 @@ full pass with the partitions' views of that pass, it carries these insertion ra
      - TT
      - FF
    * - ``clk``
-     - 343.5 to 494.0 ps
-     - 278.3 to 414.7 ps
-     - 245.2 to 374.9 ps
+     - 366.9 to 427.8 ps
+     - 292.9 to 345.5 ps
+     - 244.2 to 302.6 ps
    * - ``hclk``
-     - 58.8 to 70.8 ps
-     - 47.9 to 58.8 ps
-     - 42.5 to 53.2 ps
+     - 49.4 to 60.9 ps
+     - 38.6 to 49.5 ps
+     - 33.2 to 44.5 ps
 
 Other clocks and resets
 -----------------------
@@ -590,6 +590,20 @@ every figure equal to ``runs/signoff.csv`` and no pending row. These items are o
 * The statistics unit's ECO revision keeps +27.3 ps of setup at SS on ECO 1's branch into the
   scale operand (+67.1 ps in the base). A metal-only ECO 1 on the spares had +30.4 ps on
   placement parasitics.
+* The rebuilt slices' supply pins in the ECO top are connected as plain pins, as at 1.0.
+
+``main`` after 1.1 holds the changes for release 1.2: the ``din_ready``, ``stat_ready`` and
+``ROWS`` repairs, the SRAMs' derated setup and hold checks, the top's views with measured
+clock tree paths and the top's ECO 2 edit for the repaired netlist. Its views in
+``release/base/`` and ``release/eco/`` and ``runs/signoff.csv`` are those of the full run on the
+1.2 changes (run record "Full run on the 1.2 changes"). These items are open:
+
+* Release 1.2 is not yet named. Two faults stopped that run's tops, and the remaining steps ran
+  by hand in the order of ``tests/run_signoff.sh``, so ``make signoff RELEASE=1`` from a clean
+  clone has still to pass.
+* The top's ECO 2 maps 39 of its 41 cells onto the top's spares. The inverter of the read's
+  address term has its nearest free spare at 22.8 um against a reach of 20 um, and the top has
+  no AO21 spare.
 * The rebuilt slices' supply pins in the ECO top are connected as plain pins, as at 1.0.
 
 Threads of make signoff

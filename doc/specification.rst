@@ -975,7 +975,9 @@ Clocks
      - top only, AHB block
 
 The uncertainty is 35 ps for setup and 8 ps for hold. Cells and nets are derated by 5% early
-and late, and the SRAMs by 10%, because their views are typical only.
+and late, and the SRAMs by 10%, because their views are typical only. The SRAMs' 10% applies to
+their delays and to their setup and hold checks, so that a hold requirement of 50 ps in the
+typical view is timed as 55 ps.
 
 The ``clk`` insertion delay is at most 600 ps and the skew at most 100 ps, measured flat from
 the ``clk`` port to every register and SRAM clock pin at every corner. The budget is split as

@@ -703,7 +703,8 @@ Records:
 
 ``smb_slice_routed.png`` and ``smb_stats_routed.png`` are of the full run with the chains
 stitched by clock leaf (the partitions' ``6_final``), ``smb_top_routed.png`` is the top's
-``7_close`` with the clock balance, ``excerpts/*balanced*`` hold that top's sign-off summary,
+``7_close`` of the full run on the 1.2 changes, ``excerpts/worst_paths_*`` are that run's worst
+paths, ``excerpts/*balanced*`` hold that top's sign-off summary,
 step times and flat checks, and ``excerpts/*restitched*`` hold its sign-off summaries, step times and flat
 checks; ``excerpts/*clean*`` hold those of the clean ``make signoff`` run of 6e5758c;
 ``excerpts/*frozen*`` hold the third pass's sign-off summaries and
