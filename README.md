@@ -13,17 +13,47 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 **Release 1.1 is commit 18fec83, and it is the current release.** `make signoff RELEASE=1` from
 a clean clone of 18fec83, with an empty `build/` and the default thread counts, passed 50 of 50
 steps of both revisions in one invocation in 4 h 32 min on an idle host, and every level of both
-revisions read SIGNOFF PASS under `signoff run --release`: the rebuilt views equal to the
-committed ones in `release/base/` and `release/eco/`, every figure equal to `runs/signoff.csv`,
-and no pending row (run record "Release 1.1 run"). To rebuild release 1.1, check out
-18fec83 in a clean clone, make `build/` a link to a scratch disk and run
-`make signoff RELEASE=1` there. Later commits on `main` change only records unless they say
-otherwise.
+revisions read SIGNOFF PASS under `signoff run --release` (run record "Release 1.1 run"). To
+rebuild release 1.1, check out 18fec83 in a clean clone, make `build/` a link to a scratch disk
+and run `make signoff RELEASE=1` there.
+
+`main` holds the changes for release 1.2, listed below, with their layout and sign-off of both
+revisions from the full run of 2026-12-28 (run record "Full run on the 1.2 changes"), whose views
+are committed in `release/base/` and `release/eco/` and whose figures are in `runs/signoff.csv`.
+Release 1.2 is named once `make signoff RELEASE=1` has passed from a clean clone of `main`.
 
 Release 1.0 is commit 2b1c177. To rebuild it, check out 2b1c177 in a clean clone, make `build/`
 a link to a scratch disk and run `make signoff` there (its thread counts were `NUM_CORES` = 7
 and `ECO_CORES` = 4); its record is the run record "Release 1.0 run: both revisions from a clean clone of b16c3ed", from a clean clone of
 b16c3ed in three parts, the last at 2b1c177.
+
+Changes from 1.1 to 1.2:
+
+* `din_ready` stays high until a beat is taken. It applied the rule for the position after a
+  taken beat whenever it was high, so a block's last beat offered only in every other cycle was
+  never taken. `stat_ready` kept room for an entry at every edge at which it was high, with the
+  same effect one entry short of a full queue. The bench's run `cold` and the directed bench
+  `make stage-ready` hold both.
+* `ROWS` read during a core reset counts every row whose last beat left before `rst_n` fell. The
+  fabric holds its copy from the second `hclk` edge of `CORE_RESET`, one edge later than before
+  (bench run `reset_min`, 12 reset phases).
+* The SRAMs' setup and hold checks are derated by 10% like their delays (specification,
+  Clocks), at the partitions and in flat timing.
+* The top's timing views give `clk` and `hclk` the insertion of every register and SRAM of the
+  hierarchy. `write_timing_model` dropped the partitions' own trees from the arcs, and the 1.1
+  fast view gave `clk` a minimum above its maximum. The view step now fails on such a view, and
+  `make view-clock-check` holds the top's views to the flat clock check (integration notes,
+  Using the views).
+* The top's ECO 2 edit is written for the netlist of the repaired RTL.
+* CI runs the ECO revision's source, bench, coverage and mutant checks at every level.
+
+Open on `main`: the full run went in parts, because two faults stopped its tops (the SRAM
+derates in the top's constraints and the top's ECO 2 edit), so `make signoff RELEASE=1` from a
+clean clone has still to pass before release 1.2 is named. The top's ECO 2 maps 39 of its 41
+cells onto the top's spares (no AO21 spare, and the nearest free inverter 22.8 um from its site
+against a reach of 20 um). The base top's entry in `runs/signoff.csv` holds the power of a
+sign-off run that left the statistics unit out, so its later whole sign-off fails `record`
+alone. The ECO top's rebuilt slices keep plain supply pins, as at 1.0.
 
 Changes from 1.0 to 1.1 (area recovery and spare cells; design review F1 to F5):
 
@@ -63,50 +93,50 @@ block takes a beat every other cycle and merges a row in 32 cycles, the rate tha
 requirements accept for one lane; `LANES` = 2 is supported by the RTL and merges a row in 16.
 
 The RTL was frozen at commit 4fbf285 for release 1.0. Release 1.1 changes it once, for the
-output store of 18 words (design review I6). A later RTL change needs a reason from a report, a
+output store of 18 words (design review I6), and release 1.2 for the `din_ready`, `stat_ready`
+and `ROWS` repairs above. A later RTL change needs a reason from a report, a
 review or a failing test. The outlines that the routed cell areas give
 at the planned utilization are in the specification (Floorplan, Outlines at RTL freeze).
 
 ## Targets and measured results
 
-Every figure is from the release 1.1 run (run record "Release 1.1 run":
-`make signoff RELEASE=1` from a clean clone of 18fec83), unless the row names another run. Its
-sign-off and flat figures equal those of the second full run on the 1.1 flow
-(run record "Second full run on the 1.1 flow"), which made the committed views and
-`runs/signoff.csv`. Release 1.0's figures are in its run record.
+Every figure is from the full run on the 1.2 changes (run record "Full run on the 1.2 changes")
+unless the row names another run. Release 1.1's figures are in its run record "Release 1.1 run".
+A figure marked (estimate) rests on the SRAMs' Liberty views, which exist at the typical corner
+only and are derated by 10% (specification, Clocks): a slack whose worst path starts or ends at
+an SRAM, and every power and IR-drop figure.
 
 Base revision:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +62.6 ps slice, +67.1 ps statistics unit, +129.7 ps top's own paths, +62.6 ps flat; hold WNS +4.1 ps slice, +2.1 ps statistics unit, +14.9 ps top (at FF), +4.9 ps flat | sign-off and flat timing |
+| core clock, SS 0.63 V 100 C | 1.25 ns, 35 ps setup and 8 ps hold uncertainty | setup WNS +55.9 ps slice, +86.3 ps statistics unit, +146.7 ps top's own paths, +55.9 ps flat; hold WNS +2.0 ps (estimate) slice, +1.6 ps (estimate) statistics unit, +14.8 ps top (at FF), +2.7 ps (estimate) flat | sign-off and flat timing |
 | fabric clock | 2.0 ns, asynchronous | in the top's sign-off timing above; crossings bounded by set_max_delay | sign-off |
-| scan shift | 10 ns | shift-mode setup met at every level (flat +773.3 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run |
-| throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1) | sign-off bench |
+| scan shift | 10 ns | shift-mode setup met at every level (flat +812.1 ps at SS with 30% of the period outside); every chain of every level flushed in simulation | sign-off, flat timing and scan shift run |
+| throughput | 32 cycles per row with one lane per slice (16 with two) | 32 cycles per row (LANES = 1); 16 with LANES = 2 in the bench | sign-off bench |
 | port budgets | 500 ps in, 625 ps out, AHB 1,000 ps; partition budgets derived from the placed top | met at each level's sign-off | sign-off |
-| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 394.7 to 442.4 ps at SS (skew 47.7 ps); 261.9 to 311.6 ps at FF (skew 49.7 ps); clock slew and port-register skew pass at every level | flat clock check and sign-off |
+| clock insertion and skew | 600 ps and 100 ps flat, NE corner entry | 394.0 to 438.7 ps at SS (skew 44.7 ps); 257.1 to 308.0 ps at FF (skew 50.9 ps); clock slew and port-register skew pass at every level; the top's views within 0.7 ps (`clk`) and 3.1 ps (`hclk`) of the flat check | flat clock check, view clock check and sign-off |
 | top outline and channels | 2:1, channels at most 12 um | 447.84 x 223.92 um (100,280 um2), channels 5.67 to 11.88 um | floorplan check |
 | die area at RTL freeze | slice 13,500 to 13,800, statistics unit 12,900 to 13,190, top 98,000 to 100,300 um2 | 13,797.7, 13,181.2 and 100,280 um2 | sign-off goals |
-| utilization (final) | slice 46%, statistics unit 50% | 40.0% and 36.7% after routing | floorplan check |
+| utilization (final) | slice 46%, statistics unit 50% | 40.1% and 36.7% after routing | floorplan check |
 | routing layers | partitions M1-M6, top M1-M7 | settings, pins and supply shapes checked at every level | floorplan check |
-| SLVT share | at most 25% at each level | 2.0% slice, 1.8% statistics unit, 5.2% top | floorplan check |
-| static IR drop | 1.5% per level (3% shared) | 0.36% slice, 0.91% statistics unit, 1.19% top (VDD; VSS lower) | sign-off |
+| SLVT share | at most 25% at each level | 2.0% slice, 1.8% statistics unit, 5.3% top | floorplan check |
+| static IR drop | 1.5% per level (3% shared) | 0.36% (estimate) slice, 0.91% (estimate) statistics unit, 1.19% (estimate) top (VDD; VSS lower) | sign-off |
 | DRC, LVS | clean | DRC and LVS pass at every level | sign-off |
-| scan chains | full scan, at most about 1,000 flops a chain | slice 601, statistics unit 781, top 516 (clk) and 93 (hclk), spare scan flops off the chains; every chain of every level traced and flushed (the top on its closed netlist) | floorplan check and scan shift run |
-| cells | slice 22,000, statistics unit 22,000, top 10,000 | 15,085, 29,620, 5,438 top's own logic (sign-off's synthesized cell count, spares included) | sign-off |
-| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its ECO's use by kind and clock; both 1.0 ECOs map onto the placed spares | `make spare-report` and `make spare-map` on the release run's placements (9, 20 and 38 ECO cells on spares) |
-| bench, coverage, mutants | sign-off bars | bench items, 100% lines and branches and the mutant bars pass at every level | sign-off |
-| release | SIGNOFF PASS under `--release` | PASS at every level (31 checks each), `rebuilt` and `record` among them | the release run |
+| scan chains | full scan, at most about 1,000 flops a chain | slice 601, statistics unit 781, top 516 (clk) and 94 (hclk), spare scan flops off the chains; every chain of every level traced and flushed (the top on its closed netlist) | floorplan check and scan shift run |
+| cells | slice 22,000, statistics unit 22,000, top 10,000 | 15,085, 29,620, 5,413 top's own logic (sign-off's synthesized cell count, spares included) | sign-off |
+| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its 1.0 ECO's use by kind and clock (release 1.1 run); the top's ECO 2 of this release maps 39 of its 41 cells onto the top's placed spares | `make spare-report` at release 1.1; `make spare-map LEVEL=smb_top REVISION=eco` on this run's placed top |
+| bench, coverage, mutants | sign-off bars | bench items (the runs `cold` and `reset_min` among them), 100% lines and branches and the mutant bars pass at every level | sign-off |
+| sign-off | SIGNOFF PASS at every level | `smb_slice` and `smb_stats` PASS under `--release`, 31 checks each; `smb_top` FAIL on `record` alone (30 checks pass): its power reads 128.61 mW (estimate) against the 112.29 mW that its first run recorded without the statistics unit's 16.33 mW | sign-off |
 
 ECO revision (ECO 1 in `smb_stats`, ECO 2 in `smb_slice` and `smb_top`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | `smb_slice_eco` PASS (setup +62.6 ps, hold +6.0 ps), `smb_stats_eco` PASS (+27.3 ps, +5.4 ps), `smb_top_eco` PASS (+128.1 ps, +14.8 ps), DRC and LVS pass, IR drop 0.36%, 0.91% and 1.19% | the release run |
-| release | SIGNOFF PASS under `--release` | `smb_slice_eco` and `smb_stats_eco` PASS, 31 checks each; `smb_top_eco` PASS, 32 checks | the release run |
-| flat timing and clock | as the base | timing PASS in `func` and `shift` at SS, TT and FF (`func` setup +27.3 ps at SS, hold +7.0 ps at FF); clock 394.7 to 442.4 ps at SS (skew 47.7 ps), 261.9 to 311.6 ps at FF (49.7 ps) | the release run |
-| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added; ECO 2: slice 13, top 57 added; none removed, resized or moved; the frozen check passes at every level | sign-off's database comparison |
-| ECO 1 margin | setup margin on the max-select path | release 1.0, routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1; at 1.1 the revision's worst setup path is ECO 1's branch `u_scale/compare_select[0]` to `u_scale/operand_smaller[31]` at +27.3 ps; `make loop-report` was not run at 1.1 | release 1.0 run; worst-path excerpt of the second full run |
+| sign-off | SIGNOFF PASS at every level | `smb_slice_eco` PASS (setup +55.9 ps, hold +5.2 ps (estimate)), `smb_stats_eco` PASS (+53.2 ps, +5.2 ps), `smb_top_eco` PASS (+146.8 ps, +15.5 ps), DRC and LVS pass, IR drop 0.36% (estimate), 0.91% (estimate) and 1.19% (estimate) | sign-off |
+| flat timing and clock | as the base | timing PASS in `func` and `shift` at SS, TT and FF (`func` setup +53.2 ps at SS, hold +5.2 ps at FF); clock 394.0 to 438.7 ps at SS (skew 44.7 ps), 257.1 to 308.0 ps at FF (50.8 ps); the ECO top's views within 0.7 ps (`clk`) and 3.1 ps (`hclk`) of its flat check | eco flat timing and clock |
+| ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added; ECO 2: slice 12, top 64 (41 in the edit, the rest hold and slew repair); none removed, resized or moved; the frozen check passes at every level | sign-off's database comparison |
+| ECO 1 margin | setup margin on the max-select path | release 1.0, routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1; in this run the revision's worst setup path at SS is ECO 1's branch `u_scale/compare_state` to `u_scale/operand_smaller[31]`, at +53.2 ps; `make loop-report` was not run on it | release 1.0 run; worst-path excerpt of this run |
 | equivalence | the layout equals the changed RTL | equiv check passes at every level of the revision | sign-off |
 | scan and four-state | chains flushed on the ECO netlists | scan shift and four-state runs pass on the ECO netlists | scan shift and four-state runs |
 
