@@ -268,6 +268,10 @@ The 1.1 views gave ``clk`` 215.5 to 221.0 ps at SS and 246.3 to 161.2 ps at FF. 
 figures here count from the port's first cells, without the ``BUFx4_ASAP7_75t_R`` that the
 constraints put on the port, which the flat check's own range (394.0 to 438.7 ps) includes.
 
+``make loop-report LEVEL=smb_stats``, run after the run on its databases, read the max-select
+loop at +268.2 ps before and +261.7 ps after ECO 1 at SS, and +53.2 ps for the worst path
+through the ECO's 21 cells (``runs/excerpts/loop_report_1.2.txt``).
+
 Top ECO 2 on the repaired netlist
 ---------------------------------
 
@@ -295,7 +299,7 @@ Not run or open
 * The run is not one invocation of ``make signoff``: two faults stopped the tops, and the
   remaining steps ran by hand in the script's order. ``make signoff RELEASE=1`` from a clean
   clone is still to run before release 1.2 is named.
-* ``make loop-report`` and ``make spare-report`` were not run on this run's databases.
+* ``make spare-report`` was not run on this run's placements.
 * The top's ECO 2 is two spares short of a metal-only edit (above).
 * The base top's ``runs/signoff.csv`` entry holds the power of its first sign-off, 112.29 mW,
   which left the statistics unit out, so its later sign-off fails ``record``.

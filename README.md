@@ -136,7 +136,7 @@ ECO revision (ECO 1 in `smb_stats`, ECO 2 in `smb_slice` and `smb_top`):
 | sign-off | SIGNOFF PASS at every level | `smb_slice_eco` PASS (setup +55.9 ps, hold +5.2 ps (estimate)), `smb_stats_eco` PASS (+53.2 ps, +5.2 ps), `smb_top_eco` PASS (+146.8 ps, +15.5 ps), DRC and LVS pass, IR drop 0.36% (estimate), 0.91% (estimate) and 1.19% (estimate) | sign-off |
 | flat timing and clock | as the base | timing PASS in `func` and `shift` at SS, TT and FF (`func` setup +53.2 ps at SS, hold +5.2 ps at FF); clock 394.0 to 438.7 ps at SS (skew 44.7 ps), 257.1 to 308.0 ps at FF (50.8 ps); the ECO top's views within 0.7 ps (`clk`) and 3.1 ps (`hclk`) of its flat check | eco flat timing and clock |
 | ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added; ECO 2: slice 12, top 64 (41 in the edit, the rest hold and slew repair); none removed, resized or moved; the frozen check passes at every level | sign-off's database comparison |
-| ECO 1 margin | setup margin on the max-select path | release 1.0, routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1; in this run the revision's worst setup path at SS is ECO 1's branch `u_scale/compare_state` to `u_scale/operand_smaller[31]`, at +53.2 ps; `make loop-report` was not run on it | release 1.0 run; worst-path excerpt of this run |
+| ECO 1 margin | setup margin on the max-select path | release 1.0, routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1; in this run +268.2 ps before and +261.7 ps after ECO 1, and the revision's worst setup path at SS is ECO 1's branch `u_scale/compare_state` to `u_scale/operand_smaller[31]`, at +53.2 ps | release 1.0 run; `make loop-report` on this run (`runs/excerpts/loop_report_1.2.txt`) |
 | equivalence | the layout equals the changed RTL | equiv check passes at every level of the revision | sign-off |
 | scan and four-state | chains flushed on the ECO netlists | scan shift and four-state runs pass on the ECO netlists | scan shift and four-state runs |
 
