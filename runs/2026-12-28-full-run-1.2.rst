@@ -287,6 +287,9 @@ a configuration copy in ``build/``). The first closing pass left one short on M2
 the AHB pins. With the four gates ten rows lower, the stage closed with no routing violation,
 its second pass mending two slew violations.
 
+``make spare-report`` on this run's placements passed at every level: the slice's and the
+statistics unit's tables equal release 1.1's, and the top's differs by one grid scan flop on
+``clk`` in place of ``hclk`` (``runs/excerpts/spares_smb_top_1.2.txt``).
 ``make spare-map LEVEL=smb_top REVISION=eco`` on this run's placed top maps 39 of the edit's 41
 cells onto spares::
 
@@ -299,7 +302,6 @@ Not run or open
 * The run is not one invocation of ``make signoff``: two faults stopped the tops, and the
   remaining steps ran by hand in the script's order. ``make signoff RELEASE=1`` from a clean
   clone is still to run before release 1.2 is named.
-* ``make spare-report`` was not run on this run's placements.
 * The top's ECO 2 is two spares short of a metal-only edit (above).
 * The base top's ``runs/signoff.csv`` entry holds the power of its first sign-off, 112.29 mW,
   which left the statistics unit out, so its later sign-off fails ``record``.

@@ -125,7 +125,7 @@ Base revision:
 | DRC, LVS | clean | DRC and LVS pass at every level | sign-off |
 | scan chains | full scan, at most about 1,000 flops a chain | slice 601, statistics unit 781, top 516 (clk) and 94 (hclk), spare scan flops off the chains; every chain of every level traced and flushed (the top on its closed netlist) | floorplan check and scan shift run |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 15,085, 29,620, 5,413 top's own logic (sign-off's synthesized cell count, spares included) | sign-off |
-| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its 1.0 ECO's use by kind and clock (release 1.1 run); the top's ECO 2 of this release maps 39 of its 41 cells onto the top's placed spares | `make spare-report` at release 1.1; `make spare-map LEVEL=smb_top REVISION=eco` on this run's placed top |
+| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its 1.0 ECO's use by kind and clock at every level; the top's ECO 2 of this release maps 39 of its 41 cells onto the top's placed spares | `make spare-report` (slice and statistics unit tables equal to release 1.1's, the top's in `runs/excerpts/spares_smb_top_1.2.txt`) and `make spare-map LEVEL=smb_top REVISION=eco` on this run's placements |
 | bench, coverage, mutants | sign-off bars | bench items (the runs `cold` and `reset_min` among them), 100% lines and branches and the mutant bars pass at every level | sign-off |
 | sign-off | SIGNOFF PASS at every level | `smb_slice` and `smb_stats` PASS under `--release`, 31 checks each; `smb_top` FAIL on `record` alone (30 checks pass): its power reads 128.61 mW (estimate) against the 112.29 mW that its first run recorded without the statistics unit's 16.33 mW | sign-off |
 
