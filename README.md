@@ -32,8 +32,8 @@ Changes from 1.1 to 1.2:
 * `din_ready` stays high until a beat is taken. It applied the rule for the position after a
   taken beat whenever it was high, so a block's last beat offered only in every other cycle was
   never taken. `stat_ready` kept room for an entry at every edge at which it was high, with the
-  same effect one entry short of a full queue. The bench's run `cold` and the directed bench
-  `make stage-ready` hold both.
+  same effect one entry short of a full queue. The bench's run `cold` holds the first and the
+  directed bench `make stage-ready` the second.
 * `ROWS` read during a core reset counts every row whose last beat left before `rst_n` fell. The
   fabric holds its copy from the second `hclk` edge of `CORE_RESET`, one edge later than before
   (bench run `reset_min`, 12 reset phases).
