@@ -601,8 +601,6 @@ clock tree paths and the top's ECO 2 edit for the repaired netlist. Its views in
 * Release 1.2 is not yet named. Two faults stopped that run's tops, and the remaining steps ran
   by hand in the order of ``tests/run_signoff.sh``, so ``make signoff RELEASE=1`` from a clean
   clone has still to pass.
-* The base top has no SIGNOFF PASS from that run. Its recorded power, 112.29 mW, left out the
-  statistics unit's 16.33 mW, and its later whole sign-off failed ``record`` alone.
 * The top's ECO 2 maps 39 of its 41 cells onto the top's spares. The inverter of the read's
   address term has its nearest free spare at 22.8 um against a reach of 20 um, and the top has
   no AO21 spare.

@@ -194,7 +194,7 @@ Sign-off
      - 0.91% (estimate)
      - +67.1 / +2.1 ps
    * - ``smb_top``
-     - FAIL on ``record`` (30 checks pass)
+     - PASS, 30 checks (third run, ``--record``)
      - +146.7 ps
      - +14.8 ps
      - 1.19% (estimate)
@@ -225,12 +225,14 @@ checks without any change to the flow: the slice's tree stage inserted 1,796 hol
 statistics unit's ECO revision gained 25.9 ps of setup on ECO 1's branch
 (``u_scale/compare_state`` to ``u_scale/operand_smaller[31]``, +53.2 ps against +27.3 ps).
 
-The base top has no SIGNOFF PASS from this run. Its first sign-off (``--record``, 04:13 to
-05:25) failed ``levels``, and with the statistics unit's report unread it also left that unit's
-16.33 mW out of the top's power, recording 112.29 mW. The whole sign-off that followed
-(05:26 to 06:45, ``--out build/signoff/smb_top_pass``) passed ``levels`` and every other check but
-``record``, whose power item read ``128.61, recorded as 112.29 (within 2.25)``. The ECO top,
-signed off after its partitions' runs had ended, recorded 128.63 mW.
+The base top took three sign-off runs. The first (``--record``, 04:13 to 05:25) failed
+``levels``, and with the statistics unit's report unread it also left that unit's 16.33 mW out of
+the top's power, recording 112.29 mW. The second, a whole run without ``--record`` (05:26 to
+06:45, ``--out build/signoff/smb_top_pass``), passed ``levels`` and every other check but
+``record``, whose power item read ``128.61, recorded as 112.29 (within 2.25)``. The third
+(``--record``, ``-j`` 12, 06:46 to 07:30) read SIGNOFF PASS with 30 checks and recorded
+128.61 mW, the figure in ``runs/signoff.csv``. The ECO top, signed off after its partitions' runs
+had ended, recorded 128.63 mW.
 
 Flat timing and clock
 ---------------------
@@ -303,5 +305,3 @@ Not run or open
   remaining steps ran by hand in the script's order. ``make signoff RELEASE=1`` from a clean
   clone is still to run before release 1.2 is named.
 * The top's ECO 2 is two spares short of a metal-only edit (above).
-* The base top's ``runs/signoff.csv`` entry holds the power of its first sign-off, 112.29 mW,
-  which left the statistics unit out, so its later sign-off fails ``record``.

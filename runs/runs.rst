@@ -657,7 +657,7 @@ macros, the partitions' outlines at the top).
    * - full run on the 1.2 changes
      - 7994d26
      - ``smb_top``
-     - ``7_close``, sign-off (FAIL: ``record``)
+     - ``7_close``, sign-off (PASS, ``--record`` again)
      - +146.7
      - 0
      - +14.8

@@ -60,7 +60,7 @@ smb_top,exceptions,18
 smb_top,hold_slack_ns,0.01482
 smb_top,max_delays_ns,1.25
 smb_top,period_ns,1.25
-smb_top,power_mw,112.286
+smb_top,power_mw,128.611
 smb_top,setup_slack_ns,0.146651
 smb_top,synth_cells,5413
 smb_top,timed_endpoints,10461

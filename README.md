@@ -51,9 +51,7 @@ Open on `main`: the full run went in parts, because two faults stopped its tops 
 derates in the top's constraints and the top's ECO 2 edit), so `make signoff RELEASE=1` from a
 clean clone has still to pass before release 1.2 is named. The top's ECO 2 maps 39 of its 41
 cells onto the top's spares (no AO21 spare, and the nearest free inverter 22.8 um from its site
-against a reach of 20 um). The base top's entry in `runs/signoff.csv` holds the power of a
-sign-off run that left the statistics unit out, so its later whole sign-off fails `record`
-alone. The ECO top's rebuilt slices keep plain supply pins, as at 1.0.
+against a reach of 20 um). The ECO top's rebuilt slices keep plain supply pins, as at 1.0.
 
 Changes from 1.0 to 1.1 (area recovery and spare cells; design review F1 to F5):
 
@@ -127,7 +125,7 @@ Base revision:
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 15,085, 29,620, 5,413 top's own logic (sign-off's synthesized cell count, spares included) | sign-off |
 | spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its 1.0 ECO's use by kind and clock at every level; the top's ECO 2 of this release maps 39 of its 41 cells onto the top's placed spares | `make spare-report` (slice and statistics unit tables equal to release 1.1's, the top's in `runs/excerpts/spares_smb_top_1.2.txt`) and `make spare-map LEVEL=smb_top REVISION=eco` on this run's placements |
 | bench, coverage, mutants | sign-off bars | bench items (the runs `cold` and `reset_min` among them), 100% lines and branches and the mutant bars pass at every level | sign-off |
-| sign-off | SIGNOFF PASS at every level | `smb_slice` and `smb_stats` PASS under `--release`, 31 checks each; `smb_top` FAIL on `record` alone (30 checks pass): its power reads 128.61 mW (estimate) against the 112.29 mW that its first run recorded without the statistics unit's 16.33 mW | sign-off |
+| sign-off | SIGNOFF PASS at every level | `smb_slice` and `smb_stats` PASS under `--release`, 31 checks each; `smb_top` PASS, 30 checks (a later `--record` run, since the first had left the statistics unit's power out of the record) | sign-off |
 
 ECO revision (ECO 1 in `smb_stats`, ECO 2 in `smb_slice` and `smb_top`):
 
