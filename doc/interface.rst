@@ -257,8 +257,9 @@ Flow control
 staging queue at the west pins has room for one more entry, counting an entry taken at the
 current edge. While no entry is taken, ``stat_ready`` does not fall until the queue is full. The staging queue holds 4 entries and empties into the statistics
 queue of 64 entries at up to one entry per cycle, so fewer than two staging entries are free
-only once the statistics queue is full. An entry that is offered while ``stat_ready`` is low
-stays with the sender.
+only once the statistics queue is full. With no beats, the block takes 72 entries before
+``stat_ready`` falls: 4 in the slots, 64 in the statistics queue and 4 in the staging queue. An
+entry that is offered while ``stat_ready`` is low stays with the sender.
 
 ``din_ready`` is high only when the record of the block that the next beat belongs to is in
 the slices and, for a last block, also its reciprocal and a free output credit. Once high,
@@ -287,6 +288,10 @@ constant of the RTL package. The design uses ``LANES`` = 1, and the RTL also sup
        earlier last-block beat is still waiting for ``dout``
      - H+18
      - H+17
+
+A word that waits behind another is loaded into the output register at the edge of the
+``dout`` handshake of the word ahead, or at its own H+18 (H+17) if that is later, so
+``dout_valid`` stays high between them.
 
 With one lane ``din_ready`` is low in the cycle after every accepted beat, whatever the other
 conditions are, so no beat is taken on two consecutive edges. In a stream without gaps, while
@@ -341,6 +346,9 @@ writes.
      - 0x00000000
      - [15:0] rows sent out, [31:16] zero
 
+The reset value of ``ERROR`` is that of a core reset. After a fabric reset alone, ``ERROR``,
+``IDLE`` and ``CORE_RESET`` show the core's state from the first transfer.
+
 .. list-table::
    :header-rows: 1
    :widths: 26 74
@@ -349,15 +357,21 @@ writes.
      - Meaning
    * - ``CTRL.ACCEPT_EN``
      - 1 lets ``stat_ready`` rise. It gates ``stat_ready`` and nothing else, and reaches the
-       core 2 or 3 ``clk`` edges after the write.
+       core 2 or 3 ``clk`` edges after the write. ``stat_ready`` falls one ``clk`` edge later,
+       so an entry can still be taken up to the 3rd or 4th ``clk`` edge after the write.
    * - ``STATUS.IDLE``
-     - No entry, block, beat or output word is left in the core. It follows the core by two
-       ``clk`` edges and then 2 or 3 ``hclk`` edges, and reads 0 while the core is in reset.
+     - No entry, block, beat or output word is left in the core. When nothing else is in
+       flight, the core's idle register rises at H+19, H being the ``din`` handshake of beat 15
+       of a block that is not last, and at the 4th ``clk`` edge after the ``dout`` handshake of
+       beat 15 of a last block. ``IDLE`` follows 2 or 3 ``hclk`` edges later, and reads 0 while
+       the core is in reset.
    * - ``STATUS.CORE_RESET``
      - The core is in reset. It reaches the fabric at most 3 ``hclk`` edges after the core
        enters or leaves reset.
    * - ``STATUS.CLEAR_PENDING``
-     - A written one of ``ERROR`` has not finished its handshake with the core.
+     - A written one of ``ERROR`` has not finished its handshake with the core. After a fabric
+       reset, until a one is written to ``ERROR``, it reads 1 only while the acknowledge of a
+       request that the reset cut is still high.
    * - ``ERROR.PROTOCOL``
      - Sticky. It sets in the core at H+2 of a beat whose ``din_tag`` is not the expected one,
        and reaches the fabric 2 or 3 ``hclk`` edges later.
@@ -367,16 +381,20 @@ writes.
        either half, and reaches the fabric 2 or 3 ``hclk`` edges later. A core reset clears
        it.
    * - ``ROWS``
-     - Count of last blocks sent out. It increases one ``clk`` edge after the ``dout``
-       handshake of beat 15 and wraps at 65,536. It holds its value while the core is in
-       reset and reads 0 once the reset is over. A fabric reset alone leaves it unchanged, and
-       both resets together return it to 0.
+     - Count of last blocks sent out, undefined until the first core reset after power-up has
+       ended. It increases one ``clk`` edge after the ``dout`` handshake of beat 15 and wraps
+       at 65,536. While the core is in reset it holds the count reached, which may lack a row
+       whose beat 15 leaves after ``rst_n`` falls, and once the reset is over it reads 0. A
+       fabric reset alone leaves it unchanged. When a fabric reset overlaps a core reset,
+       ``ROWS`` reads the held count or 0 until the core reset ends, and 0 after it.
 
 AHB-Lite transfers
 ------------------
 
 The slave has no wait states. A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]``
-are all high. ``hrdata`` is valid in the data phase of a read and is 0 otherwise.
+are all high. A read returns the value that the register holds in its address phase, apart
+from the two read-through cases in `Requests that meet`_. ``hrdata`` is valid in the data
+phase of a read and is 0 otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +407,7 @@ are all high. ``hrdata`` is valid in the data phase of a read and is 0 otherwise
    * - Any ``hsize`` other than ``3'b010``, read or write
      - Two-cycle ERROR response (``hreadyout`` low with ``hresp`` high, then both high). No
        state changes and ``hrdata`` is 0.
-   * - Unmapped address
+   * - Word read or write of an unmapped address
      - Reads 0, a write is ignored, OKAY.
    * - Write to a read-only register
      - Ignored, OKAY.
@@ -427,9 +445,9 @@ Requests that meet
    * - A read of ``STATUS`` in the data phase of an ``ERROR`` write with a bit set
      - ``CLEAR_PENDING`` reads 1.
    * - A write of one to ``ERROR``
-     - Each flag written with one is cleared in the core, and the other is kept.
-       ``CLEAR_PENDING`` reads 1 until the clear has crossed and its handshake has finished,
-       and ``ERROR`` reads the old value until then.
+     - Each flag written with one is cleared in the core, and the other is kept. ``ERROR``
+       shows the cleared flag 2 or 3 ``hclk`` edges after the core clears it, which can be
+       before ``CLEAR_PENDING`` falls.
    * - A write of one to ``ERROR`` while an earlier clear is still crossing
      - The bit is collected and sent with the next request. No written one is lost.
    * - A flag sets in the core cycle of its clear
@@ -438,12 +456,11 @@ Requests that meet
      - The word is sent on ``dout`` unchanged and ``ERROR.NONFINITE`` sets. It stays set
        while later rows are finite, until a one is written to it.
    * - ``CTRL.ACCEPT_EN`` is cleared while entries are queued or in flight
-     - No new entry is taken once the write has reached the core. Entries taken before then
+     - No new entry is taken once ``stat_ready`` has fallen. Entries taken before then
        are merged and their beats are taken, and ``IDLE`` rises once everything has drained.
    * - Any AHB access while the core is in reset
-     - Answered as usual. ``CORE_RESET`` reads 1, ``IDLE`` reads 0 and ``ROWS`` holds the
-       count reached before the reset. A ``CTRL`` write takes effect. A clear stays pending
-       and completes after the reset.
+     - Answered as usual. ``CORE_RESET`` reads 1 and ``IDLE`` reads 0. A ``CTRL`` write takes
+       effect. A clear stays pending and completes after the reset.
    * - Core traffic while the fabric is in reset
      - It continues, and no core flag or count changes. A clear whose request the reset cuts
        takes effect in full if the request has reached the core, and not at all otherwise.
