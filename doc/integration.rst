@@ -309,18 +309,18 @@ this share.
      - Run
    * - ``smb_slice``
      - 1.5%
-     - 0.38%
-     - sign-off at the outlines at RTL freeze
+     - 0.36% (estimate)
+     - run record "Full run on the 1.2 changes"
    * - ``smb_stats``
      - 1.5%
-     - 0.91%
-     - sign-off at the outlines at RTL freeze
+     - 0.91% (estimate)
+     - run record "Full run on the 1.2 changes"
    * - ``smb_top``
      - 1.5%
-     - 1.06%
-     - sign-off of the second full pass, earlier outline
+     - 1.19% (estimate)
+     - run record "Full run on the 1.2 changes"
 
-These runs give at most 0.91% + 1.06% = 1.97% for a partition and the top together.
+This run gives at most 0.91% + 1.19% = 2.10% (estimate) for a partition and the top together.
 
 Revisions
 =========

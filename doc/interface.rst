@@ -289,9 +289,9 @@ constant of the RTL package. The design uses ``LANES`` = 1, and the RTL also sup
      - H+18
      - H+17
 
-A word that waits behind another is loaded into the output register at the edge of the
-``dout`` handshake of the word ahead, or at its own H+18 (H+17) if that is later, so
-``dout_valid`` stays high between them.
+A word that waits behind another is loaded into the output register at the later of the edge
+of the ``dout`` handshake of the word ahead and its own H+18 (H+17), or one edge after it, so
+``dout_valid`` can be low for one cycle between them.
 
 With one lane ``din_ready`` is low in the cycle after every accepted beat, whatever the other
 conditions are, so no beat is taken on two consecutive edges. In a stream without gaps, while
