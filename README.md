@@ -209,4 +209,5 @@ Other useful targets (`LEVEL` is `smb_slice`, `smb_stats` or `smb_top`):
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `eco/` | the ECO revision's RTL patches and gate-level edit scripts |
+| `eco/release-1.1/` | the top's ECO 2 edit for the netlist of releases 1.0 and 1.1, which runs as `eco/smb_top_eco2.tcl` at commit 18fec83 (and 2b1c177); neither the build nor CI reads it |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
