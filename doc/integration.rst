@@ -144,7 +144,7 @@ Partition clock latency
 
 Each partition's Liberty view carries its clock insertion as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk`` (rise). The figures below are those of the committed
-views in ``release/base/``, from the full run on the 1.2 changes. The last column is sign-off's
+views in ``release/base/``, from the release 1.2 run. The last column is sign-off's
 ``clock_arrival_clk_func_CORNER_ns`` of the same run.
 
 .. list-table::
@@ -202,7 +202,7 @@ balances the tree at SS, and the flat clock check (``make flat-sta``) then holds
 corner to 600 ps and 100 ps.
 
 After routing, the top's closing stage balances the top's own tree once more on sign-off's
-parasitics (specification, Clocks). In the full run on the 1.2 changes the flat clock check
+parasitics (specification, Clocks). In the release 1.2 run the flat clock check
 read, at SS, the slices' pins at 258.8 to 260.7 ps and the statistics unit's at 236.7 ps, the
 partitions' registers at 394.0 to 438.7 ps and the top's own at 398.1 to 438.2 ps: 44.7 ps of
 skew. At FF the slices' pins were at 178.3 to 183.5 ps, the statistics unit's at 169.9 ps, and
@@ -210,7 +210,7 @@ all registers at 257.1 to 308.0 ps, 50.9 ps of skew. These ranges count from the
 behind the ``BUFx4_ASAP7_75t_R`` that the constraints put on it.
 
 The cluster balances its spine against the top's own view. The views in ``release/base/``,
-written from the closed top of the full run on the 1.2 changes, carry these ranges from the
+written from the closed top of the release 1.2 run, carry these ranges from the
 port (rise), without the port's driver:
 
 .. list-table::
@@ -310,15 +310,15 @@ this share.
    * - ``smb_slice``
      - 1.5%
      - 0.36% (estimate)
-     - run record "Full run on the 1.2 changes"
+     - run record "Release 1.2 run"
    * - ``smb_stats``
      - 1.5%
      - 0.91% (estimate)
-     - run record "Full run on the 1.2 changes"
+     - run record "Release 1.2 run"
    * - ``smb_top``
      - 1.5%
      - 1.19% (estimate)
-     - run record "Full run on the 1.2 changes"
+     - run record "Release 1.2 run"
 
 This run gives at most 0.91% + 1.19% = 2.10% (estimate) for a partition and the top together.
 
@@ -592,15 +592,16 @@ every figure equal to ``runs/signoff.csv`` and no pending row. These items are o
   placement parasitics.
 * The rebuilt slices' supply pins in the ECO top are connected as plain pins, as at 1.0.
 
-``main`` after 1.1 holds the changes for release 1.2: the ``din_ready``, ``stat_ready`` and
-``ROWS`` repairs, the SRAMs' derated setup and hold checks, the top's views with measured
-clock tree paths and the top's ECO 2 edit for the repaired netlist. Its views in
-``release/base/`` and ``release/eco/`` and ``runs/signoff.csv`` are those of the full run on the
-1.2 changes (run record "Full run on the 1.2 changes"). These items are open:
+Release 1.2 is commit 3876475 (run record "Release 1.2 run"). It adds the ``din_ready``,
+``stat_ready`` and ``ROWS`` repairs, the SRAMs' derated setup and hold checks, the top's views
+with measured clock tree paths and the top's ECO 2 edit for the repaired netlist. Its views in
+``release/base/`` and ``release/eco/`` and ``runs/signoff.csv`` were first written by the full
+run on the 1.2 changes (run record "Full run on the 1.2 changes"). ``make signoff RELEASE=1``
+from a clean clone of 3876475 with an empty ``build/`` passed 53 of 53 steps in one invocation
+in 5 h 04 min, and every level of both revisions read SIGNOFF PASS under ``signoff run
+--release``, with the rebuilt views equal to the committed ones, every figure equal to
+``runs/signoff.csv`` and no pending row. These items are open at 1.2:
 
-* Release 1.2 is not yet named. Two faults stopped that run's tops, and the remaining steps ran
-  by hand in the order of ``tests/run_signoff.sh``, so ``make signoff RELEASE=1`` from a clean
-  clone has still to pass.
 * The top's ECO 2 maps 39 of its 41 cells onto the top's spares. The inverter of the read's
   address term has its nearest free spare at 22.8 um against a reach of 20 um, and the top has
   no AO21 spare.

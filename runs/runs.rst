@@ -694,6 +694,66 @@ macros, the partitions' outlines at the top).
      - 0
      - 0
      - 1,809 (own cells)
+   * - release 1.2 run
+     - clean clone of 3876475
+     - ``smb_slice``
+     - ``6_final``, sign-off under ``--release`` (PASS)
+     - +55.9
+     - 0
+     - +2.0 (estimate)
+     - 0
+     - 0
+     - 2,471 (cells)
+   * - release 1.2 run
+     - clean clone of 3876475
+     - ``smb_stats``
+     - ``6_final``, sign-off under ``--release`` (PASS)
+     - +86.3
+     - 0
+     - +1.6 (estimate)
+     - 0
+     - 0
+     - 4,127 (cells)
+   * - release 1.2 run
+     - clean clone of 3876475
+     - ``smb_top``
+     - ``7_close``, sign-off under ``--release`` (PASS)
+     - +146.7
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 1,800 (own cells)
+   * - release 1.2 run, ECO revision
+     - clean clone of 3876475
+     - ``smb_slice_eco``
+     - ``7_close``, sign-off under ``--release`` (PASS)
+     - +55.9
+     - 0
+     - +5.2 (estimate)
+     - 0
+     - 0
+     - 2,472 (cells)
+   * - release 1.2 run, ECO revision
+     - clean clone of 3876475
+     - ``smb_stats_eco``
+     - ``7_close``, sign-off under ``--release`` (PASS)
+     - +53.2
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,129 (cells)
+   * - release 1.2 run, ECO revision
+     - clean clone of 3876475
+     - ``smb_top_eco``
+     - ``7_close``, sign-off under ``--release`` (PASS)
+     - +146.8
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 1,809 (own cells)
 
 From the first full pass on, WNS and hold WNS are sign-off's worst over its corners (SS, TT and
 FF, propagated clocks, extracted parasitics), DRC counts the kit's deck, and area is the routed
@@ -764,6 +824,10 @@ Records:
   from a clean clone of ae0c7b6, in parts after two faults stopped the tops; the top's ECO 2
   edit on the repaired netlist, the top's views against the flat clock check, and the SRAMs'
   derated hold checks met at every level.
+* ``2026-12-28-release-run-1.2.rst``: release 1.2, ``make signoff RELEASE=1`` from a clean clone
+  of 3876475: 53 of 53 steps passed in 5 h 04 min, every level of both revisions at SIGNOFF PASS
+  under ``--release``, every figure equal to ``runs/signoff.csv``; the flat checks of both
+  revisions.
 
 ``smb_slice_routed.png`` and ``smb_stats_routed.png`` are of the full run with the chains
 stitched by clock leaf (the partitions' ``6_final``), ``smb_top_routed.png`` is the top's

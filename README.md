@@ -10,17 +10,16 @@ of 64 rows, and sends each finished row out as BF16 values O/l. It is built in A
 
 ![Routed top level: statistics unit at the west, four slices in two rows around the central channel](runs/smb_top_routed.png)
 
-**Release 1.1 is commit 18fec83, and it is the current release.** `make signoff RELEASE=1` from
-a clean clone of 18fec83, with an empty `build/` and the default thread counts, passed 50 of 50
-steps of both revisions in one invocation in 4 h 32 min on an idle host, and every level of both
-revisions read SIGNOFF PASS under `signoff run --release` (run record "Release 1.1 run"). To
-rebuild release 1.1, check out 18fec83 in a clean clone, make `build/` a link to a scratch disk
-and run `make signoff RELEASE=1` there.
+**Release 1.2 is commit 3876475, and it is the current release.** `make signoff RELEASE=1` from
+a clean clone of 3876475, with an empty `build/` and the default thread counts, passed 53 of 53
+steps of both revisions in one invocation in 5 h 04 min on an idle host, and every level of both
+revisions read SIGNOFF PASS under `signoff run --release`, with the rebuilt views equal to
+`release/base/` and `release/eco/` and every figure equal to `runs/signoff.csv` (run record
+"Release 1.2 run"). To rebuild release 1.2, check out 3876475 in a clean clone, make `build/` a
+link to a scratch disk and run `make signoff RELEASE=1` there.
 
-`main` holds the changes for release 1.2, listed below, with their layout and sign-off of both
-revisions from the full run of 2026-12-28 (run record "Full run on the 1.2 changes"), whose views
-are committed in `release/base/` and `release/eco/` and whose figures are in `runs/signoff.csv`.
-Release 1.2 is named once `make signoff RELEASE=1` has passed from a clean clone of `main`.
+Release 1.1 is commit 18fec83 (run record "Release 1.1 run"); it rebuilds the same way from a
+clean clone of 18fec83.
 
 Release 1.0 is commit 2b1c177. To rebuild it, check out 2b1c177 in a clean clone, make `build/`
 a link to a scratch disk and run `make signoff` there (its thread counts were `NUM_CORES` = 7
@@ -47,11 +46,9 @@ Changes from 1.1 to 1.2:
 * The top's ECO 2 edit is written for the netlist of the repaired RTL.
 * CI runs the ECO revision's source, bench, coverage and mutant checks at every level.
 
-Open on `main`: the full run went in parts, because two faults stopped its tops (the SRAM
-derates in the top's constraints and the top's ECO 2 edit), so `make signoff RELEASE=1` from a
-clean clone has still to pass before release 1.2 is named. The top's ECO 2 maps 39 of its 41
-cells onto the top's spares (no AO21 spare, and the nearest free inverter 22.8 um from its site
-against a reach of 20 um). The ECO top's rebuilt slices keep plain supply pins, as at 1.0.
+Open at 1.2: the top's ECO 2 maps 39 of its 41 cells onto the top's spares (no AO21 spare, and
+the nearest free inverter 22.8 um from its site against a reach of 20 um). The ECO top's rebuilt
+slices keep plain supply pins, as at 1.0.
 
 Changes from 1.0 to 1.1 (area recovery and spare cells; design review F1 to F5):
 
@@ -98,8 +95,8 @@ at the planned utilization are in the specification (Floorplan, Outlines at RTL 
 
 ## Targets and measured results
 
-Every figure is from the full run on the 1.2 changes (run record "Full run on the 1.2 changes")
-unless the row names another run. Release 1.1's figures are in its run record "Release 1.1 run".
+Every figure is from the release 1.2 run (run record "Release 1.2 run") unless the row names
+another run. Release 1.1's figures are in its run record "Release 1.1 run".
 A figure marked (estimate) rests on the SRAMs' Liberty views, which exist at the typical corner
 only and are derated by 10% (specification, Clocks): a slack whose worst path starts or ends at
 an SRAM, and every power and IR-drop figure.
@@ -123,18 +120,18 @@ Base revision:
 | DRC, LVS | clean | DRC and LVS pass at every level | sign-off |
 | scan chains | full scan, at most about 1,000 flops a chain | slice 601, statistics unit 781, top 516 (clk) and 94 (hclk), spare scan flops off the chains; every chain of every level traced and flushed (the top on its closed netlist) | floorplan check and scan shift run |
 | cells | slice 22,000, statistics unit 22,000, top 10,000 | 15,085, 29,620, 5,413 top's own logic (sign-off's synthesized cell count, spares included) | sign-off |
-| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its 1.0 ECO's use by kind and clock at every level; the top's ECO 2 of this release maps 39 of its 41 cells onto the top's placed spares | `make spare-report` (slice and statistics unit tables equal to release 1.1's, the top's in `runs/excerpts/spares_smb_top_1.2.txt`) and `make spare-map LEVEL=smb_top REVISION=eco` on this run's placements |
+| spare cells | clusters on a 20 um grid and at the 1.0 ECO sites, twice each ECO's use | every site at twice its 1.0 ECO's use by kind and clock at every level; the top's ECO 2 of this release maps 39 of its 41 cells onto the top's placed spares | `make spare-report` (slice and statistics unit tables equal to release 1.1's, the top's in `runs/excerpts/spares_smb_top_1.2.txt`) and `make spare-map LEVEL=smb_top REVISION=eco` on the placements of the full run on the 1.2 changes |
 | bench, coverage, mutants | sign-off bars | bench items (the runs `cold` and `reset_min` among them), 100% lines and branches and the mutant bars pass at every level | sign-off |
-| sign-off | SIGNOFF PASS at every level | `smb_slice` and `smb_stats` PASS under `--release`, 31 checks each; `smb_top` PASS, 30 checks (a later `--record` run, since the first had left the statistics unit's power out of the record) | sign-off |
+| sign-off | SIGNOFF PASS at every level | every level PASS under `--release`: `smb_slice`, `smb_stats` and `smb_top` 31 checks each | sign-off |
 
 ECO revision (ECO 1 in `smb_stats`, ECO 2 in `smb_slice` and `smb_top`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | `smb_slice_eco` PASS (setup +55.9 ps, hold +5.2 ps (estimate)), `smb_stats_eco` PASS (+53.2 ps, +5.2 ps), `smb_top_eco` PASS (+146.8 ps, +15.5 ps), DRC and LVS pass, IR drop 0.36% (estimate), 0.91% (estimate) and 1.19% (estimate) | sign-off |
+| sign-off | SIGNOFF PASS at every level | every level PASS under `--release`: `smb_slice_eco` (setup +55.9 ps, hold +5.2 ps (estimate)), `smb_stats_eco` PASS (+53.2 ps, +5.2 ps), `smb_top_eco` PASS (+146.8 ps, +15.5 ps), DRC and LVS pass, IR drop 0.36% (estimate), 0.91% (estimate) and 1.19% (estimate) | sign-off |
 | flat timing and clock | as the base | timing PASS in `func` and `shift` at SS, TT and FF (`func` setup +53.2 ps at SS, hold +5.2 ps at FF); clock 394.0 to 438.7 ps at SS (skew 44.7 ps), 257.1 to 308.0 ps at FF (50.8 ps); the ECO top's views within 0.7 ps (`clk`) and 3.1 ps (`hclk`) of its flat check | eco flat timing and clock |
 | ECO limits | at most 300 cells added or moved per partition; macros, outline, clock tree and ports frozen | ECO 1: 21 cells added; ECO 2: slice 12, top 64 (41 in the edit, the rest hold and slew repair); none removed, resized or moved; the frozen check passes at every level | sign-off's database comparison |
-| ECO 1 margin | setup margin on the max-select path | release 1.0, routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1; in this run +268.2 ps before and +261.7 ps after ECO 1, and the revision's worst setup path at SS is ECO 1's branch `u_scale/compare_state` to `u_scale/operand_smaller[31]`, at +53.2 ps | release 1.0 run; `make loop-report` on this run (`runs/excerpts/loop_report_1.2.txt`) |
+| ECO 1 margin | setup margin on the max-select path | release 1.0, routed at SS: loop +401.7 ps before and +395.2 ps after ECO 1; in the full run on the 1.2 changes +268.2 ps before and +261.7 ps after ECO 1, and the revision's worst setup path at SS is ECO 1's branch `u_scale/compare_state` to `u_scale/operand_smaller[31]`, at +53.2 ps | release 1.0 run; `make loop-report` on the full run on the 1.2 changes (`runs/excerpts/loop_report_1.2.txt`) |
 | equivalence | the layout equals the changed RTL | equiv check passes at every level of the revision | sign-off |
 | scan and four-state | chains flushed on the ECO netlists | scan shift and four-state runs pass on the ECO netlists | scan shift and four-state runs |
 
